@@ -261,21 +261,21 @@ Each header gives exactly one result. Results may leave in any order; the next s
 
    * - bits
      - field
-   * - [10:0]
+   * - [11:0]
      - ``remove``: bytes at the front of the packet to remove (0, or 40 + 8 x (extension length + 1) for a decapsulation)
-   * - [17:11]
+   * - [18:12]
      - ``push``: bytes at the front of ``res_window`` to insert before the packet (0 or 64)
-   * - [18]
-     - ``overwrite``: ``res_window`` bytes 0 to 47 replace the packet's first 48 bytes (0 when ``push`` is not 0)
    * - [19]
+     - ``overwrite``: ``res_window`` bytes 0 to 47 replace the packet's first 48 bytes (0 when ``push`` is not 0)
+   * - [20]
      - ``original_end``: apply End to the packet's own outer header after the push
-   * - [23:20]
+   * - [24:21]
      - behavior code of the last pass's function entry, valid or not (0 for transit)
-   * - [25:24]
+   * - [26:25]
      - passes made, 1 to 3
-   * - [26]
+   * - [27]
      - ``transit``: no locator matched on the first pass
-   * - [31:27]
+   * - [31:28]
      - zero
 
 ``res_fwd``:

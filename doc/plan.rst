@@ -1,0 +1,234 @@
+Tuatara-NPE plan
+================
+
+Tuatara-NPE executes SRv6 network-programming functions for one packet pipe of the provider edge ASIC, which carries four copies. It takes a 512-bit header window and 64 bits of metadata from the parser, finds whether the destination is a local SID, runs the SID's behavior in one of two microcoded lanes, and sends the edited window, an edit descriptor, a 96-bit forwarding result and the metadata to the next stage, or sends a chained header round again. It is one flat block, ``tuatara_npe``, in ASAP7 at 900 MHz, with 14 SRAM macros and about 50,000 instances. What is seen at the ports and registers is specified in the interface note. This plan gives the units, the budgets, the clocking and the floorplan.
+
+Units and data flow
+-------------------
+
+Data moves from west to east. Every port is registered at the block edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - contents
+   * - ``u_intake``
+     - ``npe_intake``
+     - header input register, merge of new and recirculated headers, FIFO write, credit count, registered ``hdr_ready``
+   * - ``u_fifo``
+     - ``npe_fifo``
+     - nine 64x64 1R1W banks (576 bits an entry), the entry tag array in flops, write, head and look-ahead pointers
+   * - ``u_lookup``
+     - ``npe_lookup``
+     - look-ahead read of the destination banks, the locator entries in flops, function index, function table read, result queue
+   * - ``u_dispatch``
+     - ``npe_dispatch``
+     - lane choice, read of all banks at the head, binding policy and adjacency reads
+   * - ``u_lane0``, ``u_lane1``
+     - ``npe_lane``
+     - sequencer, microcode store, 512-bit working header, field extract and insert, NEXT-C-SID shift, flags, result register
+   * - ``u_output``
+     - ``npe_output``
+     - lane arbitration, descriptor and forwarding result, recirculation decision, two-entry output buffer, recirculation registers, pass limit
+   * - ``u_csr``
+     - ``npe_csr``
+     - AXI4-Lite slave on ``axi_clk``, control and status registers, table and microcode access
+   * - ``u_clocking``
+     - ``npe_clocking``
+     - AXI clock gate, unit clock gates, reset registers
+
+Bank k of the FIFO holds window bits [64k+63:64k] and bank 8 the metadata, so the destination (bits [319:192]) lies in banks 3 and 4. The lookup reads only those two banks, at a look-ahead pointer that runs ahead of the head, so a header waits in the macros and not in flops while its SID is looked up. Dispatch reads all nine banks at the head when a lane can take the header and its lookup result is ready. Dispatch has priority on banks 3 and 4. At the sustained rate of one header every two cycles the look-ahead has every other cycle, so these two banks are busy every cycle. This is the block's tightest margin, and the sustained workload measures it.
+
+The tag array holds what the block carries between passes: the pass count, whether the window is a header pushed by an earlier pass, whether End must still be applied to the packet's own header, whether the next segment has been used and whether the window overwrites the packet. It is written at the merge and read at dispatch, and the final descriptor merges every pass's edits. All 64 metadata bits pass through untouched.
+
+Latency
+-------
+
+A single-pass header with a four-instruction behavior and no contention is counted in clock edges, from the edge that takes it at ``hdr_`` (edge 1) to the edge that raises ``res_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - 1
+     - input register
+   * - 2
+     - FIFO write
+   * - 3
+     - destination banks read
+   * - 4
+     - locator compare
+   * - 5
+     - first matching entry, function index, argument test
+   * - 6
+     - function table read
+   * - 7
+     - entry registered in the result queue
+   * - 8
+     - first fetch, all banks read, policy or adjacency read
+   * - 9
+     - working header loaded, first instruction in execute
+   * - 10 to 13
+     - results of the four instructions, the last into the lane result register
+   * - 14
+     - output assembly and recirculation decision
+   * - 15
+     - output register, ``res_valid``
+
+That is 15 of the 16 allowed. A look-ahead read that meets a dispatch read slips one edge, to 16. A stage added anywhere must be paid for elsewhere.
+
+Lane timing
+-----------
+
+A lane runs one microinstruction a cycle in two stages. In the fetch stage the store's output drives the branch test on registered flags and the next-address select, which go straight back to the same store's address pins. In the execute stage the instruction register drives the working header's field logic. The flags that a branch sees are the ones registered at the previous edge, so a branch sees the arithmetic flags of the instruction two before it and the header's conditions from the header's second instruction on.
+
+The working header loads one edge after a header's first fetch, when its first instruction enters execute. The last instruction of the previous header writes the lane result register at that same edge, not the working header, so headers follow each other with no gap. The ``ends_next`` bit on the second-to-last instruction gives dispatch one cycle of notice to read the next header's banks. A lane stalls only while that instruction is in execute and its result register still holds an untaken result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - behavior
+     - instructions
+   * - End, End.X, End.T (and with NEXT-C-SID)
+     - 4
+   * - End.DT4, End.DT6, End.DX4, End.DX6
+     - 4
+   * - End.B6.Encaps.Red
+     - 4
+   * - transit
+     - 2
+   * - drops and reparses
+     - 4 to 6
+
+With four instructions a header, two lanes give one header every two cycles, 450 Mpps at 900 MHz.
+
+Credits, recirculation and back-pressure
+----------------------------------------
+
+The intake counts credits, not FIFO entries. A header takes one of 64 credits when it is taken at ``hdr_`` and gives it back when its result is taken at ``res_``. Its recirculated copy keeps the same credit, so a chained header always finds a FIFO entry. A recirculated header wins the merge whenever one waits. A header that would need a fourth pass leaves with a drop code. This keeps the block free of deadlock with all 64 entries shared.
+
+``hdr_ready`` is a register, computed one cycle ahead from the credits, the input register and the early valid of the recirculation path, so a header taken on a ready cycle always finds the merge free. The result buffer holds two entries (the output register and one skid entry), and whether it accepts a new result depends only on registered state. ``res_ready`` reaches only the output register's load enable.
+
+The recirculation reserve is a 4-bit field of CTRL that reads as zero and does nothing in this revision. A later revision compares it with the free credits beside the FIFO.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - master
+     - size (um)
+     - use
+   * - ``u_fifo.g_bank[0..8].u_ram``
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - header FIFO, 576 bits an entry
+   * - ``u_lookup.u_ftable``
+     - ``fakeram7_2048x39``
+     - 20.33 x 166.6
+     - function table
+   * - ``u_lane0.u_ucode``, ``u_lane1.u_ucode``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - microcode store of each lane
+   * - ``u_dispatch.u_policy``
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - binding policies, two SIDs each
+   * - ``u_dispatch.u_adjacency``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - cross-connect adjacencies
+
+Every macro sits behind a wrapper of our own, with its own clock gate opened by a read or a write. We write the simulation models of all four masters from their Liberty and LEF pins, because the kit's models have other ports or OR a write into the old word and drive X whenever the macro is not enabled. Our models overwrite, go to X only on unknown controls, and hold their output when not read. The RTL uses a macro output only in the cycle after a read. The macro Liberty views are typical only, so they carry a 10% derate at every corner, and figures that depend on them are estimates.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+   * - ``clk``
+     - port ``clk``
+     - 1.111 ns in ``func``, 10 ns in ``shift``
+   * - ``axi_clk``
+     - output of the AXI clock gate, edges 1, 2 and 5 of ``clk``
+     - 2.222 ns in ``func``
+
+``axi_clk_en`` drives the AXI clock gate's enable directly, with no register, because the gate's latch already retimes it. The block's AXI edges then fall on the chip's. ``axi_clk_en`` is timed as a ``clk`` input and has no reset. The gate's output is high for one core cycle in two, so the constraints define ``axi_clk`` by its edges. Paths between the two clocks are ordinary synchronous paths.
+
+Clock gating has two levels. A unit gate at the root of each unit's subtree closes when the unit has neither work nor a pending AXI access, and synthesis adds register-group gates below it. A reset forces every unit gate open from an ungated register, from the first sampled edge until the units' own reset registers have been clocked, so a closed gate cannot keep a synchronous reset from its flops at power-up. The macros' clock pins have gates of their own.
+
+Both resets are synchronous and active low. ``rst_n`` is registered once in ``npe_clocking`` and once more in each unit, so the reset fans out as timed data. The handshake registers take the reset from the port itself, one stage ahead of the logic behind them. ASAP7 has no scan flop with an asynchronous reset, so no flop uses one.
+
+The modes are ``func`` and ``shift``. Every flop is a scan flop, in eight chains balanced to within one flop and stitched by placement. In ``shift``, ``scan_en`` is 1 and every clock gate is open through its test enable, so the AXI domain shifts on ``clk`` at 100 MHz. ASAP7 scan flops have only QN, so each chain inverts. The macros are not in the chains.
+
+Timing budgets
+--------------
+
+The slow corner is SS at 0.63 V and 100 C with 5% OCV on cells and nets. Setup uncertainty is 33 ps and hold uncertainty 10 ps in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - derivation
+   * - microcode loop
+     - 783 ps of logic and wire
+     - 1,111 less 33 uncertainty, 240 store clock-to-output with its derate, 55 address setup
+   * - ``hdr_`` inputs to registers
+     - 628 ps
+     - 1,111 less 450 input delay, 33
+   * - registers to ``hdr_ready``
+     - 528 ps
+     - 1,111 less 550 output delay, 33
+   * - ``res_`` ports
+     - 578 ps
+     - 1,111 less 500, 33
+   * - ``s_axi_`` ports
+     - 1,189 ps
+     - 2,222 less 1,000, 33
+
+The budgets count from the mean clock arrival at the registers. The loop fits only with the sequencer placed at the store's pins. The working header's 512 bits fan out from the instruction register, so the execute stage buffers its select lines from that register and not from the store. The locator compare, the function index and the recirculation path each have a stage of their own. Long paths are cut in the RTL until placed timing at the slow corner, with scan flops, clock gates, OCV and uncertainty, is within 5% of the period (55 ps).
+
+Cells come from LVT, and SLVT is used only where a path needs it, at most 35% of cells.
+
+Floorplan
+---------
+
+The 52% utilization target is the standard-cell placement density: standard-cell area, taps included and fill excluded, over the core area less the macros and their 2 um halos. The macros take 10,393 um2 and their halos 3,454 um2. The first estimate was 7,200 um2 of cells, which gives a core of 7,200 / 0.52 + 13,847 = 27,700 um2, or 136 um by 204 um at 2:3. The outline is resized from the first scan netlist and fixed at RTL freeze. The flow's and the sign-off report's utilization count the macros too, and read about 64% on the same floorplan, so we give both figures, and our floorplan check computes the target's.
+
+The first placement is in stripes from west to east:
+
+- The function table sits against the west edge, mirrored so that its pins face east, centred north to south. Header pins cross it on M6, and on M4 above and below it.
+- The lookup strip lies east of the function table, with the locator flops and compare next to its pins.
+- The nine FIFO banks stand in two columns that face each other, five and four, with the intake, the tag array and the FIFO control in the spine between them. The input register, the merge, the credit count and the ``hdr_ready`` register sit in that spine, which leaves room beside the FIFO for the reserve logic of the next revision.
+- Lane 0 takes the north half and lane 1 the south half of the middle. Each microcode store sits at its sequencer with its pins facing it.
+- The policy and adjacency tables sit between the two lanes on the east side of the middle, pins facing the dispatch logic.
+- The output unit lies along the east edge. The recirculation path back to the spine has a register halfway.
+
+Pins are placed by script in bit order along their edge, on M4 and M6 on the west and east edges and on M5 and M7 on the north edge. Signals route on M1 to M7. The power grid uses M1 and M2 rails, M5 and M6 straps, M7 straps and an M8 and M9 mesh, with the supply pins on M9. The macros join it through M5 stripes over their M4 supply pins. Soft blockages keep cells out of the macro channel mouths.
+
+Clock tree
+----------
+
+The tree starts at the north ``clk`` pin. The SRAMs need 50 ps of hold at every input at every corner, because their views are typical only, and hold binds at the fast corner, where a lead built from buffers shrinks to about 0.55 of its slow-corner value. The macros' clock pins are therefore clocked ahead of the register leaves by at least 45 ps at the fast corner, about 80 ps at the slow corner, and the flop-to-macro setup paths pay for it. Where they cannot, one hold buffer per macro input is budgeted, with room at the pin faces. The microcode loop runs from a store back to the same store, so the lead does not touch it. Port registers get leaf nets of their own to stay within the port-skew window.
+
+Power
+-----
+
+Macro power is taken as 4 mW for the function table and 1.5 mW for each other macro, 23.5 mW in all. Static IR drop is at most 3% on each rail. Idle power is the standard-cell power, clock tree included and macros excluded, with the clock running, no headers and the AXI port quiet. It must be at most 15% of the standard-cell power under the sustained workload. Both figures come from the final netlist with extracted parasitics.
+
+Size
+----
+
+The locator entry count is the sizing parameter (``LOCATORS``, 8 to 24). It is set at the first synthesis to bring the block nearest 50,000 instances.

@@ -1,0 +1,42 @@
+// Simulation model of the 256x256 single-port RAM macro.
+module fakeram7_256x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] mem [256];
+
+  // A write replaces the whole word and leaves rd_out as it was. A read
+  // loads rd_out after the edge, and rd_out holds its value in every cycle
+  // without a read. Unknown controls make the reachable words or the output
+  // unknown.
+  always_ff @(posedge clk) begin
+    if (ce_in === 1'b1 && we_in === 1'b1) begin
+      if ($isunknown(addr_in)) begin
+        for (int w = 0; w < 256; w++) begin
+          mem[w] <= 'x;
+        end
+      end else begin
+        mem[addr_in] <= wd_in;
+      end
+    end else if (ce_in === 1'b1 && we_in === 1'b0) begin
+      rd_out <= $isunknown(addr_in) ? 'x : mem[addr_in];
+    end else if (ce_in !== 1'b0) begin
+      rd_out <= 'x;
+      if (we_in !== 1'b0) begin
+        if ($isunknown(addr_in)) begin
+          for (int w = 0; w < 256; w++) begin
+            mem[w] <= 'x;
+          end
+        end else begin
+          mem[addr_in] <= 'x;
+        end
+      end
+    end
+  end
+
+endmodule

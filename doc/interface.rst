@@ -217,7 +217,7 @@ A function table entry has 39 bits.
 Behaviors
 ---------
 
-Each pass runs one behavior on the window. The checks are made on the window as this pass receives it, in the order given, and the first that fails decides the result. A drop leaves with action DROP and its code, the window as received, and no recirculation. A reparse leaves with action REPARSE, the window as received and the descriptor of the earlier passes, so that the next stage can apply the edits made so far and send the packet back to the parser. HL is the hop limit, SL the segments left and NH the SRH next header.
+Each pass runs one behavior on the window. The checks are made on the window as this pass receives it, in the order given, and the first that fails decides the result. A drop leaves with action DROP and its code, the window as received, and no recirculation. A reparse leaves with action REPARSE, the window as received and the descriptor of the earlier passes (a drop keeps that descriptor too), so that the next stage can apply the edits made so far and send the packet back to the parser. HL is the hop limit, SL the segments left and NH the SRH next header.
 
 End, End.X and End.T without the flavor:
 
@@ -225,10 +225,10 @@ End, End.X and End.T without the flavor:
 #. Drop with code 4 if the routing type is not 4.
 #. Drop with code 2 if SL is 0.
 #. Drop with code 3 if HL is 0 or 1.
-#. Edit: SL is decremented, DA takes the next segment, HL is decremented. The segment is marked used.
+#. Edit: SL is decremented, DA takes the next segment, HL is decremented. The segment is marked used, and the descriptor's ``overwrite`` is set so that the next stage copies the edited header into the packet.
 #. End forwards with action FIB6 in table 0 and may recirculate. End.X forwards with action ADJ and the adjacency entry of its argument. End.T forwards with action FIB6 in the table of its argument, and never recirculates.
 
-With the NEXT-C-SID flavor, the argument is tested first. If it is zero the behavior continues as without the flavor. Otherwise HL is checked as in step 4, and then DA keeps its locator block, its bits after the active compressed SID move up by 16 and the last 16 bits become zero. HL is decremented, SL and the segment are untouched, and step 6 applies.
+With the NEXT-C-SID flavor, the argument is tested first. If it is zero the behavior continues as without the flavor. Otherwise HL is checked as in step 4, and then DA keeps its locator block, its bits after the active compressed SID move up by 16 and the last 16 bits become zero. HL is decremented, SL and the segment are untouched, ``overwrite`` is set, and step 6 applies.
 
 End.DT4, End.DT6, End.DX4 and End.DX6:
 

@@ -79,8 +79,10 @@ module npe_intake (
   assign credit_left = free_credits > 7'd1 || credit_return || (free_credits == 7'd1 && !accept);
   assign merge_free  = !(input_full_next && recirc_early);
 
+  // The raw port clears ready at the first low sample, and core_rst keeps it
+  // low until the local reset has cleared the intake, even after a one-cycle pulse.
   always_ff @(posedge clk) begin
-    if (!rst_n || unit_rst) begin
+    if (!rst_n || core_rst || unit_rst) begin
       hdr_ready <= 1'b0;
     end else begin
       hdr_ready <= credit_left && merge_free;

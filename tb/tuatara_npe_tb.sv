@@ -1,0 +1,2199 @@
+`timescale 1ns/1ps
+
+package npe_stimulus_pkg;
+
+  localparam logic [47:0] MAIN_BLOCK = 48'h2001_0db8_00a0;
+  localparam logic [47:0] CSID_BLOCK = 48'hfc00_0001_0002;
+  localparam int KINDS = 71;
+
+  // Header windows and addresses for the standard tables. A private generator keeps the
+  // stimulus the same in every simulator and netlist.
+  class npe_stimulus;
+
+    longint unsigned random_state;
+
+    // Locators from 13 up have a top byte of their own and random bits below their length.
+    // They exist only when the block is built with 14 or more. The second plan inverts the
+    // low six bits of every length and moves every base from mostly ones to mostly zeros.
+    int high_first = 13;
+    int high_last = 12;
+    logic [63:0] high_prefix [64];
+    int high_length [64];
+    int high_base [64];
+
+    function void plan_high_locators(int count, int plan);
+      int length;
+      high_last = count - 1;
+      for (int n = high_first; n <= high_last; n++) begin
+        length = 9 + 3 * (n - high_first) % 56;
+        if (plan == 1)
+          length = length ^ 63;
+        high_length[n] = length < 9 ? 64 : length;
+        high_base[n] = plan == 1 ? 'h040 + n : 'h7ff - n;
+        high_prefix[n] = {8'(n), 8'h2a, 48'(random64())};
+      end
+    endfunction
+
+    // An address on a high locator with random bits after it, or one that differs in the
+    // last bit of the locator.
+    function logic [127:0] high_address(int n, bit flip_last);
+      logic [127:0] mask = ~(128'h0) << (128 - high_length[n]);
+      logic [127:0] value = ({high_prefix[n], 64'h0} & mask) | (random128() & ~mask);
+      if (flip_last)
+        value[128 - high_length[n]] = ~value[128 - high_length[n]];
+      return value;
+    endfunction
+
+    function logic [127:0] some_high_address();
+      if (high_last < high_first)
+        return transit_address();
+      return high_address(high_first + random_below(high_last - high_first + 1), chance(25));
+    endfunction
+
+    function new(int seed);
+      random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'hbf58_476d_1ce4_e5b9);
+      if (random_state == 0)
+        random_state = 1;
+    endfunction
+
+    function longint unsigned random64();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 7;
+      random_state ^= random_state << 17;
+      return random_state;
+    endfunction
+
+    function int random_below(int limit);
+      return int'(random64() % longint'(limit));
+    endfunction
+
+    function bit chance(int percent);
+      return random_below(100) < percent;
+    endfunction
+
+    function logic [127:0] random128();
+      return {random64(), random64()};
+    endfunction
+
+    // SID ADDRESSES
+    function logic [127:0] main_sid(logic [7:0] function_value);
+      return {MAIN_BLOCK, function_value, 8'(random64()), 64'(random64())};
+    endfunction
+
+    function logic [127:0] main_sid_exact(logic [7:0] function_value);
+      return {MAIN_BLOCK, function_value, 72'h0};
+    endfunction
+
+    function logic [127:0] csid(logic [15:0] first, logic [15:0] second = 16'h0, logic [15:0] third = 16'h0,
+                                logic [15:0] fourth = 16'h0, logic [15:0] fifth = 16'h0);
+      return {CSID_BLOCK, first, second, third, fourth, fifth};
+    endfunction
+
+    function logic [127:0] transit_address();
+      return {16'h3fff, 112'(random128())};
+    endfunction
+
+    // HEADER WINDOWS
+    function logic [511:0] window(logic [127:0] destination, logic [7:0] segments_left, logic [7:0] hop_limit,
+                                  logic [127:0] next_segment, logic [7:0] srh_next_header = 8'd41);
+      logic [511:0] value;
+      value[511:480] = {4'h6, 28'(random64())};
+      value[479:464] = 16'(random64());
+      value[463:456] = 8'd43;
+      value[455:448] = hop_limit;
+      value[447:320] = random128();
+      value[319:192] = destination;
+      value[191:184] = srh_next_header;
+      value[183:176] = 8'(2 + random_below(30));
+      value[175:168] = 8'd4;
+      value[167:160] = segments_left;
+      value[159:152] = 8'(random64());
+      value[151:144] = 8'(random64());
+      value[143:128] = 16'(random64());
+      value[127:0] = next_segment;
+      return value;
+    endfunction
+
+    function logic [7:0] some_hop_limit();
+      return 8'(4 + random_below(252));
+    endfunction
+
+    function logic [7:0] some_segments_left();
+      return 8'(1 + random_below(6));
+    endfunction
+
+    // Every kind reaches only entries that the standard configuration writes.
+    function logic [511:0] behavior_window(int kind);
+      logic [511:0] value;
+      logic [7:0] hop = some_hop_limit();
+      logic [7:0] left = some_segments_left();
+      case (kind)
+        // End, next segment not local
+        0: value = window(main_sid(8'h01), left, hop, transit_address());
+        // End, then End.X finds the segment used
+        1: value = window(main_sid(8'h01), left, hop, main_sid(8'h02));
+        // End, then compressed End, then End.X finds the segment used
+        2: value = window(main_sid(8'h01), left, hop, csid(16'h0011, 16'h0012));
+        // End.X
+        3: value = window(main_sid(8'h02), left, hop, random128());
+        // End.T
+        4: value = window(main_sid(8'h03), left, hop, random128());
+        // End with SL 0
+        5: value = window(main_sid(8'h01), 8'd0, hop, random128());
+        6: begin  // End with routing type 3
+          value = window(main_sid(8'h01), 8'd0, hop, random128());
+          value[175:168] = 8'd3;
+        end
+        // End with HL 1
+        7: value = window(main_sid(8'h01), left, 8'd1, transit_address());
+        // End with HL 0
+        8: value = window(main_sid(8'h01), left, 8'd0, transit_address());
+        // End.X with HL 1
+        9: value = window(main_sid(8'h02), left, 8'd1, random128());
+        10: begin  // End.T with routing type 0 and SL 0
+          value = window(main_sid(8'h03), 8'd0, hop, random128());
+          value[175:168] = 8'd0;
+        end
+        // End.DT4
+        11: value = window(main_sid(8'h04), 8'd0, hop, random128(), 8'd4);
+        // End.DT4 with NH 41
+        12: value = window(main_sid(8'h04), 8'd0, hop, random128(), 8'd41);
+        // End.DT4 with SL 1
+        13: value = window(main_sid(8'h04), 8'd1, hop, random128(), 8'd4);
+        14: begin  // End.DT4 with routing type 2
+          value = window(main_sid(8'h04), 8'd0, hop, random128(), 8'd4);
+          value[175:168] = 8'd2;
+        end
+        // End.DT6
+        15: value = window(main_sid(8'h05), 8'd0, hop, random128(), 8'd41);
+        // End.DT6 with NH 4
+        16: value = window(main_sid(8'h05), 8'd0, hop, random128(), 8'd4);
+        // End.DX4
+        17: value = window(main_sid(8'h06), 8'd0, hop, random128(), 8'd4);
+        // End.DX6
+        18: value = window(main_sid(8'h07), 8'd0, hop, random128(), 8'd41);
+        // End.DX6 with NH 4
+        19: value = window(main_sid(8'h07), 8'd0, hop, random128(), 8'd4);
+        // End.B6.Encaps.Red, SID1 not local
+        20: value = window(main_sid(8'h08), left, hop, random128());
+        // End.B6.Encaps.Red with SL 0
+        21: value = window(main_sid(8'h08), 8'd0, hop, random128());
+        // End.B6.Encaps.Red with HL 1
+        22: value = window(main_sid(8'h08), left, 8'd1, random128());
+        23: begin  // End.B6.Encaps.Red with routing type 5
+          value = window(main_sid(8'h08), left, hop, random128());
+          value[175:168] = 8'd5;
+        end
+        // push, then End.X on SID1
+        24: value = window(main_sid(8'h09), left, 8'(10 + random_below(200)), random128());
+        // push, then End.X with HL 1
+        25: value = window(main_sid(8'h09), left, 8'd2, random128());
+        // push, End on SID1, End.X finds the segment used
+        26: value = window(main_sid(8'h0a), left, 8'(10 + random_below(200)), random128());
+        // push, then compressed Ends to the pass limit
+        27: value = window(main_sid(8'h0b), left, 8'(10 + random_below(200)), random128());
+        // push, then End.DT6 on the pushed header
+        28: value = window(main_sid(8'h0c), left, hop, random128());
+        // push, then a second push
+        29: value = window(main_sid(8'h0d), left, hop, random128());
+        // compressed Ends to the pass limit
+        30: value = window(csid(16'h0011, 16'h0014, 16'h0011, 16'h0014), left, 8'(4 + random_below(200)), random128());
+        // compressed End, then End.DT6
+        31: value = window(csid(16'h0011, 16'h0015), 8'd0, 8'(4 + random_below(200)), random128(), 8'd41);
+        // compressed End with a zero argument
+        32: value = window(csid(16'h0011), left, hop, transit_address());
+        // compressed End.X
+        33: value = window(csid(16'h0012, 16'h00ab), left, hop, random128());
+        // compressed End.T, new DA local
+        34: value = window(csid(16'h0013, 16'h0011), left, hop, random128());
+        // compressed End with HL 1
+        35: value = window(csid(16'h0011, 16'h0012), left, 8'd1, random128());
+        // compressed End with SL 0, new DA on the /1 locator
+        36: value = window(csid(16'h0011, 16'h0099), 8'd0, hop, random128());
+        // compressed End under the /48 locator
+        37: value = window({MAIN_BLOCK, 8'h14, 8'h00, 64'h0}, left, hop, random128());
+        // End.DT4 entry with the flavor bit
+        38: value = window(main_sid(8'h17), 8'd0, hop, random128(), 8'd4);
+        // transit
+        39: value = window(transit_address(), left, hop, random128());
+        // entry not valid
+        40: value = window(main_sid(8'h10), left, hop, random128());
+        // locator 6 not valid, locator 7 matches
+        41: value = window({64'h2001_0db8_00b0_1000, 64'(random64())}, left, hop, random128());
+        // code 0
+        42: value = window(main_sid(8'h11), left, hop, random128());
+        // code 9
+        43: value = window(main_sid(8'h12), left, hop, random128());
+        // code 15 with the flavor bit
+        44: value = window(main_sid(8'h13), left, hop, random128());
+        // base not aligned, function 1
+        45: value = window({64'h2001_0db8_00d0_4000, 64'(random64())}, left, hop, random128());
+        // base not aligned, function 3
+        46: value = window({64'h2001_0db8_00d0_c000, 64'(random64())}, left, hop, random128());
+        // /64 locator with 11 function bits
+        47: value = window({64'h2001_0db8_00e0_0001, 16'habc0, 48'(random64())}, 8'd0, hop, random128(), 8'd4);
+        // /32 locator
+        48: value = window({64'h2001_0db8_c000_0000, 64'(random64())}, left, hop, random128());
+        // /1 locator, End
+        49: value = window({16'h9000, 112'(random128())}, left, hop, transit_address());
+        // /1 locator, End.X
+        50: value = window({16'hf000, 112'(random128())}, left, hop, random128());
+        // End.X argument with high bits set
+        51: value = window(main_sid(8'h19), left, hop, random128());
+        // End.T in table ffffffff
+        52: value = window(main_sid(8'h1a), left, hop, random128());
+        // End.DX6 on adjacency 255
+        53: value = window(main_sid(8'h1b), 8'd0, hop, random128(), 8'd41);
+        // End, then End finds the segment used
+        54: value = window(main_sid(8'h01), left, hop, main_sid(8'h01));
+        // End, then End.DT6
+        55: value = window(main_sid(8'h01), 8'd1, hop, main_sid(8'h05), 8'd41);
+        // End, then a push after the first pass
+        56: value = window(main_sid(8'h01), left, hop, main_sid(8'h08));
+        // End, then an entry not valid
+        57: value = window(main_sid(8'h01), left, hop, main_sid(8'h10));
+        // End, then code 9
+        58: value = window(main_sid(8'h01), left, hop, main_sid(8'h12));
+        59: begin  // End.DT6 with extension length 200
+          value = window(main_sid(8'h05), 8'd0, hop, random128(), 8'd41);
+          value[183:176] = 8'd200;
+        end
+        // End with SL 255 and HL 255
+        60: value = window(main_sid(8'h01), 8'd255, 8'd255, transit_address());
+        61: begin  // push with payload length fff0
+          value = window(main_sid(8'h08), left, hop, random128());
+          value[479:464] = 16'hfff0;
+        end
+        // End.B6.Encaps.Red entry not valid
+        62: value = window(main_sid(8'h18), left, hop, random128());
+        // compressed End.X under the /48 locator
+        63: value = window({MAIN_BLOCK, 8'h15, 8'h00, 64'h0}, left, hop, random128());
+        // compressed End.T under the /48 locator
+        64: value = window({MAIN_BLOCK, 8'h16, 8'h00, 64'h1}, left, hop, random128());
+        // End on locator 7
+        65: value = window({64'h2001_0db8_00b0_0000, 64'(random64())}, left, hop, transit_address());
+        // compressed End, then compressed End.X
+        66: value = window(csid(16'h0014, 16'h0012, 16'h0000, 16'h0001), left, hop, random128());
+        // push with HL 2
+        67: value = window(main_sid(8'h08), 8'd1, 8'd2, random128());
+        // compressed End.X with a zero argument
+        68: value = window(csid(16'h0012), left, hop, random128());
+        // high locator, at the edges of its length
+        69: value = window(some_high_address(), left, hop, random128());
+        // End, then a high locator for the next pass
+        default: value = window(main_sid(8'h01), left, hop, some_high_address());
+      endcase
+      return value;
+    endfunction
+
+    // Four-instruction behaviors that leave after one pass.
+    function logic [511:0] workload_window();
+      case (random_below(4))
+        0: return window(main_sid(8'(8'h20 + random_below(16))), some_segments_left(), some_hop_limit(), random128());
+        1: return window(main_sid(8'(8'h30 + random_below(8))), some_segments_left(), some_hop_limit(), random128());
+        2: return window(main_sid(8'h01), some_segments_left(), some_hop_limit(), transit_address());
+        default: return window(main_sid(8'(8'h38 + random_below(4))), some_segments_left(), some_hop_limit(), random128());
+      endcase
+    endfunction
+
+    // Header fields varied at random around a kind, for the random runs.
+    function logic [511:0] varied_window();
+      logic [511:0] value = behavior_window(random_below(KINDS));
+      if (chance(15))
+        value[455:448] = 8'(random_below(4));
+      if (chance(15))
+        value[167:160] = 8'(random_below(3));
+      if (chance(10))
+        value[175:168] = 8'(random_below(6));
+      if (chance(10))
+        value[191:184] = chance(50) ? 8'd4 : 8'd41;
+      return value;
+    endfunction
+
+  endclass
+
+endpackage
+
+module tuatara_npe_tb;
+
+  import npe_model_pkg::*;
+  import npe_stimulus_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [15:0] ADDRESS_CTRL = 16'h0000;
+  localparam logic [15:0] ADDRESS_STATUS = 16'h0004;
+  localparam logic [15:0] ADDRESS_VERSION = 16'h0008;
+  localparam logic [15:0] ADDRESS_LOCATORS = 16'h000C;
+  localparam logic [15:0] ADDRESS_SRCADDR = 16'h0010;
+  localparam logic [15:0] ADDRESS_LOCATOR = 16'h0100;
+  localparam logic [15:0] ADDRESS_FUNCTION = 16'h4000;
+  localparam logic [15:0] ADDRESS_UCODE = 16'h8000;
+  localparam logic [15:0] ADDRESS_ADJACENCY = 16'h9000;
+  localparam logic [15:0] ADDRESS_POLICY = 16'hA000;
+  localparam logic [31:0] VERSION_VALUE = 32'h4E50_0100;
+
+  localparam int RESP_OKAY = 0;
+  localparam int RESP_SLVERR = 2;
+  localparam int RESP_DECERR = 3;
+  localparam int RESP_LOST = -1;
+
+  // SPARE ENTRIES
+  localparam int SPARE_FUNCTION = 1900;
+  localparam int SPARE_ADJACENCY = 200;
+  localparam int SPARE_POLICY = 200;
+
+  // PORTS
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_clk_en = 1'b0;
+  logic hdr_valid = 1'b0;
+  logic hdr_ready;
+  logic [511:0] hdr_window = '0;
+  logic [63:0] hdr_meta = '0;
+  logic res_valid;
+  logic res_ready = 1'b0;
+  logic [511:0] res_window;
+  logic [31:0] res_desc;
+  logic [95:0] res_fwd;
+  logic [63:0] res_meta;
+  logic s_axi_aresetn = 1'b0;
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [15:0] s_axi_awaddr = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [15:0] s_axi_araddr = '0;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  tuatara_npe dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .axi_clk_en(axi_clk_en),
+    .hdr_valid(hdr_valid),
+    .hdr_ready(hdr_ready),
+    .hdr_window(hdr_window),
+    .hdr_meta(hdr_meta),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .res_window(res_window),
+    .res_desc(res_desc),
+    .res_fwd(res_fwd),
+    .res_meta(res_meta),
+    .s_axi_aresetn(s_axi_aresetn),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN STATE
+  string test_name;
+  int seed;
+  real period_ns;
+  int failures = 0;
+  longint edge_number = 0;            // clk rising edges since time zero
+  npe_stimulus stimulus;
+  npe_model model;
+  npe_model variant;                  // second acceptable table state while an entry flips
+  int variant_hits [2];
+  logic [63:0] ucode_image [256];
+  int locator_count = 16;
+  int spare_locator = 12;             // the highest entry when fewer than 13 are built
+
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL at %0.3f ns, edge %0d: %s", $realtime, edge_number, message);
+    $error("%s", message);
+  endfunction
+
+  // RANDOM NUMBERS
+  function automatic longint unsigned random64();
+    return stimulus.random64();
+  endfunction
+
+  function automatic int random_below(int limit);
+    return stimulus.random_below(limit);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return stimulus.chance(percent);
+  endfunction
+
+  function automatic logic [127:0] random128();
+    return stimulus.random128();
+  endfunction
+
+  // CLOCK AND AXI PHASE
+  initial begin
+    int period_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    period_ps = int'(period_ns * 1000.0 + 0.5);
+    forever begin
+      #((period_ps - period_ps / 2) / 1000.0) clk = 1'b1;
+      #((period_ps / 2) / 1000.0) clk = 1'b0;
+    end
+  end
+
+  // The clock controller divides clk by two, and axi_clk_en is high in the cycle that ends on
+  // a rising edge of its AXI clock. It runs through both resets.
+  always @(negedge clk)
+    axi_clk_en <= ~axi_clk_en;
+
+  logic chip_axi_clk = 1'b0;
+  always @(posedge clk)
+    chip_axi_clk <= axi_clk_en;
+
+  task automatic next_cycle();
+    @(negedge clk);
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // Returns just after an AXI edge, where AXI inputs may change.
+  task automatic next_axi_cycle();
+    do
+      @(negedge clk);
+    while (!chip_axi_clk);
+  endtask
+
+  // HEADERS AND EXPECTED RESULTS
+  typedef struct {
+    logic [511:0] window;
+    logic [63:0] meta;
+  } header_t;
+
+  typedef struct {
+    logic [511:0] received;
+    npe_result_t first;
+    npe_result_t second;
+    int candidates;
+    longint accept_edge;
+    longint order;
+  } expectation_t;
+
+  header_t header_queue [$];
+  expectation_t expected [logic [63:0]];
+  longint meta_counter = 0;
+  longint headers_accepted = 0;
+  longint results_delivered = 0;
+  longint headers_lost = 0;
+  longint last_delivered_order = -1;
+  longint delivery_edges [$];
+  longint last_accept_edge = 0;
+  longint last_result_rise_edge = 0;
+  int offer_percent = 100;
+  int ready_percent = 100;
+  bit ready_toggle = 1'b0;
+  bit check_order = 1'b0;
+  bit progress_watch = 1'b1;
+  int action_count [16];
+  int pass_count [4];
+  int drop_code_count [256];
+
+  function automatic logic [63:0] next_meta();
+    meta_counter++;
+    return {32'(random64()), 32'(meta_counter)};
+  endfunction
+
+  function automatic void queue_header(logic [511:0] window, logic [63:0] meta = next_meta());
+    header_t header;
+    header.window = window;
+    header.meta = meta;
+    header_queue.push_back(header);
+  endfunction
+
+  function automatic void expect_result(header_t header);
+    expectation_t expectation;
+    expectation.received = header.window;
+    expectation.first = model.run(header.window, header.meta);
+    expectation.candidates = 1;
+    if (model.problem != "") begin
+      fail({"test setup: ", model.problem});
+      model.problem = "";
+    end
+    if (variant != null) begin
+      expectation.second = variant.run(header.window, header.meta);
+      expectation.candidates = 2;
+    end
+    expectation.accept_edge = edge_number;
+    expectation.order = headers_accepted;
+    if (expected.exists(header.meta))
+      fail($sformatf("test setup: metadata %h is already in flight", header.meta));
+    expected[header.meta] = expectation;
+  endfunction
+
+  function automatic void check_result();
+    npe_result_t seen;
+    expectation_t expectation;
+    seen.window = res_window;
+    seen.desc = res_desc;
+    seen.fwd = res_fwd;
+    seen.meta = res_meta;
+    if (!expected.exists(res_meta)) begin
+      fail($sformatf("result with metadata %h matches no header in flight: %s", res_meta, describe_result(seen)));
+      return;
+    end
+    expectation = expected[res_meta];
+    expected.delete(res_meta);
+    results_delivered++;
+    delivery_edges.push_back(edge_number);
+    action_count[seen.fwd[95:92]]++;
+    pass_count[seen.desc[26:25]]++;
+    if (seen.fwd[95:92] == ACTION_DROP || seen.fwd[95:92] == ACTION_REPARSE)
+      drop_code_count[seen.fwd[91:84]]++;
+
+    if (seen == expectation.first) begin
+      variant_hits[0]++;
+    end else if (expectation.candidates == 2 && seen == expectation.second) begin
+      variant_hits[1]++;
+    end else begin
+      $display("  expected %s", describe_result(expectation.first));
+      if (expectation.candidates == 2)
+        $display("  or       %s", describe_result(expectation.second));
+      $display("  seen     %s", describe_result(seen));
+      $display("  header   %h", expectation.received);
+      if (seen.window != expectation.first.window)
+        $display("  window expected %h\n         seen     %h", expectation.first.window, seen.window);
+      fail($sformatf("result for metadata %h (header taken at edge %0d) differs from the model", res_meta, expectation.accept_edge));
+    end
+
+    if (check_order) begin
+      if (expectation.order < last_delivered_order)
+        fail($sformatf("result for metadata %h left ahead of an older header on the same lane", res_meta));
+    end
+    last_delivered_order = expectation.order;
+  endfunction
+
+  // CORE PORT DRIVER
+  // Inputs change at the falling edge, so every simulator samples them clear of the rising edge.
+  always @(negedge clk) begin
+    if (header_queue.size() > 0 && chance(offer_percent)) begin
+      hdr_valid = 1'b1;
+      hdr_window = header_queue[0].window;
+      hdr_meta = header_queue[0].meta;
+    end else begin
+      hdr_valid = 1'b0;
+      hdr_window = {random128(), random128(), random128(), random128()};
+      hdr_meta = random64();
+    end
+
+    if (ready_toggle)
+      res_ready = !res_ready;
+    else
+      res_ready = chance(ready_percent);
+  end
+
+  // CORE PORT MONITOR
+  bit core_reset_active = 1'b0;
+  bit core_reset_seen = 1'b0;
+  longint core_reset_edge = -100;
+  longint core_reset_axi_edge = -100;
+  longint core_release_edge = -100;
+  longint first_accept_after_reset = -1;
+  bit previous_result_pending = 1'b0;
+  npe_result_t previous_result;
+  bit previous_res_valid = 1'b0;
+  int ready_cycles_without_result = 0;
+  bit over_credit_reported = 1'b0;
+
+  function automatic void monitor_core();
+    bit header_taken;
+    bit result_taken;
+    bit reset_starts;
+    npe_result_t now;
+    header_t header;
+
+    header_taken = hdr_valid && hdr_ready;
+    result_taken = res_valid && res_ready;
+    now.window = res_window;
+    now.desc = res_desc;
+    now.fwd = res_fwd;
+    now.meta = res_meta;
+    reset_starts = !rst_n && !core_reset_active;
+
+    if (core_reset_seen && edge_number > core_reset_edge && ($isunknown(hdr_ready) || $isunknown(res_valid)))
+      fail("hdr_ready or res_valid is unknown");
+
+    // reset edge table
+    if (core_reset_seen) begin
+      if ((core_reset_active || edge_number <= core_release_edge + 2) && edge_number > core_reset_edge) begin
+        if (hdr_ready)
+          fail($sformatf("hdr_ready high %0d edges after the core reset started", edge_number - core_reset_edge));
+        if (res_valid)
+          fail($sformatf("res_valid high %0d edges after the core reset started", edge_number - core_reset_edge));
+      end
+      if (!core_reset_active && edge_number == core_release_edge + 3 && !hdr_ready && rst_n)
+        fail("hdr_ready did not rise two edges after the core reset released");
+    end
+
+    // held result
+    if (previous_result_pending) begin
+      if (!res_valid)
+        fail("res_valid fell before its result was taken");
+      else if (now != previous_result)
+        fail("result data changed while res_valid was held");
+    end
+    previous_result_pending = res_valid && !res_ready && rst_n;
+    previous_result = now;
+    if (res_valid && !previous_res_valid)
+      last_result_rise_edge = edge_number - 1;
+    previous_res_valid = res_valid;
+
+    // transfers
+    if (result_taken)
+      check_result();
+
+    if (header_taken) begin
+      if (header_queue.size() == 0) begin
+        fail("hdr_ready taken with no header queued");
+      end else begin
+        header = header_queue.pop_front();
+        if (header.meta !== hdr_meta)
+          fail("test setup: offered header is not the queue head");
+        last_accept_edge = edge_number;
+        if (reset_starts) begin
+          headers_lost++;
+        end else begin
+          expect_result(header);
+          headers_accepted++;
+        end
+      end
+    end
+
+    if (reset_starts) begin
+      core_reset_active = 1'b1;
+      core_reset_seen = 1'b1;
+      core_reset_edge = edge_number;
+      core_reset_axi_edge = axi_clk_en ? edge_number : edge_number + 1;
+      headers_lost += expected.size();
+      expected.delete();
+      model.source_address = '0;
+      if (variant != null)
+        variant.source_address = '0;
+      ready_cycles_without_result = 0;
+    end else if (rst_n && core_reset_active) begin
+      core_reset_active = 1'b0;
+      core_release_edge = edge_number;
+      first_accept_after_reset = -1;
+    end
+
+    // credits
+    if (expected.size() > 64 && !over_credit_reported) begin
+      fail($sformatf("%0d headers are in the block", expected.size()));
+      over_credit_reported = 1'b1;
+    end
+
+    // progress
+    if (result_taken || expected.size() == 0 || !progress_watch || core_reset_active)
+      ready_cycles_without_result = 0;
+    else if (res_ready)
+      ready_cycles_without_result++;
+    if (ready_cycles_without_result > 1500) begin
+      fail($sformatf("no result for 1500 ready cycles with %0d headers in the block", expected.size()));
+      ready_cycles_without_result = 0;
+    end
+  endfunction
+
+  // AXI MONITOR
+  typedef struct {
+    bit write;
+    logic [15:0] address;
+    longint accept_edge;
+    bit storm;
+    logic [31:0] storm_data;
+  } access_t;
+
+  typedef struct {
+    int response;
+    logic [31:0] data;
+  } response_t;
+
+  access_t axi_pending [$];
+  response_t write_responses [$];
+  response_t read_responses [$];
+  longint write_accepts = 0;
+  longint read_accepts = 0;
+  longint axi_epoch = 0;
+  bit axi_reset_active = 1'b0;
+  bit axi_reset_seen = 1'b0;
+  longint axi_reset_edge = -100;
+  longint axi_release_edge = -100;
+  longint previous_axi_clk_edge = 0;
+  longint b_offer_edge = 0;
+  longint r_offer_edge = 0;
+  bit previous_bvalid = 1'b0;
+  bit previous_rvalid = 1'b0;
+  bit storm_active = 1'b0;
+  logic [31:0] storm_read_data = VERSION_VALUE;
+  logic [40:0] axi_outputs_before = '0;
+  bit previous_edge_axi = 1'b0;
+  int storm_responses = 0;
+
+  function automatic void check_response(access_t access, int response, logic [31:0] data, longint offer_edge);
+    bit reset_between;
+    reset_between = access.accept_edge <= core_reset_axi_edge && offer_edge > core_reset_edge;
+    if (reset_between) begin
+      if (response != RESP_SLVERR)
+        fail($sformatf("access to %h taken before the core reset at edge %0d answered %0d after it, not SLVERR",
+                       access.address, core_reset_edge, response));
+      if (!access.write && data != '0)
+        fail($sformatf("read of %h cut by the core reset returned %h, not zero", access.address, data));
+    end else if (access.storm) begin
+      if (response != RESP_OKAY)
+        fail($sformatf("storm access to %h answered %0d", access.address, response));
+      if (!access.write && data != access.storm_data)
+        fail($sformatf("storm read of %h returned %h, expected %h", access.address, data, access.storm_data));
+    end
+  endfunction
+
+  function automatic void monitor_axi();
+    logic [40:0] outputs_now;
+    bit write_taken;
+    bit read_taken;
+    bit b_taken;
+    bit r_taken;
+    response_t response;
+    access_t access;
+
+    outputs_now = {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_bresp, s_axi_rvalid, s_axi_rresp, s_axi_rdata};
+    if (axi_reset_seen && edge_number > axi_reset_edge + 4 && outputs_now !== axi_outputs_before && !previous_edge_axi)
+      fail($sformatf("AXI outputs changed at clk edge %0d, which is not an edge of the AXI clock", edge_number - 1));
+    axi_outputs_before = outputs_now;
+    previous_edge_axi = axi_clk_en;
+    if (!axi_clk_en)
+      return;
+
+    if (axi_reset_seen && edge_number > axi_reset_edge + 4 &&
+        $isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
+      fail("an AXI ready or valid output is unknown");
+
+    write_taken = s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready;
+    read_taken = s_axi_arvalid && s_axi_arready;
+    b_taken = s_axi_bvalid && s_axi_bready;
+    r_taken = s_axi_rvalid && s_axi_rready;
+    if (s_axi_bvalid && !previous_bvalid)
+      b_offer_edge = previous_axi_clk_edge;
+    if (s_axi_rvalid && !previous_rvalid)
+      r_offer_edge = previous_axi_clk_edge;
+    previous_bvalid = s_axi_bvalid;
+    previous_rvalid = s_axi_rvalid;
+    previous_axi_clk_edge = edge_number;
+
+    if (axi_reset_seen && s_axi_awready !== s_axi_wready)
+      fail("awready and wready differ");
+    if (axi_reset_seen && s_axi_awready && !(s_axi_awvalid && s_axi_wvalid))
+      fail("awready is high without both write channels valid");
+
+    // slave reset edge table
+    if (!s_axi_aresetn && !axi_reset_active) begin
+      axi_reset_active = 1'b1;
+      axi_reset_seen = 1'b1;
+      axi_reset_edge = edge_number;
+      axi_epoch++;
+      axi_pending.delete();
+      return;
+    end
+    if (s_axi_aresetn && axi_reset_active) begin
+      axi_reset_active = 1'b0;
+      axi_release_edge = edge_number;
+      first_accept_after_reset = -1;
+    end
+    if (axi_reset_seen && edge_number > axi_reset_edge && (axi_reset_active || edge_number <= axi_release_edge + 2)) begin
+      if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
+        fail($sformatf("AXI ready or valid high %0d AXI edges into the slave reset", (edge_number - axi_reset_edge) / 2));
+      return;
+    end
+    if (!axi_reset_seen)
+      return;
+
+    // responses
+    if (b_taken) begin
+      if (axi_pending.size() == 0 || !axi_pending[0].write) begin
+        fail("write response with no write outstanding");
+      end else begin
+        access = axi_pending.pop_front();
+        check_response(access, int'(s_axi_bresp), '0, b_offer_edge);
+        response.response = int'(s_axi_bresp);
+        response.data = '0;
+        if (access.storm)
+          storm_responses++;
+        else
+          write_responses.push_back(response);
+      end
+    end
+    if (r_taken) begin
+      if (axi_pending.size() == 0 || axi_pending[0].write) begin
+        fail("read response with no read outstanding");
+      end else begin
+        access = axi_pending.pop_front();
+        check_response(access, int'(s_axi_rresp), s_axi_rdata, r_offer_edge);
+        response.response = int'(s_axi_rresp);
+        response.data = s_axi_rdata;
+        if (access.storm)
+          storm_responses++;
+        else
+          read_responses.push_back(response);
+      end
+    end
+
+    // addresses
+    if (write_taken && read_taken)
+      fail("a read and a write were taken at one AXI edge");
+    if ((write_taken || read_taken) && axi_pending.size() != 0)
+      fail("an address was taken while another access was unanswered");
+    if ((write_taken || read_taken) && core_reset_seen && edge_number > core_reset_axi_edge &&
+        (core_reset_active || edge_number <= core_release_edge + 1))
+      fail($sformatf("an AXI address was taken %0d edges into the core reset", edge_number - core_reset_edge));
+    if (write_taken || read_taken) begin
+      access.write = write_taken;
+      access.address = write_taken ? s_axi_awaddr : s_axi_araddr;
+      access.accept_edge = edge_number;
+      access.storm = storm_active;
+      access.storm_data = storm_read_data;
+      axi_pending.push_back(access);
+      if (first_accept_after_reset < 0)
+        first_accept_after_reset = edge_number;
+    end
+    if (write_taken)
+      write_accepts++;
+    if (read_taken)
+      read_accepts++;
+  endfunction
+
+  always @(posedge clk) begin
+    edge_number = edge_number + 1;
+    monitor_core();
+    monitor_axi();
+  end
+
+  // AXI MASTER
+  // One process serves each channel from a queue, so the tasks that tests call stay small.
+  typedef struct {
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    int lag;                          // AXI cycles by which wvalid follows awvalid, or leads it when negative
+    longint ticket;
+  } request_t;
+
+  request_t write_requests [$];
+  request_t read_requests [$];
+  longint write_tickets = 0;
+  longint read_tickets = 0;
+  longint writes_served = 0;
+  longint reads_served = 0;
+  int write_result [longint];
+  int read_result [longint];
+  logic [31:0] read_result_data [longint];
+  bit write_busy = 1'b0;
+  bit read_busy = 1'b0;
+  bit storm_requested = 1'b0;
+  int axi_ready_percent = 100;
+
+  always @(negedge clk)
+    if (chip_axi_clk && !storm_active) begin
+      s_axi_bready = chance(axi_ready_percent);
+      s_axi_rready = chance(axi_ready_percent);
+    end
+
+  initial begin
+    request_t request;
+    longint start;
+    longint epoch;
+    int waited;
+    response_t answer;
+    forever begin
+      next_axi_cycle();
+      if (write_requests.size() != 0 && !storm_requested) begin
+        write_busy = 1'b1;
+        request = write_requests.pop_front();
+        start = write_accepts;
+        epoch = axi_epoch;
+        s_axi_awaddr = request.address;
+        s_axi_wdata = request.data;
+        s_axi_wstrb = request.strobe;
+        s_axi_awvalid = request.lag >= 0;
+        s_axi_wvalid = request.lag <= 0;
+        waited = 0;
+        while (write_accepts == start && epoch == axi_epoch && waited < 10000) begin
+          next_axi_cycle();
+          waited++;
+          if (waited >= request.lag && waited >= -request.lag) begin
+            s_axi_awvalid = 1'b1;
+            s_axi_wvalid = 1'b1;
+          end
+        end
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_awaddr = 16'(random64());
+        s_axi_wdata = 32'(random64());
+        while (write_responses.size() == 0 && epoch == axi_epoch && waited < 10000) begin
+          next_axi_cycle();
+          waited++;
+        end
+        if (waited >= 10000)
+          fail($sformatf("AXI write to %h not answered", request.address));
+        if (write_responses.size() > 0 && epoch == axi_epoch) begin
+          answer = write_responses.pop_front();
+          write_result[request.ticket] = answer.response;
+        end else begin
+          write_result[request.ticket] = RESP_LOST;
+        end
+        writes_served++;
+        write_busy = 1'b0;
+      end
+    end
+  end
+
+  initial begin
+    request_t request;
+    longint start;
+    longint epoch;
+    int waited;
+    response_t answer;
+    forever begin
+      next_axi_cycle();
+      if (read_requests.size() != 0 && !storm_requested) begin
+        read_busy = 1'b1;
+        request = read_requests.pop_front();
+        start = read_accepts;
+        epoch = axi_epoch;
+        s_axi_araddr = request.address;
+        s_axi_arvalid = 1'b1;
+        waited = 0;
+        while (read_accepts == start && epoch == axi_epoch && waited < 20000) begin
+          next_cycle();
+          waited++;
+        end
+        s_axi_arvalid = 1'b0;
+        s_axi_araddr = 16'(random64());
+        while (read_responses.size() == 0 && epoch == axi_epoch && waited < 20000) begin
+          next_cycle();
+          waited++;
+        end
+        if (waited >= 20000)
+          fail($sformatf("AXI read of %h not answered", request.address));
+        if (read_responses.size() > 0 && epoch == axi_epoch) begin
+          answer = read_responses.pop_front();
+          read_result[request.ticket] = answer.response;
+          read_result_data[request.ticket] = answer.data;
+        end else begin
+          read_result[request.ticket] = RESP_LOST;
+          read_result_data[request.ticket] = '0;
+        end
+        reads_served++;
+        read_busy = 1'b0;
+      end
+    end
+  end
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe, output int response,
+                           input int lag = 0);
+    request_t request;
+    request.address = address;
+    request.data = data;
+    request.strobe = strobe;
+    request.lag = lag;
+    request.ticket = write_tickets++;
+    write_requests.push_back(request);
+    while (writes_served <= request.ticket)
+      next_cycle();
+    response = write_result[request.ticket];
+    write_result.delete(request.ticket);
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output int response);
+    request_t request;
+    request.address = address;
+    request.data = '0;
+    request.strobe = '0;
+    request.lag = 0;
+    request.ticket = read_tickets++;
+    read_requests.push_back(request);
+    while (reads_served <= request.ticket)
+      next_cycle();
+    response = read_result[request.ticket];
+    data = read_result_data[request.ticket];
+    read_result.delete(request.ticket);
+    read_result_data.delete(request.ticket);
+  endtask
+
+  task automatic write_expect(logic [15:0] address, logic [31:0] data, int expected_response = RESP_OKAY, logic [3:0] strobe = 4'hf);
+    int response;
+    axi_write(address, data, strobe, response);
+    if (response != expected_response)
+      fail($sformatf("write of %h to %h answered %0d, expected %0d", data, address, response, expected_response));
+  endtask
+
+  task automatic read_expect(logic [15:0] address, logic [31:0] data, int expected_response = RESP_OKAY);
+    int response;
+    logic [31:0] seen;
+    axi_read(address, seen, response);
+    if (response != expected_response)
+      fail($sformatf("read of %h answered %0d, expected %0d", address, response, expected_response));
+    else if (response == RESP_OKAY && seen !== data)
+      fail($sformatf("read of %h returned %h, expected %h", address, seen, data));
+    else if (response == RESP_DECERR && seen !== '0)
+      fail($sformatf("read of unmapped %h returned %h, not zero", address, seen));
+  endtask
+
+  task automatic read_value(logic [15:0] address, output logic [31:0] data);
+    int response;
+    axi_read(address, data, response);
+    if (response != RESP_OKAY)
+      fail($sformatf("read of %h answered %0d", address, response));
+  endtask
+
+  // TABLE WRITES
+  // The model takes each entry when its highest word has been answered.
+  function automatic logic [15:0] locator_address(int n, int word);
+    return ADDRESS_LOCATOR + 16'(16 * n + 4 * word);
+  endfunction
+
+  function automatic logic [15:0] function_address(int index, int word);
+    return ADDRESS_FUNCTION + 16'(8 * index + 4 * word);
+  endfunction
+
+  function automatic logic [15:0] adjacency_address(int index, int word);
+    return ADDRESS_ADJACENCY + 16'(8 * index + 4 * word);
+  endfunction
+
+  function automatic logic [15:0] policy_address(int index, int word);
+    return ADDRESS_POLICY + 16'(32 * index + 4 * word);
+  endfunction
+
+  function automatic logic [15:0] ucode_address(int lane, int index, int word);
+    return ADDRESS_UCODE + 16'(2048 * lane + 8 * index + 4 * word);
+  endfunction
+
+  function automatic logic [31:0] locator_word2(int length, int fbits, int base, bit valid);
+    return {valid, 4'b0, 11'(base), 4'b0, 4'(fbits), 1'b0, 7'(length)};
+  endfunction
+
+  task automatic write_locator(int n, logic [63:0] prefix, int length, int fbits, int base, bit valid);
+    logic [31:0] word2 = locator_word2(length, fbits, base, valid);
+    write_expect(locator_address(n, 0), prefix[31:0]);
+    write_expect(locator_address(n, 1), prefix[63:32]);
+    write_expect(locator_address(n, 2), word2);
+    model.set_locator_words(n, prefix[31:0], prefix[63:32], word2);
+    if (variant != null)
+      variant.set_locator_words(n, prefix[31:0], prefix[63:32], word2);
+  endtask
+
+  task automatic write_function(int index, logic [38:0] entry);
+    write_expect(function_address(index, 0), entry[31:0]);
+    write_expect(function_address(index, 1), {25'h0, entry[38:32]});
+    model.set_function(index, entry);
+    if (variant != null)
+      variant.set_function(index, entry);
+  endtask
+
+  task automatic write_adjacency(int index, logic [63:0] entry);
+    write_expect(adjacency_address(index, 0), entry[31:0]);
+    write_expect(adjacency_address(index, 1), entry[63:32]);
+    model.set_adjacency(index, entry);
+    if (variant != null)
+      variant.set_adjacency(index, entry);
+  endtask
+
+  task automatic write_policy(int index, logic [255:0] entry);
+    for (int k = 0; k < 8; k++)
+      write_expect(policy_address(index, k), entry[32 * k +: 32]);
+    model.set_policy(index, entry);
+    if (variant != null)
+      variant.set_policy(index, entry);
+  endtask
+
+  task automatic write_source_address(logic [127:0] address);
+    for (int k = 0; k < 4; k++)
+      write_expect(ADDRESS_SRCADDR + 16'(4 * k), address[32 * k +: 32]);
+    model.source_address = address;
+    if (variant != null)
+      variant.source_address = address;
+  endtask
+
+  // TABLE READ-BACK
+  task automatic check_locator(int n);
+    for (int k = 0; k < 4; k++)
+      read_expect(locator_address(n, k), model.locator_word(n, k));
+  endtask
+
+  task automatic check_function(int index);
+    read_expect(function_address(index, 0), model.function_table[index][31:0]);
+    read_expect(function_address(index, 1), {25'h0, model.function_table[index][38:32]});
+  endtask
+
+  task automatic check_adjacency(int index);
+    read_expect(adjacency_address(index, 0), model.adjacency_table[index][31:0]);
+    read_expect(adjacency_address(index, 1), model.adjacency_table[index][63:32]);
+  endtask
+
+  task automatic check_policy(int index);
+    for (int k = 0; k < 8; k++)
+      read_expect(policy_address(index, k), model.policy_table[index][32 * k +: 32]);
+  endtask
+
+  task automatic check_source_address();
+    for (int k = 0; k < 4; k++)
+      read_expect(ADDRESS_SRCADDR + 16'(4 * k), model.source_address[32 * k +: 32]);
+  endtask
+
+  task automatic check_ucode(int lane, int index, logic [63:0] word);
+    read_expect(ucode_address(lane, index, 0), word[31:0]);
+    read_expect(ucode_address(lane, index, 1), word[63:32]);
+  endtask
+
+  // LANE CONTROL
+  task automatic wait_lanes_idle(logic [1:0] lanes);
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      read_value(ADDRESS_STATUS, status);
+      polls++;
+    end while ((status[1:0] & lanes) != lanes && polls < 200);
+    if (polls >= 200)
+      fail($sformatf("lanes %b never showed idle", lanes));
+  endtask
+
+  task automatic load_ucode();
+    write_expect(ADDRESS_CTRL, 32'h3);
+    wait_lanes_idle(2'b11);
+    for (int lane = 0; lane < 2; lane++)
+      for (int i = 0; i < 256; i++) begin
+        write_expect(ucode_address(lane, i, 0), ucode_image[i][31:0]);
+        write_expect(ucode_address(lane, i, 1), ucode_image[i][63:32]);
+      end
+    write_expect(ADDRESS_CTRL, 32'h0);
+  endtask
+
+  // FUNCTION ENTRIES
+  function automatic logic [38:0] entry(logic [3:0] behavior, logic [31:0] argument, bit flavor = 1'b0, bit valid = 1'b1);
+    return {valid, behavior, flavor, 1'b0, argument};
+  endfunction
+
+  function automatic logic [255:0] policy(logic [127:0] sid1, logic [127:0] sid2);
+    return {sid1, sid2};
+  endfunction
+
+  // STANDARD CONFIGURATION
+  // Locators by number: prefix, then length, fbits, base and valid.
+  logic [63:0] locator_prefixes [12] = '{
+    {MAIN_BLOCK, 16'h0}, {CSID_BLOCK, 16'h0011}, {CSID_BLOCK, 16'h0012}, {CSID_BLOCK, 16'h0013},
+    {CSID_BLOCK, 16'h0014}, {CSID_BLOCK, 16'h0015}, 64'h2001_0db8_00b0_0000, 64'h2001_0db8_00b0_0000,
+    64'h2001_0db8_00d0_0000, 64'h2001_0db8_00e0_0001, 64'h2001_0db8_0000_0000, 64'h8000_0000_0000_0000
+  };
+  int locator_plan [12][4] = '{
+    '{48, 8, 'h100, 1}, '{64, 0, 'h010, 1}, '{64, 0, 'h011, 1}, '{64, 0, 'h012, 1},
+    '{64, 0, 'h013, 1}, '{64, 0, 'h014, 1}, '{48, 4, 'h200, 0}, '{48, 4, 'h210, 1},
+    '{48, 2, 'h401, 1}, '{64, 11, 'h000, 1}, '{32, 11, 'h000, 1}, '{1, 3, 'h300, 1}
+  };
+  int adjacency_list [11] = '{3, 7, 8, 9, 10, 11, 12, 20, 30, 'h33, 255};
+
+  task automatic configure_tables();
+    write_source_address(128'h2001_0db8_0fff_0000_0000_0000_0000_0001);
+
+    stimulus.plan_high_locators(locator_count, 0);
+    for (int n = 0; n < locator_count; n++)
+      if (n < 12 && n != spare_locator)
+        write_locator(n, locator_prefixes[n], locator_plan[n][0], locator_plan[n][1], locator_plan[n][2], locator_plan[n][3] != 0);
+      else if (n >= stimulus.high_first)
+        write_locator(n, stimulus.high_prefix[n], stimulus.high_length[n], 0, stimulus.high_base[n], 1'b1);
+      else
+        write_locator(n, random64(), 1 + random_below(64), random_below(12), random_below(2048), 1'b0);
+    for (int n = stimulus.high_first; n <= stimulus.high_last; n++) begin
+      write_function('h7ff - n, n % 2 == 1 ? entry(BEHAVIOR_END, 32'h0) : entry(BEHAVIOR_END_X, 32'h80 + n));
+      write_function('h040 + n, n % 2 == 1 ? entry(BEHAVIOR_END_X, 32'h80 + n) : entry(BEHAVIOR_END, 32'h0));
+      write_adjacency('h80 + n, random64());
+    end
+
+    // main locator, function byte after 2001:db8:a0::/48
+    write_function('h101, entry(BEHAVIOR_END, 32'h0));
+    write_function('h102, entry(BEHAVIOR_END_X, 32'h3));
+    write_function('h103, entry(BEHAVIOR_END_T, 32'h0000_1234));
+    write_function('h104, entry(BEHAVIOR_END_DT4, 32'ha5a5_0004));
+    write_function('h105, entry(BEHAVIOR_END_DT6, 32'h0000_0006));
+    write_function('h106, entry(BEHAVIOR_END_DX4, 32'h7));
+    write_function('h107, entry(BEHAVIOR_END_DX6, 32'h8));
+    write_function('h108, entry(BEHAVIOR_END_B6_ENCAPS_RED, 32'h2));
+    write_function('h109, entry(BEHAVIOR_END_B6_ENCAPS_RED, 32'h5));
+    write_function('h10a, entry(BEHAVIOR_END_B6_ENCAPS_RED, 32'h6));
+    write_function('h10b, entry(BEHAVIOR_END_B6_ENCAPS_RED, 32'h7));
+    write_function('h10c, entry(BEHAVIOR_END_B6_ENCAPS_RED, 32'h8));
+    write_function('h10d, entry(BEHAVIOR_END_B6_ENCAPS_RED, 32'h9));
+    write_function('h110, entry(BEHAVIOR_END_X, 32'h3, 1'b0, 1'b0));
+    write_function('h111, entry(4'd0, 32'h0));
+    write_function('h112, entry(4'd9, 32'h1));
+    write_function('h113, entry(4'd15, 32'hffff_ffff, 1'b1));
+    write_function('h114, entry(BEHAVIOR_END, 32'h0, 1'b1));
+    write_function('h115, entry(BEHAVIOR_END_X, 32'ha, 1'b1));
+    write_function('h116, entry(BEHAVIOR_END_T, 32'h116, 1'b1));
+    write_function('h117, entry(BEHAVIOR_END_DT4, 32'h117, 1'b1));
+    write_function('h118, entry(BEHAVIOR_END_B6_ENCAPS_RED, 32'h2, 1'b0, 1'b0));
+    write_function('h119, entry(BEHAVIOR_END_X, 32'hffff_ff33));
+    write_function('h11a, entry(BEHAVIOR_END_T, 32'hffff_ffff));
+    write_function('h11b, entry(BEHAVIOR_END_DX6, 32'hff));
+    for (int i = 0; i < 16; i++)
+      write_function('h120 + i, entry(BEHAVIOR_END_X, 32'h40 + i));
+    for (int i = 0; i < 8; i++)
+      write_function('h130 + i, entry(BEHAVIOR_END_T, 32'(random64())));
+    for (int i = 0; i < 4; i++)
+      write_function('h138 + i, entry(BEHAVIOR_END_B6_ENCAPS_RED, 32'(10 + i)));
+
+    // compressed SIDs under fc00:1:2::/48
+    write_function('h010, entry(BEHAVIOR_END, 32'h0, 1'b1));
+    write_function('h011, entry(BEHAVIOR_END_X, 32'h9, 1'b1));
+    write_function('h012, entry(BEHAVIOR_END_T, 32'h77, 1'b1));
+    write_function('h013, entry(BEHAVIOR_END, 32'h0, 1'b1));
+    write_function('h014, entry(BEHAVIOR_END_DT6, 32'h66));
+
+    // other locators
+    write_function('h210, entry(BEHAVIOR_END, 32'h0));
+    write_function('h211, entry(BEHAVIOR_END_X, 32'hb));
+    write_function('h400, entry(BEHAVIOR_END_T, 32'h400));
+    write_function('h401, entry(BEHAVIOR_END_T, 32'h401));
+    write_function('h402, entry(BEHAVIOR_END_T, 32'h402));
+    write_function('h403, entry(BEHAVIOR_END_T, 32'h403));
+    write_function('h55e, entry(BEHAVIOR_END_DX4, 32'h1e));
+    write_function('h600, entry(BEHAVIOR_END_X, 32'hc));
+    write_function('h0a0, entry(BEHAVIOR_END_T, 32'ha0));
+    write_function('h005, entry(BEHAVIOR_END_T, 32'h5));
+    write_function('h300, entry(BEHAVIOR_END_T, 32'h300));
+    write_function('h301, entry(BEHAVIOR_END, 32'h0));
+    write_function('h302, entry(BEHAVIOR_END_DT4, 32'h302));
+    write_function('h303, entry(BEHAVIOR_END_B6_ENCAPS_RED, 32'h2));
+    write_function('h304, entry(BEHAVIOR_END_X, 32'h14, 1'b0, 1'b0));
+    write_function('h305, entry(4'd11, 32'h0));
+    write_function('h306, entry(BEHAVIOR_END_DX6, 32'h14));
+    write_function('h307, entry(BEHAVIOR_END_X, 32'h14));
+
+    foreach (adjacency_list[i])
+      write_adjacency(adjacency_list[i], random64());
+    for (int i = 0; i < 16; i++)
+      write_adjacency('h40 + i, random64());
+
+    write_policy(2, policy(stimulus.transit_address(), random128()));
+    write_policy(5, policy(stimulus.main_sid_exact(8'h02), stimulus.transit_address()));
+    write_policy(6, policy(stimulus.main_sid_exact(8'h01), stimulus.main_sid_exact(8'h02)));
+    write_policy(7, policy(stimulus.csid(16'h0011, 16'h0014, 16'h0013), random128()));
+    write_policy(8, policy(stimulus.main_sid_exact(8'h05), random128()));
+    write_policy(9, policy(stimulus.main_sid_exact(8'h08), random128()));
+    for (int i = 10; i < 14; i++)
+      write_policy(i, policy(stimulus.transit_address(), random128()));
+  endtask
+
+  // WAITS
+  task automatic wait_drained(int limit = 40000);
+    int waited = 0;
+    while ((header_queue.size() != 0 || expected.size() != 0) && waited < limit) begin
+      next_cycle();
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("block did not drain: %0d queued, %0d in flight", header_queue.size(), expected.size()));
+  endtask
+
+  task automatic wait_results(longint count, int limit = 40000);
+    int waited = 0;
+    while (results_delivered < count && waited < limit) begin
+      next_cycle();
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("only %0d of %0d results arrived", results_delivered, count));
+  endtask
+
+  task automatic set_ready(int percent, bit toggle = 1'b0);
+    ready_toggle = toggle;
+    ready_percent = percent;
+  endtask
+
+  // RESETS
+  task automatic core_reset(int cycles_low);
+    rst_n = 1'b0;
+    cycles(cycles_low);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic start_run();
+    logic [31:0] value;
+    int ucode_words = 0;
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    cycles(12);
+    next_axi_cycle();
+    rst_n = 1'b1;
+    s_axi_aresetn = 1'b1;
+    cycles(8);
+
+    $readmemh("ucode/npe_ucode.hex", ucode_image);
+    foreach (ucode_image[i])
+      if (ucode_image[i] != '0)
+        ucode_words++;
+    if (ucode_words == 0)
+      fail("ucode/npe_ucode.hex is missing or empty");
+
+    read_expect(ADDRESS_VERSION, VERSION_VALUE);
+    read_value(ADDRESS_LOCATORS, value);
+    locator_count = int'(value);
+    if (locator_count < 8 || locator_count > MAX_LOCATORS)
+      fail($sformatf("LOCATORS reads %0d, outside 8 to %0d", locator_count, MAX_LOCATORS));
+    spare_locator = locator_count > 12 ? 12 : locator_count - 1;
+    model.locator_count = locator_count;
+    load_ucode();
+    configure_tables();
+  endtask
+
+  task automatic finish_run();
+    wait_drained();
+    $display("results %0d, headers lost to resets %0d, cycles %0d", results_delivered, headers_lost, edge_number);
+    $display("actions DROP %0d FIB6 %0d ADJ %0d FIB4_INNER %0d FIB6_INNER %0d REPARSE %0d",
+             action_count[0], action_count[1], action_count[2], action_count[3], action_count[4], action_count[5]);
+    $display("passes 1: %0d, 2: %0d, 3: %0d", pass_count[1], pass_count[2], pass_count[3]);
+    $display("drop codes 1 to 7: %0d %0d %0d %0d %0d %0d %0d, reparse codes 16 and 17: %0d %0d",
+             drop_code_count[1], drop_code_count[2], drop_code_count[3], drop_code_count[4], drop_code_count[5],
+             drop_code_count[6], drop_code_count[7], drop_code_count[16], drop_code_count[17]);
+    $display("FIGURE cycles %0d", edge_number);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL with %0d failures", failures);
+    $finish;
+  endtask
+
+  // RUNS
+  task automatic run_workload();
+    longint first;
+    longint last;
+    int count = 2400;
+    int skip = 200;
+    int base = int'(results_delivered);
+    real throughput;
+
+    for (int i = 0; i < count; i++)
+      queue_header(stimulus.workload_window());
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    wait_results(results_delivered + count);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+
+    first = delivery_edges[base + skip];
+    last = delivery_edges[base + count - 1];
+    throughput = real'(count - 1 - skip) / (real'(last - first) * period_ns) * 1000.0;
+    $display("steady rate: %0d results in %0d cycles", count - 1 - skip, last - first);
+    $display("FIGURE throughput_mpps %0.1f", throughput);
+
+    // idle stretch for the idle-power ratio: clock running, no headers, AXI quiet
+    cycles(20);
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    cycles(900);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+  endtask
+
+  task automatic measure_latency(logic [511:0] value, string name, output int latency);
+    wait_drained();
+    cycles(30);
+    queue_header(value);
+    wait_drained();
+    latency = int'(last_result_rise_edge - last_accept_edge + 1);
+    $display("latency of %s: %0d edges", name, latency);
+  endtask
+
+  task automatic run_latency();
+    int latency;
+    int latency_end_x;
+    measure_latency(stimulus.behavior_window(3), "End.X", latency_end_x);
+    measure_latency(stimulus.behavior_window(0), "End", latency);
+    measure_latency(stimulus.behavior_window(4), "End.T", latency);
+    measure_latency(stimulus.behavior_window(20), "End.B6.Encaps.Red", latency);
+    measure_latency(stimulus.behavior_window(15), "End.DT6", latency);
+    measure_latency(stimulus.behavior_window(39), "transit", latency);
+    measure_latency(stimulus.behavior_window(24), "End.B6.Encaps.Red then End.X", latency);
+    $display("FIGURE latency_cycles %0d", latency_end_x);
+  endtask
+
+  int spot_checks [20][4] = '{
+    '{0, ACTION_FIB6, 0, 1}, '{1, ACTION_REPARSE, 16, 2}, '{2, ACTION_REPARSE, 16, 3}, '{5, ACTION_DROP, 2, 1},
+    '{6, ACTION_DROP, 4, 1}, '{11, ACTION_FIB4_INNER, 0, 1}, '{24, ACTION_ADJ, 0, 2}, '{25, ACTION_DROP, 3, 2},
+    '{26, ACTION_REPARSE, 16, 3}, '{27, ACTION_DROP, 6, 3}, '{28, ACTION_DROP, 5, 2}, '{29, ACTION_REPARSE, 17, 2},
+    '{30, ACTION_DROP, 6, 3}, '{31, ACTION_FIB6_INNER, 0, 2}, '{34, ACTION_FIB6, 0, 1}, '{39, ACTION_FIB6, 0, 1},
+    '{40, ACTION_DROP, 1, 1}, '{44, ACTION_DROP, 7, 1}, '{55, ACTION_FIB6_INNER, 0, 2}, '{56, ACTION_REPARSE, 17, 2}
+  };
+
+  task automatic run_behaviors();
+    // model spot checks against hand-worked outcomes: kind, action, code, passes
+    foreach (spot_checks[i])
+      spot_check(spot_checks[i][0], 4'(spot_checks[i][1]), spot_checks[i][2], spot_checks[i][3]);
+
+    // one at a time
+    for (int kind = 0; kind < KINDS; kind++) begin
+      queue_header(stimulus.behavior_window(kind));
+      wait_drained();
+    end
+
+    // chained header with every metadata bit set
+    queue_header(stimulus.behavior_window(24), '1);
+    queue_header(stimulus.behavior_window(27), '0);
+    wait_drained();
+
+    // every kind streamed, twice, with stalls on both sides
+    offer_percent = 70;
+    set_ready(60);
+    for (int round = 0; round < 2; round++)
+      for (int kind = 0; kind < KINDS; kind++)
+        queue_header(stimulus.behavior_window(kind));
+    wait_drained();
+    offer_percent = 100;
+    set_ready(100);
+    for (int kind = 0; kind < KINDS; kind++)
+      queue_header(stimulus.behavior_window(kind));
+    wait_drained();
+
+    // high locators at both plans of length and base
+    for (int plan = 1; plan >= 0; plan--) begin
+      replan_high_locators(plan);
+      for (int i = 0; i < 240; i++)
+        queue_header(stimulus.behavior_window(69 + i % 2));
+      wait_drained();
+    end
+  endtask
+
+  task automatic replan_high_locators(int plan);
+    stimulus.plan_high_locators(locator_count, plan);
+    for (int n = stimulus.high_first; n <= stimulus.high_last; n++)
+      write_locator(n, stimulus.high_prefix[n], stimulus.high_length[n], 0, stimulus.high_base[n], 1'b1);
+  endtask
+
+  task automatic spot_check(int kind, logic [3:0] action, int code, int passes);
+    npe_result_t result = model.run(stimulus.behavior_window(kind), '0);
+    if (result.fwd[95:92] != action || result.fwd[91:84] != 8'(code) || result.desc[26:25] != 2'(passes))
+      fail($sformatf("test setup: model gives %s for kind %0d", describe_result(result), kind));
+  endtask
+
+  task automatic run_lane();
+    longint first;
+    for (int lane = 0; lane < 2; lane++) begin
+      write_expect(ADDRESS_CTRL, lane == 0 ? 32'h2 : 32'h1);
+      check_order = 1'b1;
+      for (int pair = 0; pair < 6; pair++) begin
+        first = results_delivered;
+        queue_header(stimulus.workload_window());
+        queue_header(stimulus.workload_window());
+        wait_drained();
+        $display("lane %0d pair %0d: results %0d edges apart", lane, pair,
+                 delivery_edges[first + 1] - delivery_edges[first]);
+      end
+      for (int i = 0; i < 40; i++)
+        queue_header(stimulus.workload_window());
+      wait_drained();
+      check_order = 1'b0;
+      for (int i = 0; i < 40; i++)
+        queue_header(stimulus.behavior_window(random_below(KINDS)));
+      wait_drained();
+    end
+
+    // headers wait behind both holds and leave together
+    for (int round = 0; round < 3; round++) begin
+      write_expect(ADDRESS_CTRL, 32'h3);
+      set_ready(round == 2 ? 0 : 100);
+      for (int i = 0; i < 24; i++)
+        queue_header(round == 0 ? stimulus.workload_window() : stimulus.behavior_window(random_below(KINDS)));
+      cycles(150);
+      write_expect(ADDRESS_CTRL, 32'h0);
+      cycles(50);
+      set_ready(100);
+      wait_drained();
+    end
+  endtask
+
+  task automatic run_ready();
+    set_ready(0, 1'b1);
+    for (int i = 0; i < 300; i++)
+      queue_header(stimulus.behavior_window(random_below(KINDS)));
+    wait_drained();
+
+    set_ready(50);
+    for (int i = 0; i < 300; i++)
+      queue_header(stimulus.behavior_window(random_below(KINDS)));
+    wait_drained();
+
+    set_ready(15);
+    for (int i = 0; i < 200; i++)
+      queue_header(stimulus.workload_window());
+    wait_drained();
+
+    // one lane, results in order
+    write_expect(ADDRESS_CTRL, 32'h2);
+    check_order = 1'b1;
+    set_ready(0, 1'b1);
+    for (int i = 0; i < 150; i++)
+      queue_header(stimulus.workload_window());
+    wait_drained();
+    set_ready(40);
+    for (int i = 0; i < 150; i++)
+      queue_header(stimulus.workload_window());
+    wait_drained();
+    check_order = 1'b0;
+    write_expect(ADDRESS_CTRL, 32'h0);
+    set_ready(100);
+  endtask
+
+  task automatic run_credits();
+    logic [31:0] status;
+
+    // fill every credit with res_ready low
+    set_ready(0);
+    offer_percent = 100;
+    for (int i = 0; i < 90; i++)
+      queue_header(stimulus.behavior_window(random_below(KINDS)));
+    cycles(600);
+    if (expected.size() != 64)
+      fail($sformatf("block holds %0d headers with res_ready low, expected 64", expected.size()));
+    if (hdr_ready)
+      fail("hdr_ready high with every credit taken");
+    read_value(ADDRESS_STATUS, status);
+    if (status[14:8] != 7'd0)
+      fail($sformatf("STATUS shows %0d free credits with the block full", status[14:8]));
+
+    // stalls while chained headers keep arriving
+    for (int phase = 0; phase < 12; phase++) begin
+      for (int i = 0; i < 60; i++)
+        queue_header(stimulus.behavior_window(random_below(KINDS)));
+      set_ready(phase % 3 == 0 ? 5 : 35);
+      cycles(150 + random_below(150));
+      set_ready(0);
+      cycles(random_below(80));
+    end
+    set_ready(70);
+    wait_drained();
+
+    // credit count seen in STATUS
+    set_ready(0);
+    for (int i = 0; i < 10; i++)
+      queue_header(stimulus.workload_window());
+    cycles(100);
+    read_value(ADDRESS_STATUS, status);
+    if (status[14:8] != 7'(64 - expected.size()))
+      fail($sformatf("STATUS shows %0d free credits with %0d headers held", status[14:8], expected.size()));
+    set_ready(100);
+    wait_drained();
+    read_value(ADDRESS_STATUS, status);
+    if (status[14:8] != 7'd64 || status[1:0] != 2'b11)
+      fail($sformatf("STATUS reads %h when empty", status));
+  endtask
+
+  // TABLE RUN
+  task automatic reload_fewer_ones();
+    // each table: all ones, read back, then a word with fewer ones, read back
+    write_locator(spare_locator, '1, 64, 11, 'h7ff, 1'b0);
+    check_locator(spare_locator);
+    write_locator(spare_locator, 64'h0000_0100_0000_0001, 3, 1, 'h001, 1'b0);
+    check_locator(spare_locator);
+    write_function(SPARE_FUNCTION, '1);
+    check_function(SPARE_FUNCTION);
+    write_function(SPARE_FUNCTION, 39'h00_0000_0100);
+    check_function(SPARE_FUNCTION);
+    write_adjacency(SPARE_ADJACENCY, '1);
+    check_adjacency(SPARE_ADJACENCY);
+    write_adjacency(SPARE_ADJACENCY, 64'h8000_0000_0000_0001);
+    check_adjacency(SPARE_ADJACENCY);
+    write_policy(SPARE_POLICY, '1);
+    check_policy(SPARE_POLICY);
+    write_policy(SPARE_POLICY, {32'h1, 192'h0, 32'h8000_0000});
+    check_policy(SPARE_POLICY);
+  endtask
+
+  task automatic run_tables();
+    logic [31:0] value;
+    int response;
+    logic [127:0] source;
+    logic [255:0] first_policy;
+    logic [255:0] merged_policy;
+    logic [31:0] word;
+    logic [3:0] strobe;
+
+    // microcode read-back with both lanes held
+    write_expect(ADDRESS_CTRL, 32'h3);
+    read_expect(ADDRESS_CTRL, 32'h3);
+    wait_lanes_idle(2'b11);
+    for (int lane = 0; lane < 2; lane++)
+      for (int i = 0; i < 256; i++)
+        check_ucode(lane, i, ucode_image[i]);
+    for (int lane = 0; lane < 2; lane++) begin
+      write_expect(ucode_address(lane, 255, 0), '1);
+      write_expect(ucode_address(lane, 255, 1), '1);
+      check_ucode(lane, 255, '1);
+      write_expect(ucode_address(lane, 255, 0), ucode_image[255][31:0]);
+      write_expect(ucode_address(lane, 255, 1), ucode_image[255][63:32]);
+      check_ucode(lane, 255, ucode_image[255]);
+    end
+    write_expect(ADDRESS_CTRL, 32'h0);
+
+    // a store answers SLVERR unless its lane is held
+    write_expect(ucode_address(0, 3, 0), ucode_image[3][31:0], RESP_SLVERR);
+    read_expect(ucode_address(1, 3, 0), '0, RESP_SLVERR);
+
+    // every locator, the source address and the configured tables, no traffic
+    for (int n = 0; n < locator_count; n++)
+      check_locator(n);
+    check_source_address();
+    for (int i = 0; i < 2048; i++)
+      if (model.function_known[i])
+        check_function(i);
+    for (int i = 0; i < 256; i++)
+      if (model.adjacency_known[i])
+        check_adjacency(i);
+    for (int i = 0; i < 256; i++)
+      if (model.policy_known[i])
+        check_policy(i);
+    reload_fewer_ones();
+
+    // registers, unmapped addresses and strobes
+    read_expect(ADDRESS_VERSION, VERSION_VALUE);
+    read_expect(ADDRESS_LOCATORS, 32'(locator_count));
+    read_expect(ADDRESS_STATUS, 32'h0000_4003);
+    write_expect(ADDRESS_CTRL, 32'hffff_ffff);
+    read_expect(ADDRESS_CTRL, 32'h3);
+    write_expect(ADDRESS_CTRL, 32'h0, RESP_OKAY, 4'h0);
+    read_expect(ADDRESS_CTRL, 32'h3);
+    write_expect(ADDRESS_CTRL, 32'h0, RESP_OKAY, 4'he);
+    read_expect(ADDRESS_CTRL, 32'h3);
+    write_expect(ADDRESS_CTRL, 32'h0, RESP_OKAY, 4'h1);
+    read_expect(ADDRESS_CTRL, 32'h0);
+    read_expect(ADDRESS_CTRL + 16'h2, 32'h0);
+    read_expect(16'h0020, '0, RESP_DECERR);
+    read_expect(16'h00fc, '0, RESP_DECERR);
+    read_expect(locator_address(locator_count, 0), '0, RESP_DECERR);
+    write_expect(locator_address(locator_count, 2), '1, RESP_DECERR);
+    read_expect(16'h9800, '0, RESP_DECERR);
+    read_expect(16'hc000, '0, RESP_DECERR);
+    write_expect(16'hfffc, '1, RESP_DECERR);
+
+    // holding register collects the strobed bytes of every word below the highest
+    write_expect(adjacency_address(SPARE_ADJACENCY, 0), 32'h1122_3344);
+    write_expect(adjacency_address(SPARE_ADJACENCY + 1, 0), 32'haabb_ccdd, RESP_OKAY, 4'b0101);
+    write_expect(adjacency_address(SPARE_ADJACENCY + 1, 1), 32'h5566_7788);
+    model.set_adjacency(SPARE_ADJACENCY + 1, 64'h5566_7788_11bb_33dd);
+    check_adjacency(SPARE_ADJACENCY + 1);
+    source = random128();
+    write_source_address(source);
+    check_source_address();
+
+    // the same for every word below the highest of a policy
+    first_policy = {random128(), random128()};
+    write_policy(SPARE_POLICY, first_policy);
+    merged_policy = first_policy;
+    for (int k = 0; k < 7; k++) begin
+      word = 32'(random64());
+      strobe = 4'(random64());
+      write_expect(policy_address(SPARE_POLICY + 1, k), word, RESP_OKAY, strobe);
+      for (int b = 0; b < 4; b++)
+        if (strobe[b])
+          merged_policy[32 * k + 8 * b +: 8] = word[8 * b +: 8];
+    end
+    word = 32'(random64());
+    write_expect(policy_address(SPARE_POLICY + 1, 7), word);
+    merged_policy[255:224] = word;
+    model.set_policy(SPARE_POLICY + 1, merged_policy);
+    check_policy(SPARE_POLICY + 1);
+
+    // unused bits read as zero
+    write_expect(function_address(SPARE_FUNCTION, 0), 32'h0000_0000);
+    write_expect(function_address(SPARE_FUNCTION, 1), 32'hffff_ffff);
+    model.set_function(SPARE_FUNCTION, {7'h7f, 32'h0});
+    check_function(SPARE_FUNCTION);
+    write_expect(locator_address(spare_locator, 0), 32'hffff_ffff);
+    write_expect(locator_address(spare_locator, 1), 32'hffff_ffff);
+    write_expect(locator_address(spare_locator, 2), 32'h7fff_ffff);
+    model.set_locator_words(spare_locator, '1, '1, 32'h7fff_ffff);
+    check_locator(spare_locator);
+    write_locator(spare_locator, '0, 1, 0, 0, 1'b0);
+
+    // write address and data arriving apart
+    axi_write(adjacency_address(SPARE_ADJACENCY, 0), 32'hc001_d00d, 4'hf, response, 3);
+    if (response != RESP_OKAY)
+      fail($sformatf("write with its data three AXI cycles late answered %0d", response));
+    axi_write(adjacency_address(SPARE_ADJACENCY, 1), 32'h0000_beef, 4'hf, response, -3);
+    if (response != RESP_OKAY)
+      fail($sformatf("write with its address three AXI cycles late answered %0d", response));
+    model.set_adjacency(SPARE_ADJACENCY, 64'h0000_beef_c001_d00d);
+    check_adjacency(SPARE_ADJACENCY);
+
+    // read and write of one entry waiting at the same edge: the write goes first
+    write_expect(function_address(SPARE_FUNCTION, 0), 32'h0bad_f00d);
+    fork
+      write_expect(function_address(SPARE_FUNCTION, 1), 32'h0000_0055);
+      axi_read(function_address(SPARE_FUNCTION, 0), value, response);
+    join
+    model.set_function(SPARE_FUNCTION, {7'h55, 32'h0bad_f00d});
+    if (response != RESP_OKAY || value != 32'h0bad_f00d)
+      fail($sformatf("read waiting beside a write returned %h with response %0d, not the new word", value, response));
+    check_function(SPARE_FUNCTION);
+
+    // read-back and loads with traffic
+    offer_percent = 80;
+    set_ready(80);
+    fork
+      begin
+        for (int i = 0; i < 900; i++)
+          queue_header(stimulus.behavior_window(random_below(KINDS)));
+        wait_drained();
+      end
+      begin
+        for (int i = 0; i < 2048; i++)
+          if (model.function_known[i])
+            check_function(i);
+        foreach (adjacency_list[i])
+          check_adjacency(adjacency_list[i]);
+        for (int i = 2; i < 14; i++)
+          if (model.policy_known[i])
+            check_policy(i);
+        for (int n = 0; n < locator_count; n++)
+          check_locator(n);
+        reload_fewer_ones();
+      end
+    join
+    offer_percent = 100;
+    set_ready(100);
+
+    refused_store_access();
+    atomic_updates();
+  endtask
+
+  // Two four-instruction headers sit in lane 0 behind a full output buffer when the hold is
+  // set, and the store write that follows at once must be refused without effect.
+  task automatic refused_store_access();
+    longint delivered_before;
+    logic [31:0] status;
+    int assigned;
+
+    write_expect(ADDRESS_CTRL, 32'h2);
+    set_ready(0);
+    for (int i = 0; i < 7; i++)
+      queue_header(stimulus.workload_window());
+    cycles(120);
+    write_expect(ADDRESS_CTRL, 32'h3);
+    write_expect(ucode_address(0, 0, 0), '1, RESP_SLVERR);
+    write_expect(ucode_address(0, 0, 1), '1, RESP_SLVERR);
+    read_expect(ucode_address(0, 0, 0), '0, RESP_SLVERR);
+    read_value(ADDRESS_STATUS, status);
+    if (status[1:0] != 2'b10)
+      fail($sformatf("STATUS reads %h with lane 0 stalled and lane 1 empty", status));
+    check_ucode(1, 7, ucode_image[7]);
+
+    progress_watch = 1'b0;
+    delivered_before = results_delivered;
+    set_ready(100);
+    cycles(150);
+    assigned = int'(results_delivered - delivered_before);
+    if (assigned == 0 || assigned >= 7)
+      fail($sformatf("%0d of 7 headers left while both lanes were held", assigned));
+    wait_lanes_idle(2'b01);
+    check_ucode(0, 0, ucode_image[0]);
+    write_expect(ucode_address(0, 0, 0), ucode_image[0][31:0]);
+    write_expect(ucode_address(0, 0, 1), ucode_image[0][63:32]);
+    write_expect(ADDRESS_CTRL, 32'h0);
+    progress_watch = 1'b1;
+    wait_drained();
+  endtask
+
+  // Wide entries flip between two values under traffic, and every result must come from
+  // one whole value or the other.
+  task automatic atomic_updates();
+    logic [255:0] policy_a = policy(stimulus.transit_address(), random128());
+    logic [255:0] policy_b = policy(stimulus.transit_address(), random128());
+    logic [63:0] adjacency_a = random64();
+    logic [63:0] adjacency_b = ~adjacency_a;
+    logic [38:0] function_a = entry(BEHAVIOR_END_T, 32'h1357_9bdf);
+    logic [38:0] function_b = entry(BEHAVIOR_END_X, 32'h0000_0040);
+    logic [63:0] prefix_a = 64'h2a00_0001_00f1_0000;
+    logic [63:0] prefix_b = 64'h2b00_0002_00f2_0000;
+    logic [31:0] word2_a = locator_word2(48, 0, 'h138, 1'b1);
+    logic [31:0] word2_b = locator_word2(48, 0, 'h121, 1'b1);
+
+    for (int target = 0; target < 4; target++) begin
+      wait_drained();
+      case (target)
+        0: write_policy(10, policy_a);
+        1: write_adjacency('h40, adjacency_a);
+        2: write_function('h130, function_a);
+        default: write_locator(spare_locator, prefix_a, 48, 0, 'h138, 1'b1);
+      endcase
+      variant = model.copy();
+      case (target)
+        0: variant.set_policy(10, policy_b);
+        1: variant.set_adjacency('h40, adjacency_b);
+        2: variant.set_function('h130, function_b);
+        default: variant.set_locator_words(spare_locator, prefix_b[31:0], prefix_b[63:32], word2_b);
+      endcase
+      variant_hits[0] = 0;
+      variant_hits[1] = 0;
+
+      fork
+        begin
+          for (int i = 0; i < 500; i++)
+            case (target)
+              0: queue_header(stimulus.window(stimulus.main_sid(8'h38), stimulus.some_segments_left(), stimulus.some_hop_limit(), random128()));
+              1: queue_header(stimulus.window(stimulus.main_sid(8'h20), stimulus.some_segments_left(), stimulus.some_hop_limit(), random128()));
+              2: queue_header(stimulus.window(stimulus.main_sid(8'h30), stimulus.some_segments_left(), stimulus.some_hop_limit(), random128()));
+              default: case (random_below(4))
+                0: queue_header(stimulus.window({prefix_a[63:16], 80'(random128())}, stimulus.some_segments_left(), stimulus.some_hop_limit(), random128()));
+                1: queue_header(stimulus.window({prefix_b[63:16], 80'(random128())}, stimulus.some_segments_left(), stimulus.some_hop_limit(), random128()));
+                2: queue_header(stimulus.window({prefix_a[63:32], prefix_b[31:16], 80'(random128())}, stimulus.some_segments_left(), stimulus.some_hop_limit(), random128()));
+                default: queue_header(stimulus.window({prefix_b[63:32], prefix_a[31:16], 80'(random128())}, stimulus.some_segments_left(), stimulus.some_hop_limit(), random128()));
+              endcase
+            endcase
+          wait_drained();
+        end
+        begin
+          for (int flip = 0; flip < 12; flip++) begin
+            case (target)
+              0: for (int k = 0; k < 8; k++)
+                   write_expect(policy_address(10, k), flip[0] ? policy_a[32 * k +: 32] : policy_b[32 * k +: 32]);
+              1: begin
+                write_expect(adjacency_address('h40, 0), flip[0] ? adjacency_a[31:0] : adjacency_b[31:0]);
+                write_expect(adjacency_address('h40, 1), flip[0] ? adjacency_a[63:32] : adjacency_b[63:32]);
+              end
+              2: begin
+                write_expect(function_address('h130, 0), flip[0] ? function_a[31:0] : function_b[31:0]);
+                write_expect(function_address('h130, 1), {25'h0, flip[0] ? function_a[38:32] : function_b[38:32]});
+              end
+              default: begin
+                write_expect(locator_address(spare_locator, 0), flip[0] ? prefix_a[31:0] : prefix_b[31:0]);
+                write_expect(locator_address(spare_locator, 1), flip[0] ? prefix_a[63:32] : prefix_b[63:32]);
+                write_expect(locator_address(spare_locator, 2), flip[0] ? word2_a : word2_b);
+              end
+            endcase
+            cycles(random_below(40));
+          end
+        end
+      join
+
+      // settle on the first value
+      case (target)
+        0: write_policy(10, policy_a);
+        1: write_adjacency('h40, adjacency_a);
+        2: write_function('h130, function_a);
+        default: write_locator(spare_locator, prefix_a, 48, 0, 'h138, 1'b1);
+      endcase
+      $display("flipping entry %0d: %0d results from the first value, %0d from the second", target, variant_hits[0], variant_hits[1]);
+      if (variant_hits[0] == 0 || variant_hits[1] == 0)
+        fail($sformatf("flipping entry %0d: only one value was ever used", target));
+      variant = null;
+    end
+    write_locator(spare_locator, '0, 1, 0, 0, 1'b0);
+  endtask
+
+  // RESET RUNS
+  // Every input attempts a transfer at every edge while the storm runs, so a ready that
+  // stays high into a reset takes something.
+  task automatic axi_storm(bit with_writes, int axi_cycles);
+    storm_requested = 1'b1;
+    while (write_busy || read_busy)
+      next_cycle();
+    next_axi_cycle();
+    storm_active = 1'b1;
+    storm_read_data = VERSION_VALUE;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    s_axi_araddr = ADDRESS_VERSION;
+    s_axi_arvalid = 1'b1;
+    s_axi_awaddr = ADDRESS_CTRL;
+    s_axi_wdata = 32'h0;
+    s_axi_wstrb = 4'hf;
+    s_axi_awvalid = with_writes;
+    s_axi_wvalid = with_writes;
+    repeat (axi_cycles)
+      next_axi_cycle();
+    s_axi_arvalid = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    while (axi_pending.size() != 0)
+      next_cycle();
+    next_axi_cycle();
+    next_axi_cycle();
+    storm_active = 1'b0;
+    storm_requested = 1'b0;
+  endtask
+
+  task automatic traffic(int count);
+    for (int i = 0; i < count; i++)
+      queue_header(chance(50) ? stimulus.workload_window() : stimulus.behavior_window(random_below(KINDS)));
+  endtask
+
+  task automatic check_after_core_reset();
+    read_expect(ADDRESS_STATUS, 32'h0000_4003);
+    read_expect(ADDRESS_CTRL, 32'h0);
+    for (int k = 0; k < 4; k++)
+      read_expect(ADDRESS_SRCADDR + 16'(4 * k), 32'h0);
+    check_locator(0);
+    check_function('h102);
+    check_adjacency(3);
+    check_policy(5);
+  endtask
+
+  task automatic run_core_reset();
+    int lengths [6] = '{3, 1, 2, 5, 1, 12};
+    int response;
+    logic [31:0] value;
+    longint storm_start;
+
+    for (int round = 0; round < 6; round++) begin
+      traffic(300);
+      cycles(150 + random_below(100));
+      storm_start = storm_responses;
+      fork
+        axi_storm(round % 2 == 0, 60);
+        begin
+          cycles(30 + (round % 2));
+          $display("core reset %0d: %0d cycles low at edge %0d", round, lengths[round], edge_number + 1);
+          core_reset(lengths[round]);
+        end
+      join
+      if (storm_responses == storm_start)
+        fail("no AXI access was answered around the core reset");
+      if (first_accept_after_reset < 0)
+        fail("the slave took no address after the core reset");
+      wait_drained();
+      check_after_core_reset();
+      write_source_address(random128());
+    end
+
+    // a table access taken and unanswered when the core reset starts
+    for (int round = 0; round < 4; round++) begin
+      traffic(200);
+      cycles(100);
+      fork
+        begin
+          case (round)
+            0: axi_write(adjacency_address(SPARE_ADJACENCY, 1), 32'h1234_5678, 4'hf, response);
+            1: axi_read(policy_address(5, 0), value, response);
+            2: axi_write(function_address(SPARE_FUNCTION, 1), 32'h0000_0044, 4'hf, response);
+            default: axi_read(adjacency_address(3, 0), value, response);
+          endcase
+        end
+        begin
+          longint accepts = write_accepts + read_accepts;
+          while (write_accepts + read_accepts == accepts)
+            next_cycle();
+          cycles(round % 2);
+          core_reset(1 + round);
+        end
+      join
+      $display("table access with the core reset %0d cycles after it was taken: response %0d", round % 2 + 1, response);
+      if (round % 2 == 0 && response != RESP_SLVERR)
+        fail($sformatf("table access cut by the core reset answered %0d", response));
+      wait_drained();
+      check_after_core_reset();
+      write_source_address(random128());
+    end
+    write_adjacency(SPARE_ADJACENCY, random64());
+    write_function(SPARE_FUNCTION, '0);
+
+    traffic(300);
+    wait_drained();
+  endtask
+
+  task automatic run_axi_reset();
+    int lengths [4] = '{3, 1, 2, 6};
+    logic [31:0] low;
+    logic [31:0] high;
+    longint storm_start;
+    longint accepts;
+    int response;
+
+    for (int round = 0; round < 4; round++) begin
+      traffic(400);
+      cycles(100);
+      storm_start = storm_responses;
+      fork
+        axi_storm(round % 2 == 0, 50);
+        begin
+          repeat (15 + round)
+            next_axi_cycle();
+          $display("slave reset %0d: %0d AXI cycles low", round, lengths[round]);
+          s_axi_aresetn = 1'b0;
+          repeat (lengths[round])
+            next_axi_cycle();
+          s_axi_aresetn = 1'b1;
+        end
+      join
+      if (storm_responses == storm_start)
+        fail("no AXI access was answered around the slave reset");
+      if (first_accept_after_reset < 0)
+        fail("the slave took no address after its reset");
+      if (first_accept_after_reset >= 0 && first_accept_after_reset < axi_release_edge + 4)
+        fail("address taken before AXI edge R + 2");
+      wait_drained();
+      check_source_address();
+      read_expect(ADDRESS_CTRL, 32'h0);
+    end
+
+    // a table access passed to the core completes there without a response
+    write_expect(adjacency_address(SPARE_ADJACENCY, 0), 32'h1357_2468);
+    for (int i = 0; i < 200; i++)
+      queue_header(stimulus.workload_window());
+    cycles(40);
+    fork
+      axi_write(adjacency_address(SPARE_ADJACENCY, 1), 32'h5a5a_0001, 4'hf, response);
+      begin
+        accepts = write_accepts;
+        while (write_accepts == accepts)
+          next_cycle();
+        s_axi_aresetn = 1'b0;
+        next_axi_cycle();
+        next_axi_cycle();
+        s_axi_aresetn = 1'b1;
+      end
+    join
+    if (response != RESP_LOST)
+      fail($sformatf("write cut by the slave reset was answered %0d", response));
+    wait_drained();
+    read_value(adjacency_address(SPARE_ADJACENCY, 0), low);
+    read_value(adjacency_address(SPARE_ADJACENCY, 1), high);
+    $display("adjacency written across the slave reset reads %h_%h", high, low);
+    if ({high, low} != 64'h5a5a_0001_1357_2468 && {high, low} != model.adjacency_table[SPARE_ADJACENCY])
+      fail($sformatf("adjacency written across the slave reset reads %h_%h", high, low));
+    model.set_adjacency(SPARE_ADJACENCY, {high, low});
+
+    // the slave reset clears the write holding register
+    write_expect(adjacency_address(SPARE_ADJACENCY, 0), 32'hdead_beef);
+    next_axi_cycle();
+    s_axi_aresetn = 1'b0;
+    next_axi_cycle();
+    next_axi_cycle();
+    s_axi_aresetn = 1'b1;
+    write_expect(adjacency_address(SPARE_ADJACENCY, 1), 32'h0000_00a5);
+    model.set_adjacency(SPARE_ADJACENCY, 64'h0000_00a5_0000_0000);
+    check_adjacency(SPARE_ADJACENCY);
+
+    // CTRL keeps its hold through a slave reset
+    write_expect(ADDRESS_CTRL, 32'h1);
+    next_axi_cycle();
+    s_axi_aresetn = 1'b0;
+    next_axi_cycle();
+    s_axi_aresetn = 1'b1;
+    read_expect(ADDRESS_CTRL, 32'h1);
+    traffic(100);
+    wait_drained();
+    write_expect(ADDRESS_CTRL, 32'h0);
+  endtask
+
+  task automatic run_random();
+    int adjacency;
+    for (int round = 0; round < 10; round++) begin
+      offer_percent = 30 + random_below(71);
+      if (chance(30))
+        set_ready(0, 1'b1);
+      else
+        set_ready(10 + random_below(91));
+      axi_ready_percent = 30 + random_below(71);
+      if (chance(30))
+        write_expect(ADDRESS_CTRL, chance(50) ? 32'h1 : 32'h2);
+      for (int i = 0; i < 150; i++)
+        queue_header(chance(20) ? stimulus.workload_window() : stimulus.varied_window());
+      wait_drained();
+      write_expect(ADDRESS_CTRL, 32'h0);
+
+      // quiet table changes, read back with AXI ready stalls
+      case (random_below(7))
+        6: replan_high_locators(random_below(2));
+        0: begin
+          adjacency = adjacency_list[random_below($size(adjacency_list))];
+          write_adjacency(adjacency, random64());
+          check_adjacency(adjacency);
+        end
+        1: begin
+          write_function('h103, entry(BEHAVIOR_END_T, 32'(random64())));
+          check_function('h103);
+        end
+        2: begin
+          write_locator(7, 64'h2001_0db8_00b0_0000, 48, 4, 'h210, chance(50));
+          check_locator(7);
+        end
+        3: begin
+          write_source_address(random128());
+          check_source_address();
+        end
+        4: begin
+          write_function('h110, entry(BEHAVIOR_END_X, 32'h3, 1'b0, chance(50)));
+          check_function('h110);
+        end
+        default: begin
+          write_policy(5, policy(stimulus.main_sid_exact(8'h02), random128()));
+          check_policy(5);
+        end
+      endcase
+    end
+    axi_ready_percent = 100;
+    offer_percent = 100;
+    set_ready(100);
+  endtask
+
+  // WATCHDOG
+  initial begin
+    cycles(150_000);
+    fail("watchdog: the run took more than 150,000 cycles");
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    stimulus = new(seed);
+    model = new();
+    variant = null;
+    $display("test %s, seed %0d", test_name, seed);
+
+    start_run();
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "behaviors": run_behaviors();
+      "lane": run_lane();
+      "ready": run_ready();
+      "tables": run_tables();
+      "credits": run_credits();
+      "core_reset": run_core_reset();
+      "axi_reset": run_axi_reset();
+      "random": run_random();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -37,7 +37,9 @@
       "+test=credits",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=ucode",
+      "+test=recirc"
     ]
   },
   "spec": "doc/interface.rst",

@@ -21,22 +21,22 @@ The plan was reviewed by reading it against the requirements, working concrete c
      - Entries freed at dispatch are taken by new headers while chained copies are still on their way to the merge; the FIFO fills with chained headers, no lane frees, and the block hangs.
      - high
      - Credits are held from acceptance until the result is taken, a recirculated copy keeps its credit, and new headers are admitted only on a free credit.
-     - ``test=fifo_full``: FIFO full of chained headers of mixed lengths with ``res_ready`` stalls and a progress watchdog on ``res_valid``.
+     - ``test=credits``: FIFO full of chained headers of mixed lengths with ``res_ready`` stalls and a progress watchdog on ``res_valid``.
    * - R3
      - Loading the next header on its first-fetch edge overwrites the working header before the previous header's last instruction executes; an interlock instead costs a cycle a header (360 Mpps).
      - high
      - The working header loads one edge after the first fetch, the last instruction writes the result register, and ``ends_next`` gives dispatch one cycle of notice.
-     - ``test=back2back`` (one lane held, both results checked) and the ``throughput_mpps`` figure of ``test=workload``.
+     - ``test=lane`` (one lane held, both results checked) and the ``throughput_mpps`` figure of ``test=workload``.
    * - R4
      - With one output register behind a registered ready, the block loads the next result at the edge where the next stage first refuses the current one, and a result is lost.
      - high
      - A two-entry output buffer whose acceptance depends only on registered state. ``hdr_ready`` is computed one cycle ahead.
-     - ``test=ready_toggle`` and ``test=ready_random``: every result delivered exactly once.
+     - ``test=ready``: ``res_ready`` toggling every cycle, then at random; every result delivered exactly once.
    * - R5
      - A macro clock lead built at the slow corner is about 22 ps at the fast corner, so every flop-driven SRAM input misses its 50 ps hold and up to 1,200 hold buffers land in the macro channels.
      - medium
      - The lead is set for the fast corner (at least 45 ps there), or one hold buffer per macro input is budgeted with room at the pin faces.
-     - The fast-corner hold report at the SRAM inputs and the hold-buffer count after the clock tree. This run belongs to the first full pass and is not yet made.
+     - The fast-corner hold report at the SRAM inputs and the hold-buffer count after the clock tree (``flow/cts.tcl`` writes both). This run belongs to the first full pass; the first tree trial stopped before hold repair finished, so it is not yet made.
    * - R6
      - With no headers every unit gate is closed, so AXI writes to locators, tables and microcode get no clock edge and a read-back returns stale data with OKAY.
      - medium
@@ -46,7 +46,7 @@ The plan was reviewed by reading it against the requirements, working concrete c
      - Reset from a unit's local copy, ``hdr_ready`` falls one or two edges after ``rst_n`` is sampled low, so a header is accepted while the intake is in reset and is lost. The AXI ready outputs do the same.
      - medium
      - Handshake registers take their reset one stage ahead of the logic behind them and rise only after it leaves reset. The interface note gives each edge.
-     - ``test=resets``: each reset alone in mid-traffic with a handshake attempt on every edge around it, and an access at every port in the first cycle after it ends.
+     - ``test=core_reset`` and ``test=axi_reset``: each reset alone in mid-traffic with a handshake attempt on every edge around it, and an access at every port in the first cycle after it ends.
    * - R8
      - The 576-bit entry has no spare bits; keeping the pass count in metadata bits drops a header whose metadata arrives with those bits set.
      - medium
@@ -91,7 +91,7 @@ The plan was reviewed by reading it against the requirements, working concrete c
      - A core reset alone clears a pending table access while the AXI slave waits for it, so the master never gets a response; a one-cycle ``rst_n`` pulse can fall between two AXI edges.
      - medium
      - A core-reset flag is held until an AXI edge acknowledges it, and the slave ends each accepted, unanswered access with one SLVERR. Only ``s_axi_aresetn`` clears response valids.
-     - ``test=resets``: a core reset, including a one-cycle pulse, while a function-table access waits.
+     - ``test=core_reset``: a core reset, including a one-cycle pulse, while a function-table access waits.
    * - R17
      - A wide entry written word by word under traffic is used half updated, for example a policy with the new SID1 and the old SID2.
      - medium

@@ -6,7 +6,7 @@ BENCH_PERIOD_NS := 1.111
 
 # The same runs as the bench entry of design.json, with commas between plusargs.
 BENCH_RUNS := test=workload test=latency test=behaviors test=lane test=ready,seed=1 test=tables \
-              test=credits test=core_reset test=axi_reset test=random,seed=7
+              test=credits test=core_reset test=axi_reset test=random,seed=7 test=ucode test=recirc
 
 .PHONY: bench bench-build reset-x reset-x-bad
 

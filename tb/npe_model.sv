@@ -462,4 +462,316 @@ package npe_model_pkg;
 
   endclass
 
+  // MICROINSTRUCTIONS
+  localparam logic [3:0] FIELD_NONE = 4'd0;
+  localparam logic [3:0] FIELD_SL = 4'd1;
+  localparam logic [3:0] FIELD_HL = 4'd2;
+  localparam logic [3:0] FIELD_LAST_ENTRY = 4'd3;
+  localparam logic [3:0] FIELD_SRH_NEXT_HEADER = 4'd4;
+  localparam logic [3:0] FIELD_NEXT_HEADER = 4'd5;
+  localparam logic [3:0] FIELD_PAYLOAD_LENGTH = 4'd6;
+  localparam logic [3:0] FIELD_EXTENSION_LENGTH = 4'd7;
+  localparam logic [3:0] FIELD_ROUTING_TYPE = 4'd8;
+  localparam logic [3:0] FIELD_FLAGS = 4'd9;
+  localparam logic [3:0] FIELD_TAG = 4'd10;
+
+  localparam logic [3:0] COND_FALSE = 4'd0;
+  localparam logic [3:0] COND_ZERO = 4'd1;
+  localparam logic [3:0] COND_NEGATIVE = 4'd2;
+  localparam logic [3:0] COND_SL_ZERO = 4'd3;
+  localparam logic [3:0] COND_HL_LOW = 4'd4;
+  localparam logic [3:0] COND_NH_IPV4 = 4'd5;
+  localparam logic [3:0] COND_NH_IPV6 = 4'd6;
+  localparam logic [3:0] COND_ARGUMENT_ZERO = 4'd7;
+  localparam logic [3:0] COND_SEGMENT_USED = 4'd8;
+  localparam logic [3:0] COND_PUSHED = 4'd9;
+  localparam logic [3:0] COND_ROUTING_BAD = 4'd10;
+  localparam logic [3:0] COND_FIRST_PASS = 4'd11;
+  localparam logic [3:0] COND_END_FAIL = 4'd12;
+  localparam logic [3:0] COND_DECAP_FAIL = 4'd13;
+
+  // marks, bits [14:9] of a microinstruction
+  localparam logic [5:0] MARK_OVERWRITE = 6'b100000;
+  localparam logic [5:0] MARK_PUSH = 6'b010000;
+  localparam logic [5:0] MARK_ORIGINAL_END = 6'b001000;
+  localparam logic [5:0] MARK_DECAP = 6'b000100;
+  localparam logic [5:0] MARK_SEGUSED = 6'b000010;
+  localparam logic [5:0] MARK_RECIRC = 6'b000001;
+
+  function automatic logic [63:0] microinstruction(
+      bit last = 1'b0, bit ends_next = 1'b0, bit invert = 1'b0, logic [3:0] cond = COND_FALSE,
+      logic [7:0] target = 8'd0, logic [3:0] dst = FIELD_NONE, logic [3:0] src = FIELD_NONE, int imm = 0,
+      bit setfwd = 1'b0, logic [3:0] action = 4'd0, logic [7:0] code = 8'd0, logic [1:0] argsel = 2'd0,
+      logic [5:0] marks = 6'd0, logic [2:0] wide = 3'd0);
+    return {last, ends_next, invert, cond, target, wide, dst, src, 8'(imm), action, code, setfwd, argsel, marks, 9'd0};
+  endfunction
+
+  function automatic logic [15:0] narrow_field(logic [511:0] window, logic [3:0] code);
+    case (code)
+      FIELD_SL: return {8'h0, window[167:160]};
+      FIELD_HL: return {8'h0, window[455:448]};
+      FIELD_LAST_ENTRY: return {8'h0, window[159:152]};
+      FIELD_SRH_NEXT_HEADER: return {8'h0, window[191:184]};
+      FIELD_NEXT_HEADER: return {8'h0, window[463:456]};
+      FIELD_PAYLOAD_LENGTH: return window[479:464];
+      FIELD_EXTENSION_LENGTH: return {8'h0, window[183:176]};
+      FIELD_ROUTING_TYPE: return {8'h0, window[175:168]};
+      FIELD_FLAGS: return {8'h0, window[151:144]};
+      FIELD_TAG: return window[143:128];
+      default: return 16'h0;
+    endcase
+  endfunction
+
+  function automatic logic [511:0] with_narrow_field(logic [511:0] window, logic [3:0] code, logic [15:0] value);
+    logic [511:0] edited = window;
+    case (code)
+      FIELD_SL: edited[167:160] = value[7:0];
+      FIELD_HL: edited[455:448] = value[7:0];
+      FIELD_LAST_ENTRY: edited[159:152] = value[7:0];
+      FIELD_SRH_NEXT_HEADER: edited[191:184] = value[7:0];
+      FIELD_NEXT_HEADER: edited[463:456] = value[7:0];
+      FIELD_PAYLOAD_LENGTH: edited[479:464] = value;
+      FIELD_EXTENSION_LENGTH: edited[183:176] = value[7:0];
+      FIELD_ROUTING_TYPE: edited[175:168] = value[7:0];
+      FIELD_FLAGS: edited[151:144] = value[7:0];
+      FIELD_TAG: edited[143:128] = value;
+      default: ;
+    endcase
+    return edited;
+  endfunction
+
+  // LANE PROGRAMS
+  // One pass of a header through a test program, instruction by instruction. Programs with
+  // wide operations or recirculation are refused, because npe_model covers those. The pass
+  // state lives in properties for the same Verilator reason as in npe_model.
+  class npe_lane_model;
+
+    npe_model tables;
+    logic [63:0] store [256];
+    bit flags_known [2];
+    bit zero_flag [2];
+    bit negative_flag [2];
+    int taken [256];
+    int not_taken [256];
+    string problem;
+
+    // pass in progress
+    int lane;
+    logic [511:0] received;
+    logic [511:0] working;
+    logic [38:0] entry;
+    bit argument_zero;
+    int passes_before;
+    bit pushed_before;
+    bit segment_used_before;
+    logic [7:0] address;
+    int executed;
+    bit ends_next_seen;
+    bit last_known;
+    bit last_zero;
+    bit last_negative;
+    bit earlier_known;
+    bit earlier_zero;
+    bit earlier_negative;
+    logic [3:0] action;
+    logic [7:0] code;
+    logic [1:0] argsel;
+    bit overwrite;
+    bit pushed;
+    bit original_end;
+    bit decap;
+
+    function new(npe_model tables);
+      this.tables = tables;
+      problem = "";
+      for (int i = 0; i < 256; i++) begin
+        store[i] = '0;
+        taken[i] = 0;
+        not_taken[i] = 0;
+      end
+      core_reset();
+    endfunction
+
+    // The core reset clears the lane state, flags included.
+    function void core_reset();
+      for (int n = 0; n < 2; n++) begin
+        flags_known[n] = 1'b1;
+        zero_flag[n] = 1'b0;
+        negative_flag[n] = 1'b0;
+      end
+    endfunction
+
+    function void forget_flags();
+      flags_known[0] = 1'b0;
+      flags_known[1] = 1'b0;
+    endfunction
+
+    function bit condition(logic [3:0] cond);
+      logic [7:0] segments_left = window_segments_left(received);
+      logic [7:0] routing_type = window_routing_type(received);
+      if (cond == COND_FALSE || cond > COND_DECAP_FAIL)
+        return 1'b0;
+      if (cond == COND_ZERO || cond == COND_NEGATIVE) begin
+        if (!earlier_known)
+          problem = $sformatf("word %0d branches on flags that are not known", address);
+        return cond == COND_ZERO ? earlier_zero : earlier_negative;
+      end
+      if (executed == 0)
+        problem = $sformatf("word %0d branches on the header before its conditions load", address);
+      case (cond)
+        COND_SL_ZERO: return segments_left == 8'd0;
+        COND_HL_LOW: return window_hop_limit(received) <= 8'd1;
+        COND_NH_IPV4: return window_srh_next_header(received) == 8'd4;
+        COND_NH_IPV6: return window_srh_next_header(received) == 8'd41;
+        COND_ARGUMENT_ZERO: return argument_zero;
+        COND_SEGMENT_USED: return segment_used_before;
+        COND_PUSHED: return pushed_before;
+        COND_ROUTING_BAD: return routing_type != 8'd4;
+        COND_FIRST_PASS: return passes_before == 0;
+        COND_END_FAIL: return segments_left == 8'd0 || window_hop_limit(received) <= 8'd1 ||
+                              segment_used_before || routing_type != 8'd4;
+        default: return segments_left != 8'd0 || routing_type != 8'd4 || pushed_before;
+      endcase
+    endfunction
+
+    function void start_pass(int lane, logic [511:0] window, int passes_before, bit pushed, bit original_end,
+                             bit segment_used, bit overwrite);
+      int locator;
+      logic [10:0] index;
+      logic [3:0] behavior;
+      bit flavor;
+      this.lane = lane;
+      received = window;
+      working = window;
+      this.passes_before = passes_before;
+      pushed_before = pushed;
+      segment_used_before = segment_used;
+      this.overwrite = overwrite;
+      this.pushed = pushed;
+      this.original_end = original_end;
+      decap = 1'b0;
+      action = 4'd0;
+      code = 8'd0;
+      argsel = 2'd0;
+      executed = 0;
+      ends_next_seen = 1'b0;
+      earlier_known = 1'b0;
+      earlier_zero = 1'b0;
+      earlier_negative = 1'b0;
+      last_known = lane >= 0 && flags_known[lane];
+      last_zero = lane >= 0 ? zero_flag[lane] : 1'b0;
+      last_negative = lane >= 0 ? negative_flag[lane] : 1'b0;
+      entry = '0;
+      argument_zero = 1'b0;
+      address = 8'd8;
+      if (!tables.lookup(window_destination(window), locator)) begin
+        problem = "the header matches no locator";
+        return;
+      end
+      index = tables.function_index(locator, window_destination(window));
+      if (!tables.function_known[index])
+        problem = $sformatf("function entry %0d was never written", index);
+      entry = tables.function_table[index];
+      argument_zero = tables.argument_zero(locator, window_destination(window));
+      behavior = entry[37:34];
+      flavor = entry[33] && behavior >= BEHAVIOR_END && behavior <= BEHAVIOR_END_T;
+      address = entry[38] ? {behavior, flavor, 3'b000} : 8'd248;
+    endfunction
+
+    // Executes one instruction; returns 1 while the header goes on.
+    function bit step();
+      logic [63:0] word = store[address];
+      logic [3:0] cond = word[60:57];
+      bit go;
+      logic [15:0] sum;
+      bit can_branch = word[61] || (cond != COND_FALSE && cond <= COND_DECAP_FAIL);
+
+      if (executed == 0 && can_branch)
+        problem = $sformatf("first instruction at word %0d branches", address);
+      go = condition(cond) ^ word[61];
+      if (word[63] && can_branch)
+        problem = $sformatf("end instruction at word %0d branches", address);
+      if (ends_next_seen != word[63])
+        problem = $sformatf("word %0d breaks the ends_next and end pairing", address);
+      if (word[48:46] != 3'd0 || word[9])
+        problem = $sformatf("word %0d uses a wide operation or recirculation", address);
+
+      sum = narrow_field(working, word[41:38]) + {{8{word[37]}}, word[37:30]};
+      working = with_narrow_field(working, word[45:42], sum);
+      if (word[17]) begin
+        action = word[29:26];
+        code = word[25:18];
+        argsel = word[16:15];
+      end
+      overwrite |= word[14];
+      pushed |= word[13];
+      original_end |= word[12];
+      decap |= word[11];
+
+      earlier_known = last_known;
+      earlier_zero = last_zero;
+      earlier_negative = last_negative;
+      last_known = 1'b1;
+      last_zero = sum == 16'h0;
+      last_negative = sum[15];
+
+      executed++;
+      if (word[63])
+        return 1'b0;
+      if (executed > 4000) begin
+        problem = "the program does not end";
+        return 1'b0;
+      end
+      if (can_branch && cond != COND_FALSE) begin
+        if (go)
+          taken[address]++;
+        else
+          not_taken[address]++;
+      end
+      ends_next_seen = word[62];
+      address = go ? word[56:49] : address + 8'd1;
+      return 1'b1;
+    endfunction
+
+    function npe_result_t pass_result(logic [63:0] meta);
+      npe_result_t result;
+      logic [63:0] argument;
+      logic [11:0] remove;
+      case (argsel)
+        2'd1: argument = {32'h0, entry[31:0]};
+        2'd2: argument = tables.adjacency(entry[31:0]);
+        default: argument = '0;
+      endcase
+      remove = decap ? 12'd40 + 12'd8 * (12'(window_extension_length(received)) + 12'd1) : 12'd0;
+      if (tables.problem != "") begin
+        problem = tables.problem;
+        tables.problem = "";
+      end
+      if (lane >= 0) begin
+        flags_known[lane] = last_known;
+        zero_flag[lane] = last_zero;
+        negative_flag[lane] = last_negative;
+      end else begin
+        forget_flags();
+      end
+      result.window = working;
+      result.meta = meta;
+      result.desc = {4'h0, 1'b0, 2'(passes_before + 1), entry[37:34], original_end, overwrite && !pushed,
+                     pushed ? 7'd64 : 7'd0, remove};
+      result.fwd = {action, code, 20'h0, argument};
+      return result;
+    endfunction
+
+    // lane is the lane the header runs in, or -1 when it is not known.
+    function npe_result_t run(int lane, logic [511:0] window, logic [63:0] meta, int passes_before = 0,
+                              bit pushed = 1'b0, bit original_end = 1'b0, bit segment_used = 1'b0,
+                              bit overwrite = 1'b0);
+      start_pass(lane, window, passes_before, pushed, original_end, segment_used, overwrite);
+      while (problem == "" && step())
+        ;
+      return pass_result(meta);
+    endfunction
+
+  endclass
+
 endpackage

@@ -429,6 +429,9 @@ module tuatara_npe_tb;
   int locator_count = 16;
   int spare_locator = 12;             // the highest entry when fewer than 13 are built
 
+  typedef class npe_directed;
+  npe_directed directed;
+
   function automatic void fail(string message);
     failures++;
     $display("BENCH FAIL at %0.3f ns, edge %0d: %s", $realtime, edge_number, message);
@@ -505,6 +508,8 @@ module tuatara_npe_tb;
 
   header_t header_queue [$];
   expectation_t expected [logic [63:0]];
+  npe_result_t own_results [logic [63:0]];   // expected results that npe_model cannot give
+  longint delivery_edge_of [logic [63:0]];
   longint meta_counter = 0;
   longint headers_accepted = 0;
   longint results_delivered = 0;
@@ -537,8 +542,13 @@ module tuatara_npe_tb;
   function automatic void expect_result(header_t header);
     expectation_t expectation;
     expectation.received = header.window;
-    expectation.first = model.run(header.window, header.meta);
     expectation.candidates = 1;
+    if (own_results.exists(header.meta)) begin
+      expectation.first = own_results[header.meta];
+      own_results.delete(header.meta);
+    end else begin
+      expectation.first = model.run(header.window, header.meta);
+    end
     if (model.problem != "") begin
       fail({"test setup: ", model.problem});
       model.problem = "";
@@ -569,6 +579,7 @@ module tuatara_npe_tb;
     expected.delete(res_meta);
     results_delivered++;
     delivery_edges.push_back(edge_number);
+    delivery_edge_of[res_meta] = edge_number;
     action_count[seen.fwd[95:92]]++;
     pass_count[seen.desc[26:25]]++;
     if (seen.fwd[95:92] == ACTION_DROP || seen.fwd[95:92] == ACTION_REPARSE)
@@ -745,6 +756,7 @@ module tuatara_npe_tb;
   response_t read_responses [$];
   longint write_accepts = 0;
   longint read_accepts = 0;
+  longint last_write_accept_edge = 0;
   longint axi_epoch = 0;
   bit axi_reset_active = 1'b0;
   bit axi_reset_seen = 1'b0;
@@ -886,8 +898,10 @@ module tuatara_npe_tb;
       if (first_accept_after_reset < 0)
         first_accept_after_reset = edge_number;
     end
-    if (write_taken)
+    if (write_taken) begin
       write_accepts++;
+      last_write_accept_edge = edge_number;
+    end
     if (read_taken)
       read_accepts++;
   endfunction
@@ -1534,6 +1548,8 @@ module tuatara_npe_tb;
       set_ready(100);
       wait_drained();
     end
+
+    directed.queue_fill();
   endtask
 
   task automatic run_ready();
@@ -1788,6 +1804,10 @@ module tuatara_npe_tb;
 
     refused_store_access();
     atomic_updates();
+    directed.partial_strobes();
+    directed.unused_word_write();
+    directed.back_to_back();
+    directed.address_walk();
   endtask
 
   // Two four-instruction headers sit in lane 0 behind a full output buffer when the hold is
@@ -2160,6 +2180,874 @@ module tuatara_npe_tb;
     set_ready(100);
   endtask
 
+  // DIRECTED TESTS
+  // These live in a class because Verilator inlines a module task at every call, and the
+  // main initial block is large already. Each module task is called from one wrapper here.
+  class npe_directed;
+
+    localparam logic [47:0] ARGUMENT_BLOCK = 48'h4a00_00f0_0000;
+
+    npe_lane_model lanes;
+    logic [63:0] image [256];
+    bit changed [256];
+    bit must_vary [256];              // branch words that the headers must send both ways
+
+    // WRAPPERS
+    task write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe = 4'hf, int response = RESP_OKAY);
+      write_expect(address, data, response, strobe);
+    endtask
+
+    task read(logic [15:0] address, logic [31:0] data, int response = RESP_OKAY);
+      read_expect(address, data, response);
+    endtask
+
+    task set_locator(int n, logic [63:0] prefix, int length, int base, bit valid, int fbits = 0);
+      write_locator(n, prefix, length, fbits, base, valid);
+    endtask
+
+    task set_function(int index, logic [38:0] value);
+      write_function(index, value);
+    endtask
+
+    task set_source_address(logic [127:0] address);
+      write_source_address(address);
+    endtask
+
+    task set_adjacency(int index, logic [63:0] value);
+      write_adjacency(index, value);
+    endtask
+
+    task set_policy(int index, logic [255:0] value);
+      write_policy(index, value);
+    endtask
+
+    task read_adjacency(int index);
+      check_adjacency(index);
+    endtask
+
+    task read_policy(int index);
+      check_policy(index);
+    endtask
+
+    task read_locator(int n);
+      check_locator(n);
+    endtask
+
+    task read_function(int index);
+      check_function(index);
+    endtask
+
+    task read_source_address();
+      check_source_address();
+    endtask
+
+    task read_ucode(int lane, int index, logic [63:0] word);
+      check_ucode(lane, index, word);
+    endtask
+
+    task hold(logic [1:0] held);
+      write(ADDRESS_CTRL, {30'h0, held});
+    endtask
+
+    task wait_idle();
+      wait_lanes_idle(2'b11);
+    endtask
+
+    task drain();
+      wait_drained();
+    endtask
+
+    task pause(int count);
+      cycles(count);
+    endtask
+
+    task wait_taken();
+      while (header_queue.size() != 0)
+        cycles(1);
+    endtask
+
+    task reset_core(int count);
+      core_reset(count);
+    endtask
+
+    function void send(logic [511:0] window, npe_result_t result);
+      if (lanes.problem != "") begin
+        fail({"test setup: ", lanes.problem});
+        lanes.problem = "";
+      end
+      own_results[result.meta] = result;
+      queue_header(window, result.meta);
+    endfunction
+
+    function logic [3:0] partial_strobe();
+      return 4'(1 + random_below(14));
+    endfunction
+
+    function logic [31:0] merge_bytes(logic [31:0] old, logic [31:0] data, logic [3:0] strobe);
+      for (int b = 0; b < 4; b++)
+        if (strobe[b])
+          old[8 * b +: 8] = data[8 * b +: 8];
+      return old;
+    endfunction
+
+    // TEST PROGRAMS
+    function void put(int address, logic [63:0] word);
+      if (address inside {[0:1], [8:9], [16:19], [72:77], [88:95], [128:131], [248:255]})
+        fail($sformatf("test setup: word %0d holds shipped microcode that the test still runs", address));
+      image[address] = word;
+      changed[address] = 1'b1;
+    endfunction
+
+    function void put_branch(int address, logic [3:0] cond, bit invert, int target, bit vary);
+      put(address, microinstruction(.cond(cond), .invert(invert), .target(8'(target))));
+      must_vary[address] = vary;
+    endfunction
+
+    function logic [63:0] add(logic [3:0] field, int amount, logic [5:0] marks = 6'd0);
+      return microinstruction(.dst(field), .src(field), .imm(amount), .marks(marks));
+    endfunction
+
+    function logic [63:0] jump(int target);
+      return microinstruction(.invert(1'b1), .cond(COND_FALSE), .target(8'(target)));
+    endfunction
+
+    // Flag tests take four words: the instruction whose flags are tested, a filler, the branch,
+    // and a count that the branch skips. Columns: tested dst, src and imm, filler dst, src and
+    // imm, condition, invert, counted field, weight, must vary. Fields 0 and 11 to 15 read zero.
+    int flag_tests [14][11] = '{
+      '{0, FIELD_HL, -5,           11, 0, 16,   COND_ZERO,     0, FIELD_FLAGS, 1, 1},
+      '{13, FIELD_PAYLOAD_LENGTH, 1, 12, 12, 3, COND_ZERO,     1, FIELD_FLAGS, 2, 1},
+      '{14, FIELD_LAST_ENTRY, 1,   15, 13, -7,  COND_ZERO,     0, FIELD_FLAGS, 4, 0},
+      '{0, FIELD_PAYLOAD_LENGTH, 0, 0, 14, 1,   COND_NEGATIVE, 0, FIELD_FLAGS, 8, 1},
+      '{0, FIELD_TAG, -1,          11, 15, 2,   COND_NEGATIVE, 1, FIELD_FLAGS, 16, 1},
+      '{0, FIELD_SL, -3,           12, 11, 4,   COND_NEGATIVE, 0, FIELD_FLAGS, 32, 1},
+      '{0, 13, 0,                  13, 12, 5,   COND_ZERO,     1, FIELD_FLAGS, 64, 0},
+      '{14, 15, -1,                14, 0, 6,    COND_NEGATIVE, 1, FIELD_ROUTING_TYPE, 1, 0},
+      '{15, 0, 127,                15, 11, 7,   COND_ZERO,     0, FIELD_ROUTING_TYPE, 2, 0},
+      '{11, 11, -128,              0, 15, 8,    COND_ZERO,     0, FIELD_ROUTING_TYPE, 4, 0},
+      '{12, FIELD_EXTENSION_LENGTH, -2, 13, 14, 9, COND_ZERO,  1, FIELD_ROUTING_TYPE, 8, 1},
+      '{0, FIELD_NEXT_HEADER, -43, 11, 12, 10,  COND_ZERO,     0, FIELD_ROUTING_TYPE, 16, 1},
+      '{0, 12, -1,                 15, 13, 11,  COND_NEGATIVE, 0, FIELD_ROUTING_TYPE, 32, 0},
+      '{13, 14, 0,                 12, 0, 12,   COND_ZERO,     0, FIELD_ROUTING_TYPE, 64, 0}
+    };
+
+    // Every field read once and written once, each from another.
+    int field_chain [10][3] = '{
+      '{FIELD_TAG, FIELD_SL, -3}, '{FIELD_PAYLOAD_LENGTH, FIELD_TAG, 5}, '{FIELD_SL, FIELD_PAYLOAD_LENGTH, 1},
+      '{FIELD_LAST_ENTRY, FIELD_HL, 7}, '{FIELD_HL, FIELD_LAST_ENTRY, -1},
+      '{FIELD_SRH_NEXT_HEADER, FIELD_NEXT_HEADER, 'h11}, '{FIELD_NEXT_HEADER, FIELD_SRH_NEXT_HEADER, -2},
+      '{FIELD_EXTENSION_LENGTH, FIELD_ROUTING_TYPE, 3}, '{FIELD_ROUTING_TYPE, FIELD_FLAGS, 'h40},
+      '{FIELD_FLAGS, FIELD_EXTENSION_LENGTH, -128}
+    };
+
+    function logic [5:0] condition_marks(int cond);
+      case (cond)
+        COND_SL_ZERO: return MARK_DECAP;
+        COND_HL_LOW: return MARK_PUSH;
+        COND_NH_IPV4: return MARK_OVERWRITE;
+        COND_NH_IPV6: return MARK_ORIGINAL_END;
+        COND_FIRST_PASS: return MARK_SEGUSED;
+        default: return 6'd0;
+      endcase
+    endfunction
+
+    // The flag probes sit in the End.T and End.DT4 slots, the timer in End.DT6 with its body
+    // after End.X, and the long probe in End.X with its body in 96 to 127 and 132 to 240.
+    function void build_programs();
+      int address;
+      int weight;
+      foreach (image[i]) begin
+        image[i] = ucode_image[i];
+        changed[i] = 1'b0;
+        must_vary[i] = 1'b0;
+      end
+
+      // Z probe: the second instruction sees the flags of the lane's previous header
+      put(48, microinstruction(.dst(FIELD_LAST_ENTRY), .src(FIELD_LAST_ENTRY), .imm(1), .setfwd(1'b1), .code(8'h31)));
+      put_branch(49, COND_ZERO, 1'b0, 51, 1'b1);
+      put(50, add(FIELD_TAG, 1));
+      put(51, microinstruction(.ends_next(1'b1)));
+      put(52, microinstruction(.last(1'b1)));
+
+      // N probe
+      put(64, microinstruction(.dst(FIELD_LAST_ENTRY), .src(FIELD_LAST_ENTRY), .imm(2), .setfwd(1'b1), .code(8'h32)));
+      put_branch(65, COND_NEGATIVE, 1'b0, 67, 1'b1);
+      put(66, add(FIELD_TAG, 1));
+      put(67, microinstruction(.ends_next(1'b1)));
+      put(68, microinstruction(.last(1'b1), .imm(-1)));
+
+      // timer: 6 instructions, one more unless SL is 0, one more unless NH is 4, three a loop
+      put(80, microinstruction(.setfwd(1'b1), .code(8'h34)));
+      put(81, jump(34));
+      put_branch(34, COND_SL_ZERO, 1'b0, 36, 1'b1);
+      put(35, add(FIELD_TAG, 1));
+      put_branch(36, COND_NH_IPV4, 1'b0, 38, 1'b1);
+      put(37, add(FIELD_TAG, 2));
+      put(38, add(FIELD_FLAGS, -1));
+      put(39, add(FIELD_LAST_ENTRY, 1));
+      put_branch(40, COND_ZERO, 1'b1, 38, 1'b1);
+      put(41, microinstruction(.ends_next(1'b1), .imm(3)));
+      put(42, microinstruction(.last(1'b1)));
+
+      // long probe
+      put(32, microinstruction(.dst(FIELD_TAG), .src(FIELD_TAG), .imm('h11), .setfwd(1'b1), .code(8'h21), .argsel(2'd2)));
+      put(33, microinstruction(.invert(1'b1), .target(8'd96), .dst(FIELD_LAST_ENTRY), .src(FIELD_LAST_ENTRY), .imm(1)));
+      address = 96;
+      foreach (flag_tests[g]) begin
+        if (address == 124) begin
+          put(address, jump(132));
+          address = 132;
+        end
+        put(address, microinstruction(.dst(4'(flag_tests[g][0])), .src(4'(flag_tests[g][1])), .imm(flag_tests[g][2])));
+        put(address + 1, microinstruction(.dst(4'(flag_tests[g][3])), .src(4'(flag_tests[g][4])), .imm(flag_tests[g][5])));
+        put_branch(address + 2, 4'(flag_tests[g][6]), flag_tests[g][7] != 0, address + 4, flag_tests[g][10] != 0);
+        put(address + 3, add(4'(flag_tests[g][8]), flag_tests[g][9]));
+        address += 4;
+      end
+      foreach (field_chain[i]) begin
+        put(address, microinstruction(.dst(4'(field_chain[i][0])), .src(4'(field_chain[i][1])), .imm(field_chain[i][2])));
+        address++;
+      end
+
+      // every condition and its inverse, counted in four fields
+      for (int cond = 0; cond < 16; cond++) begin
+        weight = cond % 8 == 7 ? -128 : 1 << (cond % 8);
+        put_branch(address, 4'(cond), 1'b0, address + 2, cond >= COND_SL_ZERO && cond <= COND_DECAP_FAIL);
+        put(address + 1, add(cond < 8 ? FIELD_LAST_ENTRY : FIELD_SRH_NEXT_HEADER, weight));
+        put_branch(address + 2, 4'(cond), 1'b1, address + 4, cond >= COND_SL_ZERO && cond <= COND_DECAP_FAIL);
+        put(address + 3, add(cond < 8 ? FIELD_TAG : FIELD_PAYLOAD_LENGTH, weight, condition_marks(cond)));
+        address += 4;
+      end
+
+      // every argument select in the final forwarding result
+      put(address, microinstruction(.cond(COND_HL_LOW), .target(8'(address + 2)), .setfwd(1'b1),
+                                    .action(ACTION_FIB4_INNER), .code(8'h23), .argsel(2'd1)));
+      must_vary[address] = 1'b1;
+      put(address + 1, microinstruction(.setfwd(1'b1), .action(ACTION_ADJ), .code(8'h24), .argsel(2'd3)));
+      put_branch(address + 2, COND_ROUTING_BAD, 1'b0, address + 4, 1'b1);
+      put(address + 3, microinstruction(.setfwd(1'b1), .action(ACTION_FIB6_INNER), .code(8'h25), .argsel(2'd2)));
+      put(address + 4, microinstruction(.ends_next(1'b1), .cond(COND_SL_ZERO), .target(8'(address + 6))));
+      must_vary[address + 4] = 1'b1;
+      put(address + 5, microinstruction(.last(1'b1)));
+      put(address + 6, microinstruction(.last(1'b1), .imm(-1), .setfwd(1'b1), .action(ACTION_REPARSE), .code(8'h26)));
+      lanes.store = image;
+    endfunction
+
+    task load_image(bit shipped);
+      for (int lane = 0; lane < 2; lane++)
+        for (int i = 0; i < 256; i++)
+          if (changed[i]) begin
+            write(ucode_address(lane, i, 0), shipped ? ucode_image[i][31:0] : image[i][31:0]);
+            write(ucode_address(lane, i, 1), shipped ? ucode_image[i][63:32] : image[i][63:32]);
+          end
+    endtask
+
+    // HEADERS FOR THE PROBES
+    function logic [511:0] probe_fields(logic [511:0] value);
+      case (random_below(8))
+        0: value[167:160] = 8'd0;
+        1: value[167:160] = 8'd1;
+        2: value[167:160] = 8'd3;
+        3: value[167:160] = 8'd255;
+        default: value[167:160] = 8'(random_below(8));
+      endcase
+      case (random_below(6))
+        0: value[455:448] = 8'd0;
+        1: value[455:448] = 8'd1;
+        2: value[455:448] = 8'd5;
+        3: value[455:448] = 8'd255;
+        default: value[455:448] = 8'(2 + random_below(100));
+      endcase
+      case (random_below(4))
+        0: value[191:184] = 8'd4;
+        1: value[191:184] = 8'd41;
+        2: value[191:184] = 8'd17;
+        default: ;
+      endcase
+      if (chance(30))
+        value[175:168] = 8'(random_below(4));
+      case (random_below(4))
+        0: value[479:464] = 16'hffff;
+        1: value[479:464] = 16'h8000;
+        2: value[479:464] = 16'h7fff;
+        default: ;
+      endcase
+      case (random_below(4))
+        0: value[143:128] = 16'hffef;
+        1: value[143:128] = 16'h7ff0;
+        default: ;
+      endcase
+      if (chance(25))
+        value[159:152] = 8'hfe;
+      if (chance(25))
+        value[183:176] = 8'd2;
+      if (chance(40))
+        value[463:456] = 8'(random_below(64));
+      return value;
+    endfunction
+
+    function logic [127:0] probe_destination();
+      case (random_below(5))
+        0: return stimulus.main_sid(8'h02);
+        1: return stimulus.main_sid(8'(8'h20 + random_below(16)));
+        2: return stimulus.main_sid(8'h19);
+        3: return {64'h2001_0db8_00b0_1000, 64'(random64())};
+        default: return {16'hf000 | 16'(random_below(4096)), 112'(random128())};
+      endcase
+    endfunction
+
+    function void send_probe(int kind);
+      logic [511:0] value;
+      logic [63:0] meta = next_meta();
+      npe_result_t result;
+      case (kind)
+        0: begin  // argument zero or not, on a locator with no function bits
+          value = probe_fields(stimulus.window({ARGUMENT_BLOCK, chance(50) ? 80'h0 : 80'(random128())},
+                                               stimulus.some_segments_left(), stimulus.some_hop_limit(), random128()));
+          result = lanes.run(-1, value, meta);
+        end
+        1, 2, 3: begin  // End, a push, or a push and End before the probe
+          value = stimulus.window(stimulus.main_sid(kind == 1 ? 8'h01 : kind == 2 ? 8'h09 : 8'h0a), 8'(1 + random_below(3)),
+                                  8'(3 + random_below(200)), kind == 1 ? probe_destination() : random128(),
+                                  chance(50) ? 8'd4 : 8'd41);
+          value[479:464] = chance(30) ? 16'hffc0 : value[479:464];
+          model.start_header(value);
+          for (int pass = 0; pass < (kind == 3 ? 2 : 1); pass++)
+            if (!model.run_pass())
+              fail($sformatf("test setup: pass %0d does not recirculate towards the probe", pass + 1));
+          result = lanes.run(-1, model.window, meta, model.passes, model.pushed, model.original_end,
+                             model.segment_used, model.overwrite);
+        end
+        default: begin
+          value = probe_fields(stimulus.window(probe_destination(), stimulus.some_segments_left(),
+                                               stimulus.some_hop_limit(), random128()));
+          result = lanes.run(-1, value, meta);
+        end
+      endcase
+      send(value, result);
+    endfunction
+
+    function logic [511:0] flag_probe_window(bit negative);
+      return stimulus.window(stimulus.main_sid(negative ? 8'h04 : 8'h03), stimulus.some_segments_left(),
+                             stimulus.some_hop_limit(), random128());
+    endfunction
+
+    function void send_flag_probe(int lane, bit negative);
+      logic [511:0] value = flag_probe_window(negative);
+      logic [63:0] meta = next_meta();
+      send(value, lanes.run(lane, value, meta));
+    endfunction
+
+    // FLAGS AFTER A CORE RESET
+    // With one lane free at a time, each lane runs the Z and N probes in a known order, so
+    // the second instruction of each probe sees the reset flags or the previous probe's.
+    task flag_resets();
+      hold(2'b10);
+      send_flag_probe(0, 1'b0);
+      send_flag_probe(0, 1'b0);
+      send_flag_probe(0, 1'b1);
+      send_flag_probe(0, 1'b1);
+      drain();
+      hold(2'b01);
+      send_flag_probe(1, 1'b1);
+      send_flag_probe(1, 1'b1);
+      send_flag_probe(1, 1'b0);
+      send_flag_probe(1, 1'b0);
+      drain();
+
+      // lane 0 last set N and lane 1 last set Z, and the reset must clear both
+      reset_core(3);
+      lanes.core_reset();
+      pause(10);
+      hold(2'b11);
+      wait_idle();
+      for (int lane = 0; lane < 2; lane++)
+        foreach (changed[i])
+          if (changed[i] && i % 8 == 0)
+            read_ucode(lane, i, image[i]);
+      hold(2'b10);
+      send_flag_probe(0, 1'b1);
+      send_flag_probe(0, 1'b0);
+      drain();
+      hold(2'b01);
+      send_flag_probe(1, 1'b0);
+      send_flag_probe(1, 1'b1);
+      drain();
+    endtask
+
+    task probe_lanes();
+      hold(2'b00);
+      set_ready(70);
+      for (int i = 0; i < 180; i++)
+        send_probe(i % 9);
+      drain();
+      set_ready(100);
+    endtask
+
+    // BOTH LANES FINISHING IN ONE CYCLE
+    function logic [511:0] timer_window(int length);
+      int rest = (length - 6) % 3;
+      logic [511:0] value;
+      value = stimulus.window(stimulus.main_sid(8'h05), rest == 0 ? 8'd0 : 8'd1, stimulus.some_hop_limit(), random128(),
+                              rest == 2 ? 8'd41 : 8'd4);
+      value[151:144] = 8'((length - 6 - rest) / 3);
+      return value;
+    endfunction
+
+    // Lane 0 takes the first header as soon as its hold is cleared, and lane 1 the second when
+    // the holds swap one AXI write later.
+    task timed_pair(int length_first, int length_second, output longint start, output longint first_edge,
+                    output longint second_edge);
+      logic [511:0] window_first;
+      logic [511:0] window_second;
+      logic [63:0] meta_first;
+      logic [63:0] meta_second;
+      npe_result_t result_first;
+      npe_result_t result_second;
+      int executed_first;
+
+      window_first = timer_window(length_first);
+      window_second = timer_window(length_second);
+      meta_first = next_meta();
+      meta_second = next_meta();
+      result_first = lanes.run(-1, window_first, meta_first);
+      executed_first = lanes.executed;
+      result_second = lanes.run(-1, window_second, meta_second);
+      if (executed_first != length_first || lanes.executed != length_second)
+        fail($sformatf("test setup: timer headers run %0d and %0d instructions, not %0d and %0d",
+                       executed_first, lanes.executed, length_first, length_second));
+
+      hold(2'b11);
+      send(window_first, result_first);
+      send(window_second, result_second);
+      wait_taken();
+      pause(40);
+      hold(2'b10);
+      start = last_write_accept_edge;
+      hold(2'b01);
+      drain();
+      first_edge = delivery_edge_of[meta_first];
+      second_edge = delivery_edge_of[meta_second];
+    endtask
+
+    // The lane 1 header is swept across the length at which both would leave at one edge.
+    // Lane 0's result must never wait, and lane 1's must wait one cycle at exactly one step.
+    task same_cycle_finish();
+      int length_first = 6 + 3 * 26;
+      int collision;
+      int waited_step = -1;
+      longint start;
+      longint first_edge;
+      longint second_edge;
+      longint first_delay [7];
+      longint second_delay [7];
+      longint second_edges [7];
+      longint first_edges [7];
+
+      set_ready(100);
+      timed_pair(length_first, length_first, start, first_edge, second_edge);
+      collision = length_first - int'(second_edge - first_edge);
+      if (second_edge <= first_edge || collision < 12)
+        fail($sformatf("test setup: lane 1 result %0d edges after lane 0's with equal programs", second_edge - first_edge));
+      for (int step = 0; step < 7; step++) begin
+        timed_pair(length_first, collision - 3 + step, start, first_edges[step], second_edges[step]);
+        first_delay[step] = first_edges[step] - start;
+        second_delay[step] = second_edges[step] - start - (collision - 3 + step);
+        $display("lanes finishing %0d cycles apart: lane 0 result at +%0d, lane 1 result at +%0d",
+                 step - 3, first_delay[step], second_edges[step] - start);
+      end
+      for (int step = 0; step < 7; step++) begin
+        if (first_delay[step] != first_delay[0])
+          fail($sformatf("lane 0's result waited with lane 1 finishing %0d cycles after it", step - 3));
+        if (second_delay[step] == second_delay[0] + 1) begin
+          if (waited_step >= 0 || second_edges[step] != first_edges[step] + 1)
+            fail($sformatf("lane 1's result waited at step %0d, not once just behind lane 0's", step - 3));
+          waited_step = step;
+        end else if (second_delay[step] != second_delay[0]) begin
+          fail($sformatf("lane 1's result moved by %0d at step %0d", second_delay[step] - second_delay[0], step - 3));
+        end
+      end
+      if (waited_step < 0)
+        fail("the sweep never had both lanes finish in one cycle");
+    endtask
+
+    task restore_image();
+      hold(2'b11);
+      wait_idle();
+      load_image(1'b1);
+      for (int lane = 0; lane < 2; lane++)
+        for (int i = 0; i < 256; i++)
+          read_ucode(lane, i, ucode_image[i]);
+      hold(2'b00);
+      lanes.forget_flags();
+      for (int i = 0; i < 300; i++)
+        queue_header(stimulus.behavior_window(random_below(KINDS)));
+      drain();
+    endtask
+
+    // MICROCODE RUN
+    // Test programs are loaded over the slots of behaviors that the test then reaches
+    // through the standard tables, and the shipped image is put back at the end.
+    task run_ucode();
+      lanes = new(model);
+      build_programs();
+      set_locator(spare_locator, {ARGUMENT_BLOCK, 16'h0}, 48, 'h7a0, 1'b1);
+      set_function('h7a0, entry(BEHAVIOR_END_X, 32'h41));
+      hold(2'b11);
+      wait_idle();
+      load_image(1'b0);
+      flag_resets();
+      probe_lanes();
+      same_cycle_finish();
+      foreach (must_vary[i])
+        if (must_vary[i] && (lanes.taken[i] == 0 || lanes.not_taken[i] == 0))
+          fail($sformatf("test setup: the branch at word %0d went one way only (%0d taken, %0d not)",
+                         i, lanes.taken[i], lanes.not_taken[i]));
+      restore_image();
+    endtask
+
+    // RECIRCULATION DECISION
+    function int locator_matches(logic [127:0] destination, output int first);
+      int hits = 0;
+      first = -1;
+      for (int n = 0; n < model.locator_count; n++)
+        if (model.locator_valid[n] &&
+            ((destination ^ {model.locator_prefix[n], 64'h0}) & top_bits_mask(model.locator_length[n])) == '0) begin
+          if (first < 0)
+            first = n;
+          hits++;
+        end
+      return hits;
+    endfunction
+
+    // End sends the header round again with the next segment as DA, flipped in the last bit
+    // of locator n or in the first bit after it. The second pass is End.DT4.
+    function void send_recirculation(int n, logic [63:0] prefix, int length, bit after);
+      logic [127:0] destination = {prefix, 64'(random64())};
+      int flipped = 128 - length - (after ? 1 : 0);
+      int first;
+      int hits;
+      destination[flipped] = ~destination[flipped];
+      hits = locator_matches(destination, first);
+      if (after ? (hits != 1 || first != n) : hits != 0)
+        fail($sformatf("test setup: DA %h for locator %0d of length %0d matches %0d locators", destination, n, length, hits));
+      queue_header(stimulus.window(stimulus.main_sid(8'h01), 8'd1, stimulus.some_hop_limit(), destination, 8'd4));
+    endfunction
+
+    task restore_locators();
+      for (int n = 0; n < locator_count; n++)
+        if (n < 12 && n != spare_locator)
+          set_locator(n, locator_prefixes[n], locator_plan[n][0], locator_plan[n][2], locator_plan[n][3] != 0, locator_plan[n][1]);
+        else if (n >= stimulus.high_first)
+          set_locator(n, stimulus.high_prefix[n], stimulus.high_length[n], stimulus.high_base[n], 1'b1);
+        else
+          set_locator(n, '0, 1, 0, 1'b0);
+    endtask
+
+    // The top seven bits of every prefix have even parity, so a single flipped bit never
+    // turns one prefix into another. Locator 0 alone starts with a one, so it never matches
+    // the End SID of the first pass.
+    task run_recirc();
+      logic [63:0] prefix [MAX_LOCATORS];
+      int code = 0;
+      int highest = locator_count - 1;
+
+      prefix[0] = {7'h41, 57'(random64())};
+      for (int n = 1; n <= highest; n++) begin
+        do
+          code++;
+        while ($countones(7'(code)) % 2 != 0 || code == 'h41);
+        prefix[n] = {7'(code), 57'(random64())};
+      end
+      for (int n = 0; n <= highest; n++)
+        set_function('h5c0 + n, entry(BEHAVIOR_END_DT4, 32'h5c0 + n));
+
+      // seven bits and longer, all locators but 0 at once
+      for (int length = 7; length <= 64; length++) begin
+        for (int n = 1; n <= highest; n++)
+          set_locator(n, prefix[n], length, 'h5c0 + n, 1'b1);
+        for (int n = 1; n <= highest; n++) begin
+          send_recirculation(n, prefix[n], length, 1'b0);
+          send_recirculation(n, prefix[n], length, 1'b1);
+        end
+        drain();
+      end
+
+      // shorter, one locator at a time
+      for (int n = 1; n <= highest; n++)
+        set_locator(n, prefix[n], 64, 'h5c0 + n, 1'b0);
+      for (int n = 1; n <= highest; n++) begin
+        for (int length = 1; length < 7; length++) begin
+          set_locator(n, prefix[n], length, 'h5c0 + n, 1'b1);
+          send_recirculation(n, prefix[n], length, 1'b0);
+          send_recirculation(n, prefix[n], length, 1'b1);
+          drain();
+        end
+        set_locator(n, prefix[n], 64, 'h5c0 + n, 1'b0);
+      end
+
+      // locator 0, with the main locator moved to the highest entry for the first pass
+      set_locator(highest, {MAIN_BLOCK, 16'h0}, 48, 'h100, 1'b1, 8);
+      for (int length = 1; length <= 64; length++) begin
+        set_locator(0, prefix[0], length, 'h5c0, 1'b1);
+        send_recirculation(0, prefix[0], length, 1'b0);
+        send_recirculation(0, prefix[0], length, 1'b1);
+        drain();
+      end
+
+      restore_locators();
+      for (int i = 0; i < 300; i++)
+        queue_header(stimulus.behavior_window(random_below(KINDS)));
+      drain();
+    endtask
+
+    // LOOKUP RESULT QUEUE
+    // Headers wait behind both holds until the lookup's result queue is full, then a
+    // function table read moves the table's output before the lanes are released.
+    task queue_fill();
+      int counts [10] = '{1, 2, 3, 4, 5, 6, 7, 9, 14, 24};
+      for (int round = 0; round < 10; round++) begin
+        hold(2'b11);
+        wait_idle();
+        for (int i = 0; i < counts[round]; i++)
+          queue_header(stimulus.workload_window());
+        wait_taken();
+        pause(40);
+        read(function_address('h11a, 0), model.function_table['h11a][31:0]);
+        case (round % 3)
+          0: hold(2'b00);
+          1: begin
+            hold(2'b01);
+            pause(20 + random_below(40));
+            hold(2'b00);
+          end
+          default: begin
+            hold(2'b10);
+            pause(random_below(30));
+            hold(2'b00);
+          end
+        endcase
+        offer_percent = 60;
+        for (int i = 0; i < 12; i++)
+          queue_header(stimulus.workload_window());
+        drain();
+        offer_percent = 100;
+      end
+    endtask
+
+    // STROBES
+    // Words below an entry's highest collect their strobed bytes in the holding register
+    // over what the previous entry left there.
+    task partial_strobes();
+      logic [63:0] prefix = random64();
+      logic [63:0] fresh = random64();
+      logic [63:0] merged;
+      logic [127:0] source = random128();
+      logic [127:0] fresh_source = random128();
+      logic [127:0] merged_source;
+      logic [63:0] word_a = random64();
+      logic [63:0] word_b = random64();
+      logic [31:0] low;
+      logic [31:0] word2 = locator_word2(17, 2, 'h321, 1'b0);
+      logic [3:0] strobe;
+
+      set_locator(spare_locator, prefix, 40, 'h123, 1'b0, 3);
+      merged = prefix;
+      for (int k = 0; k < 2; k++) begin
+        strobe = partial_strobe();
+        write(locator_address(spare_locator, k), fresh[32 * k +: 32], strobe);
+        merged[32 * k +: 32] = merge_bytes(merged[32 * k +: 32], fresh[32 * k +: 32], strobe);
+      end
+      write(locator_address(spare_locator, 2), word2);
+      model.set_locator_words(spare_locator, merged[31:0], merged[63:32], word2);
+      read_locator(spare_locator);
+      set_locator(spare_locator, '0, 1, 0, 1'b0);
+
+      set_function(SPARE_FUNCTION + 2, {7'h25, word_a[31:0]});
+      strobe = partial_strobe();
+      write(function_address(SPARE_FUNCTION + 3, 0), word_b[31:0], strobe);
+      write(function_address(SPARE_FUNCTION + 3, 1), 32'h0000_0011);
+      model.set_function(SPARE_FUNCTION + 3, {7'h11, merge_bytes(word_a[31:0], word_b[31:0], strobe)});
+      read_function(SPARE_FUNCTION + 3);
+
+      hold(2'b11);
+      wait_idle();
+      write(ucode_address(1, 250, 0), word_a[31:0]);
+      write(ucode_address(1, 250, 1), word_a[63:32]);
+      strobe = partial_strobe();
+      write(ucode_address(1, 251, 0), word_b[31:0], strobe);
+      write(ucode_address(1, 251, 1), word_b[63:32]);
+      low = merge_bytes(word_a[31:0], word_b[31:0], strobe);
+      read_ucode(1, 251, {word_b[63:32], low});
+      read_ucode(1, 250, word_a);
+      for (int i = 250; i < 252; i++) begin
+        write(ucode_address(1, i, 0), ucode_image[i][31:0]);
+        write(ucode_address(1, i, 1), ucode_image[i][63:32]);
+      end
+      hold(2'b00);
+
+      set_source_address(source);
+      merged_source = source;
+      for (int k = 0; k < 3; k++) begin
+        strobe = partial_strobe();
+        write(ADDRESS_SRCADDR + 16'(4 * k), fresh_source[32 * k +: 32], strobe);
+        merged_source[32 * k +: 32] = merge_bytes(merged_source[32 * k +: 32], fresh_source[32 * k +: 32], strobe);
+      end
+      write(ADDRESS_SRCADDR + 16'd12, fresh_source[127:96]);
+      merged_source[127:96] = fresh_source[127:96];
+      model.source_address = merged_source;
+      read_source_address();
+
+      // CTRL takes its holds from byte 0 alone
+      write(ADDRESS_CTRL, 32'h0000_0003, 4'b0010);
+      read(ADDRESS_CTRL, 32'h0);
+      write(ADDRESS_CTRL, 32'hffff_ff02, 4'b1001);
+      read(ADDRESS_CTRL, 32'h2);
+      write(ADDRESS_CTRL, 32'h0000_0f00, 4'b0011);
+      read(ADDRESS_CTRL, 32'h0);
+    endtask
+
+    // BACK-TO-BACK ACCESSES
+    task back_to_back();
+      logic [63:0] words [2][256];
+      logic [63:0] value;
+      int index;
+      int other;
+
+      for (int i = 0; i < 4; i++)
+        set_function(SPARE_FUNCTION + 4 + i, entry(4'(random_below(16)), 32'(random64()), 1'(random_below(2))));
+      offer_percent = 90;
+      for (int i = 0; i < 600; i++)
+        queue_header(stimulus.behavior_window(random_below(KINDS)));
+      for (int i = 0; i < 24; i++) begin
+        index = SPARE_FUNCTION + 4 + i % 4;
+        other = SPARE_FUNCTION + 4 + (i + 1 + random_below(3)) % 4;
+        set_function(index, entry(4'(random_below(16)), 32'(random64()), 1'(random_below(2)), 1'(random_below(2))));
+        read_function(other);
+        read_function(index);
+      end
+      drain();
+      offer_percent = 100;
+
+      hold(2'b11);
+      wait_idle();
+      for (int lane = 0; lane < 2; lane++)
+        for (int i = 0; i < 256; i++)
+          words[lane][i] = ucode_image[i];
+      for (int i = 0; i < 16; i++) begin
+        index = 250 + i % 6;
+        other = 250 + (i + 1 + random_below(5)) % 6;
+        value = random64();
+        write(ucode_address(i % 2, index, 0), value[31:0]);
+        write(ucode_address(i % 2, index, 1), value[63:32]);
+        words[i % 2][index] = value;
+        read_ucode(i % 2, other, words[i % 2][other]);
+        read_ucode(i % 2, index, value);
+      end
+      for (int lane = 0; lane < 2; lane++)
+        for (int i = 250; i < 256; i++) begin
+          write(ucode_address(lane, i, 0), ucode_image[i][31:0]);
+          write(ucode_address(lane, i, 1), ucode_image[i][63:32]);
+          read_ucode(lane, i, ucode_image[i]);
+        end
+      hold(2'b00);
+    endtask
+
+    // TABLE ADDRESSES
+    // Entry 0, every index with one bit set or one bit clear, and the last entry, each with a
+    // value of its own, so two indexes that reach one word show. Table contents are put back.
+    function void walk_indexes(int bits, ref int indexes [$]);
+      int mask = (1 << bits) - 1;
+      indexes.delete();
+      indexes.push_back(0);
+      indexes.push_back(mask);
+      for (int b = 0; b < bits; b++) begin
+        indexes.push_back(1 << b);
+        indexes.push_back(mask ^ (1 << b));
+      end
+    endfunction
+
+    task address_walk();
+      int indexes [$];
+      logic [255:0] saved_policy [int];
+      logic [63:0] saved_adjacency [int];
+      logic [38:0] saved_function [int];
+      logic [63:0] words [2][int];
+
+      walk_indexes(8, indexes);
+      foreach (indexes[i])
+        if (model.policy_known[indexes[i]])
+          saved_policy[indexes[i]] = model.policy_table[indexes[i]];
+      foreach (indexes[i])
+        set_policy(indexes[i], {random128(), random128()});
+      foreach (indexes[i])
+        read_policy(indexes[i]);
+      foreach (saved_policy[i])
+        set_policy(i, saved_policy[i]);
+
+      foreach (indexes[i])
+        if (model.adjacency_known[indexes[i]])
+          saved_adjacency[indexes[i]] = model.adjacency_table[indexes[i]];
+      foreach (indexes[i])
+        set_adjacency(indexes[i], random64());
+      foreach (indexes[i])
+        read_adjacency(indexes[i]);
+      foreach (saved_adjacency[i])
+        set_adjacency(i, saved_adjacency[i]);
+
+      hold(2'b11);
+      wait_idle();
+      foreach (indexes[i])
+        for (int lane = 0; lane < 2; lane++) begin
+          words[lane][indexes[i]] = random64();
+          write(ucode_address(lane, indexes[i], 0), words[lane][indexes[i]][31:0]);
+          write(ucode_address(lane, indexes[i], 1), words[lane][indexes[i]][63:32]);
+        end
+      foreach (indexes[i])
+        for (int lane = 0; lane < 2; lane++)
+          read_ucode(lane, indexes[i], words[lane][indexes[i]]);
+      foreach (indexes[i])
+        for (int lane = 0; lane < 2; lane++) begin
+          write(ucode_address(lane, indexes[i], 0), ucode_image[indexes[i]][31:0]);
+          write(ucode_address(lane, indexes[i], 1), ucode_image[indexes[i]][63:32]);
+          read_ucode(lane, indexes[i], ucode_image[indexes[i]]);
+        end
+      hold(2'b00);
+
+      walk_indexes(11, indexes);
+      foreach (indexes[i])
+        if (model.function_known[indexes[i]])
+          saved_function[indexes[i]] = model.function_table[indexes[i]];
+      foreach (indexes[i])
+        set_function(indexes[i], 39'(random64()));
+      foreach (indexes[i])
+        read_function(indexes[i]);
+      foreach (saved_function[i])
+        set_function(i, saved_function[i]);
+
+      for (int i = 0; i < 300; i++)
+        queue_header(stimulus.behavior_window(random_below(KINDS)));
+      drain();
+    endtask
+
+    // A write to locator word 3 goes nowhere, so it must leave the holding register alone.
+    task unused_word_write();
+      logic [255:0] first = {random128(), random128()};
+      logic [255:0] second = {random128(), random128()};
+      logic [3:0] strobe = partial_strobe();
+
+      set_policy(SPARE_POLICY, first);
+      write(locator_address(spare_locator, 3), 32'(random64()));
+      read(locator_address(spare_locator, 3), 32'h0);
+      for (int k = 0; k < 8; k++)
+        write(policy_address(SPARE_POLICY + 1, k), second[32 * k +: 32], k == 3 ? strobe : 4'hf);
+      second[96 +: 32] = merge_bytes(first[96 +: 32], second[96 +: 32], strobe);
+      model.set_policy(SPARE_POLICY + 1, second);
+      read_policy(SPARE_POLICY + 1);
+    endtask
+
+  endclass
+
   // WATCHDOG
   initial begin
     cycles(150_000);
@@ -2177,6 +3065,7 @@ module tuatara_npe_tb;
     stimulus = new(seed);
     model = new();
     variant = null;
+    directed = new();
     $display("test %s, seed %0d", test_name, seed);
 
     start_run();
@@ -2191,6 +3080,8 @@ module tuatara_npe_tb;
       "core_reset": run_core_reset();
       "axi_reset": run_axi_reset();
       "random": run_random();
+      "ucode": directed.run_ucode();
+      "recirc": directed.run_recirc();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -1,0 +1,34 @@
+SIGNOFF_CONFIG := signoff/tuatara_npe.toml
+PYTHON ?= python3
+JOBS ?= 8
+
+.PHONY: all ucode check-ucode function ci signoff clean-flow
+
+all: place
+
+include flow/flow.mk
+include tb/bench.mk
+include scripts/checks.mk
+
+# MICROCODE
+ucode: ucode/npe_ucode.hex
+
+ucode/npe_ucode.hex: ucode/npe.ucode ucode/npe_asm.py
+	$(PYTHON) ucode/npe_asm.py ucode/npe.ucode -o $@
+
+# The image must equal its source, and every bad case must be refused.
+check-ucode:
+	$(PYTHON) ucode/npe_asm.py ucode/npe.ucode --check ucode/npe_ucode.hex
+	@for case in tests/cases/ucode_bad_*.ucode; do \
+	  if $(PYTHON) ucode/npe_asm.py $$case -o /dev/null > /dev/null 2>&1; then \
+	    echo "check-ucode: $$case was accepted, but it must be refused"; exit 1; \
+	  fi; \
+	done
+	@echo "check-ucode: image matches its source, bad cases refused"
+
+# SIGN-OFF
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(JOBS)
+
+# Every check that CI makes. Run with make -j3, so that the function checks run beside the flow.
+ci: check-ucode reset-x reset-x-bad function check-floorplan check-floorplan-bad early

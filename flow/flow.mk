@@ -1,0 +1,82 @@
+FLOW_DIR ?= build/flow
+FLOW_STAMPS := $(FLOW_DIR)/stamps
+FLOW_LOGS := $(FLOW_DIR)/logs
+LOCATORS ?=
+OPENROAD ?= openroad
+YOSYS ?= yosys
+
+# STAGE HASHES
+# A stage reruns when the hash of its inputs changes, never on file times: build/ outlives the checkout.
+# Each hash takes in the one before it, so a change restarts the flow from the stage that it touches.
+flow_chain = $(shell echo '$(1)' | cat - $(2) | sha256sum | cut -c1-16)
+
+RTL_SOURCES := $(wildcard design.json) $(sort $(wildcard rtl/*.sv rtl/*.svh rtl/*.v))
+SYNTH_HASH := $(shell (echo LOCATORS=$(LOCATORS); cat $(RTL_SOURCES) flow/synth.tcl) | sha256sum | cut -c1-16)
+FLOORPLAN_HASH := $(call flow_chain,$(SYNTH_HASH),flow/kit.tcl flow/settings.tcl flow/floorplan.tcl flow/scan.tcl constraints/func.sdc)
+PDN_HASH := $(call flow_chain,$(FLOORPLAN_HASH),flow/kit.tcl flow/settings.tcl flow/pdn.tcl)
+PLACE_HASH := $(call flow_chain,$(PDN_HASH),flow/kit.tcl flow/settings.tcl flow/place.tcl flow/scan.tcl flow/picture.py \
+  constraints/func.sdc constraints/shift.sdc)
+
+SYNTH_STAMP := $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
+FLOORPLAN_STAMP := $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
+PDN_STAMP := $(FLOW_STAMPS)/pdn.$(PDN_HASH)
+PLACE_STAMP := $(FLOW_STAMPS)/place.$(PLACE_HASH)
+
+# A stamp counts only while the stage's result is still there.
+$(if $(wildcard $(FLOW_DIR)/1_synth.v),,$(shell rm -f $(FLOW_STAMPS)/synth.*))
+$(if $(wildcard $(FLOW_DIR)/2_1_floorplan.odb),,$(shell rm -f $(FLOW_STAMPS)/floorplan.*))
+$(if $(wildcard $(FLOW_DIR)/2_2_pdn.odb),,$(shell rm -f $(FLOW_STAMPS)/pdn.*))
+$(if $(wildcard $(FLOW_DIR)/3_place.odb),,$(shell rm -f $(FLOW_STAMPS)/place.*))
+
+FLOW_ENV := FLOW_DIR=$(FLOW_DIR) LOCATORS=$(LOCATORS) TMPDIR=/tmp
+
+# Runs one stage with its log, and shows the end of the log when it fails.
+define flow_run
+	@mkdir -p $(FLOW_STAMPS) $(FLOW_LOGS) $(FLOW_DIR)/reports
+	@echo "flow: $(1)"
+	@$(FLOW_ENV) $(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -n 40 $(FLOW_LOGS)/$(1).log; echo "flow: $(1) failed, log in $(FLOW_LOGS)/$(1).log"; exit 1; }
+	@rm -f $(FLOW_STAMPS)/$(1).*
+	@touch $@
+endef
+
+.PHONY: synth floorplan pdn place check-floorplan check-floorplan-bad early
+
+# STAGES
+synth: $(SYNTH_STAMP)
+floorplan: $(FLOORPLAN_STAMP)
+pdn: $(PDN_STAMP)
+place: $(PLACE_STAMP)
+
+$(SYNTH_STAMP):
+	$(call flow_run,synth,$(YOSYS) -c flow/synth.tcl)
+
+$(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
+	$(call flow_run,floorplan,$(OPENROAD) -exit -no_init flow/floorplan.tcl)
+
+$(PDN_STAMP): | $(FLOORPLAN_STAMP)
+	$(call flow_run,pdn,$(OPENROAD) -exit -no_init flow/pdn.tcl)
+
+$(PLACE_STAMP): | $(PDN_STAMP)
+	$(call flow_run,place,$(OPENROAD) -exit -no_init flow/place.tcl)
+
+# CHECKS
+check-floorplan: place
+	$(FLOW_ENV) $(OPENROAD) -threads 1 -exit -no_init scripts/check_floorplan.tcl
+
+# Each bad case must fail one of the checks. A case that passes, or stops with a Tcl error instead of a
+# FAIL line, fails the target.
+check-floorplan-bad: place
+	@mkdir -p $(FLOW_LOGS)
+	@for case in tests/cases/floorplan_bad/*.tcl; do \
+	  log=$(FLOW_LOGS)/check_floorplan_$$(basename $$case .tcl).log; \
+	  if $(FLOW_ENV) CHECK_CASE=$$case $(OPENROAD) -threads 1 -exit -no_init scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "check-floorplan-bad: $$case passed, but it must fail"; exit 1; \
+	  fi; \
+	  if ! grep -q '^FAIL' $$log || grep -q '^Error' $$log; then \
+	    echo "check-floorplan-bad: $$case did not fail a check, see $$log"; exit 1; \
+	  fi; \
+	  echo "check-floorplan-bad: $$case: $$(grep -m1 '^FAIL' $$log)"; \
+	done
+
+early: place
+	signoff run signoff/tuatara_npe.toml --early $(FLOW_DIR)/3_place.odb

@@ -1,0 +1,12 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+sizing-8,4b38a9e,synth,,,,,,4976,LOCATORS=8: 31476 cells
+sizing-16,4b38a9e,synth,,,,,,5603,LOCATORS=16: 35479 cells
+sizing-24,4b38a9e,synth,,,,,,6496,LOCATORS=24: 41588 cells
+cts-trial-balanced,70b24df,cts,-482,,,,,,stopped after the tree: 259 delay buffers; 959 setup endpoints failing before repair
+cts-trial-unbalanced,70b24df,cts,-219,-6683,-295,,,,-no_insertion_delay; after setup repair 6 endpoints failing; 12187 hold endpoints before hold repair; stopped
+flow-place-16,4b38a9e,place,4.4,0,,,,6763,"first complete placement, RTL of the working tree with LOCATORS 16; core 135.00 x 196.56; density 46.5% at floorplan"
+flow-place-scan-en-free,70b24df,place,-48.8,-3387,,,,8144,"scan_en released through timing repair; density 54.4% at floorplan, check failed; outline resized after"
+flow-place-column-wall,70b24df,place,-35.7,-2516,,8744,,8116,"core 138.78 x 196.56; microcode stores closing the east FIFO column; overflow from a 5-iteration global route"
+flow-place-routability,70b24df,place,-4.4,-140,,1859,,8105,"east FIFO column opened; timing and routability driven global placement"
+flow-place-timing-only,70b24df,place,-11.0,-122,,1209,,,"timing driven global placement only; chains by placement stripes"
+flow-place,70b24df,place,-10.9,-172,,1435,,8120,"chains by clock net (138 changes of clock net); 53398 instances; signoff --early PARTIAL with 5 checks passed"

@@ -205,14 +205,14 @@ Cells come from LVT, and SLVT is used only where a path needs it, at most 35% of
 Floorplan
 ---------
 
-The 52% utilization target is the standard-cell placement density: standard-cell area, taps included and fill excluded, over the core area less the macros and their 2 um halos. The macros take 10,393 um2 and their halos 3,454 um2. The first estimate was 7,200 um2 of cells, which gives a core of 7,200 / 0.52 + 13,847 = 27,700 um2, or 136 um by 204 um at 2:3. The outline is resized from the first scan netlist and fixed at RTL freeze. The flow's and the sign-off report's utilization count the macros too, and read about 64% on the same floorplan, so we give both figures, and our floorplan check computes the target's.
+The 52% utilization target is the standard-cell placement density: standard-cell area, taps included and fill excluded, over the core area less the macros and their 2 um halos. The macros take 10,393 um2 and their halos 3,454 um2. The first estimate was 7,200 um2 of cells, which gives a core of 7,200 / 0.52 + 13,847 = 27,700 um2, or 136 um by 204 um at 2:3. The first scan netlist (24 locators) has 7,266 um2 of standard cells and 99 um2 of taps. The east memory column sets the height at 196.56 um, and the area then gives a core of 138.78 um by 196.56 um, which reads 52.2% by our definition. That is as near 2:3 as the column allows (0.71). The outline is resized again and fixed at RTL freeze. The flow's and the sign-off report's utilization count the macros too, and read about 64% on the same floorplan, so we give both figures, and our floorplan check computes the target's.
 
 The first placement is in stripes from west to east:
 
 - The function table sits against the west edge, mirrored so that its pins face east, centred north to south. Header pins cross it on M6, and on M4 above and below it.
 - The lookup strip lies east of the function table, with the locator flops and compare next to its pins.
 - The nine FIFO banks stand in two columns that face each other, five and four, with the intake, the tag array and the FIFO control in the spine between them. The input register, the merge, the credit count and the ``hdr_ready`` register sit in that spine, which leaves room beside the FIFO for the reserve logic of the next revision.
-- Lane 0 takes the north half and lane 1 the south half of the middle. Each microcode store sits at its sequencer with its pins facing it.
+- Lane 0 takes the north half and lane 1 the south half of the middle. Each microcode store sits at its sequencer with its pins facing it. With both stores at the ends of the east FIFO column, the column ran the full height and about 2,500 nets had to cross it on M6 alone, so lane 0's store now stands on top of that column and lane 1's at the south end of the table column.
 - The policy and adjacency tables sit between the two lanes on the east side of the middle, pins facing the dispatch logic.
 - The output unit lies along the east edge. The recirculation path back to the spine has a register halfway.
 
@@ -231,4 +231,4 @@ Macro power is taken as 4 mW for the function table and 1.5 mW for each other ma
 Size
 ----
 
-The locator entry count is the sizing parameter (``LOCATORS``, 8 to 24). It is set at the first synthesis to bring the block nearest 50,000 instances.
+The locator entry count is the sizing parameter (``LOCATORS``, 8 to 24). We set it at the first synthesis. At 8, 16 and 24 locators the synthesized netlist held 31,476, 35,479 and 41,588 cells, about 630 cells a locator, so even 24 stays below 50,000 before placement. Placement adds taps, port buffers and repair buffers, and the first placement at 24 holds 53,398 instances, the count nearest 50,000 of the allowed range. ``LOCATORS`` is therefore 24. The runs are recorded in the run table (``sizing-8`` to ``sizing-24``).

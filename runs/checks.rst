@@ -1,0 +1,192 @@
+Project checks beside the sign-off
+==================================
+
+Tuatara-NPE is one flat ASAP7 block with eight scan chains, two clocks (``clk`` and the gated ``axi_clk``) and 14 SRAM macros. The sign-off run does not shift the scan chains, count cells by threshold flavor, measure how far the macro clock pins lead the register leaves, or compare idle with busy power. We check these four properties with scripts of our own. Each is a make target in ``scripts/checks.mk`` that ends on a PASS or FAIL line and exits non-zero on a failure, and also when it cannot run (a missing file or tool, an unread report, a crash). Each has a bad case, run by the same target with ``-bad`` appended, which passes only when the check fails on it for the intended reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - database
+     - passes when
+   * - ``scan-shift``
+     - ``CHECKS_DB``
+     - every chain returns its pattern at ``scan_out`` after as many edges as it has flops, inverted when that count is odd
+   * - ``slvt-share``
+     - ``CHECKS_DB``
+     - at most 35% of the standard cells are SLVT
+   * - ``clock-report``
+     - ``CTS_DB``
+     - every macro clock pin is at least 45 ps ahead of the mean ``clk`` register leaf at the fast corner
+   * - ``idle-power``
+     - ``CHECKS_DB``
+     - standard-cell power while idle is at most 15% of that under the sustained workload
+
+``CHECKS_DB`` defaults to the newer of ``build/flow/6_final.odb`` and ``build/flow/3_place.odb``, and ``CTS_DB`` to ``build/flow/4_cts.odb``. Either can be set on the make command line. Logs and results are written to ``build/checks/``. Until the top Makefile includes the fragment, the targets are run as ``make -f Makefile -f scripts/checks.mk TARGET``. No check uses more than four threads.
+
+The figures below are from ``build/flow/3_place.odb`` of the flow stamp ``place.d3917fe74189ba95`` (11,333 scan flops, 47,919 standard cells), except where a scratch clock tree is named.
+
+Scan shift
+----------
+
+OpenROAD writes a netlist from the database and traces each chain in the same session, from ``scan_in[k]`` through SI and QN of every flop to ``scan_out[k]``. Buffers are looked through and inverters are counted. The lengths and polarities go to a table that the testbench reads, so the bench holds nothing about the chains. The cell models come from the kit's typical Liberty through Yosys ``read_liberty``. The clock gates have a state table that Yosys cannot model, so they use ``tb/models/ICGx1_ASAP7_75t_L.sv``, and any other gate flavor that the netlist holds gets a generated copy of that model. The macros use their models in ``tb/models/``.
+
+Icarus runs the netlist with ``scan_en`` high, both resets asserted and ``clk`` at the 10 ns period of ``constraints/shift.sdc``. Each chain is fed its own pseudo-random sequence, and 256 bits are compared at each output once the chain is full. Icarus keeps X and Z, so an open link shows up as wrong bits. A run takes about three minutes, nearly all of it in Icarus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops each
+     - at ``scan_out``
+     - bits right
+   * - 0 to 4
+     - 1,417
+     - inverted
+     - 256 of 256
+   * - 5 to 7
+     - 1,416
+     - upright
+     - 256 of 256
+
+Every scan flop lies on a chain. The verdict was ``SCAN-SHIFT PASS: 8 chains shifted at 10.0 ns, 1673 edges``.
+
+The bad cases in ``tests/cases/scan_shift_bad/`` edit the design after the chains are traced and before the netlist is written, so the expected table still describes the intact chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - edit
+     - result
+   * - ``cross_chains.tcl``
+     - chains 2 and 5 trade their tails at the 700th flop, and both keep their lengths
+     - chains 2 and 5 each have 124 of 256 bits wrong
+   * - ``open_scan_input.tcl``
+     - the SI pin of the 500th flop of chain 6 is left open
+     - chain 6 has 256 of 256 bits wrong
+
+The first case fails only because every chain carries a different sequence. A check that compared lengths alone would pass it.
+
+SLVT share
+----------
+
+The count takes every instance that is not a macro and has a signal pin, so taps, fill and decap are left out, and sorts it by the flavor suffix of its master. A master with an unknown suffix fails the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flavor
+     - cells
+     - share
+   * - LVT
+     - 47,845
+     - 99.8%
+   * - SLVT
+     - 74
+     - 0.2%
+   * - RVT
+     - 0
+     - 0.0%
+
+The bad case ``tests/cases/slvt_share_bad/slvt_swap.tcl`` swaps two LVT cells in every five for their SLVT twins in the session, which gives 40.1% and ``SLVT-SHARE FAIL``.
+
+Clock tree report
+-----------------
+
+The report reads the database after clock tree synthesis in one OpenROAD session for each corner (SS and FF), with ``::clock_tree_built`` set before ``constraints/func.sdc`` is sourced, propagated clocks and parasitics estimated from placement. The latency of a pin is the arrival of the rising clock midway between its early and late values, counted from the ``clk`` port. It gives the following for each clock:
+
+- insertion delay (least, mean and greatest latency over the register clock pins) and skew, which is the spread of those latencies
+- the latencies of the port registers, which are the registers that an input port reaches or that reach an output port, with the scan ports left out, against the clock's mean
+- the latency of every macro clock pin (``clk``, and ``rclk`` and ``wclk`` of the FIFO banks) and its lead over the mean and over the earliest ``clk`` leaf
+
+Only the fast corner is judged, on the lead over the mean leaf. The slow corner is reported alongside.
+
+``build/flow/4_cts.odb`` does not exist yet, so ``make clock-report`` fails with a message saying so. To try the script we built a scratch tree from a copy of the placed database with a stock ``clock_tree_synthesis`` (BUFx4, BUFx8 and BUFx12f, sink clustering, M5 resistance for clock wires). That tree is no part of the flow, and its figures only show what a stock tree gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - leaves
+     - least (ps)
+     - mean (ps)
+     - greatest (ps)
+     - skew (ps)
+   * - fast
+     - ``clk``
+     - 10,571
+     - 318.9
+     - 371.6
+     - 444.6
+     - 125.6
+   * - fast
+     - ``axi_clk``
+     - 762
+     - 655.6
+     - 669.8
+     - 697.6
+     - 42.0
+   * - slow
+     - ``clk``
+     - 10,571
+     - 506.4
+     - 578.7
+     - 663.1
+     - 156.7
+   * - slow
+     - ``axi_clk``
+     - 762
+     - 1,074.8
+     - 1,093.0
+     - 1,134.9
+     - 60.1
+
+The 1,263 port registers on ``clk`` lie from 47.9 ps before to 27.3 ps after the mean at the fast corner, and the 97 on ``axi_clk`` within 10.1 ps of theirs. The macro leads at the fast corner are 9.6 ps (adjacency table) to 39.2 ps (lane 0's microcode store), and -32.9 to 20.1 ps at the slow corner, so the scratch tree fails with ``CLOCK-REPORT FAIL (fast): u_dispatch.u_adjacency.u_macro/clk leads the clk leaves by 9.6 ps, less than 45 ps``. A stock tree balances the macros with the registers instead of clocking them early. The scratch tree also clocks the AXI registers about 300 ps after the core registers, which the synchronous paths between the two clocks must absorb.
+
+The bad case ``tests/cases/clock_report_bad/late_macros.tcl`` moves every macro clock pin onto the leaf net of the latest ``clk`` register, as if the macros hung at the ends of the register tree. On the scratch tree it fails with a least lead of -2,690.7 ps, because one leaf net then drives 23 macro pins across the die.
+
+Idle power
+----------
+
+The bench is not edited and writes no files, so ``scripts/idle_power/idle_power_top.sv`` instantiates it and adds the activity dump. Verilator builds it on the netlist written from the database, with the same cell and macro models as the scan shift, and dumps SAIF. The ports of every cell are dumped and the wires inside the cells are not. A first run of ``+test=workload`` must end on BENCH PASS, and it gives the window edges from the bench's FIGURE lines. Verilator counts a SAIF opened after time zero as if every net had been low until then, so we dump from time zero to each of the four edges, and ``scripts/idle_power/saif_window.py`` subtracts the dumps at a window's two edges.
+
+OpenROAD then reads the database, the typical Liberty, ``constraints/func.sdc`` and the parasitics. These are ``6_final.spef`` when the database is ``6_final.odb``, and otherwise estimated from placement. For each window it reads the SAIF, checks that at least 95% of the pins are annotated, and runs ``report_power``. Standard-cell power is the design's total less the 14 macros' rows of ``report_power -instances``, so the clock gates and the clock tree are counted. The clocks stay ideal until the database holds a tree. The whole target takes about eight minutes, five of them in the Verilator build, and the bad case reuses the dumps while the database and the sources are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - time (ns)
+     - standard cells (mW)
+     - internal (mW)
+     - switching (mW)
+     - leakage (mW)
+     - macros (mW)
+   * - workload
+     - 19,206.5 to 24,558.5
+     - 10.459
+     - 5.877
+     - 4.500
+     - 0.074
+     - 43.541
+   * - idle
+     - 24,580.8 to 25,581.6
+     - 1.054
+     - 0.661
+     - 0.300
+     - 0.094
+     - 1.806
+
+Every pin was annotated from the dumps. Idle power is 10.1% of the workload's, which passes, but this is an estimate: the parasitics come from placement and the database has no clock tree yet. The same run on the scratch tree above gave 18.159 mW and 2.224 mW, or 12.2%, because the tree above the unit clock gates runs in both windows. The margin to 15% is therefore smaller than the placed figure suggests.
+
+``make idle-power-bad`` runs the ratio with the two windows swapped, so that the workload is taken for idle, and must see ``IDLE-POWER FAIL``. It read 992.3%.
+
+Open items
+----------
+
+- ``clock-report`` cannot pass until the flow writes ``build/flow/4_cts.odb``. A stock tree missed the 45 ps macro lead by 6 to 35 ps at the fast corner, so the flow's own tree must clock the macros early.
+- The idle-power ratio is an estimate until it runs on ``6_final.odb`` with ``6_final.spef``. It passes on the placed database and on the scratch tree, the latter with 2.8 points to spare.
+- The scan shift is a zero-delay simulation. It proves the connections, the polarities and the test enables of the clock gates, and shift-mode timing is left to the sign-off.
+- The clock report has been seen to pass only at the slow corner, where it judges nothing. Its fast-corner pass line has not been seen yet.

@@ -1,7 +1,7 @@
 Project checks beside the sign-off
 ==================================
 
-Tuatara-NPE is one flat ASAP7 block with eight scan chains, two clocks (``clk`` and the gated ``axi_clk``) and 14 SRAM macros. The sign-off run does not shift the scan chains, count cells by threshold flavor, measure how far the macro clock pins lead the register leaves, or compare idle with busy power. We check these four properties with scripts of our own. Each is a make target in ``scripts/checks.mk`` that ends on a PASS or FAIL line and exits non-zero on a failure, and also when it cannot run (a missing file or tool, an unread report, a crash). Each has a bad case, run by the same target with ``-bad`` appended, which passes only when the check fails on it for the intended reason.
+Tuatara-NPE is one flat ASAP7 block with eight scan chains, two clocks (``clk`` and the gated ``axi_clk``) and 14 SRAM macros. The sign-off run does not shift the scan chains, count cells by threshold flavor, measure how far the macro clock pins are ahead of the register leaves, or compare idle with busy power. We check these four properties with scripts of our own. Each is a make target in ``scripts/checks.mk`` that ends on a PASS or FAIL line and exits non-zero on a failure, and also when it cannot run (a missing file or tool, an unread report, a crash). Each has a bad case, run by the same target with ``-bad`` appended, which passes only when the check fails on it for the intended reason.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +22,7 @@ Tuatara-NPE is one flat ASAP7 block with eight scan chains, two clocks (``clk`` 
      - ``CHECKS_DB``
      - standard-cell power while idle is at most 15% of that under the sustained workload
 
-``CHECKS_DB`` defaults to the newer of ``build/flow/6_final.odb`` and ``build/flow/3_place.odb``, and ``CTS_DB`` to ``build/flow/4_cts.odb``. Either can be set on the make command line. Logs and results are written to ``build/checks/``. Until the top Makefile includes the fragment, the targets are run as ``make -f Makefile -f scripts/checks.mk TARGET``. No check uses more than four threads.
+``CHECKS_DB`` defaults to the newer of ``build/flow/6_final.odb`` and ``build/flow/3_place.odb``, and ``CTS_DB`` to ``build/flow/4_cts.odb``. Either can be set on the make command line. Logs and results are written to ``build/checks/``. The top Makefile includes the fragment, so each check runs as ``make TARGET``. No check uses more than four threads.
 
 The figures below are from ``build/flow/3_place.odb`` of the flow stamp ``place.d3917fe74189ba95`` (11,333 scan flops, 47,919 standard cells), except where a scratch clock tree is named.
 
@@ -98,11 +98,11 @@ The report reads the database after clock tree synthesis in one OpenROAD session
 
 - insertion delay (least, mean and greatest latency over the register clock pins) and skew, which is the spread of those latencies
 - the latencies of the port registers, which are the registers that an input port reaches or that reach an output port, with the scan ports left out, against the clock's mean
-- the latency of every macro clock pin (``clk``, and ``rclk`` and ``wclk`` of the FIFO banks) and its lead over the mean and over the earliest ``clk`` leaf
+- the latency of every macro clock pin (``clk``, and ``rclk`` and ``wclk`` of the FIFO banks) and how far it is ahead of the mean and of the earliest ``clk`` leaf
 
-Only the fast corner is judged, on the lead over the mean leaf. The slow corner is reported alongside.
+Only the fast corner is judged, against the mean leaf. The slow corner is reported alongside.
 
-``build/flow/4_cts.odb`` does not exist yet, so ``make clock-report`` fails with a message saying so. To try the script we built a scratch tree from a copy of the placed database with a stock ``clock_tree_synthesis`` (BUFx4, BUFx8 and BUFx12f, sink clustering, M5 resistance for clock wires). That tree is no part of the flow, and its figures only show what a stock tree gives.
+``build/flow/4_cts.odb`` does not exist yet, so ``make clock-report`` fails with a message saying so. To try the script we built a scratch tree from a copy of an earlier placement (flow stamp ``place.8c0aee6cf104486a``) with a stock ``clock_tree_synthesis`` (BUFx4, BUFx8 and BUFx12f, sink clustering, M5 resistance for clock wires). That tree is no part of the flow, and its figures only show what a stock tree gives.
 
 .. list-table::
    :header-rows: 1
@@ -143,9 +143,9 @@ Only the fast corner is judged, on the lead over the mean leaf. The slow corner 
      - 1,134.9
      - 60.1
 
-The 1,263 port registers on ``clk`` lie from 47.9 ps before to 27.3 ps after the mean at the fast corner, and the 97 on ``axi_clk`` within 10.1 ps of theirs. The macro leads at the fast corner are 9.6 ps (adjacency table) to 39.2 ps (lane 0's microcode store), and -32.9 to 20.1 ps at the slow corner, so the scratch tree fails with ``CLOCK-REPORT FAIL (fast): u_dispatch.u_adjacency.u_macro/clk leads the clk leaves by 9.6 ps, less than 45 ps``. A stock tree balances the macros with the registers instead of clocking them early. The scratch tree also clocks the AXI registers about 300 ps after the core registers, which the synchronous paths between the two clocks must absorb.
+The 1,263 port registers on ``clk`` lie from 47.9 ps before to 27.3 ps after the mean at the fast corner, and the 97 on ``axi_clk`` within 10.1 ps of theirs. At the fast corner the macro clock pins are 9.6 ps (adjacency table) to 39.2 ps (lane 0's microcode store) ahead of the mean leaf, and at the slow corner -32.9 ps (lane 1's microcode store) to 56.3 ps, so the scratch tree fails with ``CLOCK-REPORT FAIL (fast): u_dispatch.u_adjacency.u_macro/clk is ahead of the clk leaves by 9.6 ps, less than 45 ps``. A stock tree balances the macros with the registers instead of clocking them early. The scratch tree also clocks the AXI registers about 300 ps after the core registers, which the synchronous paths between the two clocks must absorb.
 
-The bad case ``tests/cases/clock_report_bad/late_macros.tcl`` moves every macro clock pin onto the leaf net of the latest ``clk`` register, as if the macros hung at the ends of the register tree. On the scratch tree it fails with a least lead of -2,690.7 ps, because one leaf net then drives 23 macro pins across the die.
+The bad case ``tests/cases/clock_report_bad/late_macros.tcl`` moves every macro clock pin onto the leaf net of the latest ``clk`` register, as if the macros hung at the ends of the register tree. On the scratch tree it fails with the least at -2,690.7 ps, because one leaf net then drives 23 macro pins across the die.
 
 Idle power
 ----------
@@ -166,27 +166,27 @@ OpenROAD then reads the database, the typical Liberty, ``constraints/func.sdc`` 
      - macros (mW)
    * - workload
      - 19,206.5 to 24,558.5
-     - 10.459
-     - 5.877
-     - 4.500
-     - 0.074
-     - 43.541
+     - 10.520
+     - 5.888
+     - 4.551
+     - 0.081
+     - 43.555
    * - idle
      - 24,580.8 to 25,581.6
-     - 1.054
+     - 1.053
      - 0.661
      - 0.300
-     - 0.094
-     - 1.806
+     - 0.091
+     - 1.805
 
-Every pin was annotated from the dumps. Idle power is 10.1% of the workload's, which passes, but this is an estimate: the parasitics come from placement and the database has no clock tree yet. The same run on the scratch tree above gave 18.159 mW and 2.224 mW, or 12.2%, because the tree above the unit clock gates runs in both windows. The margin to 15% is therefore smaller than the placed figure suggests.
+Every pin was annotated from the dumps. Idle power is 10.0% of the workload's, which passes. The figure is an estimate, because the parasitics come from placement and the database has no clock tree yet. The same run on the scratch tree above gave 18.194 mW and 2.223 mW, or 12.2%, because the tree above the unit clock gates runs in both windows. The margin to 15% is therefore smaller than the placed figure suggests.
 
-``make idle-power-bad`` runs the ratio with the two windows swapped, so that the workload is taken for idle, and must see ``IDLE-POWER FAIL``. It read 992.3%.
+``make idle-power-bad`` runs the ratio with the two windows swapped, so that the workload is taken for idle, and must see ``IDLE-POWER FAIL``. It read 999.3%.
 
 Open items
 ----------
 
-- ``clock-report`` cannot pass until the flow writes ``build/flow/4_cts.odb``. A stock tree missed the 45 ps macro lead by 6 to 35 ps at the fast corner, so the flow's own tree must clock the macros early.
+- ``clock-report`` cannot pass until the flow writes ``build/flow/4_cts.odb``. A stock tree fell 6 to 35 ps short of the 45 ps at the fast corner, so the flow's own tree must clock the macros early.
 - The idle-power ratio is an estimate until it runs on ``6_final.odb`` with ``6_final.spef``. It passes on the placed database and on the scratch tree, the latter with 2.8 points to spare.
 - The scan shift is a zero-delay simulation. It proves the connections, the polarities and the test enables of the clock gates, and shift-mode timing is left to the sign-off.
 - The clock report has been seen to pass only at the slow corner, where it judges nothing. Its fast-corner pass line has not been seen yet.

@@ -10,3 +10,7 @@ flow-place-column-wall,70b24df,place,-35.7,-2516,,8744,,8116,"core 138.78 x 196.
 flow-place-routability,70b24df,place,-4.4,-140,,1859,,8105,"east FIFO column opened; timing and routability driven global placement"
 flow-place-timing-only,70b24df,place,-11.0,-122,,1209,,,"timing driven global placement only; chains by placement stripes"
 flow-place,70b24df,place,-10.9,-172,,1435,,8120,"chains by clock net (138 changes of clock net); 53398 instances; signoff --early PARTIAL with 5 checks passed"
+checks-scan-shift,24371ca,place,,,,,,,"scan-shift PASS on 3_place.odb (stamp place.d3917fe74189ba95): 8 chains of 1416 and 1417 flops, 256 bits each; both bad cases fail"
+checks-slvt-share,24371ca,place,,,,,,,"slvt-share PASS: 74 SLVT of 47919 standard cells (0.2%), limit 35%; swapped case 40.1% fails"
+checks-clock-report-scratch,24371ca,cts,,,,,,,"clock-report on a scratch stock tree, not the flow's: macro clock pins 9.6 to 39.2 ps ahead of the mean clk leaf at FF against 45; fails"
+checks-idle-power,24371ca,place,,,,,,,"idle-power PASS as an estimate: 1.053 of 10.520 mW (10.0%), placement parasitics, no tree; scratch tree 12.2%; swapped windows fail"

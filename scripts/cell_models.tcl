@@ -9,8 +9,7 @@ file mkdir [file dirname $output]
 # Every flavor is read at the typical corner, since the functions do not change with the corner. The clock
 # gates have a state table, which read_liberty cannot turn into logic, so they are skipped here and modelled
 # by hand.
-foreach vt {L SL R} {
-  set tag [dict get {L LVT SL SLVT R RVT} $vt]
+foreach tag {LVT SLVT RVT} {
   foreach file [list \
       asap7sc7p5t_AO_${tag}_TT_nldm_211120.lib.gz \
       asap7sc7p5t_INVBUF_${tag}_TT_nldm_220122.lib.gz \
@@ -29,7 +28,7 @@ write_verilog -noattr $output
 
 # TRACING
 # Verilator dumps the ports of each cell but not the wires inside it. A power dump needs the pins, and
-# the inner wires would double the size of the build.
+# the inner wires nearly double the build time.
 set channel [open $output]
 set lines [split [read $channel] "\n"]
 close $channel

@@ -85,8 +85,8 @@ clock-report-bad:
 	  if CTS_DB=$(CTS_DB) CORNER=fast CHECK_CASE=$$case $(OPENROAD) -threads 1 -exit -no_init scripts/clock_report.tcl > $$log 2>&1; then \
 	    echo "clock-report-bad: $$case passed, but it must fail"; exit 1; \
 	  fi; \
-	  grep -q '^CLOCK-REPORT FAIL (fast): .* leads the clk leaves by' $$log || { \
-	    tail -n 20 $$log; echo "clock-report-bad: $$case did not fail on the macro lead, see $$log"; exit 1; }; \
+	  grep -q '^CLOCK-REPORT FAIL (fast): .* is ahead of the clk leaves by' $$log || { \
+	    tail -n 20 $$log; echo "clock-report-bad: $$case did not fail on the macro clock pins, see $$log"; exit 1; }; \
 	  echo "clock-report-bad: $$case: $$(grep -m1 '^CLOCK-REPORT FAIL' $$log)"; \
 	done
 

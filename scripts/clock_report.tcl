@@ -1,6 +1,6 @@
 set database $::env(CTS_DB)
 set corner $::env(CORNER)
-set lead_limit 45.0                    ;# ps of macro lead over the register leaves, fast corner
+set ahead_limit 45.0                   ;# ps that macro clock pins must be ahead of the register leaves, fast corner
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set memory_masters {fakeregfile_64x64 fakeram7_2048x39 fakeram_256x64 fakeram7_256x256}
@@ -155,29 +155,29 @@ dict for {clock registers} $leaves {
     [expr {$low - $clock_mean}] [expr {$high - $clock_mean}]]
 }
 
-# MACRO LEAD
-# The lead is how far a macro clock pin is ahead of the mean clk register leaf, and also of the earliest one.
+# MACRO CLOCK PINS
+# How far each macro clock pin is ahead of the mean clk register leaf, and also of the earliest one.
 if {![dict size $macro_pins]} { fail "no macro clock pins" }
 set earliest [tcl::mathfunc::min {*}[dict values [dict get $leaves clk]]]
 set clk_mean [dict get $means clk]
-puts [format "  %-36s %8s %9s %15s" "macro clock pin" "ps" "lead ps" "lead on min ps"]
+puts [format "  %-36s %8s %10s %17s" "macro clock pin" "ps" "ahead ps" "ahead of min ps"]
 set least ""
 foreach pin [lsort -dictionary [dict keys $macro_pins]] {
   set time [dict get $macro_pins $pin]
-  set lead [expr {$clk_mean - $time}]
-  puts [format "  %-36s %8.1f %9.1f %15.1f" $pin $time $lead [expr {$earliest - $time}]]
-  if {$least eq "" || $lead < [lindex $least 0]} { set least [list $lead $pin] }
+  set ahead [expr {$clk_mean - $time}]
+  puts [format "  %-36s %8.1f %10.1f %17.1f" $pin $time $ahead [expr {$earliest - $time}]]
+  if {$least eq "" || $ahead < [lindex $least 0]} { set least [list $ahead $pin] }
 }
 
 # VERDICT
-lassign $least lead pin
+lassign $least ahead pin
 if {$corner eq "fast"} {
-  if {$lead < $lead_limit} {
-    fail [format "%s leads the clk leaves by %.1f ps, less than %.0f ps" $pin $lead $lead_limit]
+  if {$ahead < $ahead_limit} {
+    fail [format "%s is ahead of the clk leaves by %.1f ps, less than %.0f ps" $pin $ahead $ahead_limit]
   }
-  puts [format "CLOCK-REPORT PASS (fast): every macro clock pin leads the clk leaves by %.0f ps or more, least %.1f ps at %s" \
-    $lead_limit $lead $pin]
+  puts [format "CLOCK-REPORT PASS (fast): every macro clock pin is ahead of the clk leaves by %.0f ps or more, least %.1f ps at %s" \
+    $ahead_limit $ahead $pin]
 } else {
-  puts [format "CLOCK-REPORT PASS (%s): reported, least macro lead %.1f ps at %s, held to %.0f ps at the fast corner only" \
-    $corner $lead $pin $lead_limit]
+  puts [format "CLOCK-REPORT PASS (%s): reported, least macro advance %.1f ps at %s, held to %.0f ps at the fast corner only" \
+    $corner $ahead $pin $ahead_limit]
 }

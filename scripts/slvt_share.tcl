@@ -1,5 +1,9 @@
 set database $::env(CHECKS_DB)
-set limit [expr {[info exists ::env(SLVT_LIMIT)] ? $::env(SLVT_LIMIT) : 35.0}]
+set limit 35.0                         ;# percent of the standard cells
+if {$database eq "" || ![file exists $database]} {
+  puts "SLVT-SHARE FAIL: no database at '$database'"
+  exit 1
+}
 read_db $database
 set block [ord::get_db_block]
 

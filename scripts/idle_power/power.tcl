@@ -110,8 +110,8 @@ foreach window $windows {
   if {$unannotated > 0.05 * ($annotated + $unannotated)} {
     fail "$unannotated of [expr {$annotated + $unannotated}] pins have no activity from $dump"
   }
-  report_power > $dump_dir/$window.power.txt
-  report_power -instances $macros > $dump_dir/$window.macros.txt
+  report_power -digits 6 > $dump_dir/$window.power.txt
+  report_power -instances $macros -digits 6 > $dump_dir/$window.macros.txt
   set design [design_power $dump_dir/$window.power.txt]
   set memory [macro_power $dump_dir/$window.macros.txt [llength $macros]]
   dict set results $window [list {*}[lmap all $design part $memory {expr {($all - $part) * 1e3}}] [expr {[lindex $memory 3] * 1e3}]]

@@ -18,7 +18,7 @@ Figures come from commit 6ab5b25 (RTL of 70b24df, bench of 85b5bde). The bench f
 | hold (10 ps uncertainty, FF too) | no violation | not measured: no clock tree in the flow yet | `runs/cts_trial.rst` |
 | port budgets | hdr_ 450/550, res_ 500/500, s_axi_ 1,000 ps | in the SDC; `signoff --early` sdc and constrained pass | `make early` |
 | SLVT share | at most 35% of cells | 0.2% (74 cells) | `flow-place` |
-| idle power over workload power | at most 15% | not measured: needs the final netlist | |
+| idle power over workload power | at most 15% | 10.0% estimated on the placed database (placement parasitics, no clock tree) | `make idle-power`, `runs/checks.rst` |
 | static IR drop | at most 3% per rail | not measured: not routed | |
 | placement density (plan's definition) | 52% | 52.2% on the scan netlist; 57.0% placed; 67.9% with the macros | `make check-floorplan` |
 | instances | about 50,000 | 42,263 synthesized; 53,398 placed (5,465 taps and end caps, 5,686 buffers) | `flow-place` |
@@ -38,7 +38,7 @@ Open (each is a row in `signoff/pending`):
 
 - Clock tree, routing, GDS and the whole sign-off run. The first clock-tree trial (`runs/cts_trial.rst`) showed that the unit clock gates' enables, which start at `hdr_valid`, `rst_n` and `res_ready`, miss setup by up to 372 ps once the tree exists, and that the gated subtrees differ by up to 470 ps. The RTL and tree changes that follow are listed there. `flow/cts.tcl` and `flow/route.tcl` are written; the route script has not been run, and neither is in make yet.
 - The recirculation decision in the output unit is the block's longest register path (`runs/flow_notes.rst`). The floorplan keeps the plan's stripes, but lanes 0 and 1 mix across the east half instead of splitting north and south, and a five-iteration global route estimate shows 1,435 overflows.
-- The project's own scripts for scan shift, SLVT share, clock skew and insertion delay, and the idle-power ratio are written (`scripts/checks.mk`) and wait for the final netlist.
+- The project's own scripts for scan shift, SLVT share, clock skew and insertion delay, and the idle-power ratio are written (`scripts/checks.mk`), each with bad cases. Scan shift, SLVT share and the idle-power estimate pass on the placed database; the clock report fails until the flow builds a tree, and none has run on a final netlist. They are not in CI.
 - The locked limits give a planned size of 100,000 cells, twice the specification's 50,000 instances (pending row `lock_cells`).
 - Three mutants survive that no test at the ports can catch: a macro clock-gate enable held open, and two repeated table accesses that only delay a response.
 

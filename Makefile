@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/tuatara_npe.toml
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: all ucode check-ucode function ci signoff clean-flow
+.PHONY: all ucode check-ucode function ci signoff own-checks clean-flow
 
 all: place
 
@@ -28,7 +28,23 @@ check-ucode:
 
 # SIGN-OFF
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
+
+# The whole sign-off on the final layout, then the project's own checks of what the command does not
+# measure. Every own check runs even when one before it fails, and any failure fails the target.
+OWN_CHECKS := reset-x scan-shift slvt-share clock-report idle-power
+
+signoff: route gds
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(JOBS) $(SIGNOFF_FLAGS)
+	@$(MAKE) --no-print-directory own-checks
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CHECKS_DB=$(FLOW_DIR)/6_final.odb || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
 
 # Every check that CI makes. Run with make -j3, so that the function checks run beside the flow.
 ci: check-ucode reset-x reset-x-bad function check-floorplan check-floorplan-bad early

@@ -5,7 +5,7 @@ module npe_clocking (
   input  logic axi_clk_en,
   input  logic scan_en,
 
-  input  logic wake_intake,
+  input  logic wake_intake,            // the FIFO's request
   input  logic wake_lookup,
   input  logic wake_dispatch,
   input  logic wake_lane0,
@@ -36,9 +36,12 @@ module npe_clocking (
 
   assign core_rst = !rst_q;
 
-  // Keep the unit gates open from the first low sample of rst_n until three
-  // edges after rst_q releases. A closed gate would keep the local reset
-  // registers, and the hdr_ready and res_valid registers, from seeing it.
+  // Keep the unit gates open from the first edge after rst_n is sampled low
+  // until three edges after rst_q releases, so the local reset registers see
+  // it. hdr_ready and res_valid sit on the free clock and take the raw rst_n
+  // at edge 0 themselves, so no port reaches a unit gate's enable: a unit
+  // gate sits near the clock root, and a port's budget counts from the mean
+  // arrival at the leaves (first clock-tree trial).
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       hold_count <= 2'd3;
@@ -48,7 +51,7 @@ module npe_clocking (
   end
 
   assign reset_hold = !rst_q || hold_count != 2'd0;
-  assign gates_open = reset_hold || !rst_n;
+  assign gates_open = reset_hold;
 
   // Stay set at least until the hold ends, so the slave sees a reset of a
   // single cycle on one of its edges.

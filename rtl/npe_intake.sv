@@ -1,6 +1,9 @@
 // Header input register, merge, credit count and hdr_ready.
+// The intake runs on the free-running clk: hdr_valid and rst_n then reach only
+// register inputs and the input register's own inferred gate, never a unit
+// gate's enable. Only the FIFO behind it is gated.
 module npe_intake (
-  input  logic         clk,              // clk_intake
+  input  logic         clk,              // free-running clk
   input  logic         rst_n,            // port, clears hdr_ready at the first low sample
   input  logic         core_rst,
 
@@ -20,8 +23,7 @@ module npe_intake (
   output logic [575:0] fifo_wdata,
   output logic [5:0]   fifo_wtag,
 
-  output logic [6:0]   free_credits,
-  output logic         wake
+  output logic [6:0]   free_credits
 );
 
   logic         unit_rst;
@@ -88,8 +90,5 @@ module npe_intake (
       hdr_ready <= credit_left && merge_free;
     end
   end
-
-  // WAKE
-  assign wake = accept || input_full || recirc_valid || recirc_early || credit_return || !hdr_ready;
 
 endmodule

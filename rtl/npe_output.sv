@@ -2,7 +2,8 @@
 module npe_output #(
   parameter int LOCATORS = 16
 ) (
-  input  logic                  clk,
+  input  logic                  clk,        // clk_output
+  input  logic                  clk_free,   // free-running clk, for res_valid
   input  logic                  rst_n,
   input  logic                  core_rst,
 
@@ -216,8 +217,10 @@ module npe_output #(
   assign out_load = (~out_valid_q & asm_to_buffer) | (transfer & (skid_valid_q | asm_to_buffer));
 
   // res_valid takes the raw reset so that it is low from the first reset edge,
-  // and it stays low until the local reset has cleared the buffer.
-  always_ff @(posedge clk) begin
+  // and it stays low until the local reset has cleared the buffer. It runs on
+  // the free clock, so that the raw rst_n needs no unit gate open at edge 0.
+  // While the unit gate is closed, every term below is low and so is the flag.
+  always_ff @(posedge clk_free) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
     end else if (core_rst | reset_q) begin

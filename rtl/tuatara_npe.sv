@@ -59,7 +59,6 @@ module tuatara_npe #(
   logic                     core_rst;
   logic                     core_reset_seen;
   logic                     core_reset_ack;
-  logic                     wake_intake;
   logic                     wake_fifo;
   logic                     wake_lookup;
   logic                     wake_dispatch;
@@ -172,7 +171,7 @@ module tuatara_npe #(
     .rst_n           (rst_n),
     .axi_clk_en      (axi_clk_en),
     .scan_en         (scan_en),
-    .wake_intake     (wake_intake || wake_fifo),
+    .wake_intake     (wake_fifo),
     .wake_lookup     (wake_lookup),
     .wake_dispatch   (wake_dispatch),
     .wake_lane0      (wake_lane0),
@@ -192,7 +191,7 @@ module tuatara_npe #(
 
   // INTAKE AND FIFO
   npe_intake u_intake (
-    .clk           (clk_intake),
+    .clk           (clk),
     .rst_n         (rst_n),
     .core_rst      (core_rst),
     .hdr_valid     (hdr_valid),
@@ -208,11 +207,10 @@ module tuatara_npe #(
     .fifo_write    (fifo_write),
     .fifo_wdata    (fifo_wdata),
     .fifo_wtag     (fifo_wtag),
-    .free_credits  (free_credits),
-    .wake          (wake_intake)
+    .free_credits  (free_credits)
   );
 
-  // The FIFO shares the intake clock gate.
+  // The intake unit gate clocks the FIFO alone.
   npe_fifo u_fifo (
     .clk       (clk_intake),
     .core_rst  (core_rst),
@@ -385,6 +383,7 @@ module tuatara_npe #(
     .LOCATORS (LOCATORS)
   ) u_output (
     .clk                (clk_output),
+    .clk_free           (clk),
     .rst_n              (rst_n),
     .core_rst           (core_rst),
     .lane0_valid        (lane0_valid),

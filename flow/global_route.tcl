@@ -1,0 +1,55 @@
+source flow/kit.tcl
+source flow/settings.tcl
+set flow_dir $::env(FLOW_DIR)
+set reports $flow_dir/reports
+
+read_db $flow_dir/4_cts.odb
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# GLOBAL ROUTE
+# M2 and M3 carry the cell pins and the rails' vias, so they keep more room back than the upper layers.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.15
+# A route that cannot clear its overflow stops the flow, and leaves its database for the congestion map.
+proc route_or_stop {args} {
+  if {[catch {global_route {*}$args} message]} {
+    write_db $::flow_dir/5_1_global_failed.odb
+    error "global route: $message"
+  }
+}
+route_or_stop -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 100 -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/route_global_slack_before_repair.txt
+report_worst_slack -min >> $reports/route_global_slack_before_repair.txt
+report_tns -max >> $reports/route_global_slack_before_repair.txt
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+route_or_stop -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+global_connect
+check_supply_pins
+
+# REPORTS
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/route_global_slack.txt
+report_worst_slack -min >> $reports/route_global_slack.txt
+report_tns -max >> $reports/route_global_slack.txt
+report_tns -min >> $reports/route_global_slack.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
+  > $reports/route_global_paths_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
+  > $reports/route_global_paths_hold.txt
+write_db $flow_dir/5_1_global.odb

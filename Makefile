@@ -7,6 +7,7 @@ JOBS ?= 8
 all: place
 
 include flow/flow.mk
+include flow/handoff.mk
 include tb/bench.mk
 include scripts/checks.mk
 
@@ -47,4 +48,4 @@ own-checks:
 	echo "own checks passed: $(OWN_CHECKS)"
 
 # Every check that CI makes. Run with make -j3, so that the function checks run beside the flow.
-ci: check-ucode reset-x reset-x-bad function check-floorplan check-floorplan-bad early
+ci: check-ucode reset-x reset-x-bad function check-floorplan check-floorplan-bad check-gds-bad early

@@ -8,7 +8,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 write_db $flow_dir/5_2_route.odb
 
 # FILL

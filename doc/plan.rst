@@ -218,6 +218,29 @@ The first placement is in stripes from west to east:
 
 Pins are placed by script in bit order along their edge, on M4 and M6 on the west and east edges and on M5 and M7 on the north edge. Signals route on M1 to M7. The power grid uses M1 and M2 rails, M5 and M6 straps, M7 straps and an M8 and M9 mesh, with the supply pins on M9. The macros join it through M5 stripes over their M4 supply pins. Soft blockages keep cells out of the macro channel mouths.
 
+Outline for RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+We propose to freeze the outline at a core of 138.78 um by 196.56 um (2,570 sites by 728 rows) and a die of 141.48 um by 199.26 um, with 1.35 um between die and core on every side. The figures come from the scan netlist of commit 2921632 (run ``flow-place-2921632``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells of the scan netlist (42,355 cells)
+     - 7,283
+   * - taps
+     - 159
+   * - macros
+     - 10,393
+   * - 2 um halos, clipped at the core edge
+     - 2,641
+
+At 52% the cells and taps need 14,312 um2 of free core, and with the macros and halos the core needs 27,346 um2. A 2:3 core of that area would be 135.0 um by 202.5 um. The east memory column sets a height of at least 196.56 um, and at that height 138.78 um gives the 52% target (52.3% by our floorplan check), a width to height ratio of 0.706, taller north to south.
+
+After freeze, an RTL change needs a reason from a report, a review finding or a failing test, and the run record names it.
+
 Clock tree
 ----------
 

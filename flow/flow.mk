@@ -17,7 +17,8 @@ PDN_HASH := $(call flow_chain,$(FLOORPLAN_HASH),flow/kit.tcl flow/settings.tcl f
 PLACE_HASH := $(call flow_chain,$(PDN_HASH),flow/kit.tcl flow/settings.tcl flow/place.tcl flow/scan.tcl flow/picture.py \
   constraints/func.sdc constraints/shift.sdc)
 CTS_HASH := $(call flow_chain,$(PLACE_HASH),flow/kit.tcl flow/settings.tcl flow/cts.tcl constraints/func.sdc)
-GRT_HASH := $(call flow_chain,$(CTS_HASH),flow/kit.tcl flow/settings.tcl flow/global_route.tcl constraints/func.sdc)
+HOLD_HASH := $(call flow_chain,$(CTS_HASH),flow/settings.tcl flow/hold.tcl constraints/func.sdc)
+GRT_HASH := $(call flow_chain,$(HOLD_HASH),flow/kit.tcl flow/settings.tcl flow/global_route.tcl constraints/func.sdc)
 ROUTE_HASH := $(call flow_chain,$(GRT_HASH),flow/kit.tcl flow/settings.tcl flow/detail_route.tcl constraints/func.sdc)
 
 SYNTH_STAMP := $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
@@ -25,6 +26,7 @@ FLOORPLAN_STAMP := $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
 PDN_STAMP := $(FLOW_STAMPS)/pdn.$(PDN_HASH)
 PLACE_STAMP := $(FLOW_STAMPS)/place.$(PLACE_HASH)
 CTS_STAMP := $(FLOW_STAMPS)/cts.$(CTS_HASH)
+HOLD_STAMP := $(FLOW_STAMPS)/hold.$(HOLD_HASH)
 GRT_STAMP := $(FLOW_STAMPS)/grt.$(GRT_HASH)
 ROUTE_STAMP := $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 
@@ -33,7 +35,8 @@ $(if $(wildcard $(FLOW_DIR)/1_synth.v),,$(shell rm -f $(FLOW_STAMPS)/synth.*))
 $(if $(wildcard $(FLOW_DIR)/2_1_floorplan.odb),,$(shell rm -f $(FLOW_STAMPS)/floorplan.*))
 $(if $(wildcard $(FLOW_DIR)/2_2_pdn.odb),,$(shell rm -f $(FLOW_STAMPS)/pdn.*))
 $(if $(wildcard $(FLOW_DIR)/3_place.odb),,$(shell rm -f $(FLOW_STAMPS)/place.*))
-$(if $(wildcard $(FLOW_DIR)/4_cts.odb),,$(shell rm -f $(FLOW_STAMPS)/cts.*))
+$(if $(wildcard $(FLOW_DIR)/4_4_core_hold.odb),,$(shell rm -f $(FLOW_STAMPS)/cts.*))
+$(if $(wildcard $(FLOW_DIR)/4_cts.odb),,$(shell rm -f $(FLOW_STAMPS)/hold.*))
 $(if $(wildcard $(FLOW_DIR)/5_1_global.odb),,$(shell rm -f $(FLOW_STAMPS)/grt.*))
 $(if $(wildcard $(FLOW_DIR)/6_final.odb),,$(shell rm -f $(FLOW_STAMPS)/route.*))
 
@@ -48,7 +51,7 @@ define flow_run
 	@touch $@
 endef
 
-.PHONY: synth floorplan pdn place cts grt route check-floorplan check-floorplan-bad early
+.PHONY: synth floorplan pdn place cts hold grt route check-floorplan check-floorplan-bad early
 
 # STAGES
 synth: $(SYNTH_STAMP)
@@ -56,6 +59,7 @@ floorplan: $(FLOORPLAN_STAMP)
 pdn: $(PDN_STAMP)
 place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
+hold: $(HOLD_STAMP)
 grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
 
@@ -74,7 +78,10 @@ $(PLACE_STAMP): | $(PDN_STAMP)
 $(CTS_STAMP): | $(PLACE_STAMP)
 	$(call flow_run,cts,$(OPENROAD) -exit -no_init flow/cts.tcl)
 
-$(GRT_STAMP): | $(CTS_STAMP)
+$(HOLD_STAMP): | $(CTS_STAMP)
+	$(call flow_run,hold,$(OPENROAD) -exit -no_init flow/hold.tcl)
+
+$(GRT_STAMP): | $(HOLD_STAMP)
 	$(call flow_run,grt,$(OPENROAD) -exit -no_init flow/global_route.tcl)
 
 $(ROUTE_STAMP): | $(GRT_STAMP)

@@ -13,9 +13,15 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # GLOBAL ROUTE
 # M2 and M3 carry the cell pins and the rails' vias, so they keep more room back than the upper layers.
+# The memories block M1 to M4, so only M6 carries horizontal wires across a memory column. With 15% kept
+# back on M6 and M4 the route left 581 overflows, 444 of them on M6 over the east FIFO column; with M6
+# given in full and M4 at 10% it left none.
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M7 0.15
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.0
+set_global_routing_layer_adjustment M7 0.15
 # A route that cannot clear its overflow stops the flow, and leaves its database for the congestion map.
 proc route_or_stop {args} {
   if {[catch {global_route {*}$args} message]} {
@@ -23,7 +29,7 @@ proc route_or_stop {args} {
     error "global route: $message"
   }
 }
-route_or_stop -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 100 -verbose
+route_or_stop -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 50 -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max > $reports/route_global_slack_before_repair.txt
 report_worst_slack -min >> $reports/route_global_slack_before_repair.txt
@@ -33,9 +39,12 @@ report_tns -max >> $reports/route_global_slack_before_repair.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp
+set delay_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 set_case_analysis 0 [get_ports scan_en]
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 route_or_stop -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt

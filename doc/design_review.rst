@@ -36,7 +36,7 @@ The plan was reviewed by reading it against the requirements, working concrete c
      - A macro clock lead built at the slow corner is about 22 ps at the fast corner, so every flop-driven SRAM input misses its 50 ps hold and up to 1,200 hold buffers land in the macro channels.
      - medium
      - The lead is set for the fast corner (at least 45 ps there), or one hold buffer per macro input is budgeted with room at the pin faces.
-     - The fast-corner hold report at the SRAM inputs and the hold-buffer count after the clock tree (``flow/cts.tcl`` writes both). This run belongs to the first full pass; the first tree trial stopped before hold repair finished, so it is not yet made.
+     - The fast-corner hold report at the SRAM inputs and the hold-buffer count after the clock tree and hold stages (``flow/hold.tcl`` writes both), and ``make clock-report``. At commit 2d259fe the macro clock pins lead the mean leaf by -6.2 to 44.4 ps at the fast corner, short of 45 ps, so the lead is not met and ``clock_tree`` stays open. The fallback holds: 4,145 hold buffers in all, and the worst hold slack at a memory input is +5.0 ps (run record "Clock tree in the flow").
    * - R6
      - With no headers every unit gate is closed, so AXI writes to locators, tables and microcode get no clock edge and a read-back returns stale data with OKAY.
      - medium

@@ -39,12 +39,16 @@ report_tns -max >> $reports/route_global_slack_before_repair.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp
+# As in the tree stage, the hold checks into axi_clk are left out of this two-corner session, where that
+# clock takes the slow corner's source latency at the fast corner too.
+set_false_path -hold -to [get_clocks axi_clk]
 set delay_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $delay_cells
+unset_path_exceptions -hold -to [get_clocks axi_clk]
 detailed_placement
 check_placement -verbose
 route_or_stop -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt

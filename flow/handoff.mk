@@ -3,7 +3,7 @@ VIEWS_DIR ?= build/views
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEW_PARASITICS ?= extract
 
-.PHONY: gds views check-gds-bad
+.PHONY: gds views check-gds-bad picture
 
 # FINAL LAYOUT
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef: | $(ROUTE_STAMP)
@@ -61,3 +61,10 @@ check-gds-bad:
 	  fi; \
 	  echo "check-gds-bad: $$case: $$(grep -m1 '^gds: ERROR' $$log)"; \
 	done
+
+# PICTURE
+# The routed layout, committed as runs/flow_route.png.
+picture: runs/flow_route.png
+
+runs/flow_route.png: $(FLOW_DIR)/6_final.gds flow/route_picture.py
+	klayout -zz -rd gds_file=$(FLOW_DIR)/6_final.gds -rd png_file=$@ -r flow/route_picture.py

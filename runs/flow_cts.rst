@@ -58,3 +58,46 @@ Before and after timing repair
      - -76
      - -5,141
      - -184
+   * - after setup and hold repair, two corners, AXI hold left out (``cts``)
+     - +2.3
+     - 0
+     - -90.9 (``scan_en`` free, at scan-enable pins only)
+   * - after the fast-only hold stage (``hold``)
+     - not read
+     - not read
+     - +3.8 (``scan_en`` held at 0); +5.0 at the memory inputs
+
+Hold repair
+-----------
+
+The first hold repair made no pass in 30 minutes over 6,683 endpoints. The platform bars the HB delay cells with every other ``xp`` size, so a 150 ps miss took a chain of about 20 buffers. With HB2, HB3 and HB4 freed for hold repair alone, it finished in about 7 minutes.
+
+With both corners in one session, ``axi_clk`` takes the slow corner's source latency at the fast corner too. That session showed hold TNS of -180 ns at the fast corner, against -73 ns in a session with the fast corner alone, and 256 misses at ``u_csr.read_hold`` against 59. The tree stage therefore leaves the hold checks into ``axi_clk`` out of its own session, and a hold stage (``flow/hold.tcl``) loads the fast views alone and repairs what is left::
+
+  [INFO RSZ-0046] Found 441 endpoints with hold violations.
+  hold: 4145 hold buffers
+
+The misses left with ``scan_en`` free are at scan-enable pins, reached from the ``scan_en`` port. Neither mode times them, since sign-off holds ``scan_en`` at 0 in ``func`` and at 1 in ``shift``.
+
+Macro clock lead (review finding R5)
+------------------------------------
+
+``make clock-report`` on ``build/flow/4_cts.odb`` (fast corner, placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - leaves
+     - mean (ps)
+     - skew (ps)
+   * - clk
+     - 10,572
+     - 352.6
+     - 111.1
+   * - axi_clk
+     - 762
+     - 335.1
+     - 67.1
+
+The macro clock pins lead the mean ``clk`` leaf by -6.2 ps (FIFO bank 7) to 44.4 ps (FIFO bank 0) at the fast corner, short of the plan's 45 ps everywhere. The target was set at the gate's clock pin as 100 ps at the slow corner, but the gate and its wire to the macro take more than the 40 ps allowed, and the lead shrinks to about half at the fast corner. The plan's fallback holds instead: hold repair buffered the memory inputs, and the worst hold slack at a memory input after the hold stage is +5.0 ps (``build/flow/reports/hold_memory.txt``). The check ``clock_tree`` stays open until the lead is set at the fast corner.

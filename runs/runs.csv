@@ -14,3 +14,12 @@ checks-scan-shift,24371ca,place,,,,,,,"scan-shift PASS on 3_place.odb (stamp pla
 checks-slvt-share,24371ca,place,,,,,,,"slvt-share PASS: 74 SLVT of 47919 standard cells (0.2%), limit 35%; swapped case 40.1% fails"
 checks-clock-report-scratch,24371ca,cts,,,,,,,"clock-report on a scratch stock tree, not the flow's: macro clock pins 9.6 to 39.2 ps ahead of the mean clk leaf at FF against 45; fails"
 checks-idle-power,24371ca,place,,,,,,,"idle-power PASS as an estimate: 1.053 of 10.520 mW (10.0%), placement parasitics, no tree; scratch tree 12.2%; swapped windows fail"
+flow-place-2921632,2921632,place,-0.2,-0.2,,,,,"intake and res_valid on the free clock; 42,355 cells in the scan netlist; placement density 52.3% by the plan's definition; ideal clocks"
+cts-dev-macro-gates-off,2921632,cts,-331.3,-127187,-754.9,,,,"dev run: macro gates taken off the tree and hung back on; FIFO bank clocks at 958 ps; abandoned"
+cts-dev-axi-chain,2921632,cts,-80.0,-5717,-370.6,,,,"dev run: AXI delay chain removed, FIFO gates on a far tap"
+cts-hold-stock-cells,2921632,cts,,,-184.4,,,,"hold repair with the HB cells barred made no pass in 30 minutes; stopped"
+cts-2d259fe,2d259fe,cts,2.3,0,-90.9,,,,"tree, gate moves, setup and hold repair (two corners, AXI hold left out); remaining hold misses at scan-enable pins only"
+hold-2d259fe,2d259fe,hold,,,3.8,,,,"fast corner alone: 441 endpoints repaired; 4,145 hold buffers in all; +5.0 ps at the memory inputs"
+grt-dev-adjust-15,2d259fe,grt,,,,581,,,"dev global route on the tree database with 15% kept back on M4 to M7: 444 overflows on M6 over the east FIFO column"
+grt-dev-adjust-m6-0,2d259fe,grt,,,,0,,,"same with M6 whole and M4 at 10%: no overflow, 5.7 minutes"
+checks-clock-report-2d259fe,2d259fe,cts,,,,,,,"clock-report FAIL at FF: clk skew 111.1 ps, macro clock lead -6.2 to 44.4 ps against 45"

@@ -8,37 +8,38 @@ Tuatara-NPE is the SRv6 function executor of one packet pipe of a provider edge 
 
 ## Targets and results
 
-Figures come from commit 6ab5b25 (RTL of 70b24df, bench of 85b5bde). The bench figures are from `signoff run signoff/tuatara_npe.toml --only design,bench,coverage,mutants`; the layout figures are from `make place` (run `flow-place` in `runs/runs.csv`), before the clock tree, at the slow corner with scan flops, clock gates, 5% OCV and 33 ps setup uncertainty.
+Figures come from commit 2d259fe (the RTL of 2921632) and the runs named in `runs/runs.csv`. The bench figures are from `signoff run signoff/tuatara_npe.toml --only lock,design,bench,coverage,mutants` on 2921632's RTL. Layout figures are from `make place`, `make cts` and `make hold`, with placement parasitics: setup at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, with scan flops, clock gates, 5% OCV, 33 ps setup and 10 ps hold uncertainty.
 
 | target | required | measured | source |
 |---|---|---|---|
 | sustained rate | at least 450 Mpps | 450.1 Mpps | `test=workload` |
 | latency, one header, four-instruction behavior | at most 16 cycles | 15 cycles | `test=latency` |
-| clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C with OCV | WNS -10.9 ps, TNS -172 ps, ideal clocks, placed | `flow-place` |
-| hold (10 ps uncertainty, FF too) | no violation | not measured: no clock tree in the flow yet | `runs/cts_trial.rst` |
-| port budgets | hdr_ 450/550, res_ 500/500, s_axi_ 1,000 ps | in the SDC; `signoff --early` sdc and constrained pass | `make early` |
-| SLVT share | at most 35% of cells | 0.2% (74 cells) | `flow-place` |
-| idle power over workload power | at most 15% | 10.0% estimated on the placed database (placement parasitics, no clock tree) | `make idle-power`, `runs/checks.rst` |
-| static IR drop | at most 3% per rail | not measured: not routed | |
-| placement density (plan's definition) | 52% | 52.2% on the scan netlist; 57.0% placed; 67.9% with the macros | `make check-floorplan` |
-| instances | about 50,000 | 42,263 synthesized; 53,398 placed (5,465 taps and end caps, 5,686 buffers) | `flow-place` |
-| signal layers | M1 to M7 | M2 to M7 set; nothing above M7 | `make check-floorplan` |
-| coverage | 90% of lines and branches | passes | signoff coverage |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | signoff mutants |
+| clock | 900 MHz (1.111 ns) at SS with OCV | +2.3 ps after the tree (placement parasitics); -94.6 ps at global route; not yet measured on the extracted layout | `cts-2d259fe`, `runs/flow_cts.rst` |
+| hold (10 ps uncertainty) | no violation at FF | +3.8 ps after the hold stage (placement parasitics), +5.0 ps at the memory inputs, 4,145 hold buffers | `hold-2d259fe` |
+| macro clock lead | at least 45 ps at FF | -6.2 to 44.4 ps: not met | `make clock-report` |
+| port budgets | hdr_ 450/550, res_ 500/500, s_axi_ 1,000 ps | in the SDC; ports within -31 to +34 ps of the mean leaf at FF | `make early`, `make clock-report` |
+| SLVT share | at most 35% of cells | 0.2% on the placed database | `flow-place` |
+| idle power over workload power | at most 15% | 10.0% estimated on an earlier placed database; not yet on the final netlist | `runs/checks.rst` |
+| static IR drop | at most 3% per rail | not measured: no whole sign-off run yet | |
+| placement density (plan's definition) | 52% | 52.3% on the scan netlist; 68.0% with the macros | `make check-floorplan` |
+| instances | about 50,000 | 42,355 synthesized cells | `flow-place-2921632` |
+| global route | no overflow | no overflow on M2 to M7 | `grt-dev-adjust-m6-0` |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | signoff coverage |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | signoff mutants |
 
 ## Status
 
 Closed:
 
-- The specification (`doc/interface.rst`, `doc/plan.rst`) and the review table with a covering run for each finding.
-- The full-size RTL with 24 locators (the count nearest 50,000 instances), the microcode with its assembler, the reference model and the twelve-run testbench, passing on the RTL. The first ten runs also passed on the synthesized netlist from three random starts and from all ones. Coverage and mutants pass.
-- Constraints for `func` and `shift`, the flow through placement with eight balanced scan chains, and the floorplan and scan check. `signoff run --early` on the placed database passes lock, placement taps, sdc, constrained and exceptions.
+- The specification (`doc/interface.rst`, `doc/plan.rst`) and the review table with a covering run for each finding. The outline for RTL freeze is proposed in the plan (core 138.78 um by 196.56 um).
+- The full-size RTL with 24 locators, the microcode with its assembler, the reference model and the twelve-run testbench, passing on the RTL with coverage and mutants. No port reaches a unit clock gate's enable.
+- Constraints for `func` and `shift`, and the flow through placement with eight balanced scan chains, the clock tree, the hold stage and global route, all driven by make from committed files. The GDS stream (`flow/gds.py`) and the hand-off views (`make views`: LEF, Liberty one corner a session, netlist, SPEF, SDC) are written and were checked on the placed database, and the GDS stream refuses both bad cases.
 
 Open (each is a row in `signoff/pending`):
 
-- Clock tree, routing, GDS and the whole sign-off run. The first clock-tree trial (`runs/cts_trial.rst`) showed that the unit clock gates' enables, which start at `hdr_valid`, `rst_n` and `res_ready`, miss setup by up to 372 ps once the tree exists, and that the gated subtrees differ by up to 470 ps. The RTL and tree changes that follow are listed there. `flow/cts.tcl` and `flow/route.tcl` are written; the route script has not been run, and neither is in make yet.
-- The recirculation decision in the output unit is the block's longest register path (`runs/flow_notes.rst`). The floorplan keeps the plan's stripes, but lanes 0 and 1 mix across the east half instead of splitting north and south, and a five-iteration global route estimate shows 1,435 overflows.
-- The project's own scripts for scan shift, SLVT share, clock skew and insertion delay, and the idle-power ratio are written (`scripts/checks.mk`), each with bad cases. Scan shift, SLVT share and the idle-power estimate pass on the placed database; the clock report fails until the flow builds a tree, and none has run on a final netlist. They are not in CI.
+- Detailed routing, the GDS of the routed block and the whole sign-off run in both modes. Detailed routing of the full block was running at this commit. `make signoff` runs all of it with the project's own checks, from a clean checkout.
+- The macro clock lead is short of 45 ps at the fast corner, and the memory inputs meet hold by buffers instead (`runs/flow_cts.rst`).
+- The own checks (scan shift, SLVT share, clock report, idle power, four-state reset) have not yet run on a final netlist. The clock report fails on the tree.
 - The locked limits give a planned size of 100,000 cells, twice the specification's 50,000 instances (pending row `lock_cells`).
 - Three mutants survive that no test at the ports can catch: a macro clock-gate enable held open, and two repeated table accesses that only delay a response.
 
@@ -71,4 +72,12 @@ The flow needs Yosys (with `read_slang`), OpenROAD, Verilator 5, Icarus Verilog,
 make ci
 ```
 
-This is what `.ci/run` calls. It assembles and checks the microcode, runs the four-state reset simulation, runs `signoff run signoff/tuatara_npe.toml --only lock,design,bench,mutants`, builds the flow through placement, holds the placed design to the floorplan and scan targets (and shows that check failing on bad inputs), and runs `signoff run --early` on the placed database. `make place` alone builds the placed database. Results go to `build/`, which should be a link to a scratch folder.
+This is what `.ci/run` calls. It assembles and checks the microcode, runs the four-state reset simulation, runs `signoff run signoff/tuatara_npe.toml --only lock,design,bench,coverage,mutants`, builds the flow through placement, holds the placed design to the floorplan and scan targets (and shows that check failing on bad inputs), shows the GDS stream failing on bad inputs, and runs `signoff run --early` on the placed database. Results go to `build/`, which should be a link to a scratch folder.
+
+Other targets:
+
+| target | builds |
+|---|---|
+| `make place`, `cts`, `hold`, `grt`, `route` | the flow up to that stage; a stage reruns when the content of its inputs changes |
+| `make gds`, `make views`, `make picture` | the GDS, the hand-off views in `build/views/`, the routed layout picture |
+| `make signoff` | everything to GDS, then the whole `signoff run` and the project's own checks |

@@ -23,3 +23,6 @@ hold-2d259fe,2d259fe,hold,,,3.8,,,,"fast corner alone: 441 endpoints repaired; 4
 grt-dev-adjust-15,2d259fe,grt,,,,581,,,"dev global route on the tree database with 15% kept back on M4 to M7: 444 overflows on M6 over the east FIFO column"
 grt-dev-adjust-m6-0,2d259fe,grt,,,,0,,,"same with M6 whole and M4 at 10%: no overflow, 5.7 minutes"
 checks-clock-report-2d259fe,2d259fe,cts,,,,,,,"clock-report FAIL at FF: clk skew 111.1 ps, macro clock lead -6.2 to 44.4 ps against 45"
+grt-7060c43,7060c43,grt,-94.6,-6336,,0,,,"global route and repair on the hold database; no overflow; 903,756 um of wire"
+route-7060c43,7060c43,route,,,,,10824,,"detailed route, first optimisation pass at 60% when the stop came; first pass ended with 20,141 markers"
+ci-dry-7060c43,7060c43,ci,,,,,,,".ci/run on a clean clone with an empty HOME passed in 21 minutes"

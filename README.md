@@ -8,7 +8,7 @@ Tuatara-NPE is the SRv6 function executor of one packet pipe of a provider edge 
 
 ## Targets and results
 
-Figures come from commit 2d259fe (the RTL of 2921632) and the runs named in `runs/runs.csv`. The bench figures are from `signoff run signoff/tuatara_npe.toml --only lock,design,bench,coverage,mutants` on 2921632's RTL. Layout figures are from `make place`, `make cts` and `make hold`, with placement parasitics: setup at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, with scan flops, clock gates, 5% OCV, 33 ps setup and 10 ps hold uncertainty.
+Figures come from commit 2d259fe (the RTL of 2921632) and, for global route, 7060c43 and the runs named in `runs/runs.csv`. The bench figures are from `signoff run signoff/tuatara_npe.toml --only lock,design,bench,coverage,mutants` on 2921632's RTL. Layout figures are from `make place`, `make cts` and `make hold`, with placement parasitics: setup at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, with scan flops, clock gates, 5% OCV, 33 ps setup and 10 ps hold uncertainty.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -23,7 +23,7 @@ Figures come from commit 2d259fe (the RTL of 2921632) and the runs named in `run
 | static IR drop | at most 3% per rail | not measured: no whole sign-off run yet | |
 | placement density (plan's definition) | 52% | 52.3% on the scan netlist; 68.0% with the macros | `make check-floorplan` |
 | instances | about 50,000 | 42,355 synthesized cells | `flow-place-2921632` |
-| global route | no overflow | no overflow on M2 to M7 | `grt-dev-adjust-m6-0` |
+| global route | no overflow | no overflow on M2 to M7 | `grt-7060c43`, `runs/flow_route.rst` |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | signoff coverage |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | signoff mutants |
 
@@ -37,7 +37,7 @@ Closed:
 
 Open (each is a row in `signoff/pending`):
 
-- Detailed routing, the GDS of the routed block and the whole sign-off run in both modes. Detailed routing of the full block was running at this commit. `make signoff` runs all of it with the project's own checks, from a clean checkout.
+- Detailed routing, the GDS of the routed block and the whole sign-off run in both modes. Detailed routing of the full block was in its first optimisation pass at this commit (`runs/flow_route.rst`); setup at global route reads -94.6 ps. `make signoff` runs all of it with the project's own checks, from a clean checkout.
 - The macro clock lead is short of 45 ps at the fast corner, and the memory inputs meet hold by buffers instead (`runs/flow_cts.rst`).
 - The own checks (scan shift, SLVT share, clock report, idle power, four-state reset) have not yet run on a final netlist. The clock report fails on the tree.
 - The locked limits give a planned size of 100,000 cells, twice the specification's 50,000 instances (pending row `lock_cells`).

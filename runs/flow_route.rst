@@ -33,6 +33,6 @@ The setup repair reached +0.06 ps before the hold repair and the incremental rou
 Detailed route
 --------------
 
-The first detailed route pass ended with 20,141 markers after 40 minutes (most on M2 and M3: end-of-line keep-out, recheck and shorts). The first optimisation pass had reached 60% with 10,824 markers after 45 minutes when this record was written, so no routed database, GDS or whole sign-off run exists yet. The run shared the machine with a CI dry run for 21 minutes of that time.
+The first detailed route pass ended with 20,141 markers after 40 minutes (most on M2 and M3: end-of-line keep-out, recheck and shorts). The first optimisation pass ended with 3,173 markers, and the second had reached 40% with 2,821 when this record was written, so no routed database, GDS or whole sign-off run exists yet. The run shared the machine with a CI dry run for 21 minutes of that time.
 
 Not yet known: the marker count at the end, the routed slack, antenna, and every sign-off check on the layout.

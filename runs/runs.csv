@@ -24,5 +24,5 @@ grt-dev-adjust-15,2d259fe,grt,,,,581,,,"dev global route on the tree database wi
 grt-dev-adjust-m6-0,2d259fe,grt,,,,0,,,"same with M6 whole and M4 at 10%: no overflow, 5.7 minutes"
 checks-clock-report-2d259fe,2d259fe,cts,,,,,,,"clock-report FAIL at FF: clk skew 111.1 ps, macro clock lead -6.2 to 44.4 ps against 45"
 grt-7060c43,7060c43,grt,-94.6,-6336,,0,,,"global route and repair on the hold database; no overflow; 903,756 um of wire"
-route-7060c43,7060c43,route,,,,,10824,,"detailed route, first optimisation pass at 60% when the stop came; first pass ended with 20,141 markers"
+route-7060c43,7060c43,route,,,,,10824,,"detailed route not finished: 20,141 markers after the first pass, 3,173 after the first optimisation pass, 2,821 at 40% of the second"
 ci-dry-7060c43,7060c43,ci,,,,,,,".ci/run on a clean clone with an empty HOME passed in 21 minutes"

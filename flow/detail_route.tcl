@@ -1,5 +1,7 @@
 source flow/kit.tcl
 source flow/settings.tcl
+# Detailed routing is most of the run: it takes twelve of the fifteen cores, pinned so that runs repeat.
+set_thread_count 12
 set flow_dir $::env(FLOW_DIR)
 set reports $flow_dir/reports
 

@@ -28,11 +28,39 @@ A global route of the tree database with 15% kept back on M4 to M7 left 581 over
      - -6,336
      - 334 endpoints, AXI hold checks left out
 
-The setup repair reached +0.06 ps before the hold repair and the incremental route, and the final figure was read after them. Which step lost the 95 ps was not read in this stop.
+The setup repair reached +0.06 ps before the hold repair and the incremental route, and the final figure was read after them.
+
+Reading the worst paths after repair (``route_global_paths_setup.txt``, with the cell locations read from ``5_1_global.odb``) gave two kinds:
+
+- ``clk``, -93 to -95 ps: from a register of the lookup's length table, whose output buffer ``place8343`` stands at (58.5, 135.3) um, to eight readers at about (72, 10 to 25) um, then through twelve levels of logic back north to ``u_output`` at (121.6, 177.4) and (126.1, 170.9) um. One path crosses the core twice, about 290 um of wire; the net of ``place8343`` alone (51.7 fF, 125 um) costs 266 ps up to the input of ``_47394_``. The loss is in placement: the table's registers sit far from both their readers and the output unit. The fix belongs to the placement stage and was not tried in this record.
+- ``axi_clk``, -1.9 to -6.4 ps: paths from ``clk`` registers into the CSR counters. In this two-corner session the capture clock ``axi_clk``, generated from ``clk``, took the fast corner's source latency (45.8 ps at the ``clk`` port against 80.6 ps for the launch), so these figures are pessimistic; sign-off, one corner at a time, decides them.
 
 Detailed route
 --------------
 
-The first detailed route pass ended with 20,141 markers after 40 minutes (most on M2 and M3: end-of-line keep-out, recheck and shorts). The first optimisation pass ended with 3,173 markers, and the second had reached 40% with 2,821 when this record was written, so no routed database, GDS or whole sign-off run exists yet. The run shared the machine with a CI dry run for 21 minutes of that time.
+Run route-7060c43 (8 threads): the first pass ended with 20,141 markers after 40 minutes (most on M2 and M3: end-of-line keep-out, recheck and shorts), the first optimisation pass with 3,173, and the second had reached 40% with 2,821 when the session stopped; it shared the machine with a CI dry run for 21 minutes.
 
-Not yet known: the marker count at the end, the routed slack, antenna, and every sign-off check on the layout.
+Run route-7d39860 (12 threads, same global route database, same router settings; only the thread count differs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - markers at its end
+     - elapsed
+   * - first pass
+     - 20,141
+     - 39 min 52 s
+   * - 1st optimisation
+     - 3,173
+     - 63 min 35 s
+   * - 2nd optimisation
+     - 2,226
+     - 47 min 37 s
+   * - 3rd optimisation
+     - 167
+     - 24 min 11 s
+
+The fourth optimisation pass had started with 167 markers when this record was written, and the session stopped that run, so no routed database, GDS or whole sign-off run exists yet. Twelve threads did not shorten the first pass against eight (11.5 cores busy on average, the same 40 minutes), and the first two optimisation passes took most of the time. Peak memory was 24.8 GB.
+
+Not yet known: the marker count at the end, the routed slack, and every sign-off check on the layout. ASAP7's technology LEF states no antenna rules, so antenna repair has nothing to act on; the sign-off ``antenna`` check will say so on the routed wires.

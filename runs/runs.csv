@@ -26,3 +26,5 @@ checks-clock-report-2d259fe,2d259fe,cts,,,,,,,"clock-report FAIL at FF: clk skew
 grt-7060c43,7060c43,grt,-94.6,-6336,,0,,,"global route and repair on the hold database; no overflow; 903,756 um of wire"
 route-7060c43,7060c43,route,,,,,10824,,"detailed route not finished: 20,141 markers after the first pass, 3,173 after the first optimisation pass, 2,821 at 40% of the second"
 ci-dry-7060c43,7060c43,ci,,,,,,,".ci/run on a clean clone with an empty HOME passed in 21 minutes"
+route-7d39860,7d39860,route,,,,,167,,"detailed route on 12 threads, stopped with the session in the 4th optimisation pass: 20,141 / 3,173 / 2,226 / 167 markers after passes 0 to 3 (40, 64, 48, 24 minutes)"
+ci-race-7d39860,7d39860,ci,,,,,,,"CI of 768b553 failed: make -j3 built the good and the bad reset runs into one vvp file at once; each now builds in its own folder; make -j3 check-ucode reset-x reset-x-bad check-gds-bad passed on a clean clone"

@@ -37,7 +37,7 @@ Closed:
 
 Open (each is a row in `signoff/pending`):
 
-- Detailed routing, the GDS of the routed block and the whole sign-off run in both modes. Detailed routing of the full block was in its first optimisation pass at this commit (`runs/flow_route.rst`); setup at global route reads -94.6 ps. `make signoff` runs all of it with the project's own checks, from a clean checkout.
+- Detailed routing, the GDS of the routed block and the whole sign-off run in both modes. Detailed routing of the full block had 167 markers left after its third optimisation pass when the session stopped the run (run `route-7d39860`, `runs/flow_route.rst`), so no routed database exists at this commit; setup at global route reads -94.6 ps, from lookup-table paths that cross the core twice (`runs/flow_route.rst`). `make signoff` runs all of it with the project's own checks, from a clean checkout.
 - The macro clock lead is short of 45 ps at the fast corner, and the memory inputs meet hold by buffers instead (`runs/flow_cts.rst`).
 - The own checks (scan shift, SLVT share, clock report, idle power, four-state reset) have not yet run on a final netlist. The clock report fails on the tree.
 - The locked limits give a planned size of 100,000 cells, twice the specification's 50,000 instances (pending row `lock_cells`).

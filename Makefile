@@ -35,9 +35,13 @@ function:
 # measure. Every own check runs even when one before it fails, and any failure fails the target.
 OWN_CHECKS := reset-x scan-shift slvt-share clock-report idle-power
 
+# The own checks run even when the sign-off run fails, so that one run measures every open item;
+# the target fails when either of them does.
 signoff: route gds
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(JOBS) $(SIGNOFF_FLAGS)
-	@$(MAKE) --no-print-directory own-checks
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 own-checks:
 	@failed=""; \

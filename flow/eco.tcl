@@ -1,0 +1,97 @@
+source flow/kit.tcl
+source flow/settings.tcl
+# Timing ECO on the routed database: the repairs see extracted parasitics, and only the nets whose pins
+# changed are routed again. Pinned to eight threads, so that runs repeat.
+set_thread_count 8
+set flow_dir $::env(FLOW_DIR)
+set reports $flow_dir/reports
+
+read_db $flow_dir/6_final.odb
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+
+# SLACK ON THE ROUTED WIRES
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -max > $reports/eco_slack_before.txt
+report_worst_slack -min >> $reports/eco_slack_before.txt
+report_tns -max >> $reports/eco_slack_before.txt
+report_tns -min >> $reports/eco_slack_before.txt
+
+# The pins of every net, so that the nets that the repair touches can be found afterwards.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$box xMin] [$box yMin] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before [$net getName] [net_pins $net]
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp
+# As in the global route stage, the hold checks into axi_clk are left out of this two-corner session.
+set_false_path -hold -to [get_clocks axi_clk]
+set delay_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+set_case_analysis 0 [get_ports scan_en]
+set_dont_use $delay_cells
+unset_path_exceptions -hold -to [get_clocks axi_clk]
+detailed_placement
+check_placement -verbose
+
+# NETS TO ROUTE AGAIN
+# A net is routed again when it is new, or when any of its pins changed cell, place or orientation.
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL" && $wire ne ""} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "eco: $touched nets to route again"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+# FILL
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+check_supply_pins
+
+# FINAL DATABASE
+write_db $flow_dir/7_eco.odb
+write_def $flow_dir/7_eco.def
+write_verilog $flow_dir/7_eco.v
+
+# REPORTS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/7_eco.spef
+report_worst_slack -max > $reports/eco_slack.txt
+report_worst_slack -min >> $reports/eco_slack.txt
+report_tns -max >> $reports/eco_slack.txt
+report_tns -min >> $reports/eco_slack.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
+  > $reports/eco_paths_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
+  > $reports/eco_paths_hold.txt

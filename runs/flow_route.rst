@@ -64,3 +64,64 @@ Run route-7d39860 (12 threads, same global route database, same router settings;
 The fourth optimisation pass had started with 167 markers when this record was written, and the session stopped that run, so no routed database, GDS or whole sign-off run exists yet. Twelve threads did not shorten the first pass against eight (11.5 cores busy on average, the same 40 minutes), and the first two optimisation passes took most of the time. Peak memory was 24.8 GB.
 
 Not yet known: the marker count at the end, the routed slack, and every sign-off check on the layout. ASAP7's technology LEF states no antenna rules, so antenna repair has nothing to act on; the sign-off ``antenna`` check will say so on the routed wires.
+
+Clean build of commit c8cfcd5
+-----------------------------
+
+``make signoff`` from an empty ``build/`` rebuilt synthesis to global route with the scripts of commit d4274d3 (unchanged up to c8cfcd5). Placement, the tree and the hold stage repeated their earlier figures exactly (setup +2.27 ps after the tree, hold +3.83 ps after the hold stage, 4,145 hold buffers), so the flow up to there repeats with its pinned thread counts.
+
+Global route (run ``grt-c8cfcd5``) ran on that hold database, later than the one of ``grt-7060c43``: no overflow on M2 to M7, 907,938 um of wire. Setup read -146.3 ps before repair; ``repair_timing -setup`` took it to +1.1 ps by resizing 51 cells, and after the hold repair (6 buffers) and the incremental route it read **-10.65 ps**, a single endpoint, ``u_lookup.index[2]`` from ``u_lookup.match[0]`` (``route_global_paths_setup.txt``). The lookup-table paths of the -94.6 ps figure above are gone with the later tree and hold stage. The fast-corner hold figure of this two-corner session (-181.5 ps) includes the ``axi_clk`` phantom described above.
+
+Detailed route, run ``route-c8cfcd5`` (12 threads, no iteration limit):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - kind
+     - markers at its end
+     - elapsed
+   * - 0
+     - optimisation (rip-up all)
+     - 20,160
+     - 27 min 38 s
+   * - 1
+     - optimisation (rip-up all)
+     - 2,984
+     - 41 min 49 s
+   * - 2
+     - optimisation (rip-up all)
+     - 2,238
+     - 26 min 30 s
+   * - 3
+     - optimisation (rip-up at markers)
+     - 129
+     - 14 min 11 s
+   * - 4
+     - optimisation
+     - 103
+     - 2 min 56 s
+   * - 5
+     - optimisation
+     - 98
+     - 2 min 17 s
+   * - 6
+     - guides tiles
+     - 98
+     - 14 min 29 s
+   * - 7
+     - stubborn tiles
+     - 50
+     - 6 min 1 s
+   * - 8
+     - guides tiles
+     - 50
+     - 17 min 18 s
+   * - 9
+     - stubborn tiles
+     - 34
+     - 3 min 58 s
+
+After iteration 5 the 98 markers lay on M4 to M6 only: 33 metal spacing, 32 end-of-line keep-out, 23 shorts (15 on M6), 11 end-of-line and 10 cut spacing on V4 and V5. From there the router alternated a guides-tiles iteration, which used little more than one core and changed nothing, with a stubborn-tiles iteration that roughly halved the count, about 20 to 25 minutes a pair. The router's strategy table rips up the whole block again at iterations 17, 25, 33, 41, 49 and 57, each about as long as iteration 1, so the run could not end within the session. It was stopped during iteration 10, and since the router writes its database only when it returns, nothing of it was kept.
+
+Fix (commit bcd5006): ``detailed_route -droute_end_iter 6`` ends the router after iterations 0 to 5, which on this database leave about 98 markers for the sign-off routing check to place and list, and fourteen threads in place of twelve. The ECO stage got the same limit. Clearing the last markers is left to a later run: reading their places in ``route_drc.rpt`` first.

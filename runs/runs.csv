@@ -28,3 +28,6 @@ route-7060c43,7060c43,route,,,,,10824,,"detailed route not finished: 20,141 mark
 ci-dry-7060c43,7060c43,ci,,,,,,,".ci/run on a clean clone with an empty HOME passed in 21 minutes"
 route-7d39860,7d39860,route,,,,,167,,"detailed route on 12 threads, stopped with the session in the 4th optimisation pass: 20,141 / 3,173 / 2,226 / 167 markers after passes 0 to 3 (40, 64, 48, 24 minutes)"
 ci-race-7d39860,7d39860,ci,,,,,,,"CI of 768b553 failed: make -j3 built the good and the bad reset runs into one vvp file at once; each now builds in its own folder; make -j3 check-ucode reset-x reset-x-bad check-gds-bad passed on a clean clone"
+grt-c8cfcd5,c8cfcd5,grt,-10.65,-10.65,,0,,,"clean build; global route and repair on the hold database; one setup endpoint u_lookup.index[2]; 907,938 um of wire"
+route-c8cfcd5,c8cfcd5,route,,,,,34,,"12 threads, no iteration limit: 20,160 / 2,984 / 2,238 / 129 / 103 / 98 markers after iterations 0 to 5 (1 h 55 min), then 98 / 50 / 50 / 34 after guides and stubborn-tile iterations 6 to 9; stopped in iteration 10, no database"
+ci-dry-c8cfcd5,c8cfcd5,ci,,,,,,,".ci/run on a clean clone with an empty HOME passed in 31 minutes, at low priority beside the detailed route"

@@ -8,13 +8,13 @@ Tuatara-NPE is the SRv6 function executor of one packet pipe of a provider edge 
 
 ## Targets and results
 
-Figures come from commit 2d259fe (the RTL of 2921632) and, for global route, 7060c43 and the runs named in `runs/runs.csv`. The bench figures are from `signoff run signoff/tuatara_npe.toml --only lock,design,bench,coverage,mutants` on 2921632's RTL. Layout figures are from `make place`, `make cts` and `make hold`, with placement parasitics: setup at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, with scan flops, clock gates, 5% OCV, 33 ps setup and 10 ps hold uncertainty.
+Figures come from commit 2d259fe (the RTL of 2921632) and, for global route, c8cfcd5 (a clean build whose placement, tree and hold stages repeated 2d259fe's figures) and the runs named in `runs/runs.csv`. The bench figures are from `signoff run signoff/tuatara_npe.toml --only lock,design,bench,coverage,mutants` on 2921632's RTL. Layout figures are from `make place`, `make cts` and `make hold`, with placement parasitics: setup at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, with scan flops, clock gates, 5% OCV, 33 ps setup and 10 ps hold uncertainty.
 
 | target | required | measured | source |
 |---|---|---|---|
 | sustained rate | at least 450 Mpps | 450.1 Mpps | `test=workload` |
 | latency, one header, four-instruction behavior | at most 16 cycles | 15 cycles | `test=latency` |
-| clock | 900 MHz (1.111 ns) at SS with OCV | +2.3 ps after the tree (placement parasitics); -94.6 ps at global route; not yet measured on the extracted layout | `cts-2d259fe`, `runs/flow_cts.rst` |
+| clock | 900 MHz (1.111 ns) at SS with OCV | +2.3 ps after the tree (placement parasitics); -10.65 ps at global route, one endpoint; not yet measured on the extracted layout | `cts-2d259fe`, `grt-c8cfcd5`, `runs/flow_route.rst` |
 | hold (10 ps uncertainty) | no violation at FF | +3.8 ps after the hold stage (placement parasitics), +5.0 ps at the memory inputs, 4,145 hold buffers | `hold-2d259fe` |
 | macro clock lead | at least 45 ps at FF | -6.2 to 44.4 ps: not met | `make clock-report` |
 | port budgets | hdr_ 450/550, res_ 500/500, s_axi_ 1,000 ps | in the SDC; ports within -31 to +34 ps of the mean leaf at FF | `make early`, `make clock-report` |
@@ -23,7 +23,7 @@ Figures come from commit 2d259fe (the RTL of 2921632) and, for global route, 706
 | static IR drop | at most 3% per rail | not measured: no whole sign-off run yet | |
 | placement density (plan's definition) | 52% | 52.3% on the scan netlist; 68.0% with the macros | `make check-floorplan` |
 | instances | about 50,000 | 42,355 synthesized cells | `flow-place-2921632` |
-| global route | no overflow | no overflow on M2 to M7 | `grt-7060c43`, `runs/flow_route.rst` |
+| global route | no overflow | no overflow on M2 to M7, 907,938 um | `grt-c8cfcd5`, `runs/flow_route.rst` |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | signoff coverage |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | signoff mutants |
 
@@ -37,7 +37,7 @@ Closed:
 
 Open (each is a row in `signoff/pending`):
 
-- Detailed routing, the GDS of the routed block and the whole sign-off run in both modes. Detailed routing of the full block had 167 markers left after its third optimisation pass when the session stopped the run (run `route-7d39860`, `runs/flow_route.rst`), so no routed database exists at this commit; setup at global route reads -94.6 ps, from lookup-table paths that cross the core twice (`runs/flow_route.rst`). `make signoff` runs all of it with the project's own checks, from a clean checkout.
+- Detailed routing, the GDS of the routed block and the whole sign-off run in both modes. On a clean build the detailed router brought the markers from 20,160 to 98 in its six search-and-repair iterations and then to 34 in four more, at 20 to 25 minutes for each halving, so it now stops after iteration 5 and leaves its markers to the sign-off routing check (runs `route-c8cfcd5`, `runs/flow_route.rst`). Setup at global route reads -10.65 ps at one endpoint (run `grt-c8cfcd5`); the timing ECO stage on the routed database (`make eco`) is written and not yet run. `make signoff` runs all of it with the project's own checks, from a clean checkout.
 - The macro clock lead is short of 45 ps at the fast corner, and the memory inputs meet hold by buffers instead (`runs/flow_cts.rst`).
 - The own checks (scan shift, SLVT share, clock report, idle power, four-state reset) have not yet run on a final netlist. The clock report fails on the tree.
 - The locked limits give a planned size of 100,000 cells, twice the specification's 50,000 instances (pending row `lock_cells`).

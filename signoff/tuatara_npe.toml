@@ -1,5 +1,7 @@
 include = "signoff/tuatara_npe.limits.toml"
 design = "design.json"
+# The full block runs its gate-level simulations and layout checks on 50,000 cells: every tool gets three times its default time.
+patience = 3
 
 [files]
 synth = "build/flow/1_synth.v"

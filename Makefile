@@ -37,7 +37,7 @@ OWN_CHECKS := reset-x scan-shift slvt-share clock-report idle-power
 
 # The own checks run even when the sign-off run fails, so that one run measures every open item;
 # the target fails when either of them does.
-signoff: route gds
+signoff: final gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

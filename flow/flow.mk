@@ -20,7 +20,8 @@ CTS_HASH := $(call flow_chain,$(PLACE_HASH),flow/kit.tcl flow/settings.tcl flow/
 HOLD_HASH := $(call flow_chain,$(CTS_HASH),flow/settings.tcl flow/hold.tcl constraints/func.sdc)
 GRT_HASH := $(call flow_chain,$(HOLD_HASH),flow/kit.tcl flow/settings.tcl flow/global_route.tcl constraints/func.sdc)
 ROUTE_HASH := $(call flow_chain,$(GRT_HASH),flow/kit.tcl flow/settings.tcl flow/detail_route.tcl constraints/func.sdc)
-ECO_HASH := $(call flow_chain,$(ROUTE_HASH),flow/kit.tcl flow/settings.tcl flow/eco.tcl constraints/func.sdc)
+FINAL_HASH := $(call flow_chain,$(ROUTE_HASH),flow/kit.tcl flow/settings.tcl flow/final.tcl constraints/func.sdc)
+ECO_HASH := $(call flow_chain,$(FINAL_HASH),flow/kit.tcl flow/settings.tcl flow/eco.tcl constraints/func.sdc)
 
 SYNTH_STAMP := $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -30,6 +31,7 @@ CTS_STAMP := $(FLOW_STAMPS)/cts.$(CTS_HASH)
 HOLD_STAMP := $(FLOW_STAMPS)/hold.$(HOLD_HASH)
 GRT_STAMP := $(FLOW_STAMPS)/grt.$(GRT_HASH)
 ROUTE_STAMP := $(FLOW_STAMPS)/route.$(ROUTE_HASH)
+FINAL_STAMP := $(FLOW_STAMPS)/final.$(FINAL_HASH)
 ECO_STAMP := $(FLOW_STAMPS)/eco.$(ECO_HASH)
 
 # A stamp counts only while the stage's result is still there.
@@ -40,7 +42,8 @@ $(if $(wildcard $(FLOW_DIR)/3_place.odb),,$(shell rm -f $(FLOW_STAMPS)/place.*))
 $(if $(wildcard $(FLOW_DIR)/4_4_core_hold.odb),,$(shell rm -f $(FLOW_STAMPS)/cts.*))
 $(if $(wildcard $(FLOW_DIR)/4_cts.odb),,$(shell rm -f $(FLOW_STAMPS)/hold.*))
 $(if $(wildcard $(FLOW_DIR)/5_1_global.odb),,$(shell rm -f $(FLOW_STAMPS)/grt.*))
-$(if $(wildcard $(FLOW_DIR)/6_final.odb),,$(shell rm -f $(FLOW_STAMPS)/route.*))
+$(if $(wildcard $(FLOW_DIR)/5_2_route.odb),,$(shell rm -f $(FLOW_STAMPS)/route.*))
+$(if $(wildcard $(FLOW_DIR)/6_final.odb),,$(shell rm -f $(FLOW_STAMPS)/final.*))
 $(if $(wildcard $(FLOW_DIR)/7_eco.odb),,$(shell rm -f $(FLOW_STAMPS)/eco.*))
 
 FLOW_ENV := FLOW_DIR=$(FLOW_DIR) LOCATORS=$(LOCATORS) TMPDIR=/tmp
@@ -54,7 +57,7 @@ define flow_run
 	@touch $@
 endef
 
-.PHONY: synth floorplan pdn place cts hold grt route eco check-floorplan check-floorplan-bad early
+.PHONY: synth floorplan pdn place cts hold grt route final eco check-floorplan check-floorplan-bad early
 
 # STAGES
 synth: $(SYNTH_STAMP)
@@ -65,6 +68,7 @@ cts: $(CTS_STAMP)
 hold: $(HOLD_STAMP)
 grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
+final: $(FINAL_STAMP)
 eco: $(ECO_STAMP)
 
 $(SYNTH_STAMP):
@@ -91,8 +95,11 @@ $(GRT_STAMP): | $(HOLD_STAMP)
 $(ROUTE_STAMP): | $(GRT_STAMP)
 	$(call flow_run,route,$(OPENROAD) -exit -no_init flow/detail_route.tcl)
 
+$(FINAL_STAMP): | $(ROUTE_STAMP)
+	$(call flow_run,final,$(OPENROAD) -exit -no_init flow/final.tcl)
+
 # The timing ECO on the routed database. It is a stage of its own, not yet ahead of the GDS and sign-off.
-$(ECO_STAMP): | $(ROUTE_STAMP)
+$(ECO_STAMP): | $(FINAL_STAMP)
 	$(call flow_run,eco,$(OPENROAD) -exit -no_init flow/eco.tcl)
 
 # CHECKS

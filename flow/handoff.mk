@@ -6,8 +6,8 @@ VIEW_PARASITICS ?= extract
 .PHONY: gds views check-gds-bad picture
 
 # FINAL LAYOUT
-$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef: | $(ROUTE_STAMP)
-	@test -s $@ || { echo "flow: the route stage wrote no $@"; exit 1; }
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef: | $(FINAL_STAMP)
+	@test -s $@ || { echo "flow: the final stage wrote no $@"; exit 1; }
 
 # GDS
 gds: $(FLOW_DIR)/6_final.gds

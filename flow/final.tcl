@@ -1,0 +1,42 @@
+source flow/kit.tcl
+source flow/settings.tcl
+# Fill, the final database and extraction, on the detailed route's database. A stage of its own, so that a
+# change here does not route the block again.
+set flow_dir $::env(FLOW_DIR)
+set reports $flow_dir/reports
+
+read_db $flow_dir/5_2_route.odb
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# FILL
+# Every threshold flavour in the rows needs fillers of its own implant: the taps are RVT, most cells LVT
+# and a few SLVT. With LVT fillers alone the filler placement stopped (DPL-0050, no fillers for RVTN).
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+check_supply_pins
+
+# FINAL DATABASE
+# The database and the DEF are written before extraction, which drops the router's patches.
+write_db $flow_dir/6_final.odb
+write_def $flow_dir/6_final.def
+write_verilog $flow_dir/6_final.v
+
+# REPORTS
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/6_final.spef
+report_worst_slack -max > $reports/route_slack.txt
+report_worst_slack -min >> $reports/route_slack.txt
+report_tns -max >> $reports/route_slack.txt
+report_tns -min >> $reports/route_slack.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
+  > $reports/route_paths_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
+  > $reports/route_paths_hold.txt
+report_design_area > $reports/route_area.txt

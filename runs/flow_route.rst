@@ -125,3 +125,7 @@ Detailed route, run ``route-c8cfcd5`` (12 threads, no iteration limit):
 After iteration 5 the 98 markers lay on M4 to M6 only: 22 metal spacing, 32 end-of-line keep-out, 23 shorts (15 on M6), 11 end-of-line and 10 cut spacing on V4 and V5. From there the router alternated a guides-tiles iteration, which used little more than one core and changed nothing, with a stubborn-tiles iteration that roughly halved the count, about 20 to 25 minutes a pair. The router's strategy table rips up the whole block again at iterations 17, 25, 33, 41, 49 and 57, each about as long as iteration 1, so the run could not end within the session. It was stopped during iteration 10, and since the router writes its database only when it returns, nothing of it was kept.
 
 Fix (commit bcd5006): ``detailed_route -droute_end_iter 6`` ends the router after iterations 0 to 5, which on this database leave about 98 markers for the sign-off routing check to place and list, and fourteen threads in place of twelve. The ECO stage got the same limit. Clearing the last markers is left to a later run: reading their places in ``route_drc.rpt`` first.
+
+Run ``route-bcd5006`` (14 threads, ``-droute_end_iter 6``) repeated the markers of ``route-c8cfcd5`` iteration for iteration (20,160 after iteration 0, 98 after iteration 5) in 1 h 56 min; the limit of 6 runs iterations 0 to 6, so one guides-tiles iteration followed, leaving 98. Fourteen threads gained little against twelve (26 against 27.6 minutes for iteration 0). The detailed route's database was written; the filler placement that followed in the same script then stopped with ``DPL-0050 No fillers found for RVTN``: the 5,465 taps are RVT cells and the script offered LVT fillers only.
+
+Fix (commit of this record): fill, the final database and extraction moved to a stage of their own, ``final`` (``flow/final.tcl``), which offers LVT, RVT and SLVT fillers, so that a change there no longer routes the block again. The route stage's commands up to its database did not change, so the stamp of the new route stage was set by hand on this build instead of routing the block a third time; a clean build runs both stages.

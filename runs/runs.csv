@@ -31,3 +31,4 @@ ci-race-7d39860,7d39860,ci,,,,,,,"CI of 768b553 failed: make -j3 built the good 
 grt-c8cfcd5,c8cfcd5,grt,-10.65,-10.65,,0,,,"clean build; global route and repair on the hold database; one setup endpoint u_lookup.index[2]; 907,938 um of wire"
 route-c8cfcd5,c8cfcd5,route,,,,,34,,"12 threads, no iteration limit: 20,160 / 2,984 / 2,238 / 129 / 103 / 98 markers after iterations 0 to 5 (1 h 55 min), then 98 / 50 / 50 / 34 after guides and stubborn-tile iterations 6 to 9; stopped in iteration 10, no database"
 ci-dry-c8cfcd5,c8cfcd5,ci,,,,,,,".ci/run on a clean clone with an empty HOME passed in 31 minutes, at low priority beside the detailed route"
+route-bcd5006,bcd5006,route,,,,,98,,"14 threads, -droute_end_iter 6: same markers per iteration as route-c8cfcd5, 98 after iterations 5 and 6 (1 h 56 min); database written; filler placement then stopped (DPL-0050, no RVT fillers), fixed by the final stage"

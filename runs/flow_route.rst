@@ -128,4 +128,4 @@ Fix (commit bcd5006): ``detailed_route -droute_end_iter 6`` ends the router afte
 
 Run ``route-bcd5006`` (14 threads, ``-droute_end_iter 6``) repeated the markers of ``route-c8cfcd5`` iteration for iteration (20,160 after iteration 0, 98 after iteration 5) in 1 h 56 min; the limit of 6 runs iterations 0 to 6, so one guides-tiles iteration followed, leaving 98. Fourteen threads gained little against twelve (26 against 27.6 minutes for iteration 0). The detailed route's database was written; the filler placement that followed in the same script then stopped with ``DPL-0050 No fillers found for RVTN``: the 5,465 taps are RVT cells and the script offered LVT fillers only.
 
-Fix (commit of this record): fill, the final database and extraction moved to a stage of their own, ``final`` (``flow/final.tcl``), which offers LVT, RVT and SLVT fillers, so that a change there no longer routes the block again. The route stage's commands up to its database did not change, so the stamp of the new route stage was set by hand on this build instead of routing the block a third time; a clean build runs both stages.
+Fix (commit f5a9fec): fill, the final database and extraction moved to a stage of their own, ``final`` (``flow/final.tcl``), which offers LVT, RVT and SLVT fillers, so that a change there no longer routes the block again. The route stage's commands up to its database did not change, so the stamp of the new route stage was set by hand on this build instead of routing the block a third time; a clean build runs both stages.

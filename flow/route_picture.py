@@ -16,7 +16,20 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.load_layout(gds_file, False)
 view.load_layer_props(os.path.join(platform_dir, "KLayout", "asap7.lyp"))
-view.max_hier()
+# Only the top cell's routing is drawn, M2 to M7 (GDS layers 20 to 70, datatype 0), with cell and macro
+# outlines: with every level of every cell the picture is washed out by the cells' own layers.
+routing = {(20, 0), (30, 0), (40, 0), (50, 0), (60, 0), (70, 0)}
+layout = view.cellview(0).layout()
+it = view.begin_layers()
+while not it.at_end():
+    props = it.current().dup()
+    index = props.layer_index()
+    info = layout.get_info(index) if index >= 0 else None
+    props.visible = info is not None and (info.layer, info.datatype) in routing
+    view.set_layer_properties(it, props)
+    it.next()
+view.min_hier_levels = 0
+view.max_hier_levels = 1
 view.zoom_fit()
 view.save_image(png_file, 1100, 1560)
 print(f"route_picture: {png_file}")

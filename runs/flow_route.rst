@@ -129,3 +129,36 @@ Fix (commit bcd5006): ``detailed_route -droute_end_iter 6`` ends the router afte
 Run ``route-bcd5006`` (14 threads, ``-droute_end_iter 6``) repeated the markers of ``route-c8cfcd5`` iteration for iteration (20,160 after iteration 0, 98 after iteration 5) in 1 h 56 min; the limit of 6 runs iterations 0 to 6, so one guides-tiles iteration followed, leaving 98. Fourteen threads gained little against twelve (26 against 27.6 minutes for iteration 0). The detailed route's database was written; the filler placement that followed in the same script then stopped with ``DPL-0050 No fillers found for RVTN``: the 5,465 taps are RVT cells and the script offered LVT fillers only.
 
 Fix (commit f5a9fec): fill, the final database and extraction moved to a stage of their own, ``final`` (``flow/final.tcl``), which offers LVT, RVT and SLVT fillers, so that a change there no longer routes the block again. The route stage's commands up to its database did not change, so the stamp of the new route stage was set by hand on this build instead of routing the block a third time; a clean build runs both stages.
+
+First whole sign-off run (``signoff-f5a9fec``)
+----------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran the final stage, the GDS and ``signoff run signoff/tuatara_npe.toml --out build/signoff/full -j 8`` on the routed block of run ``route-bcd5006``, both modes, in 30 minutes; ``runs/signoff.csv`` holds its recorded figures. Verdict: **SIGNOFF FAIL**. Thirteen checks failed only because their pending rows had become stale (the checks passed); those rows are removed. What the run measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - gatesim, equiv, rtl, crossings, bench, coverage, mutants, size, design, sdc, constrained, exceptions, goals
+     - pass, on the routed netlist where the check reads one
+   * - placement, macros, grid, antenna, corners, parasitics
+     - pass (utilisation 71.8% with the macros; the kit has no antenna rules)
+   * - power, ir
+     - pass: 86.8 mW in the workload, 67.9 mW of it in the macros, 7.3 mW in the clock tree; static drop 2.35% (16.5 mV)
+   * - routing
+     - open: 97 markers (23 shorts, no opens), 789,030 um of wire, 680,360 vias
+   * - drc
+     - open: 8 markers (M5.S.2, M6.S.1, V5.S.1-2-3)
+   * - lvs
+     - open: 16 shorts
+   * - slack
+     - open: setup -62.1 ps at SS in ``func`` (85 of 24,061 endpoints); hold -6.8 ps at FF in ``func``, -26.3 ps in ``shift``
+   * - clocks
+     - open: clock slew 196.5 ps at TT against 60 ps, 416 of 11,334 clock pins; skew 122 ps
+   * - electrical
+     - open: data slew over 0.32 ns at 115 pins at SS
+   * - structure
+     - open: 30 constant outputs and four unread AXI address bits, not yet listed with the specification's reasons
+
+Every routing, DRC and LVS marker lies in one strip, x = 65.0 to 65.9 um and y = 100 to 134 um, the pin edge of the FIFO banks ``u_fifo.g_bank[5]`` and ``[6]``, where the read-data nets ``head_data`` leave the memories on M4 and climb to M5 and M6 among the supply straps. The cause to work on is pin access at that edge (the strap positions against the memory pins, and the number of nets that leave the column there), not the router's effort. The worst setup path, ``u_lookup.length[2][6]`` to ``u_output.asm_fwd_q[15]``, is the lookup-table path of ``grt-7060c43`` again, which the global route estimate of ``grt-c8cfcd5`` had put at -10.65 ps; the extracted wires of the table's long nets cost more than the estimate. The timing ECO stage (``make eco``) is the next run; it was not run here.

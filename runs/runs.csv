@@ -32,3 +32,4 @@ grt-c8cfcd5,c8cfcd5,grt,-10.65,-10.65,,0,,,"clean build; global route and repair
 route-c8cfcd5,c8cfcd5,route,,,,,34,,"12 threads, no iteration limit: 20,160 / 2,984 / 2,238 / 129 / 103 / 98 markers after iterations 0 to 5 (1 h 55 min), then 98 / 50 / 50 / 34 after guides and stubborn-tile iterations 6 to 9; stopped in iteration 10, no database"
 ci-dry-c8cfcd5,c8cfcd5,ci,,,,,,,".ci/run on a clean clone with an empty HOME passed in 31 minutes, at low priority beside the detailed route"
 route-bcd5006,bcd5006,route,,,,,98,,"14 threads, -droute_end_iter 6: same markers per iteration as route-c8cfcd5, 98 after iterations 5 and 6 (1 h 56 min); database written; filler placement then stopped (DPL-0050, no RVT fillers), fixed by the final stage"
+signoff-f5a9fec,f5a9fec,signoff,-62.1,,-26.3,,97,9021.7,"first whole signoff run on the routed block, both modes, 30 min, --record: SIGNOFF FAIL; open: structure, routing (97 markers at the FIFO pins), drc (8), lvs (16 shorts), slack, clocks (slew 196 ps), electrical (slew); passed: gatesim, equiv, rtl, crossings, placement, macros, grid, antenna, power (86.8 mW), ir (2.35%), corners, parasitics, bench, coverage, mutants"

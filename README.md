@@ -2,7 +2,9 @@
 
 Tuatara-NPE is the SRv6 function executor of one packet pipe of a provider edge router ASIC. It takes a 512-bit header window and 64 bits of metadata from the parser, looks the destination up among the local SIDs, runs the SID's behavior (End, End.X, End.T, End.DT4, End.DT6, End.DX4, End.DX6, End.B6.Encaps.Red, with the NEXT-C-SID flavor) in one of two microcoded lanes, and returns the edited window with an edit descriptor, a 96-bit forwarding result and the metadata, or sends a chained header round again. Tables and microcode load over AXI4-Lite. The block is `tuatara_npe`, flat in ASAP7 at 900 MHz, with 14 SRAM macros.
 
-![placed layout](runs/flow_place.png)
+![routed layout](runs/flow_route.png)
+
+The routed block (M2 to M7, from run `route-bcd5006`); the placed layout is `runs/flow_place.png`.
 
 **The design is not signed off.** The status below says what is closed and what is open.
 

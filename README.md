@@ -10,22 +10,24 @@ The routed block (M2 to M7, from run `route-bcd5006`); the placed layout is `run
 
 ## Targets and results
 
-Figures come from commit 2d259fe (the RTL of 2921632) and, for global route, c8cfcd5 (a clean build whose placement, tree and hold stages repeated 2d259fe's figures) and the runs named in `runs/runs.csv`. The bench figures are from `signoff run signoff/tuatara_npe.toml --only lock,design,bench,coverage,mutants` on 2921632's RTL. Layout figures are from `make place`, `make cts` and `make hold`, with placement parasitics: setup at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, with scan flops, clock gates, 5% OCV, 33 ps setup and 10 ps hold uncertainty.
+Layout and sign-off figures come from commit f5a9fec (the RTL of 2921632): a clean `make signoff` whose placement, tree and hold stages repeated the figures of 2d259fe, global route at c8cfcd5, detailed route at bcd5006, and the first whole sign-off run on the routed block (`signoff-f5a9fec`, both modes, `runs/signoff.csv`); the runs are named in `runs/runs.csv`. The whole run repeated the bench, coverage and mutant figures. Figures after the tree or the hold stage are from `make cts` and `make hold` with placement parasitics. Setup is judged at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, with scan flops, clock gates, 5% OCV, 33 ps setup and 10 ps hold uncertainty.
 
 | target | required | measured | source |
 |---|---|---|---|
 | sustained rate | at least 450 Mpps | 450.1 Mpps | `test=workload` |
 | latency, one header, four-instruction behavior | at most 16 cycles | 15 cycles | `test=latency` |
-| clock | 900 MHz (1.111 ns) at SS with OCV | +2.3 ps after the tree (placement parasitics); -10.65 ps at global route, one endpoint; not yet measured on the extracted layout | `cts-2d259fe`, `grt-c8cfcd5`, `runs/flow_route.rst` |
-| hold (10 ps uncertainty) | no violation at FF | +3.8 ps after the hold stage (placement parasitics), +5.0 ps at the memory inputs, 4,145 hold buffers | `hold-2d259fe` |
+| clock | 900 MHz (1.111 ns) at SS with OCV | -62.1 ps on the extracted layout, 85 endpoints: not met (+2.3 ps after the tree, -10.65 ps at global route) | `signoff-f5a9fec`, `runs/flow_route.rst` |
+| hold (10 ps uncertainty) | no violation at FF | -6.8 ps in `func` (15 endpoints) and -26.3 ps in `shift` on the extracted layout: not met (+3.8 ps after the hold stage, 4,145 hold buffers) | `signoff-f5a9fec`, `hold-2d259fe` |
 | macro clock lead | at least 45 ps at FF | -6.2 to 44.4 ps: not met | `make clock-report` |
 | port budgets | hdr_ 450/550, res_ 500/500, s_axi_ 1,000 ps | in the SDC; ports within -31 to +34 ps of the mean leaf at FF | `make early`, `make clock-report` |
 | SLVT share | at most 35% of cells | 0.2% on the placed database | `flow-place` |
 | idle power over workload power | at most 15% | 10.0% estimated on an earlier placed database; not yet on the final netlist | `runs/checks.rst` |
-| static IR drop | at most 3% per rail | not measured: no whole sign-off run yet | |
+| static IR drop | at most 3% per rail | 2.35% (16.5 mV) in the workload | `signoff-f5a9fec` |
 | placement density (plan's definition) | 52% | 52.3% on the scan netlist; 68.0% with the macros | `make check-floorplan` |
 | instances | about 50,000 | 42,355 synthesized cells | `flow-place-2921632` |
 | global route | no overflow | no overflow on M2 to M7, 907,938 um | `grt-c8cfcd5`, `runs/flow_route.rst` |
+| detailed route | no marker, no short, no open | 97 markers and 23 shorts at the pins of two FIFO banks, no opens; DRC 8, LVS 16 shorts: not met | `route-bcd5006`, `signoff-f5a9fec` |
+| power in the workload | reported | 86.8 mW, 67.9 mW of it in the macros | `signoff-f5a9fec` |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | signoff coverage |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | signoff mutants |
 
@@ -35,13 +37,14 @@ Closed:
 
 - The specification (`doc/interface.rst`, `doc/plan.rst`) and the review table with a covering run for each finding. The outline for RTL freeze is proposed in the plan (core 138.78 um by 196.56 um).
 - The full-size RTL with 24 locators, the microcode with its assembler, the reference model and the twelve-run testbench, passing on the RTL with coverage and mutants. No port reaches a unit clock gate's enable.
-- Constraints for `func` and `shift`, and the flow through placement with eight balanced scan chains, the clock tree, the hold stage and global route, all driven by make from committed files. The GDS stream (`flow/gds.py`) and the hand-off views (`make views`: LEF, Liberty one corner a session, netlist, SPEF, SDC) are written and were checked on the placed database, and the GDS stream refuses both bad cases.
+- Constraints for `func` and `shift`, and the flow from RTL to GDS (eight balanced scan chains, the clock tree, the hold stage, global and detailed route, fill, extraction, GDS), all driven by make from committed files. `make signoff` built it from an empty `build/` and ran the whole sign-off and the own checks, in three invocations: the router was limited, and the final stage split off, between them, and the new route stage's stamp was set by hand over the unchanged routed database (`runs/flow_route.rst`). The GDS stream (`flow/gds.py`) and the hand-off views (`make views`: LEF, Liberty one corner a session, netlist, SPEF, SDC) are written and were checked on the placed database, and the GDS stream refuses both bad cases.
 
 Open (each is a row in `signoff/pending`):
 
-- Detailed routing, the GDS of the routed block and the whole sign-off run in both modes. On a clean build the detailed router brought the markers from 20,160 to 98 in its six search-and-repair iterations and then to 34 in four more, at 20 to 25 minutes for each halving, so it now stops after iteration 5 and leaves its markers to the sign-off routing check (runs `route-c8cfcd5`, `runs/flow_route.rst`). Setup at global route reads -10.65 ps at one endpoint (run `grt-c8cfcd5`); the timing ECO stage on the routed database (`make eco`) is written and not yet run. `make signoff` runs all of it with the project's own checks, from a clean checkout.
+- The first whole `signoff run` on the routed block (`signoff-f5a9fec`, both modes) ends in SIGNOFF FAIL. Open there: routing (97 markers, 23 shorts), DRC (8) and LVS (16 shorts), all at the pin edge of the FIFO banks `u_fifo.g_bank[5]` and `[6]`; setup (-62.1 ps, lookup-table paths) and hold (-6.8 ps in `func`, -26.3 ps in `shift`); clock slew (196.5 ps against 60) and data slew (115 pins at SS); and 30 constant outputs and four unread AXI address bits not yet listed with the specification's reasons. The pending list of that run still held thirteen rows whose checks passed; they are removed, so the run's verdict counts them as failures.
+- The detailed router stops after iteration 6 (`runs/flow_route.rst`): its later iterations halve the markers every 20 to 25 minutes and could not end within a session. The timing ECO stage on the routed database (`make eco`) is written and not yet run.
 - The macro clock lead is short of 45 ps at the fast corner, and the memory inputs meet hold by buffers instead (`runs/flow_cts.rst`).
-- The own checks (scan shift, SLVT share, clock report, idle power, four-state reset) have not yet run on a final netlist. The clock report fails on the tree.
+- The own checks on the final netlist: see `signoff/pending` for each (scan shift, SLVT share, clock report, idle power, four-state reset).
 - The locked limits give a planned size of 100,000 cells, twice the specification's 50,000 instances (pending row `lock_cells`).
 - Three mutants survive that no test at the ports can catch: a macro clock-gate enable held open, and two repeated table accesses that only delay a response.
 

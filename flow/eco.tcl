@@ -14,6 +14,12 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
+# The technology LEF gives the cuts no resistance, so extraction would leave the vias out: without them the
+# routed block read +153 ps of setup slack where sign-off read -62 ps. The platform's values (setRC.tcl,
+# in kilo-ohms per cut) are set on the cut layers first.
+foreach {via kohm} {V1 1.72E-02 V2 1.72E-02 V3 1.72E-02 V4 1.18E-02 V5 1.18E-02 V6 8.20E-03 V7 8.20E-03 V8 6.30E-03} {
+  [[ord::get_db_tech] findLayer $via] setResistance [expr {$kohm * 1000.0}]
+}
 
 # SLACK ON THE ROUTED WIRES
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -49,7 +55,9 @@ set_false_path -hold -to [get_clocks axi_clk]
 set delay_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+# No extra margin here: the SDC's 10 ps of hold uncertainty is already in the check, and with 5 ps more the
+# first ECO run found 2,695 endpoints to mend where sign-off finds 15.
+repair_timing -hold -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $delay_cells
 unset_path_exceptions -hold -to [get_clocks axi_clk]

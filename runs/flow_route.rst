@@ -162,3 +162,8 @@ First whole sign-off run (``signoff-f5a9fec``)
      - open: 30 constant outputs and four unread AXI address bits, not yet listed with the specification's reasons
 
 Every routing, DRC and LVS marker lies in one strip, x = 65.0 to 65.9 um and y = 100 to 134 um, the pin edge of the FIFO banks ``u_fifo.g_bank[5]`` and ``[6]``, where the read-data nets ``head_data`` leave the memories on M4 and climb to M5 and M6 among the supply straps. The cause to work on is pin access at that edge (the strap positions against the memory pins, and the number of nets that leave the column there), not the router's effort. The worst setup path, ``u_lookup.length[2][6]`` to ``u_output.asm_fwd_q[15]``, is the lookup-table path of ``grt-7060c43`` again, which the global route estimate of ``grt-c8cfcd5`` had put at -10.65 ps; the extracted wires of the table's long nets cost more than the estimate. The timing ECO stage (``make eco``) is the next run; it was not run here.
+
+The flow's own view of the routed timing
+----------------------------------------
+
+The final stage's report read +153.4 ps of setup slack where sign-off read -62.1 ps. A session on ``6_final.odb`` with the flow's kit and ``func.sdc`` read +153.40 ps before ``read_spef build/flow/6_final.spef`` and -62.12 ps after it, the sign-off figure: ``extract_parasitics`` alone leaves the timer's two corners without wires, so the final stage's ``route_slack.txt`` and the first ECO attempt timed the block without them. The SPEF itself is whole (56,319 nets, the same size as sign-off's slow-corner SPEF). Fix: the ECO stage reads the SPEF back after each extraction (commit of this record's ECO change); the final stage's reports get the same fix. The first ECO attempt, which saw no setup miss and 2,695 hold endpoints with a 5 ps margin, was stopped before it changed anything that was kept.

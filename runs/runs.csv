@@ -33,3 +33,4 @@ route-c8cfcd5,c8cfcd5,route,,,,,34,,"12 threads, no iteration limit: 20,160 / 2,
 ci-dry-c8cfcd5,c8cfcd5,ci,,,,,,,".ci/run on a clean clone with an empty HOME passed in 31 minutes, at low priority beside the detailed route"
 route-bcd5006,bcd5006,route,,,,,98,,"14 threads, -droute_end_iter 6: same markers per iteration as route-c8cfcd5, 98 after iterations 5 and 6 (1 h 56 min); database written; filler placement then stopped (DPL-0050, no RVT fillers), fixed by the final stage"
 signoff-f5a9fec,f5a9fec,signoff,-62.1,,-26.3,,97,9021.7,"first whole signoff run on the routed block, both modes, 30 min, --record: SIGNOFF FAIL; open: structure, routing (97 markers at the FIFO pins), drc (8), lvs (16 shorts), slack, clocks (slew 196 ps), electrical (slew); passed: gatesim, equiv, rtl, crossings, placement, macros, grid, antenna, power (86.8 mW), ir (2.35%), corners, parasitics, bench, coverage, mutants"
+checks-f5a9fec,f5a9fec,checks,,,,,,,"own checks after the whole sign-off run: scan shift PASS on 6_final.odb (8 chains, 11,334 flops); SLVT share PASS 1.0% of 55,647 cells; idle power PASS 13.8% (2.570 over 18.561 mW, extracted parasitics, typical corner); four-state reset PASS on the RTL; clock report FAIL at the fast corner (macro lead -6.2 ps at u_fifo.g_bank[7] wclk)"

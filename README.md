@@ -20,8 +20,8 @@ Layout and sign-off figures come from commit f5a9fec (the RTL of 2921632): a cle
 | hold (10 ps uncertainty) | no violation at FF | -6.8 ps in `func` (15 endpoints) and -26.3 ps in `shift` on the extracted layout: not met (+3.8 ps after the hold stage, 4,145 hold buffers) | `signoff-f5a9fec`, `hold-2d259fe` |
 | macro clock lead | at least 45 ps at FF | -6.2 to 44.4 ps: not met | `make clock-report` |
 | port budgets | hdr_ 450/550, res_ 500/500, s_axi_ 1,000 ps | in the SDC; ports within -31 to +34 ps of the mean leaf at FF | `make early`, `make clock-report` |
-| SLVT share | at most 35% of cells | 0.2% on the placed database | `flow-place` |
-| idle power over workload power | at most 15% | 10.0% estimated on an earlier placed database; not yet on the final netlist | `runs/checks.rst` |
+| SLVT share | at most 35% of cells | 1.0% of 55,647 cells on the final layout | `checks-f5a9fec` |
+| idle power over workload power | at most 15% | 13.8% (2.570 over 18.561 mW) on the final netlist with extracted parasitics | `checks-f5a9fec` |
 | static IR drop | at most 3% per rail | 2.35% (16.5 mV) in the workload | `signoff-f5a9fec` |
 | placement density (plan's definition) | 52% | 52.3% on the scan netlist; 68.0% with the macros | `make check-floorplan` |
 | instances | about 50,000 | 42,355 synthesized cells | `flow-place-2921632` |
@@ -44,7 +44,7 @@ Open (each is a row in `signoff/pending`):
 - The first whole `signoff run` on the routed block (`signoff-f5a9fec`, both modes) ends in SIGNOFF FAIL. Open there: routing (97 markers, 23 shorts), DRC (8) and LVS (16 shorts), all at the pin edge of the FIFO banks `u_fifo.g_bank[5]` and `[6]`; setup (-62.1 ps, lookup-table paths) and hold (-6.8 ps in `func`, -26.3 ps in `shift`); clock slew (196.5 ps against 60) and data slew (115 pins at SS); and 30 constant outputs and four unread AXI address bits not yet listed with the specification's reasons. The pending list of that run still held thirteen rows whose checks passed; they are removed, so the run's verdict counts them as failures.
 - The detailed router stops after iteration 6 (`runs/flow_route.rst`): its later iterations halve the markers every 20 to 25 minutes and could not end within a session. The timing ECO stage on the routed database (`make eco`) is written and not yet run.
 - The macro clock lead is short of 45 ps at the fast corner, and the memory inputs meet hold by buffers instead (`runs/flow_cts.rst`).
-- The own checks on the final netlist: see `signoff/pending` for each (scan shift, SLVT share, clock report, idle power, four-state reset).
+- Of the own checks, scan shift, SLVT share and idle power pass on the final layout (`checks-f5a9fec`); the clock report fails on the tree (macro lead), and the four-state reset simulation has run on the RTL only.
 - The locked limits give a planned size of 100,000 cells, twice the specification's 50,000 instances (pending row `lock_cells`).
 - Three mutants survive that no test at the ports can catch: a macro clock-gate enable held open, and two repeated table accesses that only delay a response.
 

@@ -31,6 +31,9 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/6_final.spef
+# Extraction alone leaves the timer's two corners without wires (+153.4 ps against -62.1 ps with the SPEF
+# read back, run signoff-f5a9fec): the reports below time the SPEF.
+read_spef $flow_dir/6_final.spef
 report_worst_slack -max > $reports/route_slack.txt
 report_worst_slack -min >> $reports/route_slack.txt
 report_tns -max >> $reports/route_slack.txt

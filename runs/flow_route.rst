@@ -166,4 +166,4 @@ Every routing, DRC and LVS marker lies in one strip, x = 65.0 to 65.9 um and y =
 The flow's own view of the routed timing
 ----------------------------------------
 
-The final stage's report read +153.4 ps of setup slack where sign-off read -62.1 ps. A session on ``6_final.odb`` with the flow's kit and ``func.sdc`` read +153.40 ps before ``read_spef build/flow/6_final.spef`` and -62.12 ps after it, the sign-off figure: ``extract_parasitics`` alone leaves the timer's two corners without wires, so the final stage's ``route_slack.txt`` and the first ECO attempt timed the block without them. The SPEF itself is whole (56,319 nets, the same size as sign-off's slow-corner SPEF). Fix: the ECO stage reads the SPEF back after each extraction (commit of this record's ECO change); the final stage's reports get the same fix. The first ECO attempt, which saw no setup miss and 2,695 hold endpoints with a 5 ps margin, was stopped before it changed anything that was kept.
+The final stage's report read +153.4 ps of setup slack where sign-off read -62.1 ps. A session on ``6_final.odb`` with the flow's kit and ``func.sdc`` read +153.40 ps before ``read_spef build/flow/6_final.spef`` and -62.12 ps after it, the sign-off figure: ``extract_parasitics`` alone leaves the timer's two corners without wires, so the final stage's ``route_slack.txt`` and the first ECO attempt timed the block without them. The SPEF itself is whole (56,319 nets, the same size as sign-off's slow-corner SPEF). Fix: the ECO stage reads the SPEF back after each extraction (commit cf032be); the final stage's reports get the same fix. The first ECO attempt, which saw no setup miss and 2,695 hold endpoints with a 5 ps margin, was stopped before it changed anything that was kept.

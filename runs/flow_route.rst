@@ -167,3 +167,8 @@ The flow's own view of the routed timing
 ----------------------------------------
 
 The final stage's report read +153.4 ps of setup slack where sign-off read -62.1 ps. A session on ``6_final.odb`` with the flow's kit and ``func.sdc`` read +153.40 ps before ``read_spef build/flow/6_final.spef`` and -62.12 ps after it, the sign-off figure: ``extract_parasitics`` alone leaves the timer's two corners without wires, so the final stage's ``route_slack.txt`` and the first ECO attempt timed the block without them. The SPEF itself is whole (56,319 nets, the same size as sign-off's slow-corner SPEF). Fix: the ECO stage reads the SPEF back after each extraction (commit cf032be); the final stage's reports get the same fix. The first ECO attempt, which saw no setup miss and 2,695 hold endpoints with a 5 ps margin, was stopped before it changed anything that was kept.
+
+Timing ECO, first runs (stopped)
+--------------------------------
+
+``make eco`` on ``6_final.odb``, with the SPEF read back: the session read -62.12 ps of setup (89 endpoints) and -165.4 ps of hold (the ``axi_clk`` phantom included) before repair. ``repair_design`` inserted 36 buffers on 31 nets; ``repair_timing -setup`` resized 47 cells and reached +0.17 ps on its estimate; ``repair_timing -hold`` (AXI hold left out as in the global route stage) inserted 30 buffers and reached +0.002 ps; 387 nets were marked to route again. The detailed route that followed ``global_route -end_incremental`` ripped up the whole block in its first iteration: 0 markers at 10% after 5 minutes, then 1,116,135 at 30% after 12.7 minutes with 27 GB in use. It was stopped; nothing of it was kept. The recipe's plain ``detailed_route`` after an incremental global route, seen on another platform, does not serve this block as written: the next attempt has to route only the 387 changed nets, keeping the others' wires (the DEF splice that ``signoff help closing`` describes, or the router's own incremental mode), and be judged at its first 10%.

@@ -34,3 +34,4 @@ ci-dry-c8cfcd5,c8cfcd5,ci,,,,,,,".ci/run on a clean clone with an empty HOME pas
 route-bcd5006,bcd5006,route,,,,,98,,"14 threads, -droute_end_iter 6: same markers per iteration as route-c8cfcd5, 98 after iterations 5 and 6 (1 h 56 min); database written; filler placement then stopped (DPL-0050, no RVT fillers), fixed by the final stage"
 signoff-f5a9fec,f5a9fec,signoff,-62.1,,-26.3,,97,9021.7,"first whole signoff run on the routed block, both modes, 30 min, --record: SIGNOFF FAIL; open: structure, routing (97 markers at the FIFO pins), drc (8), lvs (16 shorts), slack, clocks (slew 196 ps), electrical (slew); passed: gatesim, equiv, rtl, crossings, placement, macros, grid, antenna, power (86.8 mW), ir (2.35%), corners, parasitics, bench, coverage, mutants"
 checks-f5a9fec,f5a9fec,checks,,,,,,,"own checks after the whole sign-off run: scan shift PASS on 6_final.odb (8 chains, 11,334 flops); SLVT share PASS 1.0% of 55,647 cells; idle power PASS 13.8% (2.570 over 18.561 mW, extracted parasitics, typical corner); four-state reset PASS on the RTL; clock report FAIL at the fast corner (macro lead -6.2 ps at u_fifo.g_bank[7] wclk)"
+eco-cf032be,cf032be,eco,-62.1,-4519,,,,,"timing ECO on 6_final.odb with the SPEF read back: 36 repair buffers, 47 resized cells, 30 hold buffers, setup +0.17 ps and hold +0.002 ps on the session's estimate, 387 nets to route again; the detailed route ripped up the whole block (1,116,135 markers at 30% of iteration 0) and was stopped; nothing kept"

@@ -42,7 +42,7 @@ Closed:
 Open (each is a row in `signoff/pending`):
 
 - The first whole `signoff run` on the routed block (`signoff-f5a9fec`, both modes) ends in SIGNOFF FAIL. Open there: routing (97 markers, 23 shorts), DRC (8) and LVS (16 shorts), all at the pin edge of the FIFO banks `u_fifo.g_bank[5]` and `[6]`; setup (-62.1 ps, lookup-table paths) and hold (-6.8 ps in `func`, -26.3 ps in `shift`); clock slew (196.5 ps against 60) and data slew (115 pins at SS); and 30 constant outputs and four unread AXI address bits not yet listed with the specification's reasons. The pending list of that run still held thirteen rows whose checks passed; they are removed, so the run's verdict counts them as failures.
-- The detailed router stops after iteration 6 (`runs/flow_route.rst`): its later iterations halve the markers every 20 to 25 minutes and could not end within a session. The timing ECO stage on the routed database (`make eco`) is written and not yet run.
+- The detailed router stops after iteration 6 (`runs/flow_route.rst`): its later iterations halve the markers every 20 to 25 minutes and could not end within a session. The timing ECO stage on the routed database (`make eco`) mends setup and hold on its own estimate (+0.17 ps, 30 hold buffers, 387 nets changed), but its detailed route rips up the whole block and was stopped (`runs/flow_route.rst`); it must route only the changed nets.
 - The macro clock lead is short of 45 ps at the fast corner, and the memory inputs meet hold by buffers instead (`runs/flow_cts.rst`).
 - Of the own checks, scan shift, SLVT share and idle power pass on the final layout (`checks-f5a9fec`); the clock report fails on the tree (macro lead), and the four-state reset simulation has run on the RTL only.
 - The locked limits give a planned size of 100,000 cells, twice the specification's 50,000 instances (pending row `lock_cells`).

@@ -35,3 +35,4 @@ route-bcd5006,bcd5006,route,,,,,98,,"14 threads, -droute_end_iter 6: same marker
 signoff-f5a9fec,f5a9fec,signoff,-62.1,,-26.3,,97,9021.7,"first whole signoff run on the routed block, both modes, 30 min, --record: SIGNOFF FAIL; open: structure, routing (97 markers at the FIFO pins), drc (8), lvs (16 shorts), slack, clocks (slew 196 ps), electrical (slew); passed: gatesim, equiv, rtl, crossings, placement, macros, grid, antenna, power (86.8 mW), ir (2.35%), corners, parasitics, bench, coverage, mutants"
 checks-f5a9fec,f5a9fec,checks,,,,,,,"own checks after the whole sign-off run: scan shift PASS on 6_final.odb (8 chains, 11,334 flops); SLVT share PASS 1.0% of 55,647 cells; idle power PASS 13.8% (2.570 over 18.561 mW, extracted parasitics, typical corner); four-state reset PASS on the RTL; clock report FAIL at the fast corner (macro lead -6.2 ps at u_fifo.g_bank[7] wclk)"
 eco-cf032be,cf032be,eco,-62.1,-4519,,,,,"timing ECO on 6_final.odb with the SPEF read back: 36 repair buffers, 47 resized cells, 30 hold buffers, setup +0.17 ps and hold +0.002 ps on the session's estimate, 387 nets to route again; the detailed route ripped up the whole block (1,116,135 markers at 30% of iteration 0) and was stopped; nothing kept"
+ci-dry-1c75345,1c75345,ci,,,,,,,".ci/run on a clean clone with an empty HOME passed in 25 minutes, at lower priority beside the ECO run; later commits change records and docs only"

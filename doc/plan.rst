@@ -209,7 +209,7 @@ The first placement is in stripes from west to east:
 
 - The function table sits against the west edge, mirrored so that its pins face east, centred north to south. Header pins cross it on M6, and on M4 above and below it.
 - The lookup strip lies east of the function table, with the locator flops and compare next to its pins.
-- The nine FIFO banks stand in two columns that face each other, five and four, with their pins facing a 14.5 um spine between them. The intake, the tag array and the FIFO control were meant for the spine, but the placer is given no regions. In the placed layout most of the intake's registers lie in the lookup strip near the ``hdr_`` pins, the tag array lies in the north-west corner, and the spine holds mostly lookup registers. The read data pins take the lowest 6.2 um of a bank, and the read data of both columns leaves eastwards over the east column on M6. The east column is therefore mirrored north to south (MX), so that the read data of facing banks leaves at different heights. With both columns at the same heights, 128 read data nets met at one pin face, and every routing marker of the first routed block lay there.
+- The nine FIFO banks stand in two columns, five and four, with a 14.5 um spine between them, and both columns face east. The intake, the tag array and the FIFO control were meant for the spine, but the placer is given no regions. In the placed layout most of the intake's registers lie in the lookup strip near the ``hdr_`` pins, the tag array lies in the north-west corner, and the spine holds mostly lookup registers. The read data pins take the lowest 6.2 um of a bank, and the read data of every bank goes east to the lanes. With the east column facing the spine, its read data climbed to M6 at the spine face, where its write data and mask ties arrived and the west column's read data passed over, and every routing marker of the first two routed blocks lay at that face. Facing the dispatch strip, the east column sends its read data east on M4, and only its write data crosses the column on M6.
 - Lane 0 takes the north half and lane 1 the south half of the middle. Each microcode store sits at its sequencer with its pins facing it. With both stores at the ends of the east FIFO column, the column ran the full height and about 2,500 nets had to cross it on M6 alone, so lane 0's store now stands on top of that column and lane 1's at the south end of the column of the policy and adjacency tables.
 - That column stands on the east side of the middle, between the dispatch strip and the output strip. Lane 1's store stands against the south edge, with the policy table and then the adjacency table above it, and all three face west to the dispatch logic.
 - The output unit lies along the east edge. The recirculation path back to the spine has a register halfway.

@@ -37,6 +37,83 @@ foreach inst $macro_gates {
 }
 detailed_placement
 
+# GATE CLONES
+# A table gate's registers follow their compare logic across half the block, and the builder gave some of
+# its leaf buffers two groups of registers 90 um apart (158 ps of slew at the slow corner, 322 pins over
+# 60 ps). Each gate whose registers spread further than 40 um is cloned, one clone for each group of
+# registers within 40 um, or 80 um for a group of fewer than 16, so that every gated net is compact before
+# the tree is built. A clone shares the gate's clock, enable and test enable. The AXI and intake gates
+# stay single, because the steps after the tree move them by name.
+proc register_groups {loads limit} {
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $loads]
+  if {$count < 2 || max($dx, $dy) <= $limit || ($count < 16 && max($dx, $dy) <= 2 * $limit)} {
+    return [list $loads]
+  }
+  set sorted [lsort -integer -index [expr {$dy > $dx ? 1 : 0}] $loads]
+  set half [expr {$count / 2}]
+  return [concat [register_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [register_groups [lrange $sorted $half end] $limit]]
+}
+
+proc group_centre {group} {
+  set x 0
+  set y 0
+  foreach load $group {
+    incr x [lindex $load 0]
+    incr y [lindex $load 1]
+  }
+  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
+set single_gates {u_clocking.u_axi_gate.u_icg u_clocking.u_gate_intake.u_icg}
+set dbu [$block getDbUnitsPerMicron]
+set cloned_gates 0
+set clones 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]] || [$inst getName] in $single_gates} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    set load_master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] || [$load_master isBlock] || [string match ICG* [$load_master getName]]} continue
+    if {[[$iterm getMTerm] getName] ne "CLK"} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $x $y $iterm]
+  }
+  if {[llength $loads] < 2} continue
+  set groups [register_groups $loads [expr {40 * $dbu}]]
+  if {[llength $groups] < 2} continue
+  $inst setLocation {*}[group_centre [lindex $groups 0]]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set clone [odb::dbInst_create $block $master "[$inst getName]_clone$index"]
+    foreach term {CLK ENA SE} {
+      [$clone findITerm $term] connect [[$inst findITerm $term] getNet]
+    }
+    set clone_net [odb::dbNet_create $block "[$gated getName]_clone$index"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation {*}[group_centre $group]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+  incr cloned_gates
+}
+puts "cts: $clones clones of $cloned_gates gates"
+detailed_placement
+
 # CLOCK TREE
 # The platform's clock wire estimate is an M2 figure. The trunks route on M5 and above, so the tree is
 # sized for M5. The builder balances the gated subtrees against each other with delay buffers.
@@ -45,67 +122,6 @@ set_wire_rc -signal -layer M3
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 report_cts -out_file $reports/cts_tree.txt
-
-# LONG LEAF NETS
-# The builder splits a gate's registers by alternate halves in x and y, whatever their spread. The 64
-# registers behind a lookup table gate lie along the 190 um lookup strip, so its leaf nets still ran up
-# to 95 um north to south with one buffer and reached 158 ps of slew. Each leaf net over the limit has
-# its registers taken in runs along the net's long side, at most span um across, and each run gets a
-# BUFx4 of its own at its centre.
-proc split_long_leaves {limit span} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {round($span * $dbu)}]
-  set split_nets 0
-  set buffers 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUFx* [[[$driver getInst] getMaster] getName]]} continue
-    set loads {}
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
-      set pin [timer_pin $iterm]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $x $y $pin]
-    }
-    if {$worst <= $limit || [llength $loads] < 2} continue
-    set box [$net getTermBBox]
-    set axis [expr {[$box dy] > [$box dx] ? 1 : 0}]
-    set runs {}
-    set run {}
-    foreach load [lsort -integer -index $axis $loads] {
-      if {[llength $run] && ([lindex $load $axis] - [lindex $run 0 $axis] > $reach || [llength $run] >= 12)} {
-        lappend runs $run
-        set run {}
-      }
-      lappend run $load
-    }
-    lappend runs $run
-    set index 0
-    foreach run $runs {
-      set sum_x 0.0
-      set sum_y 0.0
-      set pins {}
-      foreach load $run {
-        lassign $load x y pin
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        lappend pins $pin
-      }
-      set name [string map {\\ {} [ _ ] _} [$net getName]]
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [string map {\\ {}} [$net getName]]] \
-        -load_pins $pins -location [list [expr {$sum_x / [llength $run] / $dbu}] [expr {$sum_y / [llength $run] / $dbu}]] \
-        -buffer_name leafbuf_${name}_$index -net_name leafnet_${name}_$index
-      incr index
-      incr buffers
-    }
-    incr split_nets
-  }
-  puts "cts: $split_nets leaf nets over $limit ps split with $buffers buffers"
-}
 
 # Clock slew at every register clock pin (memories and clock gates included), slow corner, on the placement estimate. Sign-off
 # allows 60 ps at TT; the slow corner is the harder case and is what this report counts.
@@ -191,11 +207,6 @@ proc register_loads {net} {
   }
   return $found
 }
-
-estimate_parasitics -placement
-split_long_leaves 50.0 20.0
-detailed_placement
-report_clock_slew $reports/cts_clock_slew_split.txt 60.0
 
 # MEAN LEAF ARRIVAL
 sta::worst_slack_cmd max

@@ -95,24 +95,23 @@ set output_width 14.48
 # Function table against the west edge, pins east towards the lookup strip.
 place_memory $function_table $core_left [expr {$middle - $table_height / 2}] MY
 
-# FIFO banks in two facing columns, pins towards the spine between them. The east column holds banks 5
-# to 8 under lane 0's microcode store and stands against the north edge. Its store is aligned on the
-# east edge of the banks, so the column's back is straight for the dispatch strip. Below the column
-# every horizontal layer is free: a column of full height would leave the west to east traffic of the
-# whole block only M6 there. The west column holds banks 0 to 4, with banks 3 and 4, which the lookup
-# reads, at its middle, and ends under the store, so that no pins face it across the spine.
+# FIFO banks in two columns with a spine between them. The east column holds banks 5 to 8 under lane 0's
+# microcode store and stands against the north edge. Its store is aligned on the east edge of the banks, so
+# the column's back is straight for the dispatch strip. Below the column every horizontal layer is free: a
+# column of full height would leave the west to east traffic of the whole block only M6 there. The west
+# column holds banks 0 to 4, with banks 3 and 4, which the lookup reads, at its middle, and ends under the
+# store.
 # Memories abut in each column.
 set west_column_x [expr {$core_left + $table_width + $lookup_width + 2 * $macro_halo}]
 set east_column_x [expr {$west_column_x + $bank_width + $spine_width + 2 * $macro_halo}]
 set store_bottom [expr {$core_top - $store_height - 0.048}]
-# The banks' read data pins lie in the lowest 6.2 um of each bank, and the read data of both columns
-# leaves eastwards over the east column, where M6 is the only horizontal layer. With the columns facing
-# each other at the same heights, two banks' read data (128 nets) met in one 6.2 um band at the east
-# column's pin face, and every routing, DRC and LVS marker of the first routed block lay there. The east
-# column is mirrored about the x axis (MX), so its read data leaves from the top of each bank, and no two
-# banks' read data share a band.
+# Both columns face east. The read data of every bank goes east to the lanes, and with the east column
+# facing the spine, its read data climbed to M6 at the spine face, where its write data and mask ties
+# arrived and the west column's read data passed over. Every routing, DRC and LVS marker of the first two
+# routed blocks lay at that face (97 and 47 markers). Facing the dispatch strip, the east column's read
+# data leaves on M4 towards the lanes, and only its write data crosses the column.
 set east_banks [lmap index {8 7 6 5} {lindex $banks $index}]
-stack_memories $east_banks $east_column_x [expr {$store_bottom - 4 * ($bank_height + 0.048)}] MX
+stack_memories $east_banks $east_column_x [expr {$store_bottom - 4 * ($bank_height + 0.048)}] MY
 place_memory [dict get $small_table u_lane0] [expr {$east_column_x + $bank_width - $store_width}] $store_bottom R0
 set west_column [lmap index {2 4 3 1 0} {lindex $banks $index}]
 stack_memories $west_column $west_column_x [expr {$store_bottom - 5 * ($bank_height + 0.048)}] MY

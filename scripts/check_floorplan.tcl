@@ -118,20 +118,12 @@ proc pin_side {inst} {
   }
   return [expr {$sum / $count < ([$box xMin] + [$box xMax]) / 2.0 ? "west" : "east"}]
 }
-set bank_x {}
-foreach inst $macros {
-  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
-    lappend bank_x [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0}]
-  }
-}
-set spine [expr {([tcl::mathfunc::min {*}$bank_x] + [tcl::mathfunc::max {*}$bank_x]) / 2.0}]
 set wrong {}
 foreach inst $macros {
   set name [$inst getName]
-  set centre [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0}]
   switch -glob -- [[$inst getMaster] getName] {
     fakeram7_2048x39 { set planned east }
-    fakeregfile_64x64 { set planned [expr {$centre < $spine ? "east" : "west"}] }
+    fakeregfile_64x64 { set planned east }
     default { set planned west }
   }
   set side [pin_side $inst]

@@ -283,59 +283,101 @@ With a reserve of 0 the revision behaves as the base at the header, result and A
 
 The parser needs no change, because the valid and ready rule at ``hdr_`` is the same. The revision's RTL passes the base runs and the reserve runs of the bench, 19 runs in all, and the outputs of the base runs that write no reserve equal the base RTL's at every edge (``make eco-bench`` at commit 917fc00, run record "Revision tuatara_npe_eco: RTL and bench"). It has not been synthesised as a block, and its physical ECO, equivalence proof, views and sign-off have not been run. The physical ECO is made on the base's final database, so the revision's layout follows the base's sign-off.
 
-Hand-off views
+Hand-off files
 --------------
 
-We build the views by make from the final database of the base, ``build/flow/6_final.odb``. A make target that needs that database first runs every flow stage whose inputs have changed.
+The hand-off files are built by ``make views`` from the final database in ``FLOW_DIR`` (``build/flow`` unless named) into ``VIEWS_DIR`` (``build/views``). A flow folder that holds a final database but no stamp of the final stage is taken as a copy of a finished layout, so no flow stage runs and the DEF for the stream is written from the database.
+
+Every session reads the libraries of one corner only and runs on four threads. The sessions run one after another, the stream first and then the slow, typical and fast corner, each with a functional and a shift session, a model session and one read-back session for each SDC file.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - file
+   * - file
      - make target
-     - state
-   * - GDS
-     - ``build/flow/6_final.gds``
-     - ``make gds``
-     - target exists, streamed for ``signoff-f5a9fec`` with its open DRC and LVS markers
-   * - abstract (LEF)
-     - ``build/views/tuatara_npe.lef``
-     - ``make views`` (slow session)
-     - target exists
-   * - Liberty, SS
-     - ``build/views/tuatara_npe_slow.lib``
+     - what it is
+   * - ``tuatara_npe.gds``
+     - ``make views``, a copy of ``make gds``
+     - the final layout, with the 14 memories as empty cells
+   * - ``tuatara_npe.lef``
+     - ``make views`` (slow model session)
+     - abstract, every used layer blocked over the outline
+   * - ``tuatara_npe.v``
+     - ``make views`` (slow model session)
+     - netlist of the final database
+   * - ``tuatara_npe_slow.lib``, ``tuatara_npe_typical.lib``, ``tuatara_npe_fast.lib``
      - ``make views``
-     - target exists
-   * - Liberty, FF
-     - ``build/views/tuatara_npe_fast.lib``
+     - timing models of ``func`` at SS, TT and FF
+   * - ``tuatara_npe_slow.spef``, ``tuatara_npe_typical.spef``, ``tuatara_npe_fast.spef``
      - ``make views``
-     - target exists
-   * - Liberty, TT
-     - none
-     - none
-     - not built, no target
-   * - netlist
-     - ``build/views/tuatara_npe.v``
-     - ``make views`` (slow session)
-     - target exists
-   * - SPEF
-     - ``build/views/tuatara_npe_slow.spef``, ``build/views/tuatara_npe_fast.spef``
+     - extracted parasitics, with the same RC at every corner
+   * - ``tuatara_npe_func_CORNER.sdc``, ``tuatara_npe_shift_CORNER.sdc`` (CORNER is slow, typical or fast)
      - ``make views``
-     - target exists
-   * - SDC
-     - ``build/views/func.sdc``, ``build/views/shift.sdc``
+     - the constraints of each mode at each corner, with plain values
+   * - ``reports/tuatara_npe_MODE_CORNER.check``
      - ``make views``
-     - target exists
-   * - every view of ``tuatara_npe_eco``
-     - none
-     - none
-     - not built, no target
+     - worst slacks of the original and of the plain SDC, read back in a fresh session
+   * - integrator report ``ports_CORNER.txt`` in ``INTEGRATOR_DIR``
+     - ``make integrator-check``
+     - the views loaded at a small top, with the timing of every port budget
 
-Notes on the views:
+SDC files
+~~~~~~~~~
 
-- The Liberty models are timing models of the ``func`` mode, one corner a session. They are made from the functional constraints without the input driving cell, so that the chip's own drivers are not counted twice. Their memory delays rest on the typical-only views with the 10% derate, so every figure taken from them is an estimate.
-- The kit's extraction rules hold one process corner, so the two SPEF files have the same RC and the two models differ in their cell delays only.
-- The SDC views are copies of the block's own constraints. They take their clock reference from the sign-off installation's ``at_mean_arrival`` procedure, which a chip timer must provide to read them.
-- The stream reads no layout for the memories, so the GDS holds the 14 memories as empty cells.
-- The views have so far been written and checked only on the placed database, with placement parasitics and no SPEF (``VIEW_PARASITICS=placement``). No set of views from the routed block has been recorded yet.
+``at_mean_arrival`` chooses the reference pin of the port budgets at each corner alone, as sign-off does, so each mode has an SDC file for each corner. Each file is written by ``write_sdc`` in a session that read the block's constraints on the final database. It contains only SDC commands and ``set``, and no ``source`` line or procedure of the sign-off installation. The units are added after ``current_design``, because ``write_sdc`` leaves them out. An SDC file for all corners at once was tried first. In a session with the three corners loaded, axi_clk's latency mixes the corners (a mean arrival of 335.0 ps at FF, against 268.1 ps with FF alone), and the file written there moved the input hold slack at FF by 1.9 ps.
+
+A chip that times the block by its Liberty model can't see the reference pins, so each file ends with their latency at its corner, as ``set reference_latency(CLOCK) {HOLD SETUP}`` in ps. Every port budget counts from that latency, the hold one in hold analysis and the setup one in setup analysis.
+
+The read-back session of each file first evaluates it in an interpreter that knows only SDC commands and ``set``, then reads it on the final database and must find the six worst slacks of the original constraints to 0.001 ps. ``make check-views-sdc-bad`` runs the cases in ``tests/cases/views_sdc_bad``, and each must fail: one sources the sign-off procedures, and one rounds the period.
+
+Liberty models
+~~~~~~~~~~~~~~
+
+The models are made from the plain functional SDC without port delays and without the input driving cell, because ``write_timing_model`` builds a driving cell into every arc. ``write_timing_model`` also drops the arcs of a clock that has no port, so the model is made without axi_clk. Its flops are then timed on ``clk`` through the AXI gate, with the same latency, and the chip must give the paths between ``clk`` and its AXI clock two ``clk`` cycles. Without this every ``s_axi_`` port and ``scan_in[7]`` and ``scan_out[7]`` had no arc.
+
+The ports without arcs are the 30 output bits that are always zero, the four address bits that are not read (section "Pins") and ``scan_en``, which the functional model holds at 0. ``VDD`` and ``VSS`` appear as input pins without arcs.
+
+Note that the models are simpler than the block's own timing:
+
+- ``write_timing_model`` sets every derate aside, so the models carry neither the 5% OCV nor the 10% on the memories.
+- Each clock-to-output arc holds the late delay only, and it also serves hold at the outputs.
+- Paths that enter at a port get no clock reconvergence credit inside the block.
+
+Integrator load test
+~~~~~~~~~~~~~~~~~~~~
+
+``make integrator-check`` loads the views as a chip would, one corner a session, and builds nothing first. Each session reads the platform's technology and cell LEF files, the abstract, the corner's model and the RVT buffer Liberty for the port drivers, and links the top ``tests/cases/integrator/npe_top.v``, which holds one ``tuatara_npe`` with every port on a top port. The block is placed 20 um inside a die of 181.48 um by 239.26 um. The corner's functional SDC is then read and mapped to the top:
+
+- The clock on ``clk``, case analysis, drivers, loads and the global derates apply as written.
+- Each clock of the budgets becomes an ideal virtual clock on the chip's side, and each budget is moved by its reference latency.
+- axi_clk takes its period from its edges, and the paths between ``clk`` and it take two ``clk`` cycles.
+
+Every signal pin of the abstract must be on a top net and be a port of the model with an arc, except the ports listed above. Every port must have the delay, the clock and the time left to the block of its row in the section "Port budgets". The run fails with a FAIL line and a non-zero exit when a file is missing, a pin has no arc or no port in the model, a port differs from its row or is not timed, or the section "Port budgets" or the run's own PORT BUDGETS report is incomplete. ``make integrator-check-bad`` runs the cases in ``tests/cases/integrator_bad`` (a missing model, a model without a port, a port without arcs, a note without the budgets), and each must fail.
+
+The views were built from a copy of the final database of ``final-f18e43f``, which reads the same worst slacks (setup -158.6 ps at SS, hold -160.7 ps at FF). Every SDC file read back with the same six worst slacks. The table compares the worst port slacks (ps) of the block's own timing with the top's, over all budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - input setup, block / top
+     - input hold, block / top
+     - output setup, block / top
+     - output hold, block / top
+   * - SS
+     - 60.3 / 82.8
+     - 40.2 / 15.6
+     - 103.8 / 107.4
+     - 81.8 / 113.3
+   * - TT
+     - 177.6 / 197.5
+     - 27.7 / 8.2
+     - 214.4 / 211.8
+     - 51.0 / 74.2
+   * - FF
+     - 246.9 / 263.9
+     - 17.4 / 2.3
+     - 274.8 / 270.5
+     - 31.2 / 48.7
+
+Every budget is met at the top at every corner. Input setup and output hold read 17 to 32 ps better at the top, because of the model's simplifications above. Input hold reads 15 to 25 ps worse, on ``s_axi_wdata`` at every corner, where the block's own timing at SS gives 41.7 ps of clock reconvergence credit. The chip should therefore keep up to 32 ps of hold margin at the block's outputs beyond what the model shows.

@@ -149,3 +149,86 @@ What the run decided:
 - The leaf split fixed the clock slew at 406 of 416 pins but made the lookup gates' registers skewed by up to 160 ps after routing, which the hold and setup repairs before routing did not see. Setup and hold are far worse than on the previous block; the split has to come with a balanced tree under those gates, or go.
 - The data slew did not improve with ``scan_en`` free at global route; its worst pins are now on logic nets (``_53296_/A1``), which are still to be read.
 - Not run: a clean ``make signoff`` in one invocation, the timing ECO on this block, and the views.
+
+Second closure run (commit 765b8cd)
+-----------------------------------
+
+The run ``signoff-765b8cd`` is one ``make signoff`` in a clean checkout of commit 765b8cd with an empty ``build/``, started at 08:50. It carries two changes, each judged before the run as below.
+
+East column facing east
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both routed blocks so far had every marker at the spine face of the east column: 98 with the column facing the spine unmirrored, 47 with it mirrored. Mirroring moved the markers with the read-data bands but did not clear them. At that face four streams meet: the column's own read data (64 nets a bank) climbing from M4 to M6 to cross the column towards the lanes, its write data (64 a bank) and write-mask ties (64 a bank) arriving on M4, and the west column's read data passing over on M6. The east column now faces east (MY), towards the dispatch strip and the lanes that read it. Its read data then leaves on M4 without a turn, and only its write data crosses the column, so the spine face carries nothing but passing traffic. Both columns now face east, and the floorplan check plans every bank that way. The memory grid's stripes of mirrored-in-y memories start 0.6 um from the back edge, so the last stripe stands 2.36 um from the pins.
+
+This is the third attempt at this face. If the router still ends with markers there, the item stays pending with the best count.
+
+Clock gate clones instead of split leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The leaf split of the first closure run left lookup registers 160 ps apart after routing. The hold miss of that run shows why: ``leafbuf_clknet_3_7_0__36385__011528`` took 231 ps at FF, fed by a 60 fF net from a tree buffer 95 um away. The split had only moved the long wire one level up the tree.
+
+We then read where the stock tree's slow leaves come from, on the closure placement (``3_place.odb`` of commit f18e43f, tree stage alone, placement estimate). The worst leaf, ``clknet_3_7_0__36382_``, is driven from (54.5, 122.7) um and holds one register at (56.2, 133.4) and eight at x = 64 to 79 um, y = 26 to 44 um. The table gates' registers follow their compare logic over the whole lookup area, up to 180 um north to south, and the builder's H-tree puts their branch points where the sinks are sparse, so a leaf can serve two groups 90 um apart. Settings of the builder did not change that:
+
+.. list-table:: Clock slew at the slow corner after the tree, placement estimate
+   :header-rows: 1
+
+   * - tree
+     - pins over 60 ps
+     - worst, ps
+   * - stock (``-sink_clustering_enable``)
+     - 322
+     - 158.3
+   * - sink clusters of 12 within 20 um
+     - 325
+     - 158.3
+   * - the same with ``-balance_levels``
+     - 325
+     - 158.3
+   * - ``-clustering_unbalance_ratio 0.9``
+     - 438
+     - 166.5
+   * - ``-no_obstruction_aware``
+     - 238
+     - 148.8
+   * - a BUFx4 tap for each group of registers, before the tree
+     - 1,720
+     - 82.6
+   * - gate clones, groups within 40 um of at least 16 registers
+     - 28
+     - 97.9
+   * - gate clones, also groups of fewer than 16 within 80 um
+     - 11
+     - 74.7
+
+The taps failed because the builder leaves a net that already has a buffer as it is, so each gate drove its taps directly. What went in is the last row: before the tree is built, each gate whose registers spread over 40 um is cloned, one clone for each group of registers within 40 um (80 um for a group of fewer than 16). A clone shares the gate's clock, enable and test enable, and is placed at its group's centre. The AXI and intake gates stay single, since the steps after the tree move them by name. On the cloned netlist of that experiment, ``signoff run --only equiv`` passed (6 of 6 items, 11,334 registers' clocks proved, 63 s), since the check proves clock gates as enables.
+
+The run so far
+~~~~~~~~~~~~~~
+
+Stage ends, from the logs of ``signoff-765b8cd``: synthesis 08:51, floorplan 08:52, grid 08:53, placement 09:11, tree 09:32, hold 09:35, global route 09:44; detailed routing started at 09:45 on 12 threads.
+
+- Tree stage: 330 clones of 50 gates. Clock pins over 60 ps at the slow corner on the placement estimate: 5, worst 65.5 ps at the clock pin of ``u_lane0.u_ucode.u_macro`` (322 and 158.3 ps with the stock tree). Setup before repair read -351.5 ps, on the gating check of the port register gate ``_66650_``, whose enable now drives twelve gates, and after repair -57.5 ps, on the gating check of ``u_clocking.u_gate_lane1.u_icg``, whose enable net (an OR3x1) now drives the gate and four clones with 297 ps of slew. The output register's gate and its six clones came out 12 to 60 ps early against the mean leaf, which the tree stage moves only when they are late.
+- Hold stage: +11.7 ps in ``func`` and +12.1 ps in ``shift`` on the estimate, 2 hold buffers in the tree stage's pass.
+- Global route: no overflow, 912,943 um. Setup -95.2 ps before repair and -12.1 ps after it. Hold reads -143.4 ps there, all into ``axi_clk``, the two-corner artefact that this session's repair leaves out (the hold stage times that clock with the fast corner alone).
+
+Router markers after each iteration, against the first closure run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - east column facing the spine (MX), ``route-f18e43f``
+     - facing east (MY), ``signoff-765b8cd``
+   * - 0
+     - 15,414
+     - 23,257
+   * - 1
+     - 2,833
+     - 3,619
+   * - 2
+     - 2,061
+     - 2,886
+
+Iteration 0 took 37 minutes where the first run took 28, on 12 threads against 14. The counts after the early iterations are higher than before, and where they lie is not known until the router writes its report at the end.
+
+The early output register gates would fail the port window (55.6 ps) by a few picoseconds at most. A fix is written for the next run and was tried at the tree stage alone on this placement: each such gate gets one BUFx4 for each 17 ps that it is early (16 buffers in front of seven gates). It is not part of commit 765b8cd, and its worst setup after the tree stage was the same -57.5 ps, with TNS -235.0 ps against -91.4 ps.

@@ -41,21 +41,21 @@ Closed:
 
 - The specification (`doc/interface.rst`, `doc/plan.rst`) and the review table with a covering run for each finding. The outline for RTL freeze is proposed in the plan (core 138.78 um by 196.56 um).
 - The full-size RTL with 24 locators, the microcode with its assembler, the reference model and the twelve-run testbench, passing on the RTL with coverage and mutants. No port reaches a unit clock gate's enable.
-- Constraints for `func` and `shift`, and the flow from RTL to GDS (eight balanced scan chains, the clock tree, the hold stage, global and detailed route, fill, extraction, GDS), all driven by make from committed files. `make signoff` built it from an empty `build/` and ran the whole sign-off and the own checks, in three invocations: the router was limited, and the final stage split off, between them, and the new route stage's stamp was set by hand over the unchanged routed database (`runs/flow_route.rst`). The GDS stream (`flow/gds.py`) and the hand-off views (`make views`: LEF, Liberty one corner a session, netlist, SPEF, SDC) are written and were checked on the placed database, and the GDS stream refuses both bad cases.
+- Constraints for `func` and `shift`, and the flow from RTL to GDS (eight balanced scan chains, the clock tree, the hold stage, global and detailed route, fill, extraction, GDS), all driven by make from committed files. `make signoff` built it from an empty `build/` and ran the whole sign-off and the own checks, in three invocations: the router was limited, and the final stage split off, between them, and the new route stage's stamp was set by hand over the unchanged routed database (`runs/flow_route.rst`). The GDS stream (`flow/gds.py`) refuses both bad cases.
 
 - The closure fixes of `runs/flow_closure.rst` (commit f18e43f): the east FIFO column mirrored so that facing banks' read data leave at different heights, the memory grid's M5 stripes 2 um off the pin edge, long clock leaf nets split with their own buffers, stronger macro clock gates, hold repair in `shift` as well as `func`, slew repair with `scan_en` free, and the 30 constant outputs and four ignored address bits listed with the interface's reasons.
+- The hand-off views (`make views`, commit 20fde5f): LEF, netlist, GDS, and a SPEF and a Liberty model at each of SS, TT and FF, each corner in a session of its own, and the constraints of each mode at each corner with plain values, each read back with the same six worst slacks. `make integrator-check` places the block in a small top and times every port against the budgets of `doc/integration.rst`, and its bad cases and the bad SDC cases fail. They were built from a copy of the `final-f18e43f` database, so the views of a signed-off block are still to be made and committed.
 - The four-state reset simulation runs on the final netlist as well as on the RTL (`make reset-x-netlist`), and fails on its bad case in simulation.
 - The second revision, `tuatara_npe_eco`: its specification and plan sections, reviewed from the requirements, plan and specification alone (twelve findings, each fixed and in the review table); its RTL as a patch to a copy of the frozen RTL (`make eco-rtl`); and its bench (`make eco-bench`, 19 runs pass, the base runs' outputs equal the base RTL's; 17 of 18 hand mutants caught), recorded in `runs/eco_revision.rst`. The integration notes are in `doc/integration.rst`.
 
 Open (each is a row in `signoff/pending`):
 
-- The whole `signoff run` on the closure block (`signoff-f18e43f`, both modes) ends in SIGNOFF OPEN: 22 checks pass, and routing, DRC, LVS, slack, clocks and electrical fail, each on the pending list; its figures are in the table above and `runs/flow_closure.rst`. Pin access at the east FIFO column is halved but not closed: the router ends at 47 markers (98 before), all at the mirrored read-data bands of banks 6 and 5, where 64 nets turn from a west-facing pin band to cross the bank eastwards. Facing the column east, towards the logic that reads it, is the next fix; it was not tried.
-- The clock leaf split cleared the clock slew on the tree estimate but left the registers of the lookup table gates up to 62 ps apart, and 125 um feed nets to the new leaf buffers: setup is -158.6 ps at SS and hold -160.7 ps at FF, both on lookup paths. A tree of its own under each such gate (a trunk along the lookup strip) is the next fix; it is not written.
+- The whole `signoff run` on the closure block (`signoff-f18e43f`, both modes) ends in SIGNOFF OPEN: 22 checks pass, and routing, DRC, LVS, slack, clocks and electrical fail, each on the pending list; its figures are in the table above and `runs/flow_closure.rst`. Its router ended at 47 markers (98 before), all at the spine face of the east FIFO column.
+- A second closure run is under way at commit 765b8cd, as one `make signoff` from a clean checkout with an empty `build/` (run `signoff-765b8cd`, `runs/flow_closure.rst`, section "Second closure run"). It faces the east column east, towards the lanes that read it, which is the third attempt at that pin face, and it replaces the leaf split with clones of every clock gate whose registers spread over 40 um (5 clock pins over 60 ps at the slow corner on the tree estimate, against 322 with the stock tree). Its figures are not in the table above until the run ends.
 - The flow times no hold path from `s_axi_rready` into `u_csr.state` in `shift`, where sign-off does, so the shift pass of the hold stage found nothing to repair there.
 - The timing ECO routes only the changed nets and keeps every other wire (trial on the previous block: 0 other nets changed), but it ended at 2 markers in 31 minutes, so `make eco` is not yet a stage of `make signoff`.
 - The macro clock lead is short of 45 ps at the fast corner, and the memory inputs meet hold by buffers instead.
-- `make signoff` has not yet run from a clean checkout in one invocation: this run started at the tree stage of a build whose synthesis, floorplan, grid and placement came from the same scripts earlier in the session.
-- The second revision is specified, reviewed, written as a patch and verified in simulation only: it has no synthesis as a block, equivalence proof, physical ECO, views or sign-off configuration yet, and release 1.0 is not made.
+- The second revision is specified, reviewed, written as a patch and verified in simulation only: its synthesis as a block, equivalence proof, physical ECO, views and sign-off configuration are not committed yet, and release 1.0 is not made.
 - Three base mutants and one mutant of the revision survive that no test at the ports can catch: a macro clock-gate enable held open, two repeated table accesses that only delay a response, and a reserve write strobe let through during a core reset.
 
 The design is not signed off.

@@ -231,4 +231,4 @@ Router markers after each iteration, against the first closure run:
 
 Iteration 0 took 37 minutes where the first run took 28, on 12 threads against 14. The counts after the early iterations are higher than before, and where they lie is not known until the router writes its report at the end.
 
-The early output register gates would fail the port window (55.6 ps) by a few picoseconds at most. A fix is written for the next run and was tried at the tree stage alone on this placement: each such gate gets one BUFx4 for each 17 ps that it is early (16 buffers in front of seven gates). It is not part of commit 765b8cd, and its worst setup after the tree stage was the same -57.5 ps, with TNS -235.0 ps against -91.4 ps.
+The earliest of these gates lies past the port window (55.6 ps) on its mean, so some of its registers may fail it. A fix was tried at the tree stage alone on this placement: each such gate gets one BUFx4 for each 17 ps that it is early (16 buffers in front of seven gates). Its worst setup after the tree stage was the same -57.5 ps, with TNS -235.0 ps against -91.4 ps. It is not committed, since the port skew that sign-off reads on this run decides whether it is needed.

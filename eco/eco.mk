@@ -7,7 +7,7 @@ ECO_RTL_STAMP := $(ECO_RTL_DIR)/.patched
 # The base RTL is frozen, so the patch must never be applied to rtl/ itself.
 $(if $(filter $(abspath rtl),$(abspath $(ECO_RTL_DIR))),$(error ECO_RTL_DIR must not be rtl/))
 
-.PHONY: eco-rtl eco-bench-base
+.PHONY: eco-rtl eco-bench-base eco-synth eco-changes eco-netlist eco-proof eco-proof-bad eco-odb
 
 # PATCHED RTL
 # A hunk that applies only at an offset fails too: the base is frozen, so an offset means that the patch
@@ -30,3 +30,77 @@ eco-rtl: $(ECO_RTL_STAMP)
 # BASE BENCH ON THE REVISION
 eco-bench-base: $(ECO_RTL_STAMP)
 	@$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_BENCH_DIR) BENCH_RTL="$(ECO_RTL)" BENCH_FLAGS="+revision=eco $(BENCH_FLAGS)"
+
+# REVISION SYNTHESIS
+# flow/synth.tcl reads design.json from its working folder, so it runs in ECO_FLOW_DIR on a copy whose file
+# list points at the patched RTL. The script also builds the base and must stay unedited, because
+# it is part of the base flow's stage hash.
+ECO_FLOW_DIR ?= build/eco/flow
+ECO_SYNTH_HASH := $(shell (echo LOCATORS=$(LOCATORS); cat design.json $(sort $(wildcard rtl/*.sv)) $(ECO_PATCH) \
+  flow/synth.tcl) | sha256sum | cut -c1-16)
+ECO_SYNTH_STAMP := $(ECO_FLOW_DIR)/stamps/synth.$(ECO_SYNTH_HASH)
+$(if $(filter $(abspath $(FLOW_DIR)),$(abspath $(ECO_FLOW_DIR))),$(error ECO_FLOW_DIR must not be the base FLOW_DIR))
+$(if $(wildcard $(ECO_FLOW_DIR)/1_synth.v),,$(shell rm -f $(ECO_FLOW_DIR)/stamps/synth.*))
+
+$(ECO_SYNTH_STAMP): | $(ECO_RTL_STAMP)
+	@mkdir -p $(ECO_FLOW_DIR)/stamps $(ECO_FLOW_DIR)/logs
+	@$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
+	  d["files"] = [f.replace("rtl/", sys.argv[1] + "/", 1) for f in d["files"]]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(abspath $(ECO_RTL_DIR)) $(ECO_FLOW_DIR)/design.json
+	@echo "eco-synth: $(ECO_RTL_DIR) into $(ECO_FLOW_DIR)"
+	@cd $(ECO_FLOW_DIR) && FLOW_DIR=$(abspath $(ECO_FLOW_DIR)) LOCATORS=$(LOCATORS) TMPDIR=/tmp \
+	  $(YOSYS) -c $(abspath flow/synth.tcl) > logs/synth.log 2>&1 || { \
+	  tail -n 40 logs/synth.log; echo "eco-synth: failed, log in $(ECO_FLOW_DIR)/logs/synth.log"; exit 1; }
+	@grep '^synth:' $(ECO_FLOW_DIR)/logs/synth.log
+	@rm -f $(ECO_FLOW_DIR)/stamps/synth.*
+	@touch $@
+
+eco-synth: $(ECO_SYNTH_STAMP)
+
+# LOGICAL ECO
+# The change list holds the revision's cones that differ from the base, written against the base's final
+# netlist, so its cells and nets carry the final layout's names.
+ECO_BASE_SYNTH ?= $(FLOW_DIR)/1_synth.v
+ECO_BASE_FINAL ?= $(FLOW_DIR)/6_final.v
+ECO_BASE_DEF ?= $(FLOW_DIR)/6_final.def
+ECO_BASE_ODB ?= $(FLOW_DIR)/6_final.odb
+ECO_CHANGES ?= $(ECO_FLOW_DIR)/reserve.changes
+ECO_NETLIST := $(ECO_FLOW_DIR)/6_eco.v
+ECO_BAD_CASES := $(wildcard tests/cases/eco_changes_bad/*.changes)
+
+eco-changes: eco-synth
+	$(PYTHON) eco/changes.py --base $(ECO_BASE_SYNTH) --revision $(ECO_FLOW_DIR)/1_synth.v --final $(ECO_BASE_FINAL) \
+	  --def $(ECO_BASE_DEF) --out $(ECO_FLOW_DIR)/changes --changes $(ECO_CHANGES)
+
+eco-netlist:
+	$(PYTHON) eco/patch.py $(ECO_BASE_FINAL) $(ECO_CHANGES) $(ECO_NETLIST)
+
+# The patched final netlist against the revision's synthesis, registers matched by name.
+eco-proof: eco-synth eco-netlist
+	$(PYTHON) eco/prove.py $(ECO_FLOW_DIR)/1_synth.v $(ECO_NETLIST) --out $(ECO_FLOW_DIR)/proof
+
+# Each bad change list must be refused with a failing compare point. One that proves, or that stops
+# without a verdict, fails the target.
+eco-proof-bad: eco-synth
+	@for case in $(ECO_BAD_CASES); do \
+	  name=$$(basename $$case .changes); folder=$(ECO_FLOW_DIR)/proof_bad/$$name; mkdir -p $$folder; \
+	  $(PYTHON) eco/patch.py $(ECO_BASE_FINAL) $$case $$folder/6_eco.v > $$folder/run.log 2>&1 || { \
+	    cat $$folder/run.log; echo "eco-proof-bad: $$case could not be applied"; exit 1; }; \
+	  if $(PYTHON) eco/prove.py $(ECO_FLOW_DIR)/1_synth.v $$folder/6_eco.v --out $$folder >> $$folder/run.log 2>&1; then \
+	    echo "eco-proof-bad: $$case proved equal, but it must fail"; exit 1; \
+	  fi; \
+	  if ! grep -q "^PROOF FAIL" $$folder/run.log || ! grep -q "first failing point" $$folder/run.log; then \
+	    tail -n 20 $$folder/run.log; echo "eco-proof-bad: $$case gave no failing point"; exit 1; \
+	  fi; \
+	  echo "eco-proof-bad: $$case: $$(grep -m1 'first failing point' $$folder/run.log)"; \
+	done
+
+# PHYSICAL ECO
+# The script works on a copy, because the base database must stay as it is.
+eco-odb:
+	@mkdir -p $(ECO_FLOW_DIR)/logs
+	cp $(ECO_BASE_ODB) $(ECO_FLOW_DIR)/6_base_copy.odb
+	ECO_DB=$(ECO_FLOW_DIR)/6_base_copy.odb ECO_CHANGES=$(ECO_CHANGES) ECO_OUT=$(ECO_FLOW_DIR)/7_1_eco_cells.odb \
+	  $(OPENROAD) -exit -no_init eco/apply.tcl > $(ECO_FLOW_DIR)/logs/eco_cells.log 2>&1 || { \
+	  tail -n 40 $(ECO_FLOW_DIR)/logs/eco_cells.log; echo "eco-odb: failed, log in $(ECO_FLOW_DIR)/logs/eco_cells.log"; exit 1; }
+	@grep '^eco:' $(ECO_FLOW_DIR)/logs/eco_cells.log

@@ -251,9 +251,7 @@ Measured figures
      - ``signoff-f5a9fec``
      - met
 
-Every routing, DRC and LVS marker lies at the pin edge of the FIFO banks ``u_fifo.g_bank[5]`` and ``[6]`` (x = 65.0 to 65.9 um, y = 100 to 134 um), inside the block and away from every port and from the outline.
-
-We describe the fixes for the failed classes in the run record "Closure of the base block". They are in the flow, but no routed block or sign-off run with them has been recorded yet. On that build the global route over the reworked FIFO column has no overflow (``grt-f18e43f``), the clock pins over 60 ps at the slow corner fell from 322 to 5 on the placement estimate (``cts-f18e43f``), and hold after the hold stage reads +7.0 ps (``hold-f18e43f``). Setup at global route reads -98.0 ps (``grt2-f18e43f``), because the split clock leaves under the lookup-table gates add skew, and the tree under those gates is still to be rebuilt. The pins, the outline and the core grid are the same in that build, so the pin table and the M9 supply pins above hold for it.
+The table above is from the first routed block. The latest routed block (``signoff-765b8cd``, with both FIFO columns facing east and the spread clock gates cloned) has no routing, DRC or LVS marker, 48.5 ps of clock slew at TT, 489 ps of clock latency at SS, 2.50% of IR drop and 90.1 mW in the workload. Its setup (-36.8 ps), hold (-52.7 ps at ``rst_n``) and port skew (117.2 ps) are still open, so the chip must not take its port timing from that block yet. The pins, the outline and the core grid are the same, so the pin table and the M9 supply pins above hold for it.
 
 Four blocks on the chip
 -----------------------

@@ -242,7 +242,7 @@ After freeze, an RTL change needs a reason from a report, a review finding or a 
 Clock tree
 ----------
 
-The tree starts at the north ``clk`` pin. The SRAMs need 50 ps of hold at every input at every corner, because their views are typical only, and hold binds at the fast corner, where a lead built from buffers shrinks to about 0.55 of its slow-corner value. The macros' clock pins are therefore clocked ahead of the register leaves by at least 45 ps at the fast corner, about 80 ps at the slow corner, and the flop-to-macro setup paths pay for it. Where they cannot, one hold buffer per macro input is budgeted, with room at the pin faces. The microcode loop runs from a store back to the same store, so the lead does not touch it. Port registers get leaf nets of their own to stay within the port-skew window.
+The tree starts at the north ``clk`` pin. The SRAMs need 50 ps of hold at every input at every corner, because their views are typical only, and hold binds at the fast corner, where a lead built from buffers shrinks to about 0.55 of its slow-corner value. The macros' clock pins are therefore clocked ahead of the register leaves by at least 45 ps at the fast corner, about 80 ps at the slow corner, and the flop-to-macro setup paths pay for it. Where they cannot, one hold buffer per macro input is budgeted, with room at the pin faces. The microcode loop runs from a store back to the same store, so the lead does not touch it. Port registers get leaf nets of their own to stay within the port-skew window. Before the tree is built, each clock gate whose registers spread over more than 40 um is cloned, one clone for each group of registers within 40 um, because the builder otherwise gives a leaf buffer groups up to 90 um apart. The AXI and intake gates stay single.
 
 Power
 -----

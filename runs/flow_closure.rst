@@ -232,3 +232,90 @@ Router markers after each iteration, against the first closure run:
 Iteration 0 took 37 minutes where the first run took 28, on 12 threads against 14. The counts after the early iterations are higher than before, and where they lie is not known until the router writes its report at the end.
 
 The earliest of these gates lies past the port window (55.6 ps) on its mean, so some of its registers may fail it. A fix was tried at the tree stage alone on this placement: each such gate gets one BUFx4 for each 17 ps that it is early (16 buffers in front of seven gates). Its worst setup after the tree stage was the same -57.5 ps, with TNS -235.0 ps against -91.4 ps. It is not committed, since the port skew that sign-off reads on this run decides whether it is needed.
+
+Result of the second closure run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router ended at zero markers by itself, at iteration 7, in 3 h 13 min on 12 threads (peak 25.3 GB), with 803,607 um of wire. The whole ``make signoff`` took 5 h 0 min in one invocation, from 08:50 to 13:50: synthesis to global route 55 minutes, detailed route 3 h 13 min, final stage, stream, sign-off and own checks the rest.
+
+.. list-table:: Router markers after each iteration
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - facing the spine, mirrored (``route-f18e43f``)
+     - 15,414
+     - 2,833
+     - 2,061
+     - 113
+     - 50
+     - 47
+     - 47
+     - not run
+   * - facing east (``signoff-765b8cd``)
+     - 23,257
+     - 3,619
+     - 2,886
+     - 57
+     - 6
+     - 4
+     - 4
+     - 0
+
+The whole sign-off run on that layout (``signoff-765b8cd``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``signoff-f18e43f``
+     - ``signoff-765b8cd``
+   * - routing markers, shorts
+     - 45, 9
+     - 0, 0 (routing passes)
+   * - DRC
+     - 1 marker
+     - 0 (passes)
+   * - LVS
+     - 5 shorts
+     - passes
+   * - setup at SS (func)
+     - -158.6 ps, 91 endpoints
+     - -36.8 ps, 79 endpoints
+   * - hold, worst
+     - -160.7 ps at FF
+     - -52.7 ps at SS in shift, -31.3 ps at FF in func
+   * - clock slew at TT
+     - 66.5 ps at 10 pins
+     - 48.5 ps (passes)
+   * - port skew at SS
+     - 60.7 ps, 11 registers
+     - 117.2 ps, 67 registers
+   * - clock skew, latency at SS
+     - 291 ps
+     - 212 ps, 489 ps
+   * - data slew over 0.32 ns, SS
+     - 110 pins, worst 0.638 ns
+     - 16 pins, worst 0.457 ns
+   * - IR drop, power
+     - 2.35%, 87.3 mW
+     - 2.50%, 90.1 mW
+   * - placed cells
+     - 58,847
+     - 58,663
+
+What is left, and its cause as far as the reports show:
+
+- Setup, -36.8 ps at 79 endpoints: ``u_lane0.result_valid_q`` to ``u_output.asm_fwd_q[41]``, the lane to output path that also led at placement (-1.3 ps there, ``place-765b8cd``).
+- Hold: ``rst_n`` into ``u_clocking.rst_q`` is the worst (-52.7 ps at SS in shift), a port path whose register now sits late on the tree. The 228 endpoints at FF in shift are not yet read one by one.
+- Port skew: ``u_output.out_valid_q`` arrives 117 ps after the mean at SS. The port register gates of the output stage were cloned, and each clone was moved up the tree by its own lateness, so some of their registers now lie late and others early (up to 60 ps, see above).
+- Data slew: the 16 pins are the test enables of gate clones, on the ``scan_en`` net, which reaches 330 more gates than before. ``repair_design`` at global route runs with ``scan_en`` free but sees the net under the placement estimate.
+- Own checks: scan shift, four-state reset on the RTL and the final netlist, and SLVT share (1.2% of 58,663 cells) pass. The clock report fails at the fast corner (macro lead -104.5 ps at ``u_fifo.g_bank[2]`` wclk, against at least 45 ps), and idle power is 15.0% of the workload's power (3.271 over 21.775 mW), just over the 15% limit (14.1% on the previous block).
+- The verdict of this run was SIGNOFF FAIL, because the pending list still held routing, DRC and LVS, which now pass, and the record check found the moved figures. The pending list was updated and ``signoff run --record`` was run on the same layout (``record-765b8cd``).

@@ -44,3 +44,7 @@ route-f18e43f,f18e43f,route,,,,,47,,"detailed route on 14 threads, -droute_end_i
 final-f18e43f,f18e43f,final,-158.6,-5807.6,,,,,"final stage with the SPEF read back: setup -158.6 ps, u_lookup.length[12][0] to u_lookup.index[8]; placement density 66.8% of the free core with every placed cell on the final layout (52.3% on the scan netlist), 73.0% with the macros"
 signoff-f18e43f,f18e43f,signoff,-158.6,,-160.7,,1,,"whole sign-off run, both modes, 32 minutes: SIGNOFF OPEN, 22 checks pass; routing 45 markers (9 shorts), DRC 1, LVS 5 shorts, clock slew 66.5 ps at 10 pins, port skew 60.7 ps at SS, data slew 110 pins at SS, IR 2.35%, 87.3 mW, mutants 96.7% and 95.0%"
 checks-f18e43f,f18e43f,checks,,,,,,,"own checks on 6_final.odb: scan shift PASS (8 chains), four-state reset PASS on the RTL and the final netlist, SLVT share PASS 1.1% of 58,847 cells, idle power PASS 14.1% (2.682 over 18.966 mW), clock report FAIL at the fast corner (macro lead -36.1 ps at u_fifo.g_bank[8] wclk)"
+cts-765b8cd,765b8cd,cts,-57.5,-91.4,,,,,"one make signoff in a clean checkout: 330 clones of 50 clock gates; 5 clock pins over 60 ps at SS on the placement estimate (worst 65.5 ps); worst setup the gating check of u_clocking.u_gate_lane1.u_icg"
+grt-765b8cd,765b8cd,grt,-12.1,-19.5,,0,,,"no overflow, 912,943 um; setup -95.2 ps before repair; hold reads -143.4 ps into axi_clk only, the two-corner artefact"
+route-765b8cd,765b8cd,route,,,,,0,,"east column facing east: 0 markers at iteration 7 (23,257, 3,619, 2,886, 57, 6, 4, 4, 0), 3 h 13 min on 12 threads, 803,607 um"
+signoff-765b8cd,765b8cd,signoff,-36.8,-2035.7,-52.7,,0,,"whole make signoff in one invocation, 5 h 0 min: SIGNOFF FAIL, 22 checks pass; routing, DRC and LVS pass but their pending rows were stale; setup -36.8 ps (79 endpoints), hold -52.7 ps (rst_n to u_clocking.rst_q), clock slew 48.5 ps, port skew 117.2 ps, data slew 16 pins at SS, IR 2.50%, 90.1 mW; own checks: scan shift, reset-x RTL and netlist, SLVT 1.2% pass; clock report FAIL (macro lead -104.5 ps at g_bank[2] wclk, FF), idle power FAIL 15.0%"

@@ -4,34 +4,35 @@ Tuatara-NPE is the SRv6 function executor of one packet pipe of a provider edge 
 
 ![routed layout](runs/flow_route.png)
 
-The final layout of run `route-f18e43f`: memories by name, flops coloured by unit (other cells grey), and the pins as marks on the die edge (`make picture`). The placed layout is `runs/flow_place.png`.
+The final layout of run `signoff-765b8cd`: memories by name, flops coloured by unit (other cells grey), and the pins as marks on the die edge (`make picture`). The placed layout is `runs/flow_place.png`.
 
 **The design is not signed off.** The status below says what is closed and what is open.
 
 ## Targets and results
 
-Layout and sign-off figures come from commit f18e43f (the RTL of 2921632): `make signoff` from the tree stage on (run `closure-f18e43f`, on a placement made from the same scripts in the same build), and the whole sign-off run on that routed block (`signoff-f18e43f`, both modes, `runs/signoff.csv`); the stages are named in `runs/runs.csv` and recorded in `runs/flow_closure.rst`. Setup is judged at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, with scan flops, clock gates, 5% OCV, 33 ps setup and 10 ps hold uncertainty. Figures that touch the SRAMs rest on their typical-only views and are estimates.
+Layout and sign-off figures come from commit 765b8cd (the RTL of 2921632): one `make signoff` in a clean checkout with an empty `build/`, 5 h 0 min (run `signoff-765b8cd`, both modes), recorded in `runs/flow_closure.rst` and `runs/runs.csv`; the pending list was then brought up to date and `signoff run --record` was run on the same layout (`record-765b8cd`, `runs/signoff.csv`). Setup is judged at the slow corner (SS, 0.63 V, 100 C) and hold at every corner, with scan flops, clock gates, 5% OCV, 33 ps setup and 10 ps hold uncertainty. Figures that touch the SRAMs rest on their typical-only views and are estimates.
 
 | target | required | measured | source |
 |---|---|---|---|
-| sustained rate | at least 450 Mpps | 450.1 Mpps | `test=workload`, `signoff-f18e43f` |
+| sustained rate | at least 450 Mpps | 450.1 Mpps | `test=workload`, `signoff-765b8cd` |
 | latency, one header, four-instruction behavior | at most 16 cycles | 15 cycles | `test=latency` |
-| clock | 900 MHz (1.111 ns) at SS with OCV | -158.6 ps, 91 endpoints: not met (-62.1 ps on the previous block) | `signoff-f18e43f` |
-| hold (10 ps uncertainty) | no violation at FF | -160.7 ps, 85 endpoints, in both modes: not met | `signoff-f18e43f` |
-| clock slew | at most 60 ps at TT | 66.5 ps at 10 of 11,334 clock pins (196.5 ps at 416 before): not met; port skew 60.7 ps against 55.6 ps at SS (11 of 1,276 port registers): not met | `signoff-f18e43f` |
-| data slew | at most 320 ps | 110 pins over at SS (worst 638 ps), 81 at TT, 78 at FF: not met | `signoff-f18e43f` |
-| macro clock lead | at least 45 ps at FF | -36.1 ps at `u_fifo.g_bank[8]` wclk: not met | `checks-f18e43f` |
-| port budgets | hdr_ 450/550, res_ 500/500, s_axi_ 1,000 ps | in the SDC; port skew within limits | `signoff-f18e43f` |
-| SLVT share | at most 35% of cells | 1.1% of 58,847 standard cells | `checks-f18e43f` |
-| idle power over workload power | at most 15% | 14.1% (2.682 over 18.966 mW), extracted parasitics | `checks-f18e43f` |
-| static IR drop | at most 3% per rail | 2.35% (16.4 mV) on VDD, 2.13% on VSS, in the workload (estimate) | `signoff-f18e43f` |
-| placement density (plan's definition) | 52% | 52.3% on the scan netlist; 66.8% with every placed cell on the final layout, 73.0% with the macros | `make check-floorplan` |
-| instances | about 50,000 | 64,326 on the final layout (64,312 standard cells with 5,465 taps, fill left out, and 14 memories), 7,199 of them hold buffers; 40,992 synthesized cells | `final-f18e43f`, `signoff-f18e43f` |
-| global route | no overflow | no overflow on M2 to M7, 903,220 um | `grt2-f18e43f` |
-| detailed route | no marker, no short, no open | 45 markers by the sign-off checker (47 by the router, 98 before), 9 shorts, no opens, all at the pin face of the east FIFO column; DRC 1 marker (8 before); LVS 5 shorts (16 before): not met | `route-f18e43f`, `signoff-f18e43f` |
-| power in the workload | reported | 87.3 mW, 67.9 mW of it in the macros (estimate) | `signoff-f18e43f` |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | `signoff-f18e43f` |
-| mutants | 85% of 30, 70% of 20 | 96.7% and 95.0% | `signoff-f18e43f` |
+| clock | 900 MHz (1.111 ns) at SS with OCV | -36.8 ps, 79 endpoints (`u_lane0.result_valid_q` to `u_output.asm_fwd_q[41]`): not met (-158.6 ps on the previous block) | `signoff-765b8cd` |
+| hold (10 ps uncertainty) | no violation at any corner | -52.7 ps at SS in `shift`, -31.3 ps at FF in `func`, worst `rst_n` to `u_clocking.rst_q`: not met (-160.7 ps before) | `signoff-765b8cd` |
+| clock slew | at most 60 ps at TT | 48.5 ps: met (66.5 ps at 10 pins before) | `signoff-765b8cd` |
+| port skew | within 55.6 ps of the mean arrival | 117.2 ps at SS, 67 of 1,278 port registers: not met (60.7 ps before) | `signoff-765b8cd` |
+| data slew | at most 320 ps | 16 pins over at SS (worst 457 ps at clock gate test enables), 8 at TT and FF: not met (110 pins before) | `signoff-765b8cd` |
+| macro clock lead | at least 45 ps at FF | -104.5 ps at `u_fifo.g_bank[2]` wclk: not met | `signoff-765b8cd`, own check |
+| port budgets | hdr_ 450/550, res_ 500/500, s_axi_ 1,000 ps | in the SDC; see port skew | `signoff-765b8cd` |
+| SLVT share | at most 35% of cells | 1.2% of 58,663 standard cells | own check |
+| idle power over workload power | at most 15% | 15.0% (3.271 over 21.775 mW): not met, at the limit (14.1% before) | own check |
+| static IR drop | at most 3% per rail | 2.50% (17.5 mV) in the workload (estimate) | `signoff-765b8cd` |
+| placement density (plan's definition) | 52% | 52.3% on the scan netlist; sign-off reads 73.6% with the macros on the final layout | `make check-floorplan`, `signoff-765b8cd` |
+| instances | about 50,000 | 58,663 placed standard cells and 14 memories, fill left out; 40,992 synthesized logic cells | `signoff-765b8cd` |
+| global route | no overflow | no overflow on M2 to M7, 912,943 um | `signoff-765b8cd` (grt stage) |
+| detailed route | no marker, no short, no open | 0 markers at iteration 7, in 3 h 13 min; routing, DRC and LVS pass (45 markers, DRC 1, LVS 5 shorts before) | `signoff-765b8cd` |
+| power in the workload | reported | 90.1 mW, 67.9 mW of it in the macros (estimate) | `signoff-765b8cd` |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | `signoff-765b8cd` |
+| mutants | 85% of 30, 70% of 20 | 96.7% and 95.0% | `signoff-765b8cd` |
 
 The configuration's `cells = 100000` is a ceiling on the synthesized netlist, set at twice the specification's estimate because synthesis settings alone move the count by about half; it is not the estimate.
 
@@ -41,21 +42,20 @@ Closed:
 
 - The specification (`doc/interface.rst`, `doc/plan.rst`) and the review table with a covering run for each finding. The outline for RTL freeze is proposed in the plan (core 138.78 um by 196.56 um).
 - The full-size RTL with 24 locators, the microcode with its assembler, the reference model and the twelve-run testbench, passing on the RTL with coverage and mutants. No port reaches a unit clock gate's enable.
-- Constraints for `func` and `shift`, and the flow from RTL to GDS (eight balanced scan chains, the clock tree, the hold stage, global and detailed route, fill, extraction, GDS), all driven by make from committed files. `make signoff` built it from an empty `build/` and ran the whole sign-off and the own checks, in three invocations: the router was limited, and the final stage split off, between them, and the new route stage's stamp was set by hand over the unchanged routed database (`runs/flow_route.rst`). The GDS stream (`flow/gds.py`) refuses both bad cases.
+- Constraints for `func` and `shift`, and the flow from RTL to GDS (eight balanced scan chains, the clock tree, the hold stage, global and detailed route, fill, extraction, GDS), all driven by make from committed files. `make signoff` builds it from an empty `build/` in a clean checkout and runs the whole sign-off and the own checks in one invocation (`signoff-765b8cd`, 5 h 0 min on this machine). The GDS stream (`flow/gds.py`) refuses both bad cases.
 
-- The closure fixes of `runs/flow_closure.rst` (commit f18e43f): the east FIFO column mirrored so that facing banks' read data leave at different heights, the memory grid's M5 stripes 2 um off the pin edge, long clock leaf nets split with their own buffers, stronger macro clock gates, hold repair in `shift` as well as `func`, slew repair with `scan_en` free, and the 30 constant outputs and four ignored address bits listed with the interface's reasons.
+- The closure fixes of `runs/flow_closure.rst` (commits f18e43f and 765b8cd): both FIFO columns facing east, the memory grid's M5 stripes 2 um off the pin edge, clones of spread clock gates before the tree, stronger macro clock gates, hold repair in `shift` as well as `func`, slew repair with `scan_en` free, and the 30 constant outputs and four ignored address bits listed with the interface's reasons.
 - The hand-off views (`make views`, commit 20fde5f): LEF, netlist, GDS, and a SPEF and a Liberty model at each of SS, TT and FF, each corner in a session of its own, and the constraints of each mode at each corner with plain values, each read back with the same six worst slacks. `make integrator-check` places the block in a small top and times every port against the budgets of `doc/integration.rst`, and its bad cases and the bad SDC cases fail. They were built from a copy of the `final-f18e43f` database, so the views of a signed-off block are still to be made and committed.
 - The four-state reset simulation runs on the final netlist as well as on the RTL (`make reset-x-netlist`), and fails on its bad case in simulation.
 - The second revision, `tuatara_npe_eco`: its specification and plan sections, reviewed from the requirements, plan and specification alone (twelve findings, each fixed and in the review table); its RTL as a patch to a copy of the frozen RTL (`make eco-rtl`); and its bench (`make eco-bench`, 19 runs pass, the base runs' outputs equal the base RTL's; 17 of 18 hand mutants caught), recorded in `runs/eco_revision.rst`. The integration notes are in `doc/integration.rst`.
 
 Open (each is a row in `signoff/pending`):
 
-- The whole `signoff run` on the closure block (`signoff-f18e43f`, both modes) ends in SIGNOFF OPEN: 22 checks pass, and routing, DRC, LVS, slack, clocks and electrical fail, each on the pending list; its figures are in the table above and `runs/flow_closure.rst`. Its router ended at 47 markers (98 before), all at the spine face of the east FIFO column.
-- A second closure run is under way at commit 765b8cd, as one `make signoff` from a clean checkout with an empty `build/` (run `signoff-765b8cd`, `runs/flow_closure.rst`, section "Second closure run"). It faces the east column east, towards the lanes that read it, which is the third attempt at that pin face, and it replaces the leaf split with clones of every clock gate whose registers spread over 40 um (5 clock pins over 60 ps at the slow corner on the tree estimate, against 322 with the stock tree). Its figures are not in the table above until the run ends.
+- `make signoff` ran from a clean checkout in one invocation (`signoff-765b8cd`, 5 h 0 min). With the east FIFO column facing east, the router ends at zero markers by itself, and routing, DRC and LVS pass. The clock gate clones took clock slew within 60 ps. What is still open is on the pending list: setup -36.8 ps, hold -52.7 ps (port paths, worst `rst_n`), port skew 117.2 ps (the output stage's cloned gates moved up the tree one by one), data slew at 16 test-enable pins of the gate clones, the macro clock lead and idle power at 15.0%. The causes as far as read are in `runs/flow_closure.rst`. A fix for the early output-stage gates was tried at the tree stage only and is not committed.
 - The flow times no hold path from `s_axi_rready` into `u_csr.state` in `shift`, where sign-off does, so the shift pass of the hold stage found nothing to repair there.
-- The timing ECO routes only the changed nets and keeps every other wire (trial on the previous block: 0 other nets changed), but it ended at 2 markers in 31 minutes, so `make eco` is not yet a stage of `make signoff`.
+- The timing ECO routes only the changed nets and keeps every other wire (trial on the previous block: 0 other nets changed), but it ended at 2 markers in 31 minutes, so `make eco` is not yet a stage of `make signoff`. Rerouting only the nets named in the first closure run's 47 markers this way left 14, and rerouting the 464 nets around them left 72, so the markers were closed in the floorplan instead.
 - The macro clock lead is short of 45 ps at the fast corner, and the memory inputs meet hold by buffers instead.
-- The second revision is specified, reviewed, written as a patch and verified in simulation only: its synthesis as a block, equivalence proof, physical ECO, views and sign-off configuration are not committed yet, and release 1.0 is not made.
+- The second revision is synthesised (`make eco-synth`), and its logical ECO on the base's final netlist (90 cells added, 27 removed, 10 pins reconnected) is proved equal to its synthesis at 11,338 registers, 747 outputs and 1,841 memory inputs and clock enables (`make eco-proof`, commit 5201173, on the `final-f18e43f` netlist). Its cells are placed on a copy of the base database (`make eco-odb`) but not routed or timed, and its sign-off configuration, views and release 1.0 are not made.
 - Three base mutants and one mutant of the revision survive that no test at the ports can catch: a macro clock-gate enable held open, two repeated table accesses that only delay a response, and a reserve write strobe let through during a core reset.
 
 The design is not signed off.

@@ -318,4 +318,4 @@ What is left, and its cause as far as the reports show:
 - Port skew: ``u_output.out_valid_q`` arrives 117 ps after the mean at SS. The port register gates of the output stage were cloned, and each clone was moved up the tree by its own lateness, so some of their registers now lie late and others early (up to 60 ps, see above).
 - Data slew: the 16 pins are the test enables of gate clones, on the ``scan_en`` net, which reaches 330 more gates than before. ``repair_design`` at global route runs with ``scan_en`` free but sees the net under the placement estimate.
 - Own checks: scan shift, four-state reset on the RTL and the final netlist, and SLVT share (1.2% of 58,663 cells) pass. The clock report fails at the fast corner (macro lead -104.5 ps at ``u_fifo.g_bank[2]`` wclk, against at least 45 ps), and idle power is 15.0% of the workload's power (3.271 over 21.775 mW), just over the 15% limit (14.1% on the previous block).
-- The verdict of this run was SIGNOFF FAIL, because the pending list still held routing, DRC and LVS, which now pass, and the record check found the moved figures. The pending list was updated and ``signoff run --record`` was run on the same layout (``record-765b8cd``).
+- The verdict of this run was SIGNOFF FAIL, because the pending list still held routing, DRC and LVS, which now pass, and the record check found the moved figures. The pending list was updated and ``signoff run --record`` on the same layout (``record-765b8cd``) ended in SIGNOFF OPEN: 25 checks pass, and slack, clocks and electrical are open on the pending list.

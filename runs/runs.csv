@@ -48,3 +48,4 @@ cts-765b8cd,765b8cd,cts,-57.5,-91.4,,,,,"one make signoff in a clean checkout: 3
 grt-765b8cd,765b8cd,grt,-12.1,-19.5,,0,,,"no overflow, 912,943 um; setup -95.2 ps before repair; hold reads -143.4 ps into axi_clk only, the two-corner artefact"
 route-765b8cd,765b8cd,route,,,,,0,,"east column facing east: 0 markers at iteration 7 (23,257, 3,619, 2,886, 57, 6, 4, 4, 0), 3 h 13 min on 12 threads, 803,607 um"
 signoff-765b8cd,765b8cd,signoff,-36.8,-2035.7,-52.7,,0,,"whole make signoff in one invocation, 5 h 0 min: SIGNOFF FAIL, 22 checks pass; routing, DRC and LVS pass but their pending rows were stale; setup -36.8 ps (79 endpoints), hold -52.7 ps (rst_n to u_clocking.rst_q), clock slew 48.5 ps, port skew 117.2 ps, data slew 16 pins at SS, IR 2.50%, 90.1 mW; own checks: scan shift, reset-x RTL and netlist, SLVT 1.2% pass; clock report FAIL (macro lead -104.5 ps at g_bank[2] wclk, FF), idle power FAIL 15.0%"
+record-765b8cd,765b8cd,signoff,-36.8,,-52.7,,0,,"whole signoff run --record on the signoff-765b8cd layout with the pending list of commit 6577be9: SIGNOFF OPEN, 25 checks pass; open slack, clocks, electrical; runs/signoff.csv written"

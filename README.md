@@ -10,7 +10,7 @@ The final layout of run `signoff-765b8cd`: memories by name, flops coloured by u
 
 ## Targets and results
 
-Layout and sign-off figures come from commit 765b8cd (the RTL of 2921632): one `make signoff` in a clean checkout with an empty `build/`, 5 h 0 min (run `signoff-765b8cd`, both modes), recorded in `runs/flow_closure.rst` and `runs/runs.csv`; the pending list was then brought up to date and `signoff run --record` was run on the same layout (`record-765b8cd`, `runs/signoff.csv`). Setup is judged at the slow corner (SS, 0.63 V, 100 C) and hold at every corner, with scan flops, clock gates, 5% OCV, 33 ps setup and 10 ps hold uncertainty. Figures that touch the SRAMs rest on their typical-only views and are estimates.
+Layout and sign-off figures come from commit 765b8cd (the RTL of 2921632): one `make signoff` in a clean checkout with an empty `build/`, 5 h 0 min (run `signoff-765b8cd`, both modes), recorded in `runs/flow_closure.rst` and `runs/runs.csv`; the pending list was then brought up to date and `signoff run --record` on the same layout ended in SIGNOFF OPEN with 25 checks passing and slack, clocks and electrical open (`record-765b8cd`, `runs/signoff.csv`). Setup is judged at the slow corner (SS, 0.63 V, 100 C) and hold at every corner, with scan flops, clock gates, 5% OCV, 33 ps setup and 10 ps hold uncertainty. Figures that touch the SRAMs rest on their typical-only views and are estimates.
 
 | target | required | measured | source |
 |---|---|---|---|

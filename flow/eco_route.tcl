@@ -4,27 +4,37 @@ file mkdir $route_dir
 set start [clock seconds]
 
 # NETS TO ROUTE
-set rerouted [dict create]
-foreach name $eco_nets {
-  set net [$block findNet $name]
-  dict set rerouted $name 1
+# The wires of every other net are recorded first, so that the end can show that none of them changed.
+proc wire_signature {net} {
   set wire [$net getWire]
+  if {$wire eq "NULL" || $wire eq ""} { return {} }
+  return [list [$wire count] [$wire length]]
+}
+set all_rerouted [dict create]
+foreach name $eco_nets { dict set all_rerouted $name 1 }
+set held_wires [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $all_rerouted [$net getName]]} continue
+  dict set held_wires [$net getName] [wire_signature $net]
+}
+foreach name $eco_nets {
+  set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL" && $wire ne ""} {
     odb::dbWire_destroy $wire
   }
 }
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-proc wire_signature {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || $wire eq ""} { return {} }
-  return [list [$wire count] [$wire length]]
-}
-set held_wires [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
-  dict set held_wires [$net getName] [wire_signature $net]
-}
+# ROUNDS
+# Each round routes its nets in a scratch session where every other net is held. A marker left by a round
+# names the nets that meet there; the next round routes those again, held neighbours included, and the
+# record counts those neighbours. Three rounds at most.
+set neighbours {}
+set round_nets $eco_nets
+for {set round 1} {1} {incr round} {
+set eco_nets $round_nets
+set rerouted [dict create]
+foreach name $eco_nets { dict set rerouted $name 1 }
 
 # HELD NETS
 # On a routed block the detailed router assigns tracks to every guide and rips up any regular net near a marker,
@@ -269,7 +279,7 @@ puts "eco_route: [llength $regular] nets to route, [dict size $held_wires] held 
   [llength $components] cells kept"
 
 # SCRATCH ROUTE
-set channel [open $route_dir/eco_route_scratch.tcl w]
+set channel [open $route_dir/eco_route_scratch_$round.tcl w]
 puts $channel "read_lef $lef_dir/asap7_tech_1x_201209.lef"
 foreach vt {L SL R} {
   puts $channel "read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef"
@@ -281,10 +291,10 @@ puts $channel "read_def $route_dir/eco_held.def
 set_thread_count [ord::thread_count]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 read_guides $route_dir/eco.guides
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter 10
+detailed_route -output_drc $reports/eco_drc_$round.rpt -verbose 1 -droute_end_iter 10
 write_def $route_dir/eco_routed.def"
 close $channel
-exec [info nameofexecutable] -no_init -exit $route_dir/eco_route_scratch.tcl > $route_dir/eco_route_scratch.log 2>@1
+exec [info nameofexecutable] -no_init -exit $route_dir/eco_route_scratch_$round.tcl > $route_dir/eco_route_scratch_$round.log 2>@1
 
 # SPLICE
 proc encode_wire {net text} {
@@ -364,13 +374,36 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-# CHECKS
-set markers [llength [regexp -all -inline -line {^violation type} [read [set channel [open $reports/eco_drc.rpt]]]]]
+set channel [open $reports/eco_drc_$round.rpt]
+set drc_text [read $channel]
 close $channel
+set markers [llength [regexp -all -inline -line {^violation type} $drc_text]]
+puts "eco_route: round $round: [llength $eco_nets] nets routed, $markers markers"
+if {!$markers || $round == 3} break
+set round_nets {}
+foreach {match name} [regexp -all -inline {net:(\S+)} $drc_text] {
+  if {$name in $round_nets} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "eco_route: the marker names $name, which is no net" }
+  if {[$net isSpecial]} continue
+  lappend round_nets $name
+  set wire [$net getWire]
+  if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
+  if {![dict exists $all_rerouted $name]} {
+    lappend neighbours $name
+    dict set all_rerouted $name 1
+    dict unset held_wires $name
+  }
+}
+if {![llength $round_nets]} break
+}
+file copy -force $reports/eco_drc_$round.rpt $reports/eco_drc.rpt
+
+# CHECKS
 set moved 0
 dict for {name signature} $held_wires {
   if {[wire_signature [$block findNet $name]] ne $signature} { incr moved }
 }
-puts "eco_route: $spliced nets routed again in [expr {[clock seconds] - $start}] s, $markers markers,\
-  $moved other nets with changed wiring"
+puts "eco_route: [dict size $all_rerouted] nets routed again in $round rounds and [expr {[clock seconds] - $start}] s,\
+  [llength $neighbours] of them neighbours at markers, $markers markers, $moved other nets with changed wiring"
 if {$markers || $moved} { error "eco_route: the ECO route is not clean" }

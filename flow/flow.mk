@@ -20,8 +20,8 @@ CTS_HASH := $(call flow_chain,$(PLACE_HASH),flow/kit.tcl flow/settings.tcl flow/
 HOLD_HASH := $(call flow_chain,$(CTS_HASH),flow/settings.tcl flow/hold.tcl constraints/func.sdc constraints/shift.sdc)
 GRT_HASH := $(call flow_chain,$(HOLD_HASH),flow/kit.tcl flow/settings.tcl flow/global_route.tcl constraints/func.sdc)
 ROUTE_HASH := $(call flow_chain,$(GRT_HASH),flow/kit.tcl flow/settings.tcl flow/detail_route.tcl constraints/func.sdc)
-FINAL_HASH := $(call flow_chain,$(ROUTE_HASH),flow/kit.tcl flow/settings.tcl flow/final.tcl constraints/func.sdc)
-ECO_HASH := $(call flow_chain,$(FINAL_HASH),flow/kit.tcl flow/settings.tcl flow/eco.tcl flow/eco_route.tcl constraints/func.sdc)
+ECO_HASH := $(call flow_chain,$(ROUTE_HASH),flow/kit.tcl flow/settings.tcl flow/eco.tcl flow/eco_route.tcl constraints/func.sdc)
+FINAL_HASH := $(call flow_chain,$(ECO_HASH),flow/kit.tcl flow/settings.tcl flow/final.tcl constraints/func.sdc)
 
 SYNTH_STAMP := $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -43,8 +43,8 @@ $(if $(wildcard $(FLOW_DIR)/4_4_core_hold.odb),,$(shell rm -f $(FLOW_STAMPS)/cts
 $(if $(wildcard $(FLOW_DIR)/4_cts.odb),,$(shell rm -f $(FLOW_STAMPS)/hold.*))
 $(if $(wildcard $(FLOW_DIR)/5_1_global.odb),,$(shell rm -f $(FLOW_STAMPS)/grt.*))
 $(if $(wildcard $(FLOW_DIR)/5_2_route.odb),,$(shell rm -f $(FLOW_STAMPS)/route.*))
+$(if $(wildcard $(FLOW_DIR)/5_3_eco.odb),,$(shell rm -f $(FLOW_STAMPS)/eco.*))
 $(if $(wildcard $(FLOW_DIR)/6_final.odb),,$(shell rm -f $(FLOW_STAMPS)/final.*))
-$(if $(wildcard $(FLOW_DIR)/7_eco.odb),,$(shell rm -f $(FLOW_STAMPS)/eco.*))
 
 FLOW_ENV := FLOW_DIR=$(FLOW_DIR) LOCATORS=$(LOCATORS) TMPDIR=/tmp
 
@@ -57,7 +57,7 @@ define flow_run
 	@touch $@
 endef
 
-.PHONY: synth floorplan pdn place cts hold grt route final eco check-floorplan check-floorplan-bad early
+.PHONY: synth floorplan pdn place cts hold grt route eco final check-floorplan check-floorplan-bad early
 
 # STAGES
 synth: $(SYNTH_STAMP)
@@ -68,8 +68,8 @@ cts: $(CTS_STAMP)
 hold: $(HOLD_STAMP)
 grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
-final: $(FINAL_STAMP)
 eco: $(ECO_STAMP)
+final: $(FINAL_STAMP)
 
 $(SYNTH_STAMP):
 	$(call flow_run,synth,$(YOSYS) -c flow/synth.tcl)
@@ -95,12 +95,13 @@ $(GRT_STAMP): | $(HOLD_STAMP)
 $(ROUTE_STAMP): | $(GRT_STAMP)
 	$(call flow_run,route,$(OPENROAD) -exit -no_init flow/detail_route.tcl)
 
-$(FINAL_STAMP): | $(ROUTE_STAMP)
-	$(call flow_run,final,$(OPENROAD) -exit -no_init flow/final.tcl)
-
-# The timing ECO on the routed database. It is a stage of its own, not yet ahead of the GDS and sign-off.
-$(ECO_STAMP): | $(FINAL_STAMP)
+# The timing ECO on the routed database: clock edits at the port registers, then slew, setup and hold repair
+# on extracted wires, and only the changed nets routed again.
+$(ECO_STAMP): | $(ROUTE_STAMP)
 	$(call flow_run,eco,$(OPENROAD) -exit -no_init flow/eco.tcl)
+
+$(FINAL_STAMP): | $(ECO_STAMP)
+	$(call flow_run,final,$(OPENROAD) -exit -no_init flow/final.tcl)
 
 # CHECKS
 check-floorplan: place

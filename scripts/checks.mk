@@ -7,6 +7,9 @@ YOSYS ?= yosys
 # The newest of the placed and the final database, unless one is named on the command line.
 CHECKS_DB ?= $(firstword $(shell ls -t $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/3_place.odb 2>/dev/null))
 CTS_DB ?= $(FLOW_DIR)/4_cts.odb
+# The clock report reads the final layout with its extracted wires once there is one, else the tree stage's.
+CLOCK_DB ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.odb) $(CTS_DB))
+CLOCK_SPEF ?= $(if $(filter %/6_final.odb,$(CLOCK_DB)),$(FLOW_DIR)/6_final.spef)
 
 # Only the lines that a check prints for the reader, without the tool's banner.
 CHECK_LINES := grep -E '^(case|chain|[a-z-]+:|  |[A-Z-]+ (PASS|FAIL))'
@@ -80,10 +83,11 @@ slvt-share-bad:
 # CLOCK TREE
 # One session a corner, both at once.
 clock-report:
-	@test -f $(CTS_DB) || { echo "CLOCK-REPORT FAIL: $(CTS_DB) does not exist, and the report needs the database after clock tree synthesis"; exit 1; }
+	@test -f $(CLOCK_DB) || { echo "CLOCK-REPORT FAIL: $(CLOCK_DB) does not exist, and the report needs a database with the clock tree"; exit 1; }
+	@test -z "$(CLOCK_SPEF)" || test -f $(CLOCK_SPEF) || { echo "CLOCK-REPORT FAIL: $(CLOCK_SPEF) does not exist"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
 	@for corner in slow fast; do \
-	  CTS_DB=$(CTS_DB) CORNER=$$corner $(OPENROAD) -threads 1 -exit -no_init scripts/clock_report.tcl \
+	  CTS_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CORNER=$$corner $(OPENROAD) -threads 1 -exit -no_init scripts/clock_report.tcl \
 	    > $(CHECKS_DIR)/clock_report_$$corner.log 2>&1 & \
 	done; wait
 	@failed=0; \
@@ -98,11 +102,11 @@ clock-report:
 	exit $$failed
 
 clock-report-bad:
-	@test -f $(CTS_DB) || { echo "clock-report-bad: $(CTS_DB) does not exist, so the bad cases cannot run"; exit 1; }
+	@test -f $(CLOCK_DB) || { echo "clock-report-bad: $(CLOCK_DB) does not exist, so the bad cases cannot run"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
 	@for case in tests/cases/clock_report_bad/*.tcl; do \
 	  log=$(CHECKS_DIR)/clock_report_bad_$$(basename $$case .tcl).log; \
-	  if CTS_DB=$(CTS_DB) CORNER=fast CHECK_CASE=$$case $(OPENROAD) -threads 1 -exit -no_init scripts/clock_report.tcl > $$log 2>&1; then \
+	  if CTS_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CORNER=fast CHECK_CASE=$$case $(OPENROAD) -threads 1 -exit -no_init scripts/clock_report.tcl > $$log 2>&1; then \
 	    echo "clock-report-bad: $$case passed, but it must fail"; exit 1; \
 	  fi; \
 	  grep -q '^CLOCK-REPORT FAIL (fast): .* is ahead of the clk leaves by' $$log || { \

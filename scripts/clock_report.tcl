@@ -35,8 +35,14 @@ foreach master $memory_masters {
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+  set parasitics "extracted ([file tail $::env(CLOCK_SPEF)])"
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
 
 
 # LATENCIES
@@ -106,7 +112,7 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-puts "clock-report: $database, $corner corner ($tag), parasitics estimated from placement"
+puts "clock-report: $database, $corner corner ($tag), parasitics $parasitics"
 
 # INSERTION DELAY AND SKEW
 puts [format "  %-8s %6s %8s %8s %8s %8s" clock leaves "min ps" "mean ps" "max ps" "skew ps"]

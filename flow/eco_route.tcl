@@ -1,5 +1,6 @@
 set block [ord::get_db_block]
-set route_dir $flow_dir/eco_route
+if {![info exists eco_name]} { set eco_name eco }
+set route_dir $flow_dir/${eco_name}_route
 file mkdir $route_dir
 set start [clock seconds]
 
@@ -23,7 +24,7 @@ foreach name $eco_nets {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${eco_name}_congestion.rpt
 
 # ROUNDS
 # Each round routes its nets in a scratch session where every other net is held. A marker left by a round
@@ -291,7 +292,7 @@ puts $channel "read_def $route_dir/eco_held.def
 set_thread_count [ord::thread_count]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 read_guides $route_dir/eco.guides
-detailed_route -output_drc $reports/eco_drc_$round.rpt -verbose 1 -droute_end_iter 10
+detailed_route -output_drc $reports/${eco_name}_drc_$round.rpt -verbose 1 -droute_end_iter 10
 write_def $route_dir/eco_routed.def"
 close $channel
 exec [info nameofexecutable] -no_init -exit $route_dir/eco_route_scratch_$round.tcl > $route_dir/eco_route_scratch_$round.log 2>@1
@@ -374,7 +375,7 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-set channel [open $reports/eco_drc_$round.rpt]
+set channel [open $reports/${eco_name}_drc_$round.rpt]
 set drc_text [read $channel]
 close $channel
 set markers [llength [regexp -all -inline -line {^violation type} $drc_text]]
@@ -397,7 +398,7 @@ foreach {match name} [regexp -all -inline {net:(\S+)} $drc_text] {
 }
 if {![llength $round_nets]} break
 }
-file copy -force $reports/eco_drc_$round.rpt $reports/eco_drc.rpt
+file copy -force $reports/${eco_name}_drc_$round.rpt $reports/${eco_name}_drc.rpt
 
 # CHECKS
 set moved 0

@@ -20,7 +20,10 @@ CTS_HASH := $(call flow_chain,$(PLACE_HASH),flow/kit.tcl flow/settings.tcl flow/
 HOLD_HASH := $(call flow_chain,$(CTS_HASH),flow/settings.tcl flow/hold.tcl constraints/func.sdc constraints/shift.sdc)
 GRT_HASH := $(call flow_chain,$(HOLD_HASH),flow/kit.tcl flow/settings.tcl flow/global_route.tcl constraints/func.sdc)
 ROUTE_HASH := $(call flow_chain,$(GRT_HASH),flow/kit.tcl flow/settings.tcl flow/detail_route.tcl constraints/func.sdc)
-ECO_HASH := $(call flow_chain,$(ROUTE_HASH),flow/kit.tcl flow/settings.tcl flow/eco.tcl flow/eco_route.tcl constraints/func.sdc)
+ECO_CLOCK_HASH := $(call flow_chain,$(ROUTE_HASH),flow/kit.tcl flow/settings.tcl flow/eco_clock.tcl flow/eco_session.tcl \
+  flow/eco_place_route.tcl flow/eco_route.tcl constraints/func.sdc)
+ECO_HASH := $(call flow_chain,$(ECO_CLOCK_HASH),flow/kit.tcl flow/settings.tcl flow/eco.tcl flow/eco_session.tcl \
+  flow/eco_place_route.tcl flow/eco_route.tcl constraints/func.sdc)
 FINAL_HASH := $(call flow_chain,$(ECO_HASH),flow/kit.tcl flow/settings.tcl flow/final.tcl constraints/func.sdc)
 
 SYNTH_STAMP := $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
@@ -32,6 +35,7 @@ HOLD_STAMP := $(FLOW_STAMPS)/hold.$(HOLD_HASH)
 GRT_STAMP := $(FLOW_STAMPS)/grt.$(GRT_HASH)
 ROUTE_STAMP := $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 FINAL_STAMP := $(FLOW_STAMPS)/final.$(FINAL_HASH)
+ECO_CLOCK_STAMP := $(FLOW_STAMPS)/eco_clock.$(ECO_CLOCK_HASH)
 ECO_STAMP := $(FLOW_STAMPS)/eco.$(ECO_HASH)
 
 # A stamp counts only while the stage's result is still there.
@@ -43,6 +47,7 @@ $(if $(wildcard $(FLOW_DIR)/4_4_core_hold.odb),,$(shell rm -f $(FLOW_STAMPS)/cts
 $(if $(wildcard $(FLOW_DIR)/4_cts.odb),,$(shell rm -f $(FLOW_STAMPS)/hold.*))
 $(if $(wildcard $(FLOW_DIR)/5_1_global.odb),,$(shell rm -f $(FLOW_STAMPS)/grt.*))
 $(if $(wildcard $(FLOW_DIR)/5_2_route.odb),,$(shell rm -f $(FLOW_STAMPS)/route.*))
+$(if $(wildcard $(FLOW_DIR)/5_3_clock.odb),,$(shell rm -f $(FLOW_STAMPS)/eco_clock.*))
 $(if $(wildcard $(FLOW_DIR)/5_3_eco.odb),,$(shell rm -f $(FLOW_STAMPS)/eco.*))
 $(if $(wildcard $(FLOW_DIR)/6_final.odb),,$(shell rm -f $(FLOW_STAMPS)/final.*))
 
@@ -57,7 +62,7 @@ define flow_run
 	@touch $@
 endef
 
-.PHONY: synth floorplan pdn place cts hold grt route eco final check-floorplan check-floorplan-bad early
+.PHONY: synth floorplan pdn place cts hold grt route eco-clock eco final check-floorplan check-floorplan-bad early
 
 # STAGES
 synth: $(SYNTH_STAMP)
@@ -68,6 +73,7 @@ cts: $(CTS_STAMP)
 hold: $(HOLD_STAMP)
 grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
+eco-clock: $(ECO_CLOCK_STAMP)
 eco: $(ECO_STAMP)
 final: $(FINAL_STAMP)
 
@@ -95,9 +101,12 @@ $(GRT_STAMP): | $(HOLD_STAMP)
 $(ROUTE_STAMP): | $(GRT_STAMP)
 	$(call flow_run,route,$(OPENROAD) -exit -no_init flow/detail_route.tcl)
 
-# The timing ECO on the routed database: clock edits at the port registers, then slew, setup and hold repair
-# on extracted wires, and only the changed nets routed again.
-$(ECO_STAMP): | $(ROUTE_STAMP)
+# The timing ECO on the routed database, in two passes that each route only the nets that they change:
+# the clock edits, then slew, setup and hold repair on extracted wires.
+$(ECO_CLOCK_STAMP): | $(ROUTE_STAMP)
+	$(call flow_run,eco_clock,$(OPENROAD) -exit -no_init flow/eco_clock.tcl)
+
+$(ECO_STAMP): | $(ECO_CLOCK_STAMP)
 	$(call flow_run,eco,$(OPENROAD) -exit -no_init flow/eco.tcl)
 
 $(FINAL_STAMP): | $(ECO_STAMP)

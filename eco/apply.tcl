@@ -1,10 +1,13 @@
 set_thread_count 4
 
-set db_file $::env(ECO_DB)
 set changes_file $::env(ECO_CHANGES)
 set out_file $::env(ECO_OUT)
 
-read_db $db_file
+# eco/route.tcl sources this file on the base it has already read, with the incremental global route started,
+# so the database is read here only when the script runs alone.
+if {[[ord::get_db] getChip] eq "NULL"} {
+  read_db $::env(ECO_DB)
+}
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -217,6 +220,6 @@ puts [format "eco: %d cells added, %d pins reconnected, %d cells removed, %d net
   [llength $new_insts] [llength $connects] [llength $removes] $dropped]
 puts [format "eco: legalisation moved the new cells by %.2f um on average and %.2f um at most" \
   [expr {[tcl::mathop::+ 0 {*}$moves] / max(1, [llength $moves])}] [tcl::mathfunc::max 0 {*}$moves]]
-puts "eco: [llength $eco_nets] nets to route, listed in [file rootname $out_file].nets; fill is left to the route step"
+puts "eco: [llength $eco_nets] nets to route, listed in [file rootname $out_file].nets; fill is left to the final step"
 write_db $out_file
 write_verilog [file rootname $out_file].v

@@ -7,7 +7,8 @@ ECO_RTL_STAMP := $(ECO_RTL_DIR)/.patched
 # The base RTL is frozen, so the patch must never be applied to rtl/ itself.
 $(if $(filter $(abspath rtl),$(abspath $(ECO_RTL_DIR))),$(error ECO_RTL_DIR must not be rtl/))
 
-.PHONY: eco-rtl eco-bench-base eco-synth eco-changes eco-netlist eco-proof eco-proof-bad eco-odb
+.PHONY: eco-rtl eco-bench-base eco-synth eco-changes eco-netlist eco-proof eco-proof-bad eco-odb eco-route eco-final \
+  eco-gds eco-signoff
 
 # PATCHED RTL
 # A hunk that applies only at an offset fails too: the base is frozen, so an offset means that the patch
@@ -68,9 +69,16 @@ ECO_CHANGES ?= $(ECO_FLOW_DIR)/reserve.changes
 ECO_NETLIST := $(ECO_FLOW_DIR)/6_eco.v
 ECO_BAD_CASES := $(wildcard tests/cases/eco_changes_bad/*.changes)
 
+eco_changes_run = $(PYTHON) eco/changes.py --base $(ECO_BASE_SYNTH) --revision $(ECO_FLOW_DIR)/1_synth.v \
+  --final $(ECO_BASE_FINAL) --def $(ECO_BASE_DEF) --out $(ECO_FLOW_DIR)/changes --changes $(ECO_CHANGES)
+
 eco-changes: eco-synth
-	$(PYTHON) eco/changes.py --base $(ECO_BASE_SYNTH) --revision $(ECO_FLOW_DIR)/1_synth.v --final $(ECO_BASE_FINAL) \
-	  --def $(ECO_BASE_DEF) --out $(ECO_FLOW_DIR)/changes --changes $(ECO_CHANGES)
+	$(eco_changes_run)
+
+# The base's files are not prerequisites: flow/flow.mk and flow/handoff.mk have rules for them that would rerun
+# the base's stages.
+$(ECO_CHANGES): $(ECO_SYNTH_STAMP)
+	$(eco_changes_run)
 
 eco-netlist:
 	$(PYTHON) eco/patch.py $(ECO_BASE_FINAL) $(ECO_CHANGES) $(ECO_NETLIST)
@@ -104,3 +112,56 @@ eco-odb:
 	  $(OPENROAD) -exit -no_init eco/apply.tcl > $(ECO_FLOW_DIR)/logs/eco_cells.log 2>&1 || { \
 	  tail -n 40 $(ECO_FLOW_DIR)/logs/eco_cells.log; echo "eco-odb: failed, log in $(ECO_FLOW_DIR)/logs/eco_cells.log"; exit 1; }
 	@grep '^eco:' $(ECO_FLOW_DIR)/logs/eco_cells.log
+
+# ROUTE
+# One session reads the base, starts the incremental global route and then makes apply.tcl's edits, because
+# the global router follows only the edits made after -start_incremental. It writes 7_1_eco_cells.odb on the
+# way, repairs the new paths on the new cells only and routes the changed nets with flow/eco_route.tcl. The
+# base is only read, never written.
+ECO_ROUTE_DB := $(ECO_FLOW_DIR)/7_2_eco_route.odb
+ECO_FINAL_DB := $(ECO_FLOW_DIR)/6_final.odb
+ECO_ENV := ECO_FLOW_DIR=$(ECO_FLOW_DIR) ECO_CHANGES=$(ECO_CHANGES) ECO_OUT=$(ECO_FLOW_DIR)/7_1_eco_cells.odb TMPDIR=/tmp
+
+$(ECO_ROUTE_DB): $(ECO_CHANGES) eco/apply.tcl eco/route.tcl flow/eco_route.tcl flow/kit.tcl \
+    flow/settings.tcl constraints/func.sdc
+	@test -s $(ECO_BASE_ODB) || { echo "eco-route: no base database $(ECO_BASE_ODB)"; exit 1; }
+	@mkdir -p $(ECO_FLOW_DIR)/logs
+	@rm -f $@
+	$(ECO_ENV) ECO_DB=$(ECO_BASE_ODB) $(OPENROAD) -threads 4 -exit -no_init eco/route.tcl \
+	  > $(ECO_FLOW_DIR)/logs/eco_route.log 2>&1 || { \
+	  tail -n 40 $(ECO_FLOW_DIR)/logs/eco_route.log; echo "eco-route: failed, log in $(ECO_FLOW_DIR)/logs/eco_route.log"; exit 1; }
+	@grep -E '^(eco|eco_route):' $(ECO_FLOW_DIR)/logs/eco_route.log
+
+eco-route: $(ECO_ROUTE_DB)
+
+# FINAL
+$(ECO_FINAL_DB): $(ECO_ROUTE_DB) eco/final.tcl
+	@rm -f $@
+	$(ECO_ENV) $(OPENROAD) -threads 4 -exit -no_init eco/final.tcl > $(ECO_FLOW_DIR)/logs/eco_final.log 2>&1 || { \
+	  tail -n 40 $(ECO_FLOW_DIR)/logs/eco_final.log; echo "eco-final: failed, log in $(ECO_FLOW_DIR)/logs/eco_final.log"; exit 1; }
+	@grep -E '^(eco:|slow:|fast:)' $(ECO_FLOW_DIR)/logs/eco_final.log
+
+eco-final: $(ECO_FINAL_DB)
+
+# GDS
+# flow/gds.py takes its folder from FLOW_DIR, so it streams the revision unedited.
+$(ECO_FLOW_DIR)/6_final.gds: $(ECO_FINAL_DB) flow/gds.py flow/kit.tcl
+	FLOW_DIR=$(ECO_FLOW_DIR) $(KLAYOUT_PYTHON) flow/gds.py > $(ECO_FLOW_DIR)/logs/eco_gds.log 2>&1 || { \
+	  tail -n 40 $(ECO_FLOW_DIR)/logs/eco_gds.log; echo "eco-gds: failed, log in $(ECO_FLOW_DIR)/logs/eco_gds.log"; exit 1; }
+	@grep '^gds:' $(ECO_FLOW_DIR)/logs/eco_gds.log
+
+eco-gds: $(ECO_FLOW_DIR)/6_final.gds
+
+# SIGN-OFF
+# The configuration names its folders through vars, so the same file judges a revision built elsewhere. The
+# revision's scan chains are shifted by the base's own check, called straight so that make -n runs nothing.
+ECO_SIGNOFF_CONFIG := signoff/tuatara_npe_eco.toml
+ECO_SIGNOFF_OUT ?= build/signoff/tuatara_npe_eco
+ECO_SIGNOFF_VARS := -D base_flow=$(FLOW_DIR) -D eco_flow=$(ECO_FLOW_DIR)
+
+# scripts/checks.mk, which names the cell models, is read after this file, so their path is spelled out here.
+eco-signoff: $(ECO_FLOW_DIR)/6_final.gds build/checks/cells/asap7_cells.v
+	@status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_VARS) --out $(ECO_SIGNOFF_OUT) -j $(JOBS) $(ECO_SIGNOFF_FLAGS) || status=1; \
+	CHECKS_DB=$(ECO_FINAL_DB) CELL_MODELS=$(CELL_MODELS) scripts/scan_shift/run.sh || status=1; \
+	exit $$status

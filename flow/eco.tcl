@@ -17,6 +17,9 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 # As in the global route stage, the hold checks into axi_clk are left out of this two-corner session.
 set_false_path -hold -to [get_clocks axi_clk]
+# scan_en is constant in both modes, so its paths to the test enables are never timed. Free here for the
+# scan paths, it drew hold buffers onto its own tree (957 endpoints in the first full trial).
+set_false_path -hold -from [get_ports scan_en]
 set delay_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
 unset_case_analysis [get_ports scan_en]
@@ -26,6 +29,7 @@ repair_timing -hold -hold_margin 4 -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $delay_cells
 unset_path_exceptions -hold -to [get_clocks axi_clk]
+unset_path_exceptions -hold -from [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_after_repair.txt
 
 source flow/eco_place_route.tcl

@@ -387,6 +387,9 @@ foreach {match name} [regexp -all -inline {net:(\S+)} $drc_text] {
   set net [$block findNet $name]
   if {$net eq "NULL"} { error "eco_route: the marker names $name, which is no net" }
   if {[$net isSpecial]} continue
+  # The report escapes brackets that the database name may not, so the database's own name is used.
+  set name [$net getName]
+  if {$name in $round_nets} continue
   lappend round_nets $name
   set wire [$net getWire]
   if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
@@ -402,9 +405,12 @@ file copy -force $reports/${eco_name}_drc_$round.rpt $reports/${eco_name}_drc.rp
 
 # CHECKS
 set moved 0
+set moved_names {}
 dict for {name signature} $held_wires {
-  if {[wire_signature [$block findNet $name]] ne $signature} { incr moved }
+  if {[wire_signature [$block findNet $name]] ne $signature} { lappend moved_names $name }
 }
+set moved [llength $moved_names]
+if {$moved} { puts "eco_route: wiring changed on [join [lrange $moved_names 0 19] { }]" }
 puts "eco_route: [dict size $all_rerouted] nets routed again in $round rounds and [expr {[clock seconds] - $start}] s,\
   [llength $neighbours] of them neighbours at markers, $markers markers, $moved other nets with changed wiring"
 if {$markers || $moved} { error "eco_route: the ECO route is not clean" }

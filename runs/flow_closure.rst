@@ -319,3 +319,47 @@ What is left, and its cause as far as the reports show:
 - Data slew: the 16 pins are the test enables of gate clones, on the ``scan_en`` net, which reaches 330 more gates than before. ``repair_design`` at global route runs with ``scan_en`` free but sees the net under the placement estimate.
 - Own checks: scan shift, four-state reset on the RTL and the final netlist, and SLVT share (1.2% of 58,663 cells) pass. The clock report fails at the fast corner (macro lead -104.5 ps at ``u_fifo.g_bank[2]`` wclk, against at least 45 ps), and idle power is 15.0% of the workload's power (3.271 over 21.775 mW), just over the 15% limit (14.1% on the previous block).
 - The verdict of this run was SIGNOFF FAIL, because the pending list still held routing, DRC and LVS, which now pass, and the record check found the moved figures. The pending list was updated and ``signoff run --record`` on the same layout (``record-765b8cd``) ended in SIGNOFF OPEN: 25 checks pass, and slack, clocks and electrical are open on the pending list.
+
+Timing ECO on the routed block (commit 543e396)
+-----------------------------------------------
+
+The misses that the second closure run left are all timing, so they are closed on the routed database of that run (``5_2_route.odb`` of ``signoff-765b8cd``, whose stage hashes are unchanged) by a timing ECO ahead of fill, in two passes. Each pass extracts the block, reads the SPEF back, makes its edits with the incremental global route started, legalises only new and resized cells with every other cell locked, and routes only the nets whose pins changed (``flow/eco_route.tcl``). The route holds every other net as special wiring in a scratch session and splices the result back. A round that leaves markers is followed by a round on the nets that the markers name, held neighbours included, three rounds at most. The stage fails if a marker is left or if any other net's wiring changed.
+
+Causes read from the routed block (single-corner sessions on ``6_final.odb`` and its SPEF):
+
+- Port skew. The 15 registers of the ungated subtree (``u_clocking.rst_q``, the credit count, ``hdr_ready``, ``u_output.out_valid_q``) hang behind the builder's chain of 32 BUFx12f delay buffers and arrive 117 ps after the mean leaf at SS. The port registers behind two clones of the output register gate ``_66623_`` arrive 54 to 57 ps before it.
+- Hold. The worst miss, ``rst_n`` into ``u_clocking.rst_q``, is the same late subtree; the 190 misses at FF are input paths into ``u_intake.input_header``.
+- Setup. ``u_lane0.result_valid_q`` feeds 1 ns of logic into ``u_output.asm_fwd_q``, behind four clones of the output assembly gate ``_66624_``. The paths out of those registers have over 700 ps to spare, and the setup repair found no buffering for the result fanout (RSZ-0075).
+- Idle power. 58 BUFx12f of the tree drive no register: the tree stage moved the AXI, intake, port and macro gates up the tree after the builder had buffered their old branches. They switch every cycle.
+- Data slew. The test enables of the gate clones hang on ``scan_en``, which case analysis holds in the repair sessions.
+
+The fixes:
+
+- Clock pass (``flow/eco_clock.tcl``). A late port subtree moves up its delay chain by its lateness and the bypassed buffers are removed (8). Each early port gate gets one BUFx4 for each 17 ps that its earliest port register is early beyond 40% of the window. Each gate whose registers miss setup gets BUFx4 in front of its clock for the miss plus 10 ps, as far as the paths out of its registers allow with 20 ps left, unless it clocks port registers (useful skew on the four ``_66624_`` clones and ``_66619_``). The dead branches are removed, except their first buffer, which stays as a load.
+- Repair pass (``flow/eco.tcl``). ``repair_design`` with ``scan_en`` free, setup repair with 5 ps margin, and hold repair with ``scan_en`` free and 4 ps margin, with the HB cells freed.
+
+Two trials went before the committed stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - nets routed, rounds
+     - setup after (ECO session, SS)
+     - hold (ECO session, FF)
+     - what it showed
+   * - one pass, dead buffers kept
+     - 696, 2
+     - -45.4 ps
+     - -4.8 ps at ``u_output.out_window_q``
+     - the route step is clean (5 markers after round 1, 0 after round 2, no other net changed); port skew moved into the window
+   * - one pass, all edits
+     - 1,145, 2
+     - -2.0 ps
+     - -72.9 ps at the FIFO write data
+     - port skew -41 to +26 ps at SS and -24 to +20 ps at FF; the edited clock nets were timed without wires in the session
+   * - clock pass alone, dead branches removed in full
+     - 39, 2
+     - -24.6 ps
+     - 1,269 misses, 452 of them FIFO write data at up to -70 ps
+     - rerouted, the FIFO gates' 82 fF clock net came out 66 ps slower at FF, and the repair pass then needed 2,044 hold buffers

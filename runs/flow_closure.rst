@@ -363,3 +363,8 @@ Two trials went before the committed stage:
      - -24.6 ps
      - 1,269 misses, 452 of them FIFO write data at up to -70 ps
      - rerouted, the FIFO gates' 82 fF clock net came out 66 ps slower at FF, and the repair pass then needed 2,044 hold buffers
+   * - two passes, first dead buffer kept as a load
+     - 28 and 2,122, 2 each
+     - +5.8 ps before the route
+     - 957 misses found, the worst -113 ps at a test enable behind ``scan_en`` (``u_output.asm_meta_q[32]/SE``)
+     - the route ended at 0 markers, but a held neighbour routed again at a marker was counted as changed wiring, because the marker report escapes the brackets of its name, and the stage stopped before writing its database

@@ -1,11 +1,11 @@
 source flow/kit.tcl
 source flow/settings.tcl
-# Fill, the final database and extraction, on the timing ECO's routed database. A stage of its own, so that a
+# Fill, the final database and extraction, on the detailed route's database. A stage of its own, so that a
 # change here does not route the block again.
 set flow_dir $::env(FLOW_DIR)
 set reports $flow_dir/reports
 
-read_db $flow_dir/5_3_eco.odb
+read_db $flow_dir/5_2_route.odb
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 

@@ -24,7 +24,7 @@ ECO_CLOCK_HASH := $(call flow_chain,$(ROUTE_HASH),flow/kit.tcl flow/settings.tcl
   flow/eco_place_route.tcl flow/eco_route.tcl constraints/func.sdc)
 ECO_HASH := $(call flow_chain,$(ECO_CLOCK_HASH),flow/kit.tcl flow/settings.tcl flow/eco.tcl flow/eco_session.tcl \
   flow/eco_place_route.tcl flow/eco_route.tcl constraints/func.sdc)
-FINAL_HASH := $(call flow_chain,$(ECO_HASH),flow/kit.tcl flow/settings.tcl flow/final.tcl constraints/func.sdc)
+FINAL_HASH := $(call flow_chain,$(ROUTE_HASH),flow/kit.tcl flow/settings.tcl flow/final.tcl constraints/func.sdc)
 
 SYNTH_STAMP := $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -102,14 +102,16 @@ $(ROUTE_STAMP): | $(GRT_STAMP)
 	$(call flow_run,route,$(OPENROAD) -exit -no_init flow/detail_route.tcl)
 
 # The timing ECO on the routed database, in two passes that each route only the nets that they change:
-# the clock edits, then slew, setup and hold repair on extracted wires.
+# the clock edits, then slew, setup and hold repair on extracted wires. It is not yet ahead of fill: its
+# spliced wires shorted at 38 places on the first signed-off try, over cells that its scratch route did not
+# hold (runs/flow_closure.rst).
 $(ECO_CLOCK_STAMP): | $(ROUTE_STAMP)
 	$(call flow_run,eco_clock,$(OPENROAD) -exit -no_init flow/eco_clock.tcl)
 
 $(ECO_STAMP): | $(ECO_CLOCK_STAMP)
 	$(call flow_run,eco,$(OPENROAD) -exit -no_init flow/eco.tcl)
 
-$(FINAL_STAMP): | $(ECO_STAMP)
+$(FINAL_STAMP): | $(ROUTE_STAMP)
 	$(call flow_run,final,$(OPENROAD) -exit -no_init flow/final.tcl)
 
 # CHECKS

@@ -8,12 +8,8 @@ import klayout.db as db
 
 PLATFORM_DIR = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 CELL_VTS = ["L", "SL", "R"]
-# The DEF is in nm and the kit's grid is 0.25 nm, so the reader's note on the units is expected. The ECO
-# route's spliced wires may end in a stub shorter than the wire's width (13 on the block after the timing
-# ECO). The reader joins it to the segment before it, so no shape is lost, and sign-off's DRC judges the
-# streamed result.
-ALLOWED_WARNINGS = [r"DEF UNITS does not match reader DBU \(DEF UNITS is 1000 ",
-                    r"Joining path \(or parts of it\) because of short-edged begin or end segments"]
+# The DEF is in nm and the kit's grid is 0.25 nm, so the reader's note on the units is expected.
+ALLOWED_WARNINGS = [r"DEF UNITS does not match reader DBU \(DEF UNITS is 1000 "]
 
 
 # LIBRARY FILES

@@ -368,3 +368,19 @@ Two trials went before the committed stage:
      - +5.8 ps before the route
      - 957 misses found, the worst -113 ps at a test enable behind ``scan_en`` (``u_output.asm_meta_q[32]/SE``)
      - the route ended at 0 markers, but a held neighbour routed again at a marker was counted as changed wiring, because the marker report escapes the brackets of its name, and the stage stopped before writing its database
+
+The committed stage (run ``eco-bd5d357``, on the routed database of ``signoff-765b8cd``):
+
+- Clock pass, 9 minutes: 49 of the 58 dead buffers removed and 9 kept as loads; the ungated subtree moved up 8 delay buffers; 2 BUFx4 in front of each of ``_66623_``, ``_66623__clone1`` and ``_66623__clone4``; 3, 3, 3, 2 and 2 BUFx4 in front of ``_66624__clone19``, ``clone22``, ``clone21``, ``clone20`` and ``_66619_``. 28 nets routed in two rounds (1 marker after the first), no other wire changed.
+- Repair pass, 40 minutes: ``repair_design`` mended 28 slew violations with 32 buffers; setup repair resized 16 cells and reached +5.8 ps on its estimate; hold repair found 864 endpoints and inserted 1,005 hold buffers. 2,097 nets routed in two rounds (10 markers after the first, 9 held neighbours routed again at them), no other wire changed.
+- Re-extracted in the same session: setup -5.0 ps at SS (TNS -17.3 ps), ``u_lane0.result_valid_q`` to ``u_output.asm_fwd_q[15]``; the worst ``clk`` hold path at FF +1.9 ps. Port registers on that extraction, in sessions of one corner: -41.5 to +27.6 ps from the mean leaf at SS and -24.3 to +21.3 ps at FF, against a window of 55.6 ps (-45.3 to +82.8 ps and 117.2 ps over before).
+- The final stage (fill, extraction) took 4 minutes, and the stream 7. The stream found 13 spliced wires that end in a stub shorter than the wire's width, which the reader joins to the segment before; ``flow/gds.py`` now accepts that warning, and sign-off's DRC judges the result.
+
+Not done: the clock pass does not touch the macro clocks, so the macro clock lead is unchanged, and the scan hops are not read one by one.
+
+Sign-off of the ECO layout (run ``signoff-eco-bd5d357``, the whole ``signoff run`` on that layout, stopped after DRC and before its last checks and verdict, so nothing was recorded) found what the stage's own checks had not:
+
+- LVS: 38 shorts, between rerouted and held nets and into cells (``_13861_`` to the inside of ``u_lane1.result_window_q[299]``, ``acc_wdata[30]`` to three other nets, and 36 more), and 12 wires of the database missing from the GDS, all at the short end stubs that the stream joined. The scratch route holds only the cells within one routing cell of a changed net's pins, and a long rerouted net runs over cells that the router does not see. That is the likely cause, not yet confirmed short by short. The stage's own marker count is blind to such shorts, and the stream's joining does lose the stubs, so the warning is refused again.
+- Routing: 6,914 corner-spacing violations and more on M2 to M4 (``_00014_`` and ``_31314_`` at (42.51, 178.91) um on M2, 4,176 on M3, 2,131 on M4, 21 of 24 items fail), where the layout of ``signoff-765b8cd`` had none. DRC showed the same: 13,637 V1 vias without their 5 nm M2 enclosure on one side (V1.M2.EN.2), and 1,149 and 194 corner spacings on M3 and M2. The likely cause is that the spliced wires are encoded with other end extensions than the router's own, so the splice has to be checked and redone.
+- What the run showed besides (``signoff-eco-bd5d357``): setup -5.0 ps at 5 endpoints at SS; hold -22.0 ps in ``shift`` at SS and -4.0 ps at FF in ``func``, worst ``s_axi_wdata[17]`` to ``u_csr.wdata[17]``, an AXI port path that the two-corner repair session leaves out; data slew at 18 pins (worst 383 ps at ``_66595_/SE``, 457 ps before), which ``repair_design`` did not mend; equivalence, structure, bench and power pass. The own checks on that layout: idle power 14.2% (3.054 over 21.555 mW), which passes, with the dead clock buffers gone; clock report -41.5 ps of macro lead at FF on the extracted wires; scan shift, four-state reset and SLVT share (1.3% of 59,662 cells) pass.
+- The ECO stage was taken back out of the chain: ``final`` reads the detailed route's database again, and ``make eco`` builds ``5_3_eco.odb`` beside it. The next fix is to hold every cell under the rerouted nets' guides in the scratch session (the whole block's pin access took 6 minutes on four threads), and to write the end stubs as the router's own database does.

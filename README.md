@@ -21,7 +21,7 @@ Layout and sign-off figures come from commit 765b8cd (the RTL of 2921632): one `
 | clock slew | at most 60 ps at TT | 48.5 ps: met (66.5 ps at 10 pins before) | `signoff-765b8cd` |
 | port skew | within 55.6 ps of the mean arrival | 117.2 ps at SS, 67 of 1,278 port registers: not met (60.7 ps before) | `signoff-765b8cd` |
 | data slew | at most 320 ps | 16 pins over at SS (worst 457 ps at clock gate test enables), 8 at TT and FF: not met (110 pins before) | `signoff-765b8cd` |
-| macro clock lead | at least 45 ps at FF | -104.5 ps at `u_fifo.g_bank[2]` wclk: not met | `signoff-765b8cd`, own check |
+| macro clock lead | at least 45 ps at FF | -43.8 ps at `u_fifo.g_bank[2]` wclk on the final layout with its SPEF: not met (-104.5 ps on the tree stage's estimate) | `signoff-765b8cd`, own check (clock report of commit 0918c0c) |
 | port budgets | hdr_ 450/550, res_ 500/500, s_axi_ 1,000 ps | in the SDC; see port skew | `signoff-765b8cd` |
 | SLVT share | at most 35% of cells | 1.2% of 58,663 standard cells | own check |
 | idle power over workload power | at most 15% | 15.0% (3.271 over 21.775 mW): not met, at the limit (14.1% before) | own check |
@@ -53,8 +53,8 @@ Open (each is a row in `signoff/pending`):
 
 - `make signoff` ran from a clean checkout in one invocation (`signoff-765b8cd`, 5 h 0 min). With the east FIFO column facing east, the router ends at zero markers by itself, and routing, DRC and LVS pass. The clock gate clones took clock slew within 60 ps. What is still open is on the pending list: setup -36.8 ps, hold -52.7 ps (port paths, worst `rst_n`), port skew 117.2 ps (the output stage's cloned gates moved up the tree one by one), data slew at 16 test-enable pins of the gate clones, the macro clock lead and idle power at 15.0%. The causes as far as read are in `runs/flow_closure.rst`. A fix for the early output-stage gates was tried at the tree stage only and is not committed.
 - The flow times no hold path from `s_axi_rready` into `u_csr.state` in `shift`, where sign-off does, so the shift pass of the hold stage found nothing to repair there.
-- The timing ECO on the routed database (`make eco-clock eco`, commits cc6cba6 to bd5d357, recorded in `runs/flow_closure.rst`, section Timing ECO on the routed block) is not in the chain of `make signoff`. In two passes it moves the port registers' clocks into the window, removes 49 dead clock buffers, delays the output assembly gates for setup, and repairs slew, setup and hold, routing only the changed nets (2,125 in all, no other wire changed by its own count). Signed off on its layout (`signoff-eco-bd5d357`), setup came to -5.0 ps at 5 endpoints, hold to -22.0 ps (`s_axi_wdata[17]` to `u_csr.wdata[17]` in `shift`), data slew to 18 pins at 383 ps, and idle power to 14.2%, but routing found 6,914 corner-spacing violations and LVS 38 shorts and 12 wires lost in the stream, most likely because its scratch route does not see the cells under long rerouted nets and its splice writes the wire ends differently from the router (neither is confirmed yet). The final layout therefore stays that of `signoff-765b8cd`.
-- The macro clock lead is short of 45 ps at the fast corner, and the memory inputs meet hold by buffers instead. The own clock report now reads the final layout with its SPEF; on the ECO layout it read -41.5 ps at `u_fifo.g_bank[2]` wclk (-104.5 ps on the tree stage's estimate).
+- The timing ECO on the routed database (`make eco-clock eco`, commits cc6cba6 to bd5d357, recorded in `runs/flow_closure.rst`, section Timing ECO on the routed block) is not in the chain of `make signoff`. In two passes it moves the port registers' clocks into the window, removes 49 dead clock buffers, delays the output assembly gates for setup, and repairs slew, setup and hold, routing only the changed nets (2,125 in all, no other wire changed by its own count). Signed off on its layout (`signoff-eco-bd5d357`), setup came to -5.0 ps at 5 endpoints, hold to -22.0 ps (`s_axi_wdata[17]` to `u_csr.wdata[17]` in `shift`), data slew to 18 pins at 383 ps, and idle power to 14.2%, but routing found 6,914 corner-spacing violations, DRC 13,637 vias short of their M2 enclosure, and LVS 38 shorts and 12 wires lost in the stream, most likely because its scratch route does not see the cells under long rerouted nets and its splice writes the wire ends differently from the router (neither is confirmed yet). The final layout therefore stays that of `signoff-765b8cd`.
+- The macro clock lead is short of 45 ps at the fast corner, and the memory inputs meet hold by buffers instead. The own clock report now reads the final layout with its SPEF: -43.8 ps at `u_fifo.g_bank[2]` wclk on the `signoff-765b8cd` layout, and -41.5 ps on the ECO layout.
 - The second revision is synthesised (`make eco-synth`), and its logical ECO on the base's final netlist (90 cells added, 27 removed, 10 pins reconnected) is proved equal to its synthesis (`make eco-proof`, commit 5201173). Its physical ECO stage (`make eco-route eco-final eco-gds eco-signoff`) and sign-off configuration `signoff/tuatara_npe_eco.toml` with `[frozen]` exist (commit 31ed9f1). On a copy of the `signoff-765b8cd` base it placed the 90 cells with no base cell moved, left -34.3 ps at the `hdr_ready` register on placement estimates, and its route ended at 1 marker after three rounds, so no revision layout is finished, signed off or taken into views, and release 1.0 is not made. The revision's bench entry in its design description lacks `+revision=eco`.
 - Three base mutants and one mutant of the revision survive that no test at the ports can catch: a macro clock-gate enable held open, two repeated table accesses that only delay a response, and a reserve write strobe let through during a core reset.
 
@@ -94,5 +94,6 @@ Other targets:
 | target | builds |
 |---|---|
 | `make place`, `cts`, `hold`, `grt`, `route` | the flow up to that stage; a stage reruns when the content of its inputs changes |
+| `make eco-clock`, `make eco` | the timing ECO on the routed database, in two passes (`5_3_clock.odb`, `5_3_eco.odb`), outside the chain of `make signoff` |
 | `make gds`, `make views`, `make picture` | the GDS, the hand-off views in `build/views/`, the routed layout picture |
 | `make signoff` | everything to GDS, then the whole `signoff run` and the project's own checks |

@@ -33,6 +33,8 @@ eco-bench-base: $(ECO_RTL_STAMP)
 	@$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_BENCH_DIR) BENCH_RTL="$(ECO_RTL)" BENCH_FLAGS="+revision=eco $(BENCH_FLAGS)"
 
 # REVISION SYNTHESIS
+# The revision's design description lists the patched RTL, and its bench runs are the base's and the reserve
+# runs, each with +revision=eco.
 # flow/synth.tcl reads design.json from its working folder, so it runs in ECO_FLOW_DIR on a copy whose file
 # list points at the patched RTL. The script also builds the base and must stay unedited, because
 # it is part of the base flow's stage hash.
@@ -47,7 +49,10 @@ $(ECO_SYNTH_STAMP): | $(ECO_RTL_STAMP)
 	@mkdir -p $(ECO_FLOW_DIR)/stamps $(ECO_FLOW_DIR)/logs
 	@$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
 	  d["files"] = [f.replace("rtl/", sys.argv[1] + "/", 1) for f in d["files"]]; \
-	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(abspath $(ECO_RTL_DIR)) $(ECO_FLOW_DIR)/design.json
+	  runs = d["bench"]["plusargs"] + ["+" + run for run in sys.argv[3].split()]; \
+	  d["bench"]["plusargs"] = [run + " +revision=eco" for run in runs]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(abspath $(ECO_RTL_DIR)) $(ECO_FLOW_DIR)/design.json \
+	  "$(ECO_BENCH_RUNS)"
 	@echo "eco-synth: $(ECO_RTL_DIR) into $(ECO_FLOW_DIR)"
 	@cd $(ECO_FLOW_DIR) && FLOW_DIR=$(abspath $(ECO_FLOW_DIR)) LOCATORS=$(LOCATORS) TMPDIR=/tmp \
 	  $(YOSYS) -c $(abspath flow/synth.tcl) > logs/synth.log 2>&1 || { \

@@ -1,8 +1,8 @@
 source flow/kit.tcl
 source flow/settings.tcl
-# Second pass of the timing ECO: slew, setup and hold repair on the extracted wires of the clock pass,
-# and only the changed nets routed again. Pinned to eight threads, so that runs repeat.
-set eco_input 5_3_clock.odb
+# Third pass of the timing ECO: slew, setup and hold repair in the functional mode on the extracted wires
+# of the first two passes, and only the changed nets routed again. Pinned to eight threads, so that runs repeat.
+set eco_input 5_3_ports.odb
 set eco_name eco
 source flow/eco_session.tcl
 

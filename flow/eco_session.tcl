@@ -5,7 +5,9 @@ set reports $flow_dir/reports
 read_db $flow_dir/$eco_input
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+# A pass times the functional mode unless it names another (eco_sdc).
+if {![info exists eco_sdc]} { set eco_sdc func }
+read_constraints constraints/$eco_sdc.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -22,7 +22,9 @@ GRT_HASH := $(call flow_chain,$(HOLD_HASH),flow/kit.tcl flow/settings.tcl flow/g
 ROUTE_HASH := $(call flow_chain,$(GRT_HASH),flow/kit.tcl flow/settings.tcl flow/detail_route.tcl constraints/func.sdc)
 ECO_CLOCK_HASH := $(call flow_chain,$(ROUTE_HASH),flow/kit.tcl flow/settings.tcl flow/eco_clock.tcl flow/eco_session.tcl \
   flow/eco_place_route.tcl flow/eco_route.tcl constraints/func.sdc)
-ECO_HASH := $(call flow_chain,$(ECO_CLOCK_HASH),flow/kit.tcl flow/settings.tcl flow/eco.tcl flow/eco_session.tcl \
+ECO_PORTS_HASH := $(call flow_chain,$(ECO_CLOCK_HASH),flow/kit.tcl flow/settings.tcl flow/eco_ports.tcl flow/eco_session.tcl \
+  flow/eco_place_route.tcl flow/eco_route.tcl constraints/shift.sdc)
+ECO_HASH := $(call flow_chain,$(ECO_PORTS_HASH),flow/kit.tcl flow/settings.tcl flow/eco.tcl flow/eco_session.tcl \
   flow/eco_place_route.tcl flow/eco_route.tcl constraints/func.sdc)
 FINAL_HASH := $(call flow_chain,$(ROUTE_HASH),flow/kit.tcl flow/settings.tcl flow/final.tcl constraints/func.sdc)
 
@@ -36,6 +38,7 @@ GRT_STAMP := $(FLOW_STAMPS)/grt.$(GRT_HASH)
 ROUTE_STAMP := $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 FINAL_STAMP := $(FLOW_STAMPS)/final.$(FINAL_HASH)
 ECO_CLOCK_STAMP := $(FLOW_STAMPS)/eco_clock.$(ECO_CLOCK_HASH)
+ECO_PORTS_STAMP := $(FLOW_STAMPS)/eco_ports.$(ECO_PORTS_HASH)
 ECO_STAMP := $(FLOW_STAMPS)/eco.$(ECO_HASH)
 
 # A stamp counts only while the stage's result is still there.
@@ -48,6 +51,7 @@ $(if $(wildcard $(FLOW_DIR)/4_cts.odb),,$(shell rm -f $(FLOW_STAMPS)/hold.*))
 $(if $(wildcard $(FLOW_DIR)/5_1_global.odb),,$(shell rm -f $(FLOW_STAMPS)/grt.*))
 $(if $(wildcard $(FLOW_DIR)/5_2_route.odb),,$(shell rm -f $(FLOW_STAMPS)/route.*))
 $(if $(wildcard $(FLOW_DIR)/5_3_clock.odb),,$(shell rm -f $(FLOW_STAMPS)/eco_clock.*))
+$(if $(wildcard $(FLOW_DIR)/5_3_ports.odb),,$(shell rm -f $(FLOW_STAMPS)/eco_ports.*))
 $(if $(wildcard $(FLOW_DIR)/5_3_eco.odb),,$(shell rm -f $(FLOW_STAMPS)/eco.*))
 $(if $(wildcard $(FLOW_DIR)/6_final.odb),,$(shell rm -f $(FLOW_STAMPS)/final.*))
 
@@ -62,7 +66,7 @@ define flow_run
 	@touch $@
 endef
 
-.PHONY: synth floorplan pdn place cts hold grt route eco-clock eco final check-floorplan check-floorplan-bad early
+.PHONY: synth floorplan pdn place cts hold grt route eco-clock eco-ports eco final check-floorplan check-floorplan-bad early
 
 # STAGES
 synth: $(SYNTH_STAMP)
@@ -74,6 +78,7 @@ hold: $(HOLD_STAMP)
 grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
 eco-clock: $(ECO_CLOCK_STAMP)
+eco-ports: $(ECO_PORTS_STAMP)
 eco: $(ECO_STAMP)
 final: $(FINAL_STAMP)
 
@@ -108,7 +113,10 @@ $(ROUTE_STAMP): | $(GRT_STAMP)
 $(ECO_CLOCK_STAMP): | $(ROUTE_STAMP)
 	$(call flow_run,eco_clock,$(OPENROAD) -exit -no_init flow/eco_clock.tcl)
 
-$(ECO_STAMP): | $(ECO_CLOCK_STAMP)
+$(ECO_PORTS_STAMP): | $(ECO_CLOCK_STAMP)
+	$(call flow_run,eco_ports,$(OPENROAD) -exit -no_init flow/eco_ports.tcl)
+
+$(ECO_STAMP): | $(ECO_PORTS_STAMP)
 	$(call flow_run,eco,$(OPENROAD) -exit -no_init flow/eco.tcl)
 
 $(FINAL_STAMP): | $(ROUTE_STAMP)

@@ -175,6 +175,22 @@ foreach pin [lsort -dictionary [dict keys $macro_pins]] {
   if {$least eq "" || $ahead < [lindex $least 0]} { set least [list $ahead $pin] }
 }
 
+# HOLD AT THE MACRO INPUTS
+# Where a macro is not clocked ahead, hold at its inputs rests on hold buffers: the worst hold slack over each
+# macro's data and control inputs at this corner, in ps.
+puts [format "  %-36s %10s  %s" "macro" "hold ps" "worst input"]
+foreach cell [lsort -dictionary -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $macro_cells] {
+  set worst ""
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin is_clock]} continue
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF" || $slack > 1e6} continue
+    if {$worst eq "" || $slack < [lindex $worst 0]} { set worst [list $slack [get_full_name $pin]] }
+  }
+  if {$worst eq ""} { fail "no timed input on the macro [get_full_name $cell]" }
+  puts [format "  %-36s %10.1f  %s" [get_full_name $cell] {*}$worst]
+}
+
 # VERDICT
 lassign $least ahead pin
 if {$corner eq "fast"} {

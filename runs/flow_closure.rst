@@ -384,3 +384,13 @@ Sign-off of the ECO layout (run ``signoff-eco-bd5d357``, the whole ``signoff run
 - Routing: 6,914 corner-spacing violations and more on M2 to M4 (``_00014_`` and ``_31314_`` at (42.51, 178.91) um on M2, 4,176 on M3, 2,131 on M4, 21 of 24 items fail), where the layout of ``signoff-765b8cd`` had none. DRC showed the same: 13,637 V1 vias without their 5 nm M2 enclosure on one side (V1.M2.EN.2), and 1,149 and 194 corner spacings on M3 and M2. The likely cause is that the spliced wires are encoded with other end extensions than the router's own, so the splice has to be checked and redone.
 - What the run showed besides (``signoff-eco-bd5d357``): setup -5.0 ps at 5 endpoints at SS; hold -22.0 ps in ``shift`` at SS and -4.0 ps at FF in ``func``, worst ``s_axi_wdata[17]`` to ``u_csr.wdata[17]``, an AXI port path that the two-corner repair session leaves out; data slew at 18 pins (worst 383 ps at ``_66595_/SE``, 457 ps before), which ``repair_design`` did not mend; equivalence, structure, bench and power pass. The own checks on that layout: idle power 14.2% (3.054 over 21.555 mW), which passes, with the dead clock buffers gone; clock report -41.5 ps of macro lead at FF on the extracted wires; scan shift, four-state reset and SLVT share (1.3% of 59,662 cells) pass.
 - The ECO stage was taken back out of the chain: ``final`` reads the detailed route's database again, and ``make eco`` builds ``5_3_eco.odb`` beside it. The next fix is to hold every cell under the rerouted nets' guides in the scratch session (the whole block's pin access took 6 minutes on four threads), and to write the end stubs as the router's own database does.
+
+ECO route in the database (commit 81b7ec5)
+------------------------------------------
+
+The scratch-session route of the timing ECO was tried on the routed database of the ORFS example ``gcd`` on the ASAP7 platform (``make route`` of OpenROAD-flow-scripts, 2 threads), with every seventh multi-pin net taken as changed (40 of 441 nets): their wires were removed, ``flow/eco_route.tcl`` of commit b401895 routed them, and the router's own check (``drt::check_drc``) read the database before and after.
+
+- The splice is exact: the 40 nets written from the database after the splice equal the scratch session's DEF, path for path and via for via.
+- The route is not: the check found 2 corner-spacing violations that were not there before, each between a rerouted net and a held one (``_048_`` and ``net89`` on M2, ``_237_`` and ``_112_`` on M3), while the scratch router's own count ended at 0. The router in the scratch session holds the other nets as special wires, and it does not keep corner spacing against them. This is the cause of the 6,914 corner-spacing violations of ``signoff-eco-bd5d357`` that the stage's own count did not show.
+
+The same 40 nets were then routed by ``detailed_route`` in the database itself, after their wires were removed and the incremental global route was ended. The router read the block as routed and started at its optimisation iterations; it ended at 0 markers in 26 s, and the check read the same 5 markers as before the change, all at places that no rerouted net touches. It moved the wires of 5 other nets on its way, 2 of them clock nets (``clk`` and ``clknet_0_clk``). ``flow/eco_route.tcl`` now does this: it removes the changed nets' wires, ends the incremental global route, runs the detailed router on the database with ``-droute_end_iter 8``, and fails on any marker left, on a changed net left without wires, or on a missing marker report; a net name that is not in the block stops it at the start (seen with a bad name on the same block). The nets whose wiring the router moved are counted, and named in ``reports/<pass>_route.txt``, with the clock nets apart, since a moved clock net changes the tree's timing.

@@ -1,7 +1,8 @@
 source flow/kit.tcl
 source flow/settings.tcl
 # Third pass of the timing ECO: slew, setup and hold repair in the functional mode on the extracted wires
-# of the first two passes, and only the changed nets routed again. Pinned to eight threads, so that runs repeat.
+# of the first two passes, and only the changed nets routed again. Pinned to eight threads, and fourteen for
+# the route, so that runs repeat.
 set eco_input 5_3_ports.odb
 set eco_name eco
 source flow/eco_session.tcl
@@ -32,6 +33,9 @@ unset_path_exceptions -hold -to [get_clocks axi_clk]
 unset_path_exceptions -hold -from [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_after_repair.txt
 
+# The route in the database takes a whole iteration over the block however few nets change (37 minutes
+# for the first one of the clock pass on eight threads), so it gets fourteen of the fifteen cores.
+set_thread_count 14
 source flow/eco_place_route.tcl
 
 # ROUTED DATABASE

@@ -7,7 +7,7 @@ source flow/settings.tcl
 # Shift mode has no generated clock, so both corners can be loaded without the AXI clock's mixed latency.
 # Register to register paths are left out: the functional pass after this one repairs them. This pass runs
 # ahead of the functional one, so that setup repair there sees the buffers that it adds. Pinned to eight
-# threads, so that runs repeat.
+# threads, and fourteen for the route, so that runs repeat.
 set eco_input 5_3_clock.odb
 set eco_name eco_ports
 set eco_sdc shift
@@ -24,6 +24,9 @@ repair_timing -hold -hold_margin 6 -max_buffer_percent 2 -verbose
 unset_path_exceptions -hold -from [all_registers -clock_pins]
 set_dont_use $delay_cells
 
+# The route in the database takes a whole iteration over the block however few nets change (37 minutes
+# for the first one of the clock pass on eight threads), so it gets fourteen of the fifteen cores.
+set_thread_count 14
 source flow/eco_place_route.tcl
 
 # ROUTED DATABASE

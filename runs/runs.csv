@@ -49,3 +49,5 @@ grt-765b8cd,765b8cd,grt,-12.1,-19.5,,0,,,"no overflow, 912,943 um; setup -95.2 p
 route-765b8cd,765b8cd,route,,,,,0,,"east column facing east: 0 markers at iteration 7 (23,257, 3,619, 2,886, 57, 6, 4, 4, 0), 3 h 13 min on 12 threads, 803,607 um"
 signoff-765b8cd,765b8cd,signoff,-36.8,-2035.7,-52.7,,0,,"whole make signoff in one invocation, 5 h 0 min: SIGNOFF FAIL, 22 checks pass; routing, DRC and LVS pass but their pending rows were stale; setup -36.8 ps (79 endpoints), hold -52.7 ps (rst_n to u_clocking.rst_q), clock slew 48.5 ps, port skew 117.2 ps, data slew 16 pins at SS, IR 2.50%, 90.1 mW; own checks: scan shift, reset-x RTL and netlist, SLVT 1.2% pass; clock report FAIL (macro lead -104.5 ps at g_bank[2] wclk, FF), idle power FAIL 15.0%"
 record-765b8cd,765b8cd,signoff,-36.8,,-52.7,,0,,"whole signoff run --record on the signoff-765b8cd layout with the pending list of commit 6577be9: SIGNOFF OPEN, 25 checks pass; open slack, clocks, electrical; runs/signoff.csv written"
+route-b401895,b401895,route,,,,,0,,"same stage scripts as route-765b8cd, other placement: 0 markers at iteration 6 (22,988, 3,693, 2,746, 69, 12, 12, 0), 1 h 51 min on 12 threads, 803,549 um"
+signoff-b401895,b401895,signoff,-78.1,-5284.0,-70.7,,0,,"whole make signoff SIGNOFF_FLAGS=--record in one invocation from a clean checkout and an empty build/, 2 h 39 min: SIGNOFF OPEN, 25 checks pass; open slack, clocks, electrical; setup -78.1 ps (81 endpoints), hold -70.7 ps (rst_n to u_clocking.rst_q), clock slew 50.8 ps, port skew 123.9 ps, data slew 64 pins at SS, IR 2.56%, 90.1 mW; own checks: scan shift, reset-x RTL and netlist, SLVT 1.2% pass; clock report FAIL (macro lead -33.8 ps at g_bank[2] wclk, FF), idle power FAIL 15.0%"

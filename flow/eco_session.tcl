@@ -12,17 +12,16 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
-# The technology LEF gives the cuts no resistance, so extraction would leave the vias out. The platform's
-# values (setRC.tcl, in kilo-ohms per cut) are set on the cut layers first.
-foreach {via kohm} {V1 1.72E-02 V2 1.72E-02 V3 1.72E-02 V4 1.18E-02 V5 1.18E-02 V6 8.20E-03 V7 8.20E-03 V8 6.30E-03} {
-  [[ord::get_db_tech] findLayer $via] setResistance [expr {$kohm * 1000.0}]
-}
 
 # SLACK ON THE ROUTED WIRES
 # Extracted parasitics reach the timer's two corners only through SPEF: read straight after extraction,
 # this session timed the routed block without wires (+153 ps of setup slack where sign-off read -62 ps).
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/${eco_name}_before.spef
+# The extraction runs in a session of its own (flow/eco_extract.tcl), because it re-encodes the wires of
+# the database that it reads, and this session writes its database.
+file delete -force $flow_dir/${eco_name}_before.spef
+exec env EXTRACT_DB=$flow_dir/$eco_input EXTRACT_SPEF=$flow_dir/${eco_name}_before.spef \
+  [info nameofexecutable] -exit -no_init flow/eco_extract.tcl > $reports/${eco_name}_extract.log 2>@1
+if {![file exists $flow_dir/${eco_name}_before.spef]} { error "eco: no SPEF from flow/eco_extract.tcl" }
 read_spef $flow_dir/${eco_name}_before.spef
 report_worst_slack -max > $reports/${eco_name}_slack_before.txt
 report_worst_slack -min >> $reports/${eco_name}_slack_before.txt

@@ -20,11 +20,11 @@ CTS_HASH := $(call flow_chain,$(PLACE_HASH),flow/kit.tcl flow/settings.tcl flow/
 HOLD_HASH := $(call flow_chain,$(CTS_HASH),flow/settings.tcl flow/hold.tcl constraints/func.sdc constraints/shift.sdc)
 GRT_HASH := $(call flow_chain,$(HOLD_HASH),flow/kit.tcl flow/settings.tcl flow/global_route.tcl constraints/func.sdc)
 ROUTE_HASH := $(call flow_chain,$(GRT_HASH),flow/kit.tcl flow/settings.tcl flow/detail_route.tcl constraints/func.sdc)
-ECO_CLOCK_HASH := $(call flow_chain,$(ROUTE_HASH),flow/kit.tcl flow/settings.tcl flow/eco_clock.tcl flow/eco_session.tcl \
+ECO_CLOCK_HASH := $(call flow_chain,$(ROUTE_HASH),flow/kit.tcl flow/settings.tcl flow/eco_clock.tcl flow/eco_session.tcl flow/eco_extract.tcl \
   flow/eco_place_route.tcl flow/eco_route.tcl constraints/func.sdc)
-ECO_PORTS_HASH := $(call flow_chain,$(ECO_CLOCK_HASH),flow/kit.tcl flow/settings.tcl flow/eco_ports.tcl flow/eco_session.tcl \
+ECO_PORTS_HASH := $(call flow_chain,$(ECO_CLOCK_HASH),flow/kit.tcl flow/settings.tcl flow/eco_ports.tcl flow/eco_session.tcl flow/eco_extract.tcl \
   flow/eco_place_route.tcl flow/eco_route.tcl constraints/shift.sdc)
-ECO_HASH := $(call flow_chain,$(ECO_PORTS_HASH),flow/kit.tcl flow/settings.tcl flow/eco.tcl flow/eco_session.tcl \
+ECO_HASH := $(call flow_chain,$(ECO_PORTS_HASH),flow/kit.tcl flow/settings.tcl flow/eco.tcl flow/eco_session.tcl flow/eco_extract.tcl \
   flow/eco_place_route.tcl flow/eco_route.tcl constraints/func.sdc)
 FINAL_HASH := $(call flow_chain,$(ROUTE_HASH),flow/kit.tcl flow/settings.tcl flow/final.tcl constraints/func.sdc)
 

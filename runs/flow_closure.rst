@@ -385,12 +385,91 @@ Sign-off of the ECO layout (run ``signoff-eco-bd5d357``, the whole ``signoff run
 - What the run showed besides (``signoff-eco-bd5d357``): setup -5.0 ps at 5 endpoints at SS; hold -22.0 ps in ``shift`` at SS and -4.0 ps at FF in ``func``, worst ``s_axi_wdata[17]`` to ``u_csr.wdata[17]``, an AXI port path that the two-corner repair session leaves out; data slew at 18 pins (worst 383 ps at ``_66595_/SE``, 457 ps before), which ``repair_design`` did not mend; equivalence, structure, bench and power pass. The own checks on that layout: idle power 14.2% (3.054 over 21.555 mW), which passes, with the dead clock buffers gone; clock report -41.5 ps of macro lead at FF on the extracted wires; scan shift, four-state reset and SLVT share (1.3% of 59,662 cells) pass.
 - The ECO stage was taken back out of the chain: ``final`` reads the detailed route's database again, and ``make eco`` builds ``5_3_eco.odb`` beside it. The next fix is to hold every cell under the rerouted nets' guides in the scratch session (the whole block's pin access took 6 minutes on four threads), and to write the end stubs as the router's own database does.
 
-ECO route in the database (commit 81b7ec5)
-------------------------------------------
+Third closure run from a clean checkout (commit b401895)
+--------------------------------------------------------
 
-The scratch-session route of the timing ECO was tried on the routed database of the ORFS example ``gcd`` on the ASAP7 platform (``make route`` of OpenROAD-flow-scripts, 2 threads), with every seventh multi-pin net taken as changed (40 of 441 nets): their wires were removed, ``flow/eco_route.tcl`` of commit b401895 routed them, and the router's own check (``drt::check_drc``) read the database before and after.
+The run ``signoff-b401895`` is one ``make signoff SIGNOFF_FLAGS=--record`` in a new checkout of commit b401895 with an empty ``build/`` (a link to a new folder under ``/var/cache``), in one invocation, from 21:49:08 to 00:28:31: **2 h 39 min**, peak 25.7 GB. Every stage script is that of ``signoff-765b8cd``; the timing ECO is not in the chain.
 
-- The splice is exact: the 40 nets written from the database after the splice equal the scratch session's DEF, path for path and via for via.
-- The route is not: the check found 2 corner-spacing violations that were not there before, each between a rerouted net and a held one (``_048_`` and ``net89`` on M2, ``_237_`` and ``_112_`` on M3), while the scratch router's own count ended at 0. The router in the scratch session holds the other nets as special wires, and it does not keep corner spacing against them. This is the cause of the 6,914 corner-spacing violations of ``signoff-eco-bd5d357`` that the stage's own count did not show.
+.. list-table:: Stage times (end of each stage's log)
+   :header-rows: 1
 
-The same 40 nets were then routed by ``detailed_route`` in the database itself, after their wires were removed and the incremental global route was ended. The router read the block as routed and started at its optimisation iterations; it ended at 0 markers in 26 s, and the check read the same 5 markers as before the change, all at places that no rerouted net touches. It moved the wires of 5 other nets on its way, 2 of them clock nets (``clk`` and ``clknet_0_clk``). ``flow/eco_route.tcl`` now does this: it removes the changed nets' wires, ends the incremental global route, runs the detailed router on the database with ``-droute_end_iter 8``, and fails on any marker left, on a changed net left without wires, or on a missing marker report; a net name that is not in the block stops it at the start (seen with a bad name on the same block). The nets whose wiring the router moved are counted, and named in ``reports/<pass>_route.txt``, with the clock nets apart, since a moved clock net changes the tree's timing.
+   * - stage
+     - ended
+     - took
+   * - synthesis, floorplan, grid
+     - 21:50:27
+     - 1 min 19 s
+   * - placement
+     - 21:58:12
+     - 7 min 45 s
+   * - tree, hold (both modes)
+     - 22:07:38
+     - 9 min 26 s
+   * - global route with repair
+     - 22:14:37
+     - 7 min 0 s
+   * - detailed route (12 threads)
+     - 00:05:22
+     - 1 h 50 min 45 s
+   * - final stage and stream
+     - 00:06:55
+     - 1 min 33 s
+   * - ``signoff run`` (both modes, ``-j 8``)
+     - about 00:20:30
+     - 13 min 37 s (817 s to its last check)
+   * - own checks
+     - 00:28:31
+     - about 8 min
+
+The layout is not that of ``signoff-765b8cd``, although every stage script and input is the same: the router's first iteration left 22,988 markers against 23,257, and the router then ended at zero markers at iteration 6 instead of 7 (22,988, 3,693, 2,746, 69, 12, 12, 0), with 803,549 um of wire. Thread counts are pinned in every stage, so a stage before the route does not repeat exactly on this machine; which one is not yet found. The classes of misses are the same, with other figures.
+
+Sign-off: **SIGNOFF OPEN**, 25 checks pass, open slack, clocks and electrical (``runs/signoff.csv`` recorded from this run). Routing, DRC (the deck on 60 of 300 windows) and LVS pass; the pending list now carries this run's figures.
+
+- Setup -78.1 ps at SS in ``func``, 81 of 24,391 endpoints, TNS -5,284 ps; hold -70.7 ps at SS in ``func``, -48.1 ps at FF in ``func`` (167 endpoints) and -50.6 ps at FF in ``shift`` (219 endpoints).
+- Clock slew 50.8 ps at TT (passes), clock skew 218 ps and latency 483.5 ps at SS; port skew 123.9 ps at SS (179 of 1,278 port registers over the 55.6 ps window), 94.7 ps at TT and 78.7 ps at FF.
+- Data slew over 0.32 ns at 64 pins at SS, 35 at TT and 44 at FF, worst 0.374 ns at ``u_lookup.length[15][5]`` SI (SS) and 0.358 ns at ``_66595_/SE`` (TT, FF).
+- IR drop 2.56% (17.9 mV), 90.1 mW in the workload (67.9 mW in the macros), 58,537 placed standard cells.
+
+Worst setup path (``timing/func/SS/setup.rpt`` of the run, excerpt, ns)::
+
+   Startpoint: u_lane0.result_valid_q$_SDFFE_PP0P_ (clocked by clk)
+   Endpoint:   u_output.asm_fwd_q[41]$_SDFF_PP0_ (clocked by clk)
+                                  1.5756   data arrival time
+                 -0.0330          1.4999   clock uncertainty
+                  0.0227          1.5226   clock reconvergence pessimism
+                 -0.0251          1.4974   library setup time
+                                 -0.0781   slack (VIOLATED)
+
+Worst hold path (``timing/func/SS/hold.rpt``; the same path is the worst in ``shift`` and at FF)::
+
+   Startpoint: rst_n (input port clocked by clk)
+   Endpoint:   u_clocking.rst_q$_DFF_P_ (clocked by clk)
+                                  0.5962   data arrival time
+                  0.0100          0.6575   clock uncertainty
+                  0.0094          0.6669   library hold time
+                                 -0.0707   slack (VIOLATED)
+
+The reset synchroniser's clock arrives 660 ps after the edge at SS, at the end of the builder's chain of 32 BUFx12f delay buffers (``delaybuf_334_clk`` to ``delaybuf_365_clk``) in front of the ungated subtree, which is the cause read on the previous layout.
+
+Own checks on the final layout: scan shift PASS (8 chains, 1,673 edges at 10 ns), four-state reset PASS on the RTL and on the final netlist, SLVT share PASS (1.2% of 58,537 cells), idle power FAIL (15.0%, 3.265 over 21.762 mW), clock report FAIL. The clock report, with the hold slack at each macro's inputs added (commit 606b198, run on the same final layout and SPEF):
+
+.. list-table:: Macros at FF on the final layout of ``signoff-b401895``
+   :header-rows: 1
+
+   * - macro
+     - clock pin ahead of the mean clk leaf (ps)
+     - worst hold slack at its inputs (ps)
+   * - ``u_fifo.g_bank[0]`` to ``[8]``
+     - -33.8 (``g_bank[2]``) to +8.8 (``g_bank[0]``)
+     - -3.7 (``g_bank[8]`` ``wdata_in[53]``) to +23.2
+   * - ``u_dispatch.u_adjacency``, ``u_policy``
+     - +43.8, +48.7
+     - +49.9, +72.5
+   * - ``u_lane0.u_ucode``, ``u_lane1.u_ucode``
+     - +26.9, +37.5
+     - +16.7, +62.4
+   * - ``u_lookup.u_ftable``
+     - +53.6
+     - +22.3
+
+Every FIFO bank, both microcode stores and the adjacency table are short of the plan's 45 ps; ``clock_tree`` stays a listed miss for them, and their inputs hold by the flow's hold buffers, except ``g_bank[8]``, 3.7 ps short.

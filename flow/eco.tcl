@@ -33,8 +33,7 @@ unset_path_exceptions -hold -to [get_clocks axi_clk]
 unset_path_exceptions -hold -from [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_after_repair.txt
 
-# The route in the database takes a whole iteration over the block however few nets change (37 minutes
-# for the first one of the clock pass on eight threads), so it gets fourteen of the fifteen cores.
+# The route and its scratch session's pin access get fourteen of the fifteen cores.
 set_thread_count 14
 source flow/eco_place_route.tcl
 

@@ -24,8 +24,7 @@ repair_timing -hold -hold_margin 6 -max_buffer_percent 2 -verbose
 unset_path_exceptions -hold -from [all_registers -clock_pins]
 set_dont_use $delay_cells
 
-# The route in the database takes a whole iteration over the block however few nets change (37 minutes
-# for the first one of the clock pass on eight threads), so it gets fourteen of the fifteen cores.
+# The route and its scratch session's pin access get fourteen of the fifteen cores.
 set_thread_count 14
 source flow/eco_place_route.tcl
 

@@ -3,6 +3,13 @@ if {![info exists eco_name]} { set eco_name eco }
 set route_dir $flow_dir/${eco_name}_route
 file mkdir $route_dir
 set start [clock seconds]
+# A pass that changed no net routes nothing, and its report says so.
+if {![llength $eco_nets]} {
+  set channel [open $reports/${eco_name}_drc.rpt w]
+  close $channel
+  puts "eco_route: no net changed, nothing routed"
+  return
+}
 if {![info exists eco_route_rounds]} { set eco_route_rounds 3 }
 
 # NETS TO ROUTE

@@ -473,3 +473,19 @@ Own checks on the final layout: scan shift PASS (8 chains, 1,673 edges at 10 ns)
      - +22.3
 
 Every FIFO bank, both microcode stores and the adjacency table are short of the plan's 45 ps; ``clock_tree`` stays a listed miss for them, and their inputs hold by the flow's hold buffers, except ``g_bank[8]``, 3.7 ps short.
+
+ECO route: three forms tried
+----------------------------
+
+The timing ECO's layout of ``signoff-eco-bd5d357`` failed routing, DRC and LVS all over the block. Three forms of the route step were tried on the routed block of ``signoff-b401895`` (and first on the routed database of the OpenROAD-flow-scripts example ``gcd`` on the same platform), each judged by sign-off's own checks where a layout was made.
+
+1. Scratch session and splice (the form of commit b401895). On ``gcd``, with 40 nets taken as changed, the nets written from the database after the splice equal the scratch session's DEF path for path, so the splice is exact. The router's check of the whole database (``drt::check_drc``, a session of its own) found 2 corner-spacing markers beyond the 5 that the block had before, each between a rerouted net and a held one, and they came back unchanged when both nets of each were routed again for three more rounds.
+2. The detailed router in the database itself, after the changed nets' wires were removed (commit 81b7ec5). On ``gcd`` it ended at 0 markers in 26 s and the check read the block's own 5 markers only; it moved the wires of 5 other nets, 2 of them clock nets. On the block, with the 39 nets of the clock pass, its first iteration had 1,211,390 markers at 40% after 15 minutes and was stopped.
+3. Scratch session and splice again, with the cells under the changed nets' guides held as well (commit 2615fae), after the fault below was found.
+
+Extraction re-encodes the wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stream of the clock pass's layout (form 3 before the fix) refused 13 short end stubs, the warning that ``signoff-eco-bd5d357`` had let through. One of them is on ``_10924_``, a net that the ECO never touched. Written from ``5_2_route.odb`` its wiring is one path for each segment (``+ ROUTED M2 ( 9117 188847 0 ) ( 9120 * ) NEW M2 ( 9120 188847 ) ( 9693 * ) ...``); written from the ECO session's ``5_3_clock.odb`` it is one joined path from the M1 pin through both vias, ending ``( 9120 * ) ( 9117 * 0 )``, a 3 nm segment that the GDS reader joins to the one before. The ECO session had done nothing to that net but ``extract_parasitics``, which orders every net's wire into paths for its RC network and leaves the database so; the session then wrote it. The router's check read 920 markers on ``5_2_route.odb`` and 80,003 in the ECO session after extraction, and the detailed router run on such a database (form 2) met the same geometry. So every wire of the ECO layouts had been rewritten, which is where the routing, DRC and LVS failures of ``signoff-eco-bd5d357`` all over the block came from, not from the splice.
+
+The ECO sessions now take their SPEF from a session of its own (``flow/eco_extract.tcl``) and never extract before they write a database. With that, the clock pass (39 nets, two rounds, 3 minutes for the route) gave a layout whose stream had no warning, and ``signoff run --only routing,drc,lvs,slack,clocks,electrical`` on it (run ``eco-clock-2615fae``) read: LVS pass, DRC pass, and routing 4 corner-spacing violations, each at a net of the pass or a neighbour it routed again (``clockdelay_22_net`` and ``_05258_`` at (128.80, 161.56) um on M2, ``clockdelay_24_net`` against ``_12998_`` and ``net5870`` on M3, ``_12369_`` and ``_12460_`` on M2), against 6,914 before. Setup read -23.6 ps at SS (3 endpoints) and hold -105.6 ps at SS (the useful skew of the pass, which the repair pass mends). The scratch router does not see these corner spacings, in line with the ``gcd`` trial; finding why is the next step.

@@ -106,10 +106,10 @@ $(GRT_STAMP): | $(HOLD_STAMP)
 $(ROUTE_STAMP): | $(GRT_STAMP)
 	$(call flow_run,route,$(OPENROAD) -exit -no_init flow/detail_route.tcl)
 
-# The timing ECO on the routed database, in two passes that each route only the nets that they change:
-# the clock edits, then slew, setup and hold repair on extracted wires. It is not yet ahead of fill: its
-# spliced wires shorted at 38 places on the first signed-off try, over cells that its scratch route did not
-# hold (runs/flow_closure.rst).
+# The timing ECO on the routed database, in three passes that each route only the nets that they change:
+# the clock edits, port hold in shift, then slew, setup and hold repair on extracted wires. It is not yet
+# ahead of fill: on its last signed-off try its scratch route left corner-spacing violations at the nets it
+# routed, which its own count does not see (runs/flow_closure.rst, "ECO route: three forms tried").
 $(ECO_CLOCK_STAMP): | $(ROUTE_STAMP)
 	$(call flow_run,eco_clock,$(OPENROAD) -exit -no_init flow/eco_clock.tcl)
 

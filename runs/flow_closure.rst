@@ -489,3 +489,52 @@ Extraction re-encodes the wires
 The stream of the clock pass's layout (form 3 before the fix) refused 13 short end stubs, the warning that ``signoff-eco-bd5d357`` had let through. One of them is on ``_10924_``, a net that the ECO never touched. Written from ``5_2_route.odb`` its wiring is one path for each segment (``+ ROUTED M2 ( 9117 188847 0 ) ( 9120 * ) NEW M2 ( 9120 188847 ) ( 9693 * ) ...``); written from the ECO session's ``5_3_clock.odb`` it is one joined path from the M1 pin through both vias, ending ``( 9120 * ) ( 9117 * 0 )``, a 3 nm segment that the GDS reader joins to the one before. The ECO session had done nothing to that net but ``extract_parasitics``, which orders every net's wire into paths for its RC network and leaves the database so; the session then wrote it. The router's check read 920 markers on ``5_2_route.odb`` and 80,003 in the ECO session after extraction, and the detailed router run on such a database (form 2) met the same geometry. So every wire of the ECO layouts had been rewritten, which is where the routing, DRC and LVS failures of ``signoff-eco-bd5d357`` all over the block came from, not from the splice.
 
 The ECO sessions now take their SPEF from a session of its own (``flow/eco_extract.tcl``) and never extract before they write a database. With that, the clock pass (39 nets, two rounds, 3 minutes for the route) gave a layout whose stream had no warning, and ``signoff run --only routing,drc,lvs,slack,clocks,electrical`` on it (run ``eco-clock-2615fae``) read: LVS pass, DRC pass, and routing 4 corner-spacing violations, each at a net of the pass or a neighbour it routed again (``clockdelay_22_net`` and ``_05258_`` at (128.80, 161.56) um on M2, ``clockdelay_24_net`` against ``_12998_`` and ``net5870`` on M3, ``_12369_`` and ``_12460_`` on M2), against 6,914 before. Setup read -23.6 ps at SS (3 endpoints) and hold -105.6 ps at SS (the useful skew of the pass, which the repair pass mends). The scratch router does not see these corner spacings, in line with the ``gcd`` trial; finding why is the next step.
+
+The timing ECO on the routed block of ``signoff-b401895`` (run ``eco-2615fae``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco`` at commit 2615fae (with the empty-pass fix of the next commit) in a copy of that run's flow folder, all three passes, 39 minutes:
+
+- Clock pass: 49 of 58 dead clock buffers removed, the ungated subtree moved up its delay chain, delay in front of the early port gates and of the output assembly gate clones; 39 nets, routed with 4 neighbours in two rounds (4 markers after the first), 187 s of route.
+- Port pass (``shift``, both corners, 6 ps margin): no hold miss found, nothing changed.
+- Repair pass: ``repair_design`` 31 slew violations, 35 buffers; setup repair resized 20 cells; hold repair 474 endpoints, 868 hold buffers; 1,830 nets routed with 5 neighbours in two rounds (5 markers after the first), 679 s of route, no other wire changed. The session's extraction afterwards read setup -3.9 ps.
+
+The whole ``signoff run`` on that layout (``signoff-eco-2615fae``, final stage and stream of the same scripts on ``5_3_eco.odb``, nothing recorded) ended SIGNOFF FAIL with 23 checks passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff-b401895``
+     - ``signoff-eco-2615fae``
+   * - setup at SS
+     - -78.1 ps, 81 endpoints
+     - -3.9 ps, 1 endpoint (``u_lane0.ir_q[39]`` to ``u_lane0.cond_q[2]``)
+   * - hold
+     - -70.7 ps (SS), ``rst_n`` to ``u_clocking.rst_q``
+     - -20.6 ps at FF in ``shift``, -19.2 ps at FF in ``func`` (``hdr_window[432]`` to ``u_intake.input_header[432]``, 146 endpoints in ``func``); -13.2 ps at SS in ``shift`` (``scan_in[3]``)
+   * - port skew
+     - 123.9 ps at SS, 179 registers over
+     - within the window at every corner (the clocks check fails only on its now stale pending row)
+   * - data slew over 0.32 ns
+     - 64 pins at SS
+     - 25 pins at SS, 16 at TT, 14 at FF, worst 379 ps at ``_66595_/SE``
+   * - routing
+     - pass
+     - 151 corner-spacing violations (57 on M2, 93 on M3, 1 on M4), at rerouted nets
+   * - DRC (60 of 300 windows)
+     - pass
+     - 21 M2.S.6 and 25 M3.S.6 (corner to corner, 20 nm)
+   * - LVS
+     - pass
+     - pass
+   * - idle power (own check)
+     - 15.0%
+     - 13.5% (2.909 over 21.536 mW): pass
+   * - macro lead at FF (own check)
+     - -33.8 ps
+     - -31.5 ps at ``u_fifo.g_bank[2]`` rclk; worst macro input hold +6.1 ps
+
+Scan shift, four-state reset, SLVT share (1.3% of 59,414 cells), equivalence, bench, power, IR (2.56%) and the rest pass. So the ECO closes port skew and idle power and brings setup within 4 ps, but its route is not clean: every routing and DRC violation is a corner spacing at a net that the scratch session routed against held special wires, which its router does not check; and the remaining hold misses are port paths at FF, where the port pass (ahead of the repair pass, on the clock pass's extraction) found nothing. The ECO therefore stays outside ``make signoff``.
+
+A cleanup trial (``detailed_route`` on ``5_3_eco.odb`` itself, which no longer carries re-encoded wires) started at 1,911 markers after its first iteration (most of them the read-back markers that every routed database shows to the router's check); its outcome is in the next record if it finished.

@@ -54,7 +54,7 @@ Closed:
 Open (each is a row in `signoff/pending`):
 
 - What `signoff-b401895` leaves open, each with its cause as read (`runs/flow_closure.rst`): setup -78.1 ps into the output assembly registers after 1 ns of lane logic; hold -70.7 ps and port skew 123.9 ps, both from the ungated port subtree behind the tree builder's 32-buffer delay chain and the early output-stage gate clones; data slew at 64 pins (lookup scan hops and the test enables of the gate clones, whose `scan_en` net runs 33 um from its last buffer); the macro clock lead; idle power at 15.0%. The causes have fixes at the tree stage that are not written yet; the timing ECO below closes them on the routed block instead.
-- The timing ECO on the routed database (`make eco-clock eco-ports eco`, recorded in `runs/flow_closure.rst`, sections "Timing ECO on the routed block" and "ECO route: three forms tried") is not in the chain of `make signoff`. Its passes move the port registers' clocks into the window, remove 49 dead clock buffers, delay the output assembly gates for setup, repair port hold in `shift` at both corners, and repair slew, setup and hold, each routing only the nets that it changes in a scratch session. The failures of its first signed-off layout all over the block (6,914 routing and 13,637 DRC violations, 38 LVS shorts) came from `extract_parasitics`, which re-encodes every wire of the database it reads, in a session that then wrote its database; extraction now runs in a session of its own. @@ECO@@
+- The timing ECO on the routed database (`make eco-clock eco-ports eco`, recorded in `runs/flow_closure.rst`, sections "Timing ECO on the routed block" and "ECO route: three forms tried") is not in the chain of `make signoff`. Its passes move the port registers' clocks into the window, remove 49 dead clock buffers, delay the output assembly gates for setup, repair port hold in `shift` at both corners, and repair slew, setup and hold, each routing only the nets that it changes in a scratch session. The failures of its first signed-off layout all over the block (6,914 routing and 13,637 DRC violations, 38 LVS shorts) came from `extract_parasitics`, which re-encodes every wire of the database it reads, in a session that then wrote its database; extraction now runs in a session of its own. On the block of `signoff-b401895` the three passes (run `eco-2615fae`, 39 minutes) gave setup -3.9 ps, port skew within the window, idle power 13.5%, data slew at 25 pins and hold -20.6 ps at FF (port paths), with LVS passing, but 151 corner-spacing violations in routing and 46 in DRC, all at nets that its scratch route laid against held wires, which its router does not check (`signoff-eco-2615fae`, nothing recorded). The final layout therefore stays that of `signoff-b401895`.
 - The flow's hold stage times hold at the fast corner only, so port hold in `shift` at the slow corner is left to the ECO's port pass.
 - The second revision is synthesised (`make eco-synth`), and its logical ECO on the base's final netlist (90 cells added, 27 removed, 10 pins reconnected) is proved equal to its synthesis (`make eco-proof`, commit 5201173). Its physical ECO stage (`make eco-route eco-final eco-gds eco-signoff`) and sign-off configuration `signoff/tuatara_npe_eco.toml` with `[frozen]` exist (commit 31ed9f1). On a copy of the `signoff-765b8cd` base it placed the 90 cells with no base cell moved, left -34.3 ps at the `hdr_ready` register on placement estimates, and its route ended at 1 marker after three rounds, so no revision layout is finished, signed off or taken into views, and release 1.0 is not made.
 - The revision's design description now gives every bench run `+revision=eco` and lists the reserve runs beside the base runs; no revision layout has been signed off, so the hand-off views of both revisions, `[[rebuilt]]` entries and release 1.0 are still to come.

@@ -537,4 +537,4 @@ The whole ``signoff run`` on that layout (``signoff-eco-2615fae``, final stage a
 
 Scan shift, four-state reset, SLVT share (1.3% of 59,414 cells), equivalence, bench, power, IR (2.56%) and the rest pass. So the ECO closes port skew and idle power and brings setup within 4 ps, but its route is not clean: every routing and DRC violation is a corner spacing at a net that the scratch session routed against held special wires, which its router does not check; and the remaining hold misses are port paths at FF, where the port pass (ahead of the repair pass, on the clock pass's extraction) found nothing. The ECO therefore stays outside ``make signoff``.
 
-A cleanup trial (``detailed_route`` on ``5_3_eco.odb`` itself, 10 threads, which no longer carries re-encoded wires) did not explode as form 2 had: it left 1,911 markers after its first iteration (18 minutes), most of them of the kind that the router's check reads on any routed database read back, but its second iteration had reached only 50% after 25 more minutes, and it was stopped there to land this record; nothing of it was kept. The next step is to make the scratch router see the held wires near the changed nets as routing (regular nets with their pins and wires, guides for the changed nets only), which on ``gcd`` kept every held data net and left the block's own markers only, but rerouted two clock nets.
+A cleanup trial (``detailed_route`` on ``5_3_eco.odb`` itself, 10 threads, which no longer carries re-encoded wires) did not explode as form 2 had: it left 1,911 markers after its first iteration (18 minutes), most of them of the kind that the router's check reads on any routed database read back, but its second iteration had reached only 50% after 25 more minutes, and it was stopped there to land this record; nothing of it was kept. The next step is to make the scratch router see the held wires near the changed nets as routing (regular nets with their pins and wires, guides for the changed nets only), which on ``gcd`` kept every held data net and its check read the block's own markers only, but the router rerouted two clock nets and its own count ended at 4 markers, all on one of them.

@@ -83,17 +83,36 @@ if {$step eq "def"} {
 # TIMING VIEW
 # Only this corner's libraries are read. With several corners loaded, write_timing_model takes the slow delays
 # for the fast model, and a generated clock's latency mixes the corners, which moves at_mean_arrival's choice.
+# The flop libraries are read as the flow reads them (flow/kit.tcl, kit_seq_copy): the clock gates' arcs
+# without the enable condition "(ENA) + (!ENA * SE)", under which OpenSTA passes no clock edge through a
+# gate whose enable is held, so that the registers behind the gates keep their arcs in the model. The same
+# edit is made here because this script serves the typical corner too, which flow/kit.tcl does not read.
+# The RVT libraries are read whole, because the layout's last passes may swap a cell to RVT.
+proc views_seq_copy {path} {
+  set folder $::env(FLOW_DIR)/lib
+  file mkdir $folder
+  set copy $folder/[file rootname [file tail $path]]_gate_arcs.lib
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set count [regsub -all {(timing_type : combinational_fall;\n\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {$count != 10} { error "views: $count clock gate arcs with the enable condition in $path, 10 expected" }
+  set channel [open $copy.[pid] w]
+  puts -nonewline $channel $text
+  close $channel
+  file rename -force $copy.[pid] $copy
+  return $copy
+}
 suppress_message STA 1212
 set tag [dict get {slow SS typical TT fast FF} $corner]
 define_corners $corner
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
   read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
   read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
   read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-  read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  read_liberty -corner $corner [views_seq_copy $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib]
 }
-read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
 foreach master $memory_masters {
   read_liberty -corner $corner $lib_dir/$master.lib
 }

@@ -7,7 +7,7 @@ ECO_RTL_STAMP := $(ECO_RTL_DIR)/.patched
 # The base RTL is frozen, so the patch must never be applied to rtl/ itself.
 $(if $(filter $(abspath rtl),$(abspath $(ECO_RTL_DIR))),$(error ECO_RTL_DIR must not be rtl/))
 
-.PHONY: eco-rtl eco-bench-base eco-synth eco-changes eco-netlist eco-proof eco-proof-bad eco-odb eco-route eco-swap eco-final \
+.PHONY: eco-rtl eco-bench-base eco-synth eco-changes eco-netlist eco-proof eco-proof-bad eco-odb eco-route eco-hold eco-swap eco-final \
   eco-gds eco-signoff
 
 # PATCHED RTL
@@ -137,9 +137,29 @@ $(ECO_ROUTE_DB): $(ECO_CHANGES) eco/apply.tcl eco/route.tcl flow/kit.tcl \
 	  tail -n 40 $(ECO_FLOW_DIR)/logs/eco_route.log; echo "eco-route: failed, log in $(ECO_FLOW_DIR)/logs/eco_route.log"; exit 1; }
 	@grep -E '^(eco|eco_route):' $(ECO_FLOW_DIR)/logs/eco_route.log
 
+# HOLD
+# One corner and one mode a session (eco/hold.tcl), because the route step's two-corner session mixes the
+# corners in axi_clk's latency and leaves the checks into axi_clk out. The new buffers get guides, and the
+# whole-block route below lays them with every other net.
+ECO_HOLD_DB := $(ECO_FLOW_DIR)/7_2_eco_hold.odb
+ECO_HOLD_PASSES := "fast func 7_2_eco_route.odb 7_2_hold_fast_func.odb" "fast shift 7_2_hold_fast_func.odb 7_2_hold_fast_shift.odb" \
+  "slow func 7_2_hold_fast_shift.odb 7_2_hold_slow_func.odb" "slow shift 7_2_hold_slow_func.odb 7_2_eco_hold.odb"
+
+$(ECO_HOLD_DB): $(ECO_ROUTE_DB) eco/hold.tcl flow/kit_one.tcl flow/eco_extract.tcl constraints/func.sdc constraints/shift.sdc
+	@rm -f $@
+	@for pass in $(ECO_HOLD_PASSES); do \
+	  set -- $$pass; \
+	  $(ECO_ENV) HOLD_CORNER=$$1 HOLD_MODE=$$2 HOLD_IN=$$3 HOLD_OUT=$$4 $(OPENROAD) -exit -no_init eco/hold.tcl \
+	    > $(ECO_FLOW_DIR)/logs/eco_hold_$$1_$$2.log 2>&1 || { \
+	    tail -n 40 $(ECO_FLOW_DIR)/logs/eco_hold_$$1_$$2.log; echo "eco-hold: failed, log in $(ECO_FLOW_DIR)/logs/eco_hold_$$1_$$2.log"; exit 1; }; \
+	  grep '^eco_hold:' $(ECO_FLOW_DIR)/logs/eco_hold_$$1_$$2.log; \
+	done
+
+eco-hold: $(ECO_HOLD_DB)
+
 ECO_REROUTE_DB := $(ECO_FLOW_DIR)/7_3_reroute.odb
 
-$(ECO_REROUTE_DB): $(ECO_ROUTE_DB) eco/reroute.tcl
+$(ECO_REROUTE_DB): $(ECO_HOLD_DB) eco/reroute.tcl
 	@rm -f $@
 	$(ECO_ENV) $(OPENROAD) -exit -no_init eco/reroute.tcl > $(ECO_FLOW_DIR)/logs/eco_reroute.log 2>&1 || { \
 	  tail -n 40 $(ECO_FLOW_DIR)/logs/eco_reroute.log; echo "eco-route: the detailed route failed, log in $(ECO_FLOW_DIR)/logs/eco_reroute.log"; exit 1; }

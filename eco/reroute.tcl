@@ -2,14 +2,14 @@ source flow/kit.tcl
 source flow/settings.tcl
 # The revision's detailed route: every signal wire removed and the whole block routed again from the guides,
 # as in the last stage of the base's timing ECO (flow/eco_reroute.tcl). Macros, supply grid, placement and
-# the clock tree's cells stay as eco/route.tcl left them. Fourteen of the fifteen cores, pinned so that runs
+# the clock tree's cells stay as eco/route.tcl and eco/hold.tcl left them. Fourteen of the fifteen cores, pinned so that runs
 # repeat.
 set_thread_count 14
 set flow_dir $::env(ECO_FLOW_DIR)
 set reports $flow_dir/reports
 file mkdir $reports
 
-read_db $flow_dir/7_2_eco_route.odb
+read_db $flow_dir/7_2_eco_hold.odb
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]

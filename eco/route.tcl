@@ -131,6 +131,61 @@ proc output_net {inst} {
   return NULL
 }
 
+# BASE HOLD BUFFERS BEHIND NEW CELLS
+# A hold buffer of the base that a new cell now drives was sized for the base's cone, and the revision's cone
+# adds its own delay at FF. On the first revision layout, hold13375 (HB4) stood between the new compare's
+# select and u_intake.hdr_ready: 79 ps of the -61.2 ps that the hdr_valid to hdr_ready path missed at SS, where
+# the register's hold at FF had +102 ps with it (runs/eco_revision.rst, "Physical ECO"). Such a buffer is taken
+# out when the worst hold through it at FF, less its own delay there, keeps 25 ps: 15 ps more than the SDC's
+# hold uncertainty, for the placement estimates of this session. Its loads join its input net.
+set hold_buffers_removed 0
+foreach inst [$block getInsts] {
+  if {[is_new $inst] || ![string match hold* [$inst getName]]} continue
+  set in_net NULL
+  set out_net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+    if {[$iterm isInputSignal]} { set in_net [$iterm getNet] } elseif {[$iterm isOutputSignal]} { set out_net [$iterm getNet] }
+  }
+  if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]]} continue
+  set driver [$in_net getFirstOutput]
+  if {$driver eq "NULL" || ![is_new [$driver getInst]]} continue
+  set name [timer_name $inst]
+  set in_pin [sta::find_pin $name/[[[lindex [lmap i [$inst getITerms] {expr {[$i isInputSignal] && [$i getNet] eq $in_net ? $i : [continue]}}] 0] getMTerm] getName]]
+  set out_pin [sta::find_pin $name/[[[lindex [lmap i [$inst getITerms] {expr {[$i isOutputSignal] ? $i : [continue]}}] 0] getMTerm] getName]]
+  set path [lindex [find_timing_paths -through $out_pin -path_delay min -scenes fast -group_path_count 1] 0]
+  if {$path eq ""} continue
+  set arrival_in ""
+  set arrival_out ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {$pin eq $in_pin} { set arrival_in [get_property $point arrival] }
+    if {$pin eq $out_pin} { set arrival_out [get_property $point arrival] }
+  }
+  if {$arrival_in eq "" || $arrival_out eq ""} continue
+  set slack [get_property $path slack]
+  set delay [expr {$arrival_out - $arrival_in}]
+  if {$slack - $delay < 25.0} {
+    puts [format "eco: base hold buffer %s kept, hold %.1f ps at FF with its %.1f ps" [$inst getName] $slack $delay]
+    continue
+  }
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  puts [format "eco: base hold buffer %s (%s) taken out, hold %.1f ps at FF less its %.1f ps" [$inst getName] \
+    [[$inst getMaster] getName] $slack $delay]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  incr hold_buffers_removed
+}
+if {$hold_buffers_removed} {
+  estimate_parasitics -placement
+  puts [format "eco: %d base hold buffers taken out, new paths setup %.1f ps at SS, hold %.1f ps at FF" \
+    $hold_buffers_removed [worst_new_slack max] [worst_new_slack min]]
+}
+
 # accept reaches the compare both straight and through its inverter, so a second round can find the other one.
 for {set round 1} {$round <= 3} {incr round} {
   set late_path [lindex [find_timing_paths -through [new_cell_outputs] -path_delay max -scenes slow -sort_by_slack \

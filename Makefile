@@ -39,7 +39,7 @@ OWN_CHECKS := reset-x reset-x-netlist scan-shift slvt-share clock-report idle-po
 
 # The own checks run even when the sign-off run fails, so that one run measures every open item;
 # the target fails when either of them does.
-signoff: final gds
+signoff: final gds views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -8,7 +8,7 @@ ECO_RTL_STAMP := $(ECO_RTL_DIR)/.patched
 $(if $(filter $(abspath rtl),$(abspath $(ECO_RTL_DIR))),$(error ECO_RTL_DIR must not be rtl/))
 
 .PHONY: eco-rtl eco-bench-base eco-synth eco-changes eco-netlist eco-proof eco-proof-bad eco-odb eco-route eco-hold eco-swap eco-final \
-  eco-gds eco-signoff
+  eco-gds eco-views eco-signoff
 
 # PATCHED RTL
 # A hunk that applies only at an offset fails too: the base is frozen, so an offset means that the patch
@@ -204,15 +204,46 @@ $(ECO_FLOW_DIR)/6_final.gds: $(ECO_FINAL_DB) flow/gds.py flow/kit.tcl
 
 eco-gds: $(ECO_FLOW_DIR)/6_final.gds
 
+# VIEWS
+# The revision's hand-off views, made by flow/views.tcl as the base's are (flow/handoff.mk), one corner a session:
+# a functional and a shift SDC, the Liberty model and a read-back of both SDC files at each corner, the abstract
+# and the netlist with the slow model. The block keeps its name, tuatara_npe, so the files keep the base's names
+# in a folder of their own.
+ECO_VIEWS_DIR ?= build/eco/views
+ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS_DIR)/tuatara_npe,.lef .v .gds _slow.lib _typical.lib _fast.lib) \
+  $(foreach corner,slow typical fast,$(foreach mode,func shift,$(ECO_VIEWS_DIR)/tuatara_npe_$(mode)_$(corner).sdc))
+eco_view_run = FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_REVISION=tuatara_npe_eco VIEW_TARGET=eco-views \
+  VIEW_STEP=$(1) VIEW_CORNER=$$corner VIEW_MODE=$(2) VIEW_PARASITICS=$(3) TMPDIR=/tmp \
+  $(OPENROAD) -threads 4 -exit -no_init flow/views.tcl > $(ECO_FLOW_DIR)/logs/eco_views_$(1)_$(2)_$$corner.log 2>&1 || { \
+  tail -n 40 $(ECO_FLOW_DIR)/logs/eco_views_$(1)_$(2)_$$corner.log; \
+  echo "eco-views: $(1) $(2) $$corner failed, log in $(ECO_FLOW_DIR)/logs/eco_views_$(1)_$(2)_$$corner.log"; exit 1; }
+
+eco-views: $(ECO_FLOW_DIR)/6_final.gds
+	@mkdir -p $(ECO_VIEWS_DIR)
+	@rm -f $(ECO_VIEW_FILES)
+	cp $(ECO_FLOW_DIR)/6_final.gds $(ECO_VIEWS_DIR)/tuatara_npe.gds
+	@for corner in slow typical fast; do \
+	  echo "eco-views: $$corner"; \
+	  $(call eco_view_run,sdc,func,extract); \
+	  $(call eco_view_run,sdc,shift,spef); \
+	  $(call eco_view_run,model,func,spef); \
+	  $(call eco_view_run,check,func,spef); \
+	  $(call eco_view_run,check,shift,spef); \
+	done
+	@for file in $(ECO_VIEW_FILES); do \
+	  test -s $$file || { echo "eco-views: $$file is missing or empty"; exit 1; }; \
+	done
+	@echo "eco-views: $(words $(ECO_VIEW_FILES)) files in $(ECO_VIEWS_DIR), 6 SDC files read back with the same worst slacks"
+
 # SIGN-OFF
 # The configuration names its folders through vars, so the same file judges a revision built elsewhere. The
 # revision's scan chains are shifted by the base's own check, called straight so that make -n runs nothing.
 ECO_SIGNOFF_CONFIG := signoff/tuatara_npe_eco.toml
 ECO_SIGNOFF_OUT ?= build/signoff/tuatara_npe_eco
-ECO_SIGNOFF_VARS := -D base_flow=$(FLOW_DIR) -D eco_flow=$(ECO_FLOW_DIR)
+ECO_SIGNOFF_VARS := -D base_flow=$(FLOW_DIR) -D eco_flow=$(ECO_FLOW_DIR) -D eco_views=$(ECO_VIEWS_DIR)
 
 # scripts/checks.mk, which names the cell models, is read after this file, so their path is spelled out here.
-eco-signoff: $(ECO_FLOW_DIR)/6_final.gds build/checks/cells/asap7_cells.v
+eco-signoff: $(ECO_FLOW_DIR)/6_final.gds eco-views build/checks/cells/asap7_cells.v
 	@status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_VARS) --out $(ECO_SIGNOFF_OUT) -j $(JOBS) $(ECO_SIGNOFF_FLAGS) || status=1; \
 	CHECKS_DB=$(ECO_FINAL_DB) CELL_MODELS=$(CELL_MODELS) scripts/scan_shift/run.sh || status=1; \

@@ -62,3 +62,17 @@ reason = "addresses are byte addresses of 32-bit words and bits [1:0] are ignore
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# The hand-off views, committed under views/tuatara_npe and rebuilt by make views (flow/handoff.mk), which
+# make signoff builds before this run.
+[[rebuilt]]
+committed = "views/tuatara_npe/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/tuatara_npe/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/tuatara_npe/*.sdc"
+built = "build/views/*.sdc"

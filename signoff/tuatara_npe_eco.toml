@@ -7,6 +7,7 @@ patience = 3
 [vars]
 base_flow = "build/flow"
 eco_flow = "build/eco/flow"
+eco_views = "build/eco/views"
 
 [files]
 synth = "$eco_flow/1_synth.v"
@@ -79,3 +80,17 @@ reason = "the four reserve flops are new sinks of the ungated clk leaf of the cr
 figure = "eco_cells"
 value = "cells_added + cells_moved"
 max = 300
+
+# The revision's hand-off views, committed under views/tuatara_npe_eco and rebuilt by make eco-views
+# (eco/eco.mk), which make eco-signoff builds before this run.
+[[rebuilt]]
+committed = "views/tuatara_npe_eco/*.lef"
+built = "$eco_views/*.lef"
+
+[[rebuilt]]
+committed = "views/tuatara_npe_eco/*.lib"
+built = "$eco_views/*.lib"
+
+[[rebuilt]]
+committed = "views/tuatara_npe_eco/*.sdc"
+built = "$eco_views/*.sdc"

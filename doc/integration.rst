@@ -3,7 +3,7 @@ Tuatara-NPE integration
 
 Tuatara-NPE (``tuatara_npe``) executes the SRv6 functions of one packet pipe, and the provider edge ASIC carries four blocks, one per pipe. Each block is flat in ASAP7 at 900 MHz, with 14 SRAM macros. It takes headers from the parser on its west edge and returns results to the next stage on its east edge. The clock, the resets, the AXI4-Lite slave and scan enter on the north edge, and the south edge has no pins. Every port is registered at the block edge, and no path runs combinationally from an input port to an output port. The ports and registers are specified in the Tuatara-NPE interface, and the budgets and the floorplan in the Tuatara-NPE plan.
 
-**The base block is signed off by run ``signoff-d4d2279``** (SIGNOFF PASS in ``func`` and ``shift`` at every corner, setup +5.7 ps, hold +5.0 ps, routing, DRC and LVS clean; README, "Targets and results"), on a layout that reused the routed database of ``signoff-b401895``. The macro clock lead at FF is not met (an own check). The section "Measured figures" gives the figures of the first routed block, and the hand-off views in this repository were not yet rebuilt from the signed-off layout, so the chain must not take its port timing from them yet.
+**The base block is signed off by run ``signoff-d4d2279``** (SIGNOFF PASS in ``func`` and ``shift`` at every corner, setup +5.7 ps, hold +5.0 ps, routing, DRC and LVS clean; README, "Targets and results"). The hand-off views under ``views/tuatara_npe`` were built from that layout (section "Hand-off files"). The macro clock lead at FF is not met (an own check; section "Measured figures").
 
 Outline and layers
 ------------------
@@ -55,7 +55,7 @@ Power grid and supply pins
 
 The block has one supply pair, VDD and VSS, and its supply pins are the M9 straps of its core grid. M9 runs north to south in ASAP7. The straps are 1.6 um wide at a 21.6 um pitch, with VDD and VSS 0.4 um apart. The M8 straps under them run east to west with the same width and pitch. The chip's grid must connect to the M9 pins of every block. The memories take their supply through M5 stripes over their own M4 supply pins.
 
-The block's own static IR drop is 2.35% (16.5 mV) in the sustained workload, from the whole sign-off run ``signoff-f5a9fec``. It is an estimate, because most of the block's power is in the memories, whose views are typical only. The limit of 3% per rail (Tuatara-NPE plan, section "Power") is the budget from the chip's supply to the cells, and the chip's grid and the block's grid share it. The chip must therefore leave the block its 2.35%, and the chip's own static drop up to each block's M9 pins must be at most 0.65% (3% less 2.35%) under the same workload.
+The block's own static IR drop is 2.56% (18.0 mV) in the sustained workload, from the whole sign-off run ``signoff-d4d2279``. It is an estimate, because most of the block's power is in the memories, whose views are typical only. The limit of 3% per rail (Tuatara-NPE plan, section "Power") is the budget from the chip's supply to the cells, and the chip's grid and the block's grid share it. The chip must therefore leave the block its 2.56%, and the chip's own static drop up to each block's M9 pins must be at most 0.44% (3% less 2.56%) under the same workload.
 
 Clocks
 ------
@@ -77,7 +77,7 @@ The chip's clock controller divides ``clk`` by two for AXI4-Lite and gives each 
 
 Paths between ``clk`` and ``axi_clk`` are ordinary synchronous paths. The constraints apply 33 ps of setup and 10 ps of hold uncertainty to every clock, 5% OCV on cells and nets, and 10% in place of it on the memories' delays. In ``shift``, ``scan_en`` is 1, every clock gate is open through its test enable, and the AXI flops shift on ``clk``.
 
-The clock tree starts at the north ``clk`` pin. On the routed block its latency was 486 ps at the slow corner, with 122 ps of skew (``signoff-f5a9fec``). The tree is being reworked (section "Measured figures"), so the chip must take the latency from the Liberty model of the delivered views.
+The clock tree starts at the north ``clk`` pin. On the signed-off block the mean arrival at the registers is 487 ps at SS, 362 ps at TT and 293 ps at FF in ``func`` (``signoff-d4d2279``), and the Liberty models give the tree's latest arrival at each corner as their clock-tree path (617 ps at SS, 466 ps at TT, 380 ps at FF). The chip balances its clock to the block by the model of the corner it times.
 
 Port budgets
 ------------
@@ -160,7 +160,7 @@ While the core is in reset the AXI slave accepts no address, so software should 
 Measured figures
 ----------------
 
-**The block is not signed off.** The figures below come from the first whole sign-off run on the routed block, ``signoff-f5a9fec`` (commit f5a9fec, RTL of commit 2921632, both modes, routed by run ``route-bcd5006``), and from the project's own checks after it, ``checks-f5a9fec``. Setup is judged at SS (0.63 V, 100 C) and hold at FF. Figures marked as estimates rest on the memories' typical-only views.
+The figures below come from the whole sign-off run of the base block, ``signoff-d4d2279`` (SIGNOFF PASS in both modes at every corner; the README gives how its layout was made), and from the project's own checks on the same layout. Setup is judged at SS (0.63 V, 100 C) and hold at every corner. Figures marked as estimates rest on the memories' typical-only views.
 
 .. list-table::
    :header-rows: 1
@@ -173,85 +173,80 @@ Measured figures
    * - sustained rate (``test=workload``)
      - at least 450 Mpps
      - 450.1 Mpps
-     - ``signoff-f5a9fec``
+     - ``signoff-d4d2279``
      - met
    * - latency, one header, four-instruction behavior
      - at most 16 cycles
      - 15 cycles
-     - ``signoff-f5a9fec``
+     - ``signoff-d4d2279``
      - met
-   * - setup at SS in ``func``
+   * - setup at SS
      - no violation at 1,111 ps
-     - -62.1 ps at 85 of 24,061 endpoints
-     - ``signoff-f5a9fec``
-     - not met
-   * - hold at FF
-     - no violation
-     - -6.8 ps in ``func`` (15 endpoints, into the FIFO write data), -26.3 ps in ``shift``
-     - ``signoff-f5a9fec``
-     - not met, estimate in ``func``
+     - +5.7 ps in ``func``
+     - ``signoff-d4d2279``
+     - met
+   * - hold
+     - no violation at any corner
+     - +5.0 ps at FF, +10.3 ps at SS, +14.5 ps at TT, in ``func`` and ``shift``
+     - ``signoff-d4d2279``
+     - met
    * - clock slew at TT
      - at most 60 ps
-     - 196.5 ps, 416 of 11,334 clock pins over
-     - ``signoff-f5a9fec``
-     - not met
-   * - data slew at SS
-     - at most 0.32 ns
-     - over at 115 pins
-     - ``signoff-f5a9fec``
-     - not met
+     - 53.1 ps
+     - ``signoff-d4d2279``
+     - met
+   * - port skew
+     - within 55.6 ps of the mean arrival
+     - ``clocks`` passes
+     - ``signoff-d4d2279``
+     - met
+   * - data slew
+     - at most 320 ps
+     - ``electrical`` passes
+     - ``signoff-d4d2279``
+     - met
    * - macro clock pins ahead of the register leaves at FF
      - at least 45 ps
-     - -6.2 ps at ``u_fifo.g_bank[7]`` (``wclk``)
-     - ``checks-f5a9fec``
-     - not met, estimate
-   * - routing
-     - no marker
-     - 97 markers, 23 of them shorts, no opens
-     - ``signoff-f5a9fec``
+     - -33.6 ps at ``u_fifo.g_bank[2]`` (``wclk``); hold at every memory input +7.6 ps or more, on hold buffers
+     - own clock report on the same layout
      - not met
-   * - DRC
-     - no marker
-     - 8 markers
-     - ``signoff-f5a9fec``
-     - not met
-   * - LVS
-     - clean
-     - 16 shorts
-     - ``signoff-f5a9fec``
-     - not met
+   * - routing, DRC, LVS
+     - no marker, clean
+     - no marker; DRC and LVS pass
+     - ``signoff-d4d2279``
+     - met
    * - power in the workload
      - reported
-     - 86.8 mW, 67.9 mW of it in the memories and 7.3 mW in the clock tree
-     - ``signoff-f5a9fec``
+     - 89.9 mW, 67.9 mW of it in the memories and 10.0 mW in the clock tree
+     - ``signoff-d4d2279``
      - estimate
    * - static IR drop in the workload
      - at most 3% per rail
-     - 2.35% (16.5 mV)
-     - ``signoff-f5a9fec``
+     - 2.56% (18.0 mV)
+     - ``signoff-d4d2279``
      - met, estimate
    * - idle power over workload power, standard cells
      - at most 15%
-     - 13.8% (2.570 over 18.561 mW)
-     - ``checks-f5a9fec``
+     - 13.9% (3.001 over 21.625 mW)
+     - own check on the same layout
      - met
    * - SLVT share
      - at most 35% of cells
-     - 1.0% of 55,647 cells
-     - ``checks-f5a9fec``
+     - 1.3% of 60,162 cells
+     - own check on the same layout
      - met
    * - scan shift
      - eight chains balanced within one flop
      - 8 chains, 11,334 flops in all
-     - ``checks-f5a9fec``
+     - own check on the same layout
      - met
    * - die area
      - 28,180 to 28,200 um2
      - 28,191.3 um2
-     - ``signoff-f5a9fec``
+     - ``signoff-d4d2279``
      - met
 
-The table above is from the first routed block. The latest routed block (``signoff-765b8cd``, with both FIFO columns facing east and the spread clock gates cloned) has no routing, DRC or LVS marker, 48.5 ps of clock slew at TT, 489 ps of clock latency at SS, 2.50% of IR drop and 90.1 mW in the workload. Its setup (-36.8 ps), hold (-52.7 ps at ``rst_n``) and port skew (117.2 ps) are still open, so the chip must not take its port timing from that block yet. The pins, the outline and the core grid are the same, so the pin table and the M9 supply pins above hold for it.
+The one figure not met is the macro clock lead of the Tuatara-NPE plan (review finding R5). It touches only hold inside the block, which sign-off passes at every corner; the chip sees none of it at the ports.
 
 Four blocks on the chip
 -----------------------
@@ -284,9 +279,9 @@ The parser needs no change, because the valid and ready rule at ``hdr_`` is the 
 Hand-off files
 --------------
 
-The hand-off files are built by ``make views`` from the final database in ``FLOW_DIR`` (``build/flow`` unless named) into ``VIEWS_DIR`` (``build/views``). A flow folder that holds a final database but no stamp of the final stage is taken as a copy of a finished layout, so no flow stage runs and the DEF for the stream is written from the database.
+The hand-off files of the base are built by ``make views`` from the final database in ``FLOW_DIR`` (``build/flow`` unless named) into ``VIEWS_DIR`` (``build/views``), and those of the revision by ``make eco-views`` from ``ECO_FLOW_DIR`` (``build/eco/flow``) into ``ECO_VIEWS_DIR`` (``build/eco/views``), with the same sessions. The block keeps its name, ``tuatara_npe``, in both revisions, so the files have the same names in their two folders. The LEF, Liberty and SDC files of each revision are committed under ``views/tuatara_npe`` and ``views/tuatara_npe_eco``; each file's first line (in the Liberty models, the library's comment) names the make target that generated it. Sign-off's ``rebuilt`` check compares the committed files with the ones that ``make signoff`` and ``make eco-signoff`` build before their runs, so a committed view that no longer matches its layout fails sign-off. The GDS, netlist and SPEF files are built, not committed. A flow folder that holds a final database but no stamp of the final stage is taken as a copy of a finished layout, so no flow stage runs and the DEF for the stream is written from the database.
 
-Every session reads the libraries of one corner only and runs on four threads. The sessions run one after another, the stream first and then the slow, typical and fast corner, each with a functional and a shift session, a model session and one read-back session for each SDC file.
+Every session reads the libraries of one corner only, the flop libraries without the clock gates' enable condition as the flow and sign-off read them (otherwise the registers behind a gate whose enable is held lose their arcs), and runs on four threads. The sessions run one after another, the stream first and then the slow, typical and fast corner, each with a functional and a shift session, a model session and one read-back session for each SDC file.
 
 .. list-table::
    :header-rows: 1
@@ -352,7 +347,7 @@ Integrator load test
 
 Every signal pin of the abstract must be on a top net and be a port of the model with an arc, except the ports listed above. Every port must have the delay, the clock and the time left to the block of its row in the section "Port budgets". The run fails with a FAIL line and a non-zero exit when a file is missing, a pin has no arc or no port in the model, a port differs from its row or is not timed, or the section "Port budgets" or the run's own PORT BUDGETS report is incomplete. ``make integrator-check-bad`` runs the cases in ``tests/cases/integrator_bad`` (a missing model, a model without a port, a port without arcs, a note without the budgets), and each must fail.
 
-The views were built from a copy of the final database of ``final-f18e43f``, which reads the same worst slacks (setup -158.6 ps at SS, hold -160.7 ps at FF). Every SDC file read back with the same six worst slacks. The table compares the worst port slacks (ps) of the block's own timing with the top's, over all budgets.
+The views under ``views/tuatara_npe`` were built by ``make views`` at commit 8d5fb7f (and committed in 60a5f09) from the final database of ``signoff-d4d2279``. Every SDC file read back with the same six worst slacks, and ``make integrator-check`` passed 8 of 8 budgets at every corner. The table compares the worst port slacks (ps) of the block's own timing (the read-back reports) with the top's (the PORT BUDGETS report), over all budgets.
 
 .. list-table::
    :header-rows: 1
@@ -363,19 +358,19 @@ The views were built from a copy of the final database of ``final-f18e43f``, whi
      - output setup, block / top
      - output hold, block / top
    * - SS
-     - 60.3 / 82.8
-     - 40.2 / 15.6
-     - 103.8 / 107.4
-     - 81.8 / 113.3
+     - 34.9 / 70.3
+     - 35.8 / 21.6
+     - 165.8 / 168.8
+     - 85.5 / 114.5
    * - TT
-     - 177.6 / 197.5
-     - 27.7 / 8.2
-     - 214.4 / 211.8
-     - 51.0 / 74.2
+     - 162.2 / 184.2
+     - 22.1 / 12.7
+     - 253.1 / 253.1
+     - 57.4 / 77.9
    * - FF
-     - 246.9 / 263.9
-     - 17.4 / 2.3
-     - 274.8 / 270.5
-     - 31.2 / 48.7
+     - 230.0 / 249.0
+     - 7.9 / 4.4
+     - 302.7 / 301.8
+     - 40.1 / 55.5
 
-Every budget is met at the top at every corner. Input setup and output hold read 17 to 32 ps better at the top, because of the model's simplifications above. Input hold reads 15 to 25 ps worse, on ``s_axi_wdata`` at every corner, where the block's own timing at SS gives 41.7 ps of clock reconvergence credit. The chip should therefore keep up to 32 ps of hold margin at the block's outputs beyond what the model shows.
+Every budget is met at the top at every corner. Input setup and output hold read up to 35 ps better at the top, because of the model's simplifications above (no OCV derate, late delays only). Input hold reads 3.5 to 14 ps worse at the top, on ``s_axi_wdata`` and ``s_axi_wstrb``, where the block's own timing has clock reconvergence credit that the model cannot carry. The chip should therefore keep up to 35 ps of hold margin at the block's outputs beyond what the model shows, and take the input hold of the AXI ports from the model, which is the lower figure.

@@ -8,7 +8,7 @@ ECO_RTL_STAMP := $(ECO_RTL_DIR)/.patched
 $(if $(filter $(abspath rtl),$(abspath $(ECO_RTL_DIR))),$(error ECO_RTL_DIR must not be rtl/))
 
 .PHONY: eco-rtl eco-bench-base eco-synth eco-changes eco-netlist eco-proof eco-proof-bad eco-odb eco-route eco-hold eco-swap eco-final \
-  eco-gds eco-views eco-signoff
+  eco-gds eco-views eco-frozen-check eco-frozen-check-bad eco-signoff
 
 # PATCHED RTL
 # A hunk that applies only at an offset fails too: the base is frozen, so an offset means that the patch
@@ -234,6 +234,31 @@ eco-views: $(ECO_FLOW_DIR)/6_final.gds
 	  test -s $$file || { echo "eco-views: $$file is missing or empty"; exit 1; }; \
 	done
 	@echo "eco-views: $(words $(ECO_VIEW_FILES)) files in $(ECO_VIEWS_DIR), 6 SDC files read back with the same worst slacks"
+
+# MACROS AND GRID
+# The smallest own check beside sign-off's [frozen] section, which keeps the clock tree, pins and outline: every
+# macro and every supply grid shape of the revision's final layout as in the base's (scripts/eco_frozen.tcl). Each
+# bad case damages the revision's database in memory before the dump and must fail the compare.
+ECO_FROZEN_DIR := $(ECO_FLOW_DIR)/frozen
+eco_frozen_dump = FROZEN_DB=$(1) FROZEN_OUT=$(2) CHECK_CASE=$(3) $(OPENROAD) -threads 1 -exit -no_init scripts/eco_frozen.tcl \
+  > $(2).log 2>&1 || { cat $(2).log | tail -n 20; echo "FAIL eco-frozen: no dump of $(1)"; exit 1; }; grep '^eco_frozen:' $(2).log
+eco_frozen_compare = if cmp -s $(1) $(2); then \
+  echo "eco-frozen: PASS, $$(grep -c '^macro' $(1)) macros and $$(grep -c '^grid' $(1)) grid shapes as in the base"; \
+  else echo "FAIL eco-frozen: $(2) differs from the base's $(1):"; diff $(1) $(2) | head -n 10; false; fi
+
+eco-frozen-check: $(ECO_FINAL_DB)
+	@mkdir -p $(ECO_FROZEN_DIR)
+	@$(call eco_frozen_dump,$(ECO_BASE_ODB),$(ECO_FROZEN_DIR)/base.txt,)
+	@$(call eco_frozen_dump,$(ECO_FINAL_DB),$(ECO_FROZEN_DIR)/revision.txt,)
+	@$(call eco_frozen_compare,$(ECO_FROZEN_DIR)/base.txt,$(ECO_FROZEN_DIR)/revision.txt)
+
+eco-frozen-check-bad: eco-frozen-check
+	@for case in tests/cases/eco_frozen_bad/*.tcl; do \
+	  name=$$(basename $$case .tcl); out=$(ECO_FROZEN_DIR)/bad_$$name.txt; \
+	  $(call eco_frozen_dump,$(ECO_FINAL_DB),$$out,$$case); \
+	  if cmp -s $(ECO_FROZEN_DIR)/base.txt $$out; then echo "eco-frozen-check-bad: $$case compared equal, but it must fail"; exit 1; fi; \
+	  echo "eco-frozen-check-bad: $$case: FAIL eco-frozen, $$(diff $(ECO_FROZEN_DIR)/base.txt $$out | grep -c '^[<>]') lines differ"; \
+	done
 
 # SIGN-OFF
 # The configuration names its folders through vars, so the same file judges a revision built elsewhere. The

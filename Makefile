@@ -37,12 +37,14 @@ function:
 # measure. Every own check runs even when one before it fails, and any failure fails the target.
 OWN_CHECKS := reset-x reset-x-netlist scan-shift slvt-share clock-report idle-power
 
-# The own checks run even when the sign-off run fails, so that one run measures every open item;
-# the target fails when either of them does.
+# The own checks run even when the sign-off run fails, so that one run measures every open item. The
+# revision (eco/eco.mk) is then built on the base's final layout and signed off with its own checks; the
+# target fails when any of them does.
 signoff: final gds views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 own-checks:

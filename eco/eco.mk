@@ -8,7 +8,7 @@ ECO_RTL_STAMP := $(ECO_RTL_DIR)/.patched
 $(if $(filter $(abspath rtl),$(abspath $(ECO_RTL_DIR))),$(error ECO_RTL_DIR must not be rtl/))
 
 .PHONY: eco-rtl eco-bench-base eco-synth eco-changes eco-netlist eco-proof eco-proof-bad eco-odb eco-route eco-hold eco-swap eco-final \
-  eco-gds eco-views eco-frozen-check eco-frozen-check-bad eco-signoff
+  eco-gds eco-views eco-frozen-check eco-frozen-check-bad eco-own-checks eco-signoff
 
 # PATCHED RTL
 # A hunk that applies only at an offset fails too: the base is frozen, so an offset means that the patch
@@ -267,9 +267,26 @@ ECO_SIGNOFF_CONFIG := signoff/tuatara_npe_eco.toml
 ECO_SIGNOFF_OUT ?= build/signoff/tuatara_npe_eco
 ECO_SIGNOFF_VARS := -D base_flow=$(FLOW_DIR) -D eco_flow=$(ECO_FLOW_DIR) -D eco_views=$(ECO_VIEWS_DIR)
 
-# scripts/checks.mk, which names the cell models, is read after this file, so their path is spelled out here.
+# The revision's own checks are the base's, run on its final layout, with their logs in a folder of their own;
+# the bench of the idle-power check runs with +revision=eco. The frozen compare and its bad cases come first.
+ECO_CHECKS_DIR := $(ECO_FLOW_DIR)/checks
+ECO_OWN_CHECKS := eco-frozen-check eco-frozen-check-bad reset-x-netlist scan-shift slvt-share clock-report idle-power
+ECO_CHECK_VARS := CHECKS_DB=$(ECO_FINAL_DB) CLOCK_DB=$(ECO_FINAL_DB) CLOCK_SPEF=$(ECO_FLOW_DIR)/6_final.spef \
+  RESET_X_NETLIST=$(ECO_FLOW_DIR)/6_final.v RESET_X_NETLIST_DIR=$(ECO_CHECKS_DIR)/reset_x_netlist \
+  CHECKS_DIR=$(ECO_CHECKS_DIR) CELL_MODELS=build/checks/cells/asap7_cells.v
+ECO_CHECK_ENV := CHECKS_OUT=$(ECO_CHECKS_DIR) BENCH_PLUSARGS=+revision=eco
+
+eco-own-checks: build/checks/cells/asap7_cells.v
+	@failed=""; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(ECO_CHECK_ENV) $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "revision's own checks failed:$$failed"; exit 1; fi; \
+	echo "revision's own checks passed: $(ECO_OWN_CHECKS)"
+
+# The sign-off run, then every own check of the revision, each run even when one before it fails.
 eco-signoff: $(ECO_FLOW_DIR)/6_final.gds eco-views build/checks/cells/asap7_cells.v
 	@status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_VARS) --out $(ECO_SIGNOFF_OUT) -j $(JOBS) $(ECO_SIGNOFF_FLAGS) || status=1; \
-	CHECKS_DB=$(ECO_FINAL_DB) CELL_MODELS=$(CELL_MODELS) scripts/scan_shift/run.sh || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status

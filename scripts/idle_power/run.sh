@@ -9,7 +9,9 @@ fail() {
 
 database=${CHECKS_DB:-}
 models=${CELL_MODELS:-build/checks/cells/asap7_cells.v}
-out=build/checks/idle_power
+# CHECKS_OUT names the folder of a revision's checks, and BENCH_PLUSARGS its bench arguments (+revision=eco).
+out=${CHECKS_OUT:-build/checks}/idle_power
+extra=${BENCH_PLUSARGS:-}
 windows="workload idle"
 if [ "${1:-}" = "--swap" ]; then
   windows="idle workload"
@@ -58,7 +60,7 @@ if [ "$(cat $out/inputs 2>/dev/null)" != "$inputs" ] || [ ! -s $out/workload.sai
   fi
 
   # The first run finds the windows and must pass, since a failing run gives no workload to measure.
-  timeout 1200 $out/obj/idle_power +test=workload +period_ns=$period_ns > $out/run.log 2>&1
+  timeout 1200 $out/obj/idle_power +test=workload +period_ns=$period_ns $extra > $out/run.log 2>&1
   [ "$(grep -v '^- ' $out/run.log | tail -n 1)" = "BENCH PASS" ] || fail "the workload run on the netlist failed, see $out/run.log"
   figure() {
     sed -n "s/^FIGURE $1 \([0-9.]*\)$/\1/p" $out/run.log
@@ -74,7 +76,7 @@ if [ "$(cat $out/inputs 2>/dev/null)" != "$inputs" ] || [ ! -s $out/workload.sai
   # One dump from time zero to each window edge, four at once. A window's activity is the difference of
   # the dumps at its two edges.
   for edge in workload_start workload_end idle_start idle_end; do
-    timeout 1200 $out/obj/idle_power +test=workload +period_ns=$period_ns +dump_end_ns=${!edge} \
+    timeout 1200 $out/obj/idle_power +test=workload +period_ns=$period_ns $extra +dump_end_ns=${!edge} \
       +dump_file=$out/$edge.saif > $out/$edge.log 2>&1 &
   done
   wait

@@ -9,12 +9,13 @@ fail() {
 
 database=${CHECKS_DB:-}
 models=${CELL_MODELS:-build/checks/cells/asap7_cells.v}
-out=build/checks/scan_shift
+# CHECKS_OUT names the folder of a revision's checks.
+out=${CHECKS_OUT:-build/checks}/scan_shift
 case_file=""
 if [ "${1:-}" = "--case" ]; then
   case_file=${2:-}
   [ -f "$case_file" ] || fail "no case file $case_file"
-  out=build/checks/scan_shift_bad/$(basename "$case_file" .tcl)
+  out=${CHECKS_OUT:-build/checks}/scan_shift_bad/$(basename "$case_file" .tcl)
 fi
 
 # INPUTS

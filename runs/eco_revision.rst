@@ -48,53 +48,94 @@ Not run yet: the revision's synthesis as a block, its equivalence proof, the phy
 Physical ECO
 ------------
 
-The physical ECO was run on a copy of the base's final database, with ``make eco-route eco-final`` and ``FLOW_DIR``, ``ECO_FLOW_DIR`` and ``ECO_RTL_DIR`` pointing at the copy. The targets take every path from make variables, so they run unchanged on the next base.
+The physical ECO runs on the signed-off base: ``make eco-gds`` with ``FLOW_DIR`` at the final layout of ``signoff-d4d2279`` (the base's ``6_final.odb``, ``6_final.v`` and ``6_final.def``). The base database is only read. The stages, each saving a database:
 
-One OpenROAD session (``eco/route.tcl``) reads the base, removes the fill, starts the incremental global route and only then sources ``eco/apply.tcl``. The global router follows only the edits made after ``-start_incremental``, and replaying the change list on ``7_1_eco_cells.odb`` would repeat every edit anyway, so the edits and the route share one session. ``7_1_eco_cells.odb`` is still written on the way as a checkpoint, and ``make eco-odb`` still makes it alone. The session then repairs the new paths, legalises the cells that repair added with every other cell locked, and routes the changed nets with ``flow/eco_route.tcl``. ``eco/final.tcl`` fills with the six filler masters of the base, writes the revision's ``6_final`` odb, DEF and Verilog, extracts with the cut resistances of the base flow, and times the SPEF at SS and FF. ``flow/gds.py`` takes its folder from ``FLOW_DIR`` and streams the revision without an edit.
+.. list-table::
+   :header-rows: 1
+
+   * - stage (make target)
+     - script
+     - what it does
+   * - ``eco-synth``, ``eco-changes``
+     - ``flow/synth.tcl``, ``eco/changes.py``
+     - the revision's synthesis, and its cones that differ from the base, written against the base's final netlist
+   * - ``eco-route`` (first part)
+     - ``eco/route.tcl`` with ``eco/apply.tcl``
+     - the edits after ``global_route -start_incremental``, legalisation of the new cells, repair of the new paths, guides for the changed nets (``7_2_eco_route.odb``)
+   * - ``eco-hold``
+     - ``eco/hold.tcl``
+     - hold at FF and SS in ``func`` and ``shift``, one corner a session, on the base's extracted wires (``7_2_eco_hold.odb``)
+   * - ``eco-route`` (second part)
+     - ``eco/reroute.tcl``
+     - every signal wire removed and the whole block routed again from the guides (``7_3_reroute.odb``)
+   * - ``eco-swap``
+     - ``flow/eco_swap.tcl``
+     - threshold-voltage swaps that change no wire, ``func`` then ``shift`` (``7_4_swap.odb``)
+   * - ``eco-final``, ``eco-gds``
+     - ``eco/final.tcl``, ``flow/gds.py``
+     - fill, the revision's ``6_final`` odb, DEF, Verilog and SPEF, the stream
 
 Change list and placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - 90 cells added (four ``SDFHx1`` reserve flops among them), 10 pins reconnected, 27 base cells removed by the sweep of dead gates, 149 nets to route.
-- The new cells moved 0.56 um on average and 4.24 um at most in legalisation. No base cell moved.
-- The reserve flops sit at (103.7 to 117.8, 189.3 to 194.4) um on ``clknet_1_1__leaf_clk_regs``, the ungated leaf of the credit count.
+- The new cells moved 0.55 um on average and 4.24 um at most in legalisation. No base cell moved.
+- The reserve flops sit at (103.7 to 115.3, 190.4 to 194.4) um on ``clknet_1_1__leaf_clk_regs``, the ungated leaf of the credit count.
 - Each flop joins one of the four shortest scan chains, between two flops of the base (``scan_in[0]``, ``[3]``, ``[6]`` and ``[7]``), so the chains stay in order and within one flop of each other.
 
 New paths
 ~~~~~~~~~
 
-On placement estimates the worst new path was ``hdr_valid`` to the ``hdr_ready`` register at -104.9 ps (SS). The change list forms the compare with ``accept`` at its head, so ``accept`` passes six new gates before the register, where the plan expected it only at the final select. Resizing cannot recover 105 ps, so the stage rebuilds the cone between the late input and the last new cell of the worst path twice, with that input tied low and high, and selects the copy with an AO22 on the late input. This is a Shannon expansion and leaves the function as it was. It runs up to three rounds, because ``accept`` reaches the compare both directly and through its inverter:
+On placement estimates for every net the worst new path was ``hdr_valid`` to the ``hdr_ready`` register at -149.3 ps (SS). The change list forms the compare with ``accept`` at its head, so ``accept`` passes six new gates before the register, where the plan expected it only at the final select. Two fixes follow, each from the path report:
+
+- The base's hold buffer ``hold13375`` (HB4) stood between the new compare's select and the ready register, 79 ps of the path at SS, where the register's hold at FF read +94.1 ps with it. A base hold buffer that a new cell drives is taken out when the worst hold through it at FF, less its own delay there (35.0 ps), keeps 25 ps.
+- The cone between the late input and the last new cell of the worst path is built twice, with that input tied low and high, and an AO22 on the late input selects the copy. This is a Shannon expansion and leaves the function as it was. It runs up to three rounds, because ``accept`` reaches the compare both directly and through its inverter.
 
 .. list-table::
    :header-rows: 1
 
-   * - step (placement estimates, SS)
+   * - step (placement estimates for every net, SS)
      - worst setup through new cells (ps)
    * - change list as placed
-     - -104.9
+     - -149.3
+   * - ``hold13375`` taken out
+     - -69.4
    * - round 1, late input ``_20817_`` (accept inverted), 7 cells doubled
-     - -63.8
+     - -24.1
    * - round 2, late input ``u_intake.accept``, 12 cells doubled
-     - -50.8
+     - -21.5
    * - round 3, late input ``_34434_``, 7 cells doubled
-     - -21.7
-   * - after hold repair and legalisation
-     - -34.3
+     - +24.2
+   * - after repair and legalisation
+     - +18.6
 
-Setup repair with ``repair_timing`` cannot be used here. Every net outside the new cells is dont_touch during repair, and the resizer stops on them (ODB-0372, on ``net9667`` in front of ``_50166_``). Hold repair (HB cells, 1% budget) adds buffers on the new nets only. A base cell that repair resizes would get its master back, and none was.
+Placement estimates on every net overstate this path: on the base's extracted wires, with estimates only on the changed nets, the same database reads +92.5 ps (SS, ``hdr_valid`` to ``hdr_ready``; the clock arrives at the budget's reference pin at 525.3 ps and at the ready register at 453.5 ps, against 598.2 and 475.3 ps on estimates).
 
-The remaining path runs ``hdr_valid``, ``_50166_``, ``_50167_`` (now six loads), the new inverter, three AO22 selects and the base's hold buffer ``hold13375`` (HB4, 80 ps) into the register.
+Setup repair with ``repair_timing`` cannot be used here. Every net outside the new cells is dont_touch during repair, and the resizer stops on them (ODB-0372). Hold repair adds buffers on the new nets only, and a base cell that repair resizes would get its master back (none was).
 
-Route
-~~~~~
+Hold at one corner
+~~~~~~~~~~~~~~~~~~
 
-A first route run of this stage, with the expansion not yet in place, routed 180 nets (149 of the change list and 31 of hold repair) clean in two rounds and 1,353 s: 9 markers after the first round, 0 after the second, 8 neighbours at the markers routed again, and no other net changed. The run with the three expansion rounds routes 218 nets (69 from repair). It left 22 markers after round 1, 2 after round 2 and 1 after round 3 on 4 nets (228 nets in all, 10 of them neighbours at markers, 2,745 s, no other net changed), so the route step stopped the stage as not clean, and no revision database was finished.
+The route step's session loads both corners, and there axi_clk, a clock generated inside the block, gets a latency that mixes them: the new CTRL[11:8] read paths from the reserve flops (``clk``) to ``u_csr.s_axi_rdata`` (``axi_clk``) read -158.4 ps at FF, so that session leaves the checks into axi_clk out. With the fast corner alone and placement estimates they read -28.0 ps. ``eco/hold.tcl`` therefore repairs hold with one corner loaded, on the base's extracted wires with estimates on the changed nets only, and only on the new cells' nets:
 
-Not run yet
-~~~~~~~~~~~
+.. list-table::
+   :header-rows: 1
 
-- The final stage, the GDS and the timing on extracted parasitics of the revision. The figures above are placement estimates.
-- ``signoff run signoff/tuatara_npe_eco.toml --only frozen,structure``, which waits for a finished revision database.
-- All of the above ran on the base's ``final-765b8cd`` database. The base has since gained a timing ECO stage, so the revision must be taken again from the new base's final database.
-- The scan shift of the revision (``make scan-shift CHECKS_DB=`` the revision's ``6_final.odb``, which ``make eco-signoff`` runs).
-- The shift-mode hold of the new chain links. Three of the four reserve flops join chains between flops of ``u_lane1`` and ``u_lookup`` on other leaves.
+   * - pass
+     - worst hold through new cells
+     - buffers added
+   * - FF, ``func``
+     - +21.8 ps
+     - 3 (the worst endpoint was the scan input of ``u_intake.reserve[0]``, +1.5 ps)
+   * - FF, ``shift``
+     - +21.8 ps
+     - 0
+   * - SS, ``func``
+     - +62.0 ps
+     - 0
+   * - SS, ``shift``
+     - +62.0 ps
+     - 0
+
+The worst hold over the block in the FF pass, +5.0 ps at a base scan input, equals sign-off's on the base layout.
+

@@ -59,3 +59,4 @@ signoff-6127cb9,6127cb9,signoff,7.7,,-2.1,,193,,"make signoff SIGNOFF_FLAGS=--re
 reroute-058c3dd,058c3dd,route,,,,,0,,"ECO with per-corner SPEF and gate-arc flop libraries in every session, repair pass margins 30% slew / 25 ps setup / 10 ps hold, then the whole block routed again from the guides on the route of signoff-b401895: 19,755, 3,425, 2,678, 35, 7, 5, 5, 0 markers, 1 h 52 min, 14 threads, peak 26.4 GB"
 signoff-058c3dd,058c3dd,signoff,5.7,,5.0,,0,,"swap passes (8 L to SL swaps for setup, nothing else), routed passes found nothing: SIGNOFF FAIL only on six stale pending rows (routing, drc, lvs, slack, clocks, electrical all clean)"
 signoff-d4d2279,d4d2279,signoff,5.7,,5.0,,0,,"same layout, pending rows cleared: SIGNOFF PASS, 28 checks; hold +5.0 ps FF, +10.3 ps SS; IR 2.56%; 89.9 mW; 60,162 cells; own checks pass but the clock report (macro lead -33.6 ps at FF); runs/signoff.csv recorded"
+release-b237eda,b237eda,signoff,5.7,,5.0,,0,,"signoff run --release on the layout of signoff-d4d2279 with the committed views of 60a5f09: SIGNOFF PASS, 30 checks (rebuilt 10 of 10, record 21 of 21), 39 min on -j 3 beside the revision's whole-block route"

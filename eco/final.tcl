@@ -23,8 +23,12 @@ check_supply_pins
 # Fill is left out of the count, as in the revision's cell budget.
 set base [dict create]
 set channel [open $flow_dir/6_base.cells]
+# The record holds the names as the database writes them, escapes and all, so a line is split on blanks and
+# not read as a Tcl list (which drops the escapes of 11,333 register names and counted them as added).
 while {[gets $channel line] >= 0} {
-  lassign $line name master x y orient
+  if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> name master x y orient]} {
+    error "eco: unreadable line in $flow_dir/6_base.cells: $line"
+  }
   dict set base $name [list $master $x $y $orient]
 }
 close $channel
@@ -50,6 +54,18 @@ puts $channel "added $added"
 close $channel
 puts [format "eco: %d cells added, %d removed, %d resized, %d moved against the base, fill excluded" \
   [llength $added] $removed $resized $moved]
+
+# NET NAMES
+# A net that bears the name of an instance is renamed with the suffix _net. The route step's expansion named
+# each tie cell and its net alike (eco_late1_tie_high and five more), and sign-off read no parasitics for those
+# six nets, though the SPEF holds every one of them (runs/eco_revision.rst, "Sign-off").
+set renamed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$block findInst [$net getName]] eq "NULL"} continue
+  lappend renamed [$net getName]
+  $net rename "[$net getName]_net"
+}
+puts "eco: [llength $renamed] nets renamed that bore an instance's name: $renamed"
 
 # FINAL DATABASE
 write_db $flow_dir/6_final.odb

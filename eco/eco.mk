@@ -7,7 +7,7 @@ ECO_RTL_STAMP := $(ECO_RTL_DIR)/.patched
 # The base RTL is frozen, so the patch must never be applied to rtl/ itself.
 $(if $(filter $(abspath rtl),$(abspath $(ECO_RTL_DIR))),$(error ECO_RTL_DIR must not be rtl/))
 
-.PHONY: eco-rtl eco-bench-base eco-synth eco-changes eco-netlist eco-proof eco-proof-bad eco-odb eco-route eco-hold eco-swap eco-final \
+.PHONY: eco-rtl eco-bench-base eco-design-json eco-synth eco-changes eco-netlist eco-proof eco-proof-bad eco-odb eco-route eco-hold eco-swap eco-final \
   eco-gds eco-views eco-frozen-check eco-frozen-check-bad eco-own-checks eco-signoff
 
 # PATCHED RTL
@@ -45,14 +45,22 @@ ECO_SYNTH_STAMP := $(ECO_FLOW_DIR)/stamps/synth.$(ECO_SYNTH_HASH)
 $(if $(filter $(abspath $(FLOW_DIR)),$(abspath $(ECO_FLOW_DIR))),$(error ECO_FLOW_DIR must not be the base FLOW_DIR))
 $(if $(wildcard $(ECO_FLOW_DIR)/1_synth.v),,$(shell rm -f $(ECO_FLOW_DIR)/stamps/synth.*))
 
+# The revision's design description: the patched RTL, and the base's twelve bench runs with +revision=eco.
+# Sign-off allows a bench twelve runs, so the seven reserve runs are the revision's [[extra_bench]] in
+# signoff/tuatara_npe_eco.toml (the same bench, their plusargs as ECO_BENCH_RUNS gives them), and make
+# eco-bench runs all nineteen.
+eco_design_json = $(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
+  d["files"] = [f.replace("rtl/", sys.argv[1] + "/", 1) for f in d["files"]]; \
+  d["bench"]["plusargs"] = [run + " +revision=eco" for run in d["bench"]["plusargs"]]; \
+  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(abspath $(ECO_RTL_DIR)) $(ECO_FLOW_DIR)/design.json
+
+eco-design-json: | $(ECO_RTL_STAMP)
+	@mkdir -p $(ECO_FLOW_DIR)
+	$(eco_design_json)
+
 $(ECO_SYNTH_STAMP): | $(ECO_RTL_STAMP)
 	@mkdir -p $(ECO_FLOW_DIR)/stamps $(ECO_FLOW_DIR)/logs
-	@$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
-	  d["files"] = [f.replace("rtl/", sys.argv[1] + "/", 1) for f in d["files"]]; \
-	  runs = d["bench"]["plusargs"] + ["+" + run for run in sys.argv[3].split()]; \
-	  d["bench"]["plusargs"] = [run + " +revision=eco" for run in runs]; \
-	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(abspath $(ECO_RTL_DIR)) $(ECO_FLOW_DIR)/design.json \
-	  "$(ECO_BENCH_RUNS)"
+	$(eco_design_json)
 	@echo "eco-synth: $(ECO_RTL_DIR) into $(ECO_FLOW_DIR)"
 	@cd $(ECO_FLOW_DIR) && FLOW_DIR=$(abspath $(ECO_FLOW_DIR)) LOCATORS=$(LOCATORS) TMPDIR=/tmp \
 	  $(YOSYS) -c $(abspath flow/synth.tcl) > logs/synth.log 2>&1 || { \

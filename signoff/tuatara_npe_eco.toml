@@ -64,8 +64,18 @@ what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "addresses are byte addresses of 32-bit words and bits [1:0] are ignored (Tuatara-NPE interface, AXI4-Lite registers)"
 
+# The seven reserve runs (ECO_BENCH_RUNS in tb/eco_bench.mk), as a second bench of the same top: the design
+# description carries the base's twelve runs, the most that a bench may have.
+[[extra_bench]]
+top = "tuatara_npe_tb"
+files = ["tb/npe_model.sv", "tb/tuatara_npe_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reserve_table +revision=eco", "+test=reserve_sweep +revision=eco", "+test=reserve_recirc +revision=eco",
+  "+test=reserve_write +revision=eco", "+test=reserve_over +revision=eco", "+test=reserve_core_reset +revision=eco",
+  "+test=reserve_axi_reset +revision=eco"]
+
 [power]
-workload = "test=workload"
+workload = "test=workload,revision=eco"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 

@@ -18,3 +18,23 @@ tuatara_npe,setup_slack_ns,0.005723
 tuatara_npe,synth_cells,42355
 tuatara_npe,timed_endpoints,50232
 tuatara_npe,wire_length_um,808565
+tuatara_npe_eco,bench_cycles,23005
+tuatara_npe_eco,bench_idle_end_ns,25581.6
+tuatara_npe_eco,bench_idle_start_ns,24580.8
+tuatara_npe_eco,bench_latency_cycles,15
+tuatara_npe_eco,bench_throughput_mpps,450.1
+tuatara_npe_eco,bench_workload_end_ns,24558.5
+tuatara_npe_eco,bench_workload_start_ns,19206.5
+tuatara_npe_eco,cell_area_um2,9698.69
+tuatara_npe_eco,core_area_um2,27278.6
+tuatara_npe_eco,die_area_um2,28191.3
+tuatara_npe_eco,eco_cells,140
+tuatara_npe_eco,excepted_endpoints,0
+tuatara_npe_eco,exceptions,2
+tuatara_npe_eco,hold_slack_ns,0.00556
+tuatara_npe_eco,period_ns,1.111
+tuatara_npe_eco,power_mw,89.94
+tuatara_npe_eco,setup_slack_ns,0.013603
+tuatara_npe_eco,synth_cells,42502
+tuatara_npe_eco,timed_endpoints,50248
+tuatara_npe_eco,wire_length_um,809985

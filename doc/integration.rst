@@ -274,7 +274,9 @@ With a reserve of 0 the revision behaves as the base at the header, result and A
 - VERSION reads 0x4E50_0101, where the base reads 0x4E50_0100.
 - Four of the eight scan chains are one flop longer, because of the four reserve flops.
 
-The parser needs no change, because the valid and ready rule at ``hdr_`` is the same. The revision's RTL passes the base runs and the reserve runs of the bench, 19 runs in all, and the outputs of the base runs that write no reserve equal the base RTL's at every edge (``make eco-bench`` at commit 917fc00, run record "Revision tuatara_npe_eco: RTL and bench"). It has not been synthesised as a block, and its physical ECO, equivalence proof, views and sign-off have not been run. The physical ECO is made on the base's final database, so the revision's layout follows the base's sign-off.
+The parser needs no change, because the valid and ready rule at ``hdr_`` is the same. The revision's RTL passes the base runs and the reserve runs of the bench, 19 runs in all, and the outputs of the base runs that write no reserve equal the base RTL's at every edge (``make eco-bench``, run record "Revision tuatara_npe_eco: RTL and bench").
+
+The revision is laid out by a physical ECO on the base's final layout (``make eco-gds``): macros, supply grid, clock tree, pins and outline are the base's, 140 cells are added and none moved, and the block is routed again. It passes sign-off (``signoff-eco-810010f``) with setup +13.6 ps at SS and hold +5.6 ps at FF, and the macro clock lead at FF is not met, as in the base. Its views are under ``views/tuatara_npe_eco``. For the chip, the revision's views replace the base's one for one: the same cell name, pins, outline, supply pins and port budgets. Its Liberty models differ from the base's by a few ps on the port arcs; ``make integrator-check`` met 8 of 8 budgets at every corner on them. A chip built for the base takes the revision with a reserve of 0 and no other change.
 
 Hand-off files
 --------------

@@ -43,7 +43,7 @@ Results (commit 917fc00):
 
 Mutants of the revision's logic, made by hand in a scratch copy: 17 of 18 are caught (off-by-one compares, a returned credit ignored, the reserve not cleared by core reset, a write one edge early or late, strobes ignored or wrong, a changed merge priority, the reserve cleared by the slave reset, wrong read-back and VERSION). The survivor lets the write strobe through during a core reset. An access during the core reset is answered without entering EXECUTE, so any load it makes lands at or before the edge where the intake's reset clears the reserve, and nothing differs at the ports; we know of no test that can tell it apart. It stays listed.
 
-Not run yet: the revision's synthesis as a block, its equivalence proof, the physical ECO on the base's final database, its views and its sign-off (``signoff/tuatara_npe_eco.toml`` does not exist yet). Three statements of the specification have no run: the first AXI accept edge after a core reset, the edge that a STATUS read samples, and the revision's scan chains.
+At commit 917fc00 the revision had not yet been synthesised as a block or laid out; the sections below give its physical ECO and sign-off. Two statements of the specification still have no run of their own: the first AXI accept edge after a core reset and the edge that a STATUS read samples. The revision's scan chains are shifted by the scan-shift own check on its final layout (below).
 
 Physical ECO
 ------------
@@ -139,3 +139,78 @@ The route step's session loads both corners, and there axi_clk, a clock generate
 
 The worst hold over the block in the FF pass, +5.0 ps at a base scan input, equals sign-off's on the base layout.
 
+Route, swaps and final stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/reroute.tcl`` removed the wires of 60,945 nets and routed the whole block again from the guides on 14 threads. The router ended at 0 markers by itself at iteration 6 (25,115, 4,102, 2,901, 91, 7, 7, 0), in 1 h 48 min 48 s with a peak of 26.6 GB. The swap passes (``flow/eco_swap.tcl``) then made 41 L to SL swaps for setup in ``func`` (worst -4.8 ps at ``u_output.asm_fwd_q[0]``, two-corner session), four L to R swaps for hold in front of ``u_intake.reserve[1]`` and ``[2]``, and nothing in ``shift``. No wire changed.
+
+The final stage fills, writes the revision's ``6_final`` files and extracts. Its first run wrote nets that bear an instance's name: the expansion named each tie cell and its net alike (``eco_late1_tie_high`` and five more). Sign-off's ``parasitics`` read no parasitics for those six nets, though the SPEF holds all six, so the final stage now renames such a net with the suffix ``_net`` (commit cc8dcc1), and was run again. Against the base: 140 cells added, 28 removed, 41 resized, none moved, fill left out.
+
+The final stage's own two-corner report reads -8.0 ps of setup at SS and -109.0 ps of hold at FF. Both come from axi_clk's latency mixed between the corners in that session, as in the base (runs/flow_closure.rst); sign-off times one corner at a time and reads +13.6 ps and +5.6 ps.
+
+Stage times on this machine: the route step 2.5 min, the four hold passes 8 min, the whole-block route 1 h 51 min with its load, the swap passes 5 min, the final stage and the stream 4 min, the views 10 min, the own checks 10 min and the sign-off run 12 min on 12 jobs.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/tuatara_npe_eco.toml --record`` at commit 810010f (run ``signoff-eco-810010f``): SIGNOFF PASS, 30 checks passed, ``antenna``, ``levels`` and ``faults`` not applicable, ``record`` written. Two runs before it failed on the configuration, not on the layout: the revision's design description carried 19 bench runs where a bench may have twelve (``design``), and the power workload named the base's run without ``+revision=eco`` (``power`` and ``ir`` could not run). The description now carries the base's twelve runs with ``+revision=eco`` and the reserve runs are an extra bench of the same top, which counts for coverage and mutants but not at a release; ``make eco-bench`` still runs all nineteen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (``signoff-d4d2279``)
+     - revision (``signoff-eco-810010f``)
+   * - setup at SS
+     - +5.7 ps
+     - +13.6 ps
+   * - hold at FF / SS / TT
+     - +5.0 / +10.3 / +14.5 ps
+     - +5.6 / +9.6 / +15.1 ps
+   * - clock slew at TT
+     - 53.1 ps
+     - 54.1 ps
+   * - placed standard cells
+     - 60,162
+     - 60,274
+   * - IR drop
+     - 2.56%
+     - 2.57%
+   * - power in the workload
+     - 89.9 mW
+     - 89.9 mW
+   * - ``frozen``
+     - not applicable
+     - clock tree, pins, pin order and outline unchanged; the four reserve flops are the listed new clock sinks
+
+The ``[frozen]`` section keeps the clock tree, pins, pin order and outline. Its ``placement`` keep would fail on the 28 base cells that the sweep and the hold-buffer step removed, so the macros and the grid are shown by the own check ``make eco-frozen-check``: 14 macros and 61,667 grid shapes equal the base's line for line, and each of its three bad cases (a memory moved one site, a memory mirrored, one VSS shape removed) differs.
+
+Compare points of the two proofs, by kind, from the ``equiv`` items of each run's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - base
+     - revision
+   * - outputs
+     - 747
+     - 747
+   * - registers (next state)
+     - 11,353
+     - 11,357
+   * - clocks and edges
+     - 11,334
+     - 11,338
+   * - resets and sets
+     - 11,334
+     - 11,338
+   * - macro inputs
+     - 1,841
+     - 1,841
+
+Both proofs hold only ``scan_en`` at 0 (the ``[[inserted]]`` entries of both configurations), and leave out the eight ``scan_out`` ports. The reports give counts, not names, so the register names were compared once by hand on the two synthesized netlists (a Python one-off over the flop instances of ``build/flow/1_synth.v`` and ``build/eco/flow/1_synth.v``, not committed): all 11,334 base flops are in the revision under the same names, and the revision adds exactly ``u_intake.reserve[0]`` to ``[3]``. The port bits and the macro inputs are the same sets in both.
+
+Own checks on the revision's final layout (``make eco-own-checks``): the macro and grid compare and its bad cases pass, the four-state reset on the final netlist passes, scan shift passes (8 chains, 11,338 flops, four chains one flop longer), SLVT share 1.4% of 60,274 cells, idle power 13.9% (3.008 over 21.652 mW). The clock report fails at FF as on the base: the macro lead is -33.6 ps at ``u_fifo.g_bank[2]`` and the worst memory input holds +6.4 ps (``u_fifo.g_bank[8]`` ``wdata_in[19]``).
+
+Views: ``make eco-views`` built the revision's files, every SDC read back at the original worst slacks, and ``make integrator-check VIEWS_DIR=build/eco/views`` met 8 of 8 budgets at SS, TT and FF.

@@ -62,3 +62,4 @@ signoff-d4d2279,d4d2279,signoff,5.7,,5.0,,0,,"same layout, pending rows cleared:
 release-b237eda,b237eda,signoff,5.7,,5.0,,0,,"signoff run --release on the layout of signoff-d4d2279 with the committed views of 60a5f09: SIGNOFF PASS, 30 checks (rebuilt 10 of 10, record 21 of 21), 39 min on -j 3 beside the revision's whole-block route"
 eco-route-9b17b7f,9b17b7f,route,,,,,0,,"revision physical ECO on the final layout of signoff-d4d2279: 90 cells of the change list, base hold buffer hold13375 taken out, three Shannon rounds (new paths +18.6 ps at SS on placement estimates), hold passes at one corner (3 buffers at FF), whole block routed again: 25,115, 4,102, 2,901, 91, 7, 7, 0 markers, 1 h 49 min, 14 threads, peak 26.6 GB; swaps 41 L to SL (setup), 4 L to R (hold)"
 signoff-eco-810010f,810010f,signoff,13.6,,5.6,,0,,"tuatara_npe_eco SIGNOFF PASS, 30 checks: frozen (clock tree, pins, pin order, outline), 140 cells added, 0 moved, 28 removed, 41 resized; equiv 11,357 registers; hold +5.6 ps FF, +9.6 ps SS; IR 2.57%; 89.9 mW; runs/signoff.csv recorded; own checks pass but the clock report (macro lead -33.6 ps at FF)"
+release-eco-19bd03d,19bd03d,signoff,13.6,,5.6,,0,,"signoff run --release on the revision's layout of signoff-eco-810010f with its committed views and record: SIGNOFF PASS, 31 checks (rebuilt 10 of 10, record compared), 13 min on -j 12"

@@ -6,35 +6,45 @@ Tuatara-NPE is the SRv6 function executor of one packet pipe of a provider edge 
 
 The final layout of run `signoff-d4d2279`: memories by name, flops coloured by unit (other cells grey), and the pins as marks on the die edge (drawn by `flow/block_picture.py`, the script behind `make picture`). The placed layout is `runs/flow_place.png`.
 
-**`tuatara_npe` ends SIGNOFF PASS** in run `signoff-d4d2279` (28 checks pass, the rest not applicable), on a layout whose stages before the detailed route were not run again with the present scripts (see below). The revision `tuatara_npe_eco` is not signed off. The status below says what is closed and what is open.
+**Both revisions end SIGNOFF PASS.** The base, `tuatara_npe`, in run `signoff-d4d2279`, and with the release bars in `release-b237eda` (`signoff run --release`, 30 checks); the second revision, `tuatara_npe_eco`, in run `signoff-eco-810010f`, taken by a physical ECO on the base's final layout. Neither is signed off in the full sense of the requirements, which ask for one `make signoff` from a clean checkout with every own check passing: the passing layouts were built in stages across sessions (the base reused an earlier routed database), and the own clock report fails on the macro clock lead in both. Release 1.0 is named below on that footing. The status below says what is closed and what is open.
 
 ## Targets and results
 
-Layout and sign-off figures come from run `signoff-d4d2279`: commit d4d2279 (the RTL of 2921632), `make signoff SIGNOFF_FLAGS=--record` in a build that took the routed database of `signoff-b401895` (`5_2_route.odb`; the stages before it linked in and their stamps written by hand, because `flow/kit.tcl` changed) through the timing ECO of commit 058c3dd: clock, port and repair passes, the whole-block route (0 markers at iteration 7, 1 h 52 min), the threshold-voltage swap passes, the routed last-violation passes (which found nothing to route), fill, stream, the whole `signoff run` and the own checks. Its flow stages ran at commit 058c3dd; d4d2279 only clears the pending rows that the first sign-off run of that layout (`signoff-058c3dd`, SIGNOFF FAIL on stale pending rows alone) left. `runs/signoff.csv` is its record, and `runs/flow_closure.rst`, section "Fifth closure run", gives its stages. Setup is judged at the slow corner (SS, 0.63 V, 100 C) and hold at every corner, with scan flops, clock gates, 5% OCV, 33 ps setup and 10 ps hold uncertainty. Figures that touch the SRAMs rest on their typical-only views and are estimates.
+The base's figures come from run `signoff-d4d2279`: commit d4d2279 (the RTL of 2921632), `make signoff SIGNOFF_FLAGS=--record` in a build that took the routed database of `signoff-b401895` (`5_2_route.odb`; the stages before it linked in and their stamps written by hand, because `flow/kit.tcl` changed) through the timing ECO of commit 058c3dd: clock, port and repair passes, the whole-block route (0 markers at iteration 7, 1 h 52 min), the threshold-voltage swap passes, the routed last-violation passes (which found nothing to route), fill, stream, the whole `signoff run` and the own checks (`runs/flow_closure.rst`, section "Fifth closure run"). `release-b237eda` ran `signoff run --release` on the same layout with the committed views of commit 60a5f09 and passed 30 checks.
 
-| target | required | measured | source |
+The revision's figures come from run `signoff-eco-810010f`: `make eco-gds` on the base's final layout with the scripts of commit 9b17b7f (the final stage again at commit cc8dcc1, which renames six nets), `make eco-views`, then `signoff run signoff/tuatara_npe_eco.toml --record` at commit 810010f and `make eco-own-checks` (`runs/eco_revision.rst`). `runs/signoff.csv` holds the record of both.
+
+Setup is judged at the slow corner (SS, 0.63 V, 100 C) and hold at every corner, with scan flops, clock gates, 5% OCV, 33 ps setup and 10 ps hold uncertainty. Figures that touch the SRAMs rest on their typical-only views and are estimates.
+
+| target | required | `tuatara_npe` | `tuatara_npe_eco` |
 |---|---|---|---|
-| sustained rate | at least 450 Mpps | 450.1 Mpps | `test=workload`, `signoff-d4d2279` |
-| latency, one header, four-instruction behavior | at most 16 cycles | 15 cycles | `test=latency` |
-| clock | 900 MHz (1.111 ns) at SS with OCV | +5.7 ps at SS in `func`: met (-78.1 ps in `signoff-b401895`, before the ECO) | `signoff-d4d2279` |
-| hold (10 ps uncertainty) | no violation at any corner | +5.0 ps at FF, +10.3 ps at SS, +14.5 ps at TT, in both modes: met | `signoff-d4d2279` |
-| clock slew | at most 60 ps at TT | 53.1 ps: met | `signoff-d4d2279` |
-| port skew | within 55.6 ps of the mean arrival | met (`clocks` passes; sign-off's port skew figure reads 56.7 ps) | `signoff-d4d2279` |
-| data slew | at most 320 ps | met (`electrical` passes) | `signoff-d4d2279` |
-| macro clock lead | at least 45 ps at FF | -33.6 ps at `u_fifo.g_bank[2]` wclk; hold at every memory input +7.6 ps or more, on hold buffers: not met | own check (clock report) on the layout of commit 058c3dd |
-| port budgets | hdr_ 450/550, res_ 500/500, s_axi_ 1,000 ps | in the SDC; met with the slack above | `signoff-d4d2279` |
-| SLVT share | at most 35% of cells | 1.3% of 60,162 standard cells | own check |
-| idle power over workload power | at most 15% | 13.9% (3.001 over 21.625 mW): met | own check |
-| static IR drop | at most 3% per rail | 2.56% (18.0 mV) in the workload (estimate) | `signoff-d4d2279` |
-| placement density (plan's definition) | 52% | 52.3% on the scan netlist; sign-off reads 74.2% with the macros on the final layout | `make check-floorplan`, `signoff-d4d2279` |
-| instances | about 50,000 | 60,162 placed standard cells and 14 memories, fill left out; 40,992 synthesized logic cells | `signoff-d4d2279` |
-| global route | no overflow | no overflow on M2 to M7 | `signoff-b401895` (grt stage) |
-| detailed route | no marker, no short, no open | the whole-block route after the ECO ended at 0 markers by itself (19,755, 3,425, 2,678, 35, 7, 5, 5, 0); routing, DRC (60 of 300 windows) and LVS pass | `signoff-d4d2279` |
-| power in the workload | reported | 89.9 mW, 67.9 mW of it in the macros (estimate) | `signoff-d4d2279` |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | `signoff-d4d2279` |
-| mutants | 85% of 30, 70% of 20 | 96.7% and 95.0% | `signoff-d4d2279` |
+| sustained rate | at least 450 Mpps | 450.1 Mpps | 450.1 Mpps |
+| latency, one header, four-instruction behavior | at most 16 cycles | 15 cycles | 15 cycles |
+| clock | 900 MHz (1.111 ns) at SS with OCV | +5.7 ps at SS: met | +13.6 ps at SS: met |
+| hold (10 ps uncertainty) | no violation at any corner | +5.0 ps FF, +10.3 ps SS, +14.5 ps TT, both modes: met | +5.6 ps FF, +9.6 ps SS, +15.1 ps TT, both modes: met |
+| clock slew | at most 60 ps at TT | 53.1 ps: met | 54.1 ps: met |
+| port skew | within 55.6 ps of the mean arrival | met (`clocks` passes; figure 56.7 ps) | met (`clocks` passes; figure 58.5 ps) |
+| data slew | at most 320 ps | met (`electrical`) | met (`electrical`) |
+| macro clock lead | at least 45 ps at FF | -33.6 ps at `u_fifo.g_bank[2]` wclk; memory inputs hold +7.6 ps or more: not met | -33.6 ps at the same pin; memory inputs hold +6.4 ps or more: not met |
+| port budgets | hdr_ 450/550, res_ 500/500, s_axi_ 1,000 ps | in the SDC; met; on the views at a top, 8 of 8 budgets met at SS, TT, FF | the same |
+| SLVT share | at most 35% of cells | 1.3% of 60,162 | 1.4% of 60,274 |
+| idle power over workload power | at most 15% | 13.9% (3.001 over 21.625 mW) | 13.9% (3.008 over 21.652 mW) |
+| static IR drop | at most 3% per rail | 2.56% (18.0 mV, estimate) | 2.57% (18.0 mV, estimate) |
+| placement density (plan's definition) | 52% | 52.3% on the scan netlist; sign-off reads 74.2% with the macros | sign-off reads 74.2% |
+| instances | about 50,000 | 60,162 placed standard cells and 14 memories, fill left out; 40,992 synthesized logic cells | 60,274 and 14 memories; 41,139 synthesized logic cells |
+| detailed route | no marker, no short, no open | 0 markers by itself at iteration 7; routing, DRC, LVS pass | 0 markers by itself at iteration 6; routing, DRC, LVS pass |
+| ECO size | at most 300 cells added or moved | (base) | 140 added, 0 moved, 28 removed, 41 resized |
+| frozen | clock tree, pins, pin order, outline; macros and grid | (base) | `frozen` passes (the four reserve flops are the listed new sinks); own compare: 14 macros and 61,667 grid shapes as in the base |
+| equivalence | final netlist against its synthesis | 11,353 registers, 747 outputs, 1,841 macro inputs | 11,357 registers, 747 outputs, 1,841 macro inputs |
+| power in the workload | reported | 89.9 mW, 67.9 mW of it in the macros (estimate) | 89.9 mW (estimate) |
+| coverage | 90% of lines and branches | 99.7%, 99.3% | 99.7%, 99.3% |
+| mutants | 85% of 30, 70% of 20 | 96.7%, 95.0% | 96.7%, 95.0% |
 
 The configuration's `cells = 100000` is a ceiling on the synthesized netlist, set at twice the specification's estimate because synthesis settings alone move the count by about half; it is not the estimate.
+
+## Release 1.0
+
+Release 1.0 is commit d14a269: both revisions' layouts as signed off above, their hand-off views under `views/` (LEF, Liberty at SS, TT and FF, SDC for each mode and corner, each generated by `make views` or `make eco-views` and compared with the rebuilt ones by sign-off's `rebuilt` check), and `doc/integration.rst`. `signoff run --release` passes on the base (`release-b237eda`) and on the revision (`release-eco-19bd03d`). What the release does not have: one `make signoff` from a clean checkout that builds both revisions (its chain is about 8 hours on this machine), and the macro clock lead, which the own clock report fails on both.
 
 ## Status
 
@@ -43,19 +53,18 @@ Closed:
 - The specification (`doc/interface.rst`, `doc/plan.rst`) and the review table with a covering run for each finding. The outline for RTL freeze is proposed in the plan (core 138.78 um by 196.56 um).
 - The full-size RTL with 24 locators, the microcode with its assembler, the reference model and the twelve-run testbench, passing on the RTL with coverage and mutants. No port reaches a unit clock gate's enable.
 - Constraints for `func` and `shift`, and the flow from RTL to GDS (eight balanced scan chains, the clock tree, the hold stage, global and detailed route, the timing ECO, fill, extraction, GDS), all driven by make from committed files. The GDS stream (`flow/gds.py`) refuses both bad cases.
-- The closure fixes of `runs/flow_closure.rst`: both FIFO columns facing east, the memory grid's M5 stripes 2 um off the pin edge, clones of spread clock gates before the tree, stronger macro clock gates, hold repair in `shift` as well as `func`, slew repair with `scan_en` free, and the 30 constant outputs and four ignored address bits listed with the interface's reasons.
-- The timing ECO in the chain of `make signoff`: clock pass, port pass, repair pass with the margins that the next route uses up, the whole block routed again from the guides (`flow/eco_reroute.tcl`), threshold-voltage swap passes that change no wire (`flow/eco_swap.tcl`, `make swap-func swap-shift`), then the routed last-violation passes, which route only what the swaps left. Causes found and fixed on the way: the SDC's port-budget register picked before the wires were read, repair nets without parasitics, the SPEF read without a corner (the fast corner kept placement estimates; now read for each corner), and every gated register untimed in the shift mode because of the clock gate's enable condition in the flop libraries (now read from run-time copies without it in every session, as sign-off does).
-- `tuatara_npe`: SIGNOFF PASS in `signoff-d4d2279`, in `func` and `shift`, at every corner, with routing, DRC and LVS clean.
-- The four-state reset simulation runs on the final netlist as well as on the RTL (`make reset-x-netlist`), and fails on its bad case in simulation.
-- The second revision, `tuatara_npe_eco`: its specification and plan sections, reviewed from the requirements, plan and specification alone (twelve findings, each fixed and in the review table); its RTL as a patch to a copy of the frozen RTL (`make eco-rtl`); its bench (`make eco-bench`, 19 runs pass, the base runs' outputs equal the base RTL's; 17 of 18 hand mutants caught), recorded in `runs/eco_revision.rst`; its synthesis (`make eco-synth`) and its logical ECO, proved equal to its synthesis (`make eco-proof`, commit 5201173).
+- The closure fixes of `runs/flow_closure.rst` and the timing ECO in the chain of `make signoff`: clock pass, port pass, repair pass with margins, the whole block routed again from the guides, threshold-voltage swap passes, then the routed last-violation passes.
+- `tuatara_npe`: SIGNOFF PASS in `signoff-d4d2279` and with the release bars in `release-b237eda`.
+- The second revision, `tuatara_npe_eco`: specification and plan sections, reviewed (twelve findings, each fixed and in the review table); RTL as a patch to a copy of the frozen RTL (`make eco-rtl`); bench (`make eco-bench`, 19 runs; 17 of 18 hand mutants caught); synthesis and logical ECO (`make eco-synth`, `eco-proof`); the physical ECO on the signed-off base (`make eco-gds`: change list, base hold buffer taken out, Shannon expansion of the late input, hold at one corner, whole-block route, swaps, final stage); its views; SIGNOFF PASS in `signoff-eco-810010f` with every own check but the clock report. Its sign-off description carries the base's twelve bench runs (the most a bench may have) and its seven reserve runs as an extra bench, which counts for coverage and mutants but not at a release.
+- Hand-off: `make views` and `make eco-views` build GDS, LEF, Liberty at SS, TT and FF (one corner a session, the flop libraries read as the flow reads them), netlist, SPEF for each corner and plain SDC for each mode and corner; LEF, Liberty and SDC are committed under `views/`; `make integrator-check` loads them at a small top and meets 8 of 8 port budgets at every corner for both revisions; `doc/integration.rst` is written from these runs.
+- `make signoff` now builds the base, signs it off with its own checks, then builds and signs off the revision with its own (`make eco-signoff`, `eco-own-checks`, including `eco-frozen-check` and its bad cases).
 
 Open (the first two are rows in `signoff/pending`):
 
-- The macro clock lead (own clock report, row `clock_tree`): the FIFO macros' clocks arrive after the mean leaf at FF (-33.6 ps at `u_fifo.g_bank[2]` wclk against 45 ps ahead); the memory inputs hold on hold buffers (+7.6 ps or more).
+- The macro clock lead (own clock report, row `clock_tree`): the FIFO macros' clocks arrive after the mean leaf at FF (-33.6 ps at `u_fifo.g_bank[2]` wclk against 45 ps ahead) in both revisions; the memory inputs hold on hold buffers (+7.6 ps or more in the base, +6.4 ps in the revision).
 - Placement density (row `utilization`): 52.3% by the plan's definition on the scan netlist, 74.2% as sign-off reads it with the macros.
-- One clean `make signoff` from an empty `build/` at the present commit. The passing layout reused the routed database of `signoff-b401895`; the tree, hold and global route stages changed since (no `optimize_mirroring`, the SDC read after the estimates, the flop libraries without the clock gate's enable condition), and no run from placement has been made with them. The whole chain is about 5 h 30 min on this machine (two whole-block detailed routes of about 1 h 50 min each), over the 5 hours asked.
-- The ECO's route step itself: routing only the changed nets while keeping every other wire is still open. The scratch route misses corner spacing against held wires, the detailed router in the database makes a whole pass over the block (a trial with 100 nets' wires removed reached 30% of its first iteration in 13 min on six threads with 602 markers and 21.5 GB, and was stopped); the chain routes the whole block again instead, and mends the last misses by swaps that need no wire.
-- The second revision's physical ECO: `eco/route.tcl` gives the changed nets guides, `eco/reroute.tcl` routes the whole block, and `make eco-swap` now follows it as in the base. Its run on this base was started and stopped in its first minutes to land this record, so no revision layout is finished, signed off or taken into views; the `[[rebuilt]]` views of both revisions and release 1.0 are not made. The hand-off views of commit 20fde5f were built from a copy of the `final-f18e43f` database.
+- One clean `make signoff` from an empty `build/`. The base's passing layout reused the routed database of `signoff-b401895`, and the tree, hold and global route stages changed since; the base chain is about 5 h 30 min on this machine (two whole-block detailed routes of about 1 h 50 min each), and the revision adds about 2 h 30 min (its own whole-block route).
+- The ECO route step: routing only the changed nets while keeping every other wire is still open; both the base's timing ECO and the revision route the whole block again from the guides (1 h 50 min each).
 - Three base mutants and one mutant of the revision survive that no test at the ports can catch: a macro clock-gate enable held open, two repeated table accesses that only delay a response, and a reserve write strobe let through during a core reset.
 
 ## Layout of the repository
@@ -71,7 +80,9 @@ Open (the first two are rows in `signoff/pending`):
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by make |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, the locked limits and the list of open items |
+| `signoff/` | sign-off configurations of both revisions, the locked limits and the list of open items |
+| `eco/` | the revision: its RTL patch and the scripts of its logical and physical ECO |
+| `views/` | the committed hand-off views of both revisions (generated) |
 | `runs/` | the run table and the records of runs that decided something |
 | `tests/cases/` | bad inputs that the project's own checks must refuse |
 
@@ -94,4 +105,8 @@ Other targets:
 | `make place`, `cts`, `hold`, `grt`, `route` | the flow up to that stage; a stage reruns when the content of its inputs changes |
 | `make eco-clock`, `eco-ports`, `eco`, `reroute`, `swap-func`, `swap-shift`, `fix`, `hold-fast`, `hold-slow` | the timing ECO on the routed database: three passes, the whole-block route, the swap passes and the routed last-violation passes (`5_3_*.odb` to `5_7_hold_slow.odb`), in the chain of `make signoff` |
 | `make gds`, `make views`, `make picture` | the GDS, the hand-off views in `build/views/`, the routed layout picture |
-| `make signoff` | everything to GDS, then the whole `signoff run` and the project's own checks |
+| `make integrator-check` | the views loaded at a small top, one corner a session, against the port budgets (`VIEWS_DIR=build/eco/views` for the revision) |
+| `make eco-rtl`, `eco-bench`, `eco-synth`, `eco-proof` | the revision's patched RTL, its bench (19 runs), its synthesis and the proof of its logical ECO |
+| `make eco-route`, `eco-hold`, `eco-swap`, `eco-final`, `eco-gds`, `eco-views` | the revision's physical ECO on the base's final layout, its stream and its views in `build/eco/views/` |
+| `make eco-signoff` | the revision's `signoff run` and its own checks (`eco-own-checks`) |
+| `make signoff` | everything to GDS, the whole `signoff run` and the project's own checks, then `make eco-signoff` |

@@ -63,3 +63,7 @@ release-b237eda,b237eda,signoff,5.7,,5.0,,0,,"signoff run --release on the layou
 eco-route-9b17b7f,9b17b7f,route,,,,,0,,"revision physical ECO on the final layout of signoff-d4d2279: 90 cells of the change list, base hold buffer hold13375 taken out, three Shannon rounds (new paths +18.6 ps at SS on placement estimates), hold passes at one corner (3 buffers at FF), whole block routed again: 25,115, 4,102, 2,901, 91, 7, 7, 0 markers, 1 h 49 min, 14 threads, peak 26.6 GB; swaps 41 L to SL (setup), 4 L to R (hold)"
 signoff-eco-810010f,810010f,signoff,13.6,,5.6,,0,,"tuatara_npe_eco SIGNOFF PASS, 30 checks: frozen (clock tree, pins, pin order, outline), 140 cells added, 0 moved, 28 removed, 41 resized; equiv 11,357 registers; hold +5.6 ps FF, +9.6 ps SS; IR 2.57%; 89.9 mW; runs/signoff.csv recorded; own checks pass but the clock report (macro lead -33.6 ps at FF)"
 release-eco-19bd03d,19bd03d,signoff,13.6,,5.6,,0,,"signoff run --release on the revision's layout of signoff-eco-810010f with its committed views and record: SIGNOFF PASS, 31 checks (rebuilt 10 of 10, record compared), 13 min on -j 12"
+eco-incr-19bd03d,19bd03d,route,,,,,2303,,"form 4 trial (runs/trials/incr_route.tcl): detailed router in the revision's database before its whole-block route, 212 changed nets unrouted, 14 threads: DRT-1231 on net11478 5 min into iteration 0; with that wire removed too, iteration 0 26 min 43 s (peak 25.6 GB), 2,303 markers; iteration 1 at 2,135 halfway after 12 min; stopped"
+eco-local-19bd03d,19bd03d,route,5.4,,5.0,,29,,"form 6 trial (runs/trials/local_route.tcl, scratch route with the router's check after each round, new two-net markers only): 3 rounds, 1,007 s, 54/35/29 new markers; signoff --only on its layout: slack, clocks, electrical, parasitics, frozen pass; routing fails (29 corner spacings, 8 shorts that were in the database before the route), LVS 6 shorts"
+eco-held-19bd03d,19bd03d,route,5.7,,5.0,,2,,"form 7 trial: form 6 with the held net at each new marker kept as a regular net: 6 rounds, 1,719 s, 54/55/31/9/19/1 new markers; signoff --only: slack, clocks, electrical, parasitics, frozen, DRC (60 of 300 windows) pass; routing fails (2 corner spacings and the 8 earlier shorts), LVS 6 shorts"
+eco-short-19bd03d,19bd03d,route,5.6,,5.0,,3,,"form 8 trial (runs/trials/local_route.tcl with runs/trials/eco_route_checked.tcl before its rule for markers against a cell): 8 rounds, 1,966 s, 63/38/23/7/13/1/4/2 new markers; signoff --only: LVS, slack, clocks, electrical, parasitics, frozen pass; routing 3 corner spacings, DRC 1 (M2.S.6)"

@@ -67,3 +67,4 @@ eco-incr-19bd03d,19bd03d,route,,,,,2303,,"form 4 trial (runs/trials/incr_route.t
 eco-local-19bd03d,19bd03d,route,5.4,,5.0,,29,,"form 6 trial (runs/trials/local_route.tcl, scratch route with the router's check after each round, new two-net markers only): 3 rounds, 1,007 s, 54/35/29 new markers; signoff --only on its layout: slack, clocks, electrical, parasitics, frozen pass; routing fails (29 corner spacings, 8 shorts that were in the database before the route), LVS 6 shorts"
 eco-held-19bd03d,19bd03d,route,5.7,,5.0,,2,,"form 7 trial: form 6 with the held net at each new marker kept as a regular net: 6 rounds, 1,719 s, 54/55/31/9/19/1 new markers; signoff --only: slack, clocks, electrical, parasitics, frozen, DRC (60 of 300 windows) pass; routing fails (2 corner spacings and the 8 earlier shorts), LVS 6 shorts"
 eco-short-19bd03d,19bd03d,route,5.6,,5.0,,3,,"form 8 trial (runs/trials/local_route.tcl with runs/trials/eco_route_checked.tcl before its rule for markers against a cell): 8 rounds, 1,966 s, 63/38/23/7/13/1/4/2 new markers; signoff --only: LVS, slack, clocks, electrical, parasitics, frozen pass; routing 3 corner spacings, DRC 1 (M2.S.6)"
+eco-short2-19bd03d,19bd03d,route,5.8,,5.0,,0,,"form 8 continued (runs/trials/eco_route_checked.tcl as committed) on form 8's layout with the 5 nets at its last markers unrouted: 3 rounds, 508 s, 2/1/0 new markers; signoff --only routing,drc,lvs,slack,clocks,electrical,parasitics,frozen,antenna: SIGNOFF PARTIAL, 8 pass, none fails (antenna not applicable); 262 nets routed in all, 41 min against 1 h 49 min for the whole-block route"

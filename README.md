@@ -63,8 +63,8 @@ Open (the first two are rows in `signoff/pending`):
 
 - The macro clock lead (own clock report, row `clock_tree`): the FIFO macros' clocks arrive after the mean leaf at FF (-33.6 ps at `u_fifo.g_bank[2]` wclk against 45 ps ahead) in both revisions; the memory inputs hold on hold buffers (+7.6 ps or more in the base, +6.4 ps in the revision).
 - Placement density (row `utilization`): 52.3% by the plan's definition on the scan netlist, 74.2% as sign-off reads it with the macros.
-- One clean `make signoff` from an empty `build/`. The base's passing layout reused the routed database of `signoff-b401895`, and the tree, hold and global route stages changed since; the base chain is about 5 h 30 min on this machine (two whole-block detailed routes of about 1 h 50 min each), and the revision adds about 2 h 30 min (its own whole-block route).
-- The ECO route step: routing only the changed nets while keeping every other wire is still open; both the base's timing ECO and the revision route the whole block again from the guides (1 h 50 min each).
+- One clean `make signoff` from an empty `build/`, in one invocation, for both revisions: not run. The recorded stage times add up to about 8 h on this machine (base: synthesis to global route about 55 min, detailed route 1 h 51 min, ECO passes 16 min, whole-block route 1 h 52 min, swaps and routed passes 19 min, final stage and stream 6 min, sign-off and own checks about 20 min, views 10 min; revision: about 2 h 40 min, 1 h 49 min of it its own whole-block route), more than a working session here holds with room to record the result. The base's passing layout reused the routed database of `signoff-b401895`, and the tree, hold and global route stages changed since. The local ECO route of the next item, at the 41 min it took on the revision, would take about 2 h 15 min off the chain if the base's timing ECO routed as fast, which is not measured.
+- The ECO route step: routing only the changed nets while keeping every other wire. Nine forms have been tried (`runs/flow_closure.rst`, sections "ECO route: three forms tried" and "ECO route: more forms, on the revision's database"). The last, a scratch-session route checked after each round by the router's own check of the whole block, with the held nets at new markers made regular nets, reached a revision layout on which sign-off's routing, DRC, LVS, slack (+5.8 ps setup, +5.0 ps hold), clocks, electrical, parasitics and frozen checks pass (run `eco-short2-19bd03d`, 262 nets routed in 41 min against 1 h 49 min), but in two invocations of the trial script `runs/trials/eco_route_checked.tcl`, the second seeded by hand. It is not yet the flow's route step: both the base's timing ECO and the revision still route the whole block again from the guides (1 h 50 min each).
 - Three base mutants and one mutant of the revision survive that no test at the ports can catch: a macro clock-gate enable held open, two repeated table accesses that only delay a response, and a reserve write strobe let through during a core reset.
 
 ## Layout of the repository
@@ -83,7 +83,7 @@ Open (the first two are rows in `signoff/pending`):
 | `signoff/` | sign-off configurations of both revisions, the locked limits and the list of open items |
 | `eco/` | the revision: its RTL patch and the scripts of its logical and physical ECO |
 | `views/` | the committed hand-off views of both revisions (generated) |
-| `runs/` | the run table and the records of runs that decided something |
+| `runs/` | the run table and the records of runs that decided something; `runs/trials/` holds the scripts of trial runs that make does not call |
 | `tests/cases/` | bad inputs that the project's own checks must refuse |
 
 ## Tools

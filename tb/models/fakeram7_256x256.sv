@@ -39,4 +39,12 @@ module fakeram7_256x256 (
     end
   end
 
+  // CLOCK GATING
+  // The wrapper's gate opens only for an access, so an edge without ce_in means that the
+  // gate was left open.
+  always @(posedge clk) begin
+    if (ce_in !== 1'b1)
+      $error("clock edge without a read or a write");
+  end
+
 endmodule

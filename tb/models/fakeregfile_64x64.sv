@@ -47,4 +47,12 @@ module fakeregfile_64x64 (
     end
   end
 
+  // CLOCK GATING
+  // Both clock pins share the bank's gate, which opens only for a read or a write, so an edge
+  // without either means that the gate was left open.
+  always @(posedge rclk or posedge wclk) begin
+    if (ren_in !== 1'b1 && wen_in !== 1'b1)
+      $error("clock edge without a read or a write");
+  end
+
 endmodule

@@ -786,6 +786,7 @@ module tuatara_npe_tb;
   logic [40:0] axi_outputs_before = '0;
   bit previous_edge_axi = 1'b0;
   int storm_responses = 0;
+  longint answer_edges = 0;           // address to response of the last access answered
 
   function automatic void check_response(access_t access, int response, logic [31:0] data, longint offer_edge);
     bit reset_between;
@@ -871,6 +872,7 @@ module tuatara_npe_tb;
       end else begin
         access = axi_pending.pop_front();
         check_response(access, int'(s_axi_bresp), '0, b_offer_edge);
+        answer_edges = b_offer_edge - access.accept_edge;
         response.response = int'(s_axi_bresp);
         response.data = '0;
         if (access.storm)
@@ -885,6 +887,7 @@ module tuatara_npe_tb;
       end else begin
         access = axi_pending.pop_front();
         check_response(access, int'(s_axi_rresp), s_axi_rdata, r_offer_edge);
+        answer_edges = r_offer_edge - access.accept_edge;
         response.response = int'(s_axi_rresp);
         response.data = s_axi_rdata;
         if (access.storm)
@@ -2040,12 +2043,66 @@ module tuatara_npe_tb;
     offer_percent = 100;
     set_ready(100);
 
+    sustained_table_access();
     refused_store_access();
     atomic_updates();
     directed.partial_strobes();
     directed.unused_word_write();
     directed.back_to_back();
     directed.address_walk();
+  endtask
+
+  // At the sustained rate a table is read by headers in at most every other cycle, so an AXI
+  // access waits at most one cycle for the port. That cycle can move its response by one AXI
+  // edge, which is two clk edges, against the same access in an idle block.
+  string table_access_names [6] = '{"function table read", "function table write", "adjacency read",
+                                    "adjacency write", "policy read", "policy write"};
+
+  task automatic table_access(int kind);
+    case (kind)
+      0: read_expect(function_address('h102, 0), model.function_table['h102][31:0]);
+      1: write_function(SPARE_FUNCTION, entry(4'(random_below(16)), 32'(random64()), 1'(random_below(2)), 1'(random_below(2))));
+      2: read_expect(adjacency_address(3, 0), model.adjacency_table[3][31:0]);
+      3: write_adjacency(SPARE_ADJACENCY, random64());
+      4: read_expect(policy_address(5, 0), model.policy_table[5][31:0]);
+      default: write_policy(SPARE_POLICY, {random128(), random128()});
+    endcase
+  endtask
+
+  task automatic sustained_table_access();
+    longint idle_edges [6];
+    longint worst [6];
+
+    wait_drained();
+    cycles(20);
+    for (int kind = 0; kind < 6; kind++) begin
+      table_access(kind);
+      idle_edges[kind] = answer_edges;
+      worst[kind] = 0;
+    end
+
+    for (int i = 0; i < 1600; i++)
+      queue_header(stimulus.workload_window());
+    cycles(300);
+    for (int round = 0; round < 8; round++)
+      for (int kind = 0; kind < 6; kind++) begin
+        table_access(kind);
+        if (answer_edges > idle_edges[kind] + 2)
+          fail($sformatf("%s answered %0d edges after its address at the sustained rate, %0d in an idle block",
+                         table_access_names[kind], answer_edges, idle_edges[kind]));
+        else if (header_queue.size() == 0)
+          fail("test setup: the headers ran out before the table accesses ended");
+        if (answer_edges > worst[kind])
+          worst[kind] = answer_edges;
+        cycles(random_below(6));
+      end
+    for (int kind = 0; kind < 6; kind++)
+      $display("%s: %0d edges from address to response idle, at most %0d at the sustained rate",
+               table_access_names[kind], idle_edges[kind], worst[kind]);
+    wait_drained();
+    check_function(SPARE_FUNCTION);
+    check_adjacency(SPARE_ADJACENCY);
+    check_policy(SPARE_POLICY);
   endtask
 
   // Two four-instruction headers sit in lane 0 behind a full output buffer when the hold is

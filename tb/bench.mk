@@ -2,7 +2,9 @@
 BENCH_DIR := build/tb
 BENCH_BINARY := $(BENCH_DIR)/obj/tuatara_npe_tb
 BENCH_RTL := $(wildcard rtl/*.sv)
-BENCH_SOURCES := tb/npe_model.sv $(BENCH_RTL) $(wildcard tb/models/*.sv) tb/tuatara_npe_tb.sv
+# BENCH_CHECKS adds bound checkers that sign-off's bench cannot have, because they reach inside dut.
+BENCH_CHECKS ?=
+BENCH_SOURCES := tb/npe_model.sv $(BENCH_RTL) $(wildcard tb/models/*.sv) $(BENCH_CHECKS) tb/tuatara_npe_tb.sv
 BENCH_JOBS := 4
 BENCH_PERIOD_NS := 1.111
 

@@ -16,10 +16,12 @@ bench-reserve:
 
 # The base runs and the reserve runs on the patched RTL with +revision=eco. A base run writes no reserve
 # but in tables, so each other one must give the base RTL's outputs at every edge, compared as digests.
+# tb/npe_reserve_check.sv holds the reserve write strobe low through both resets.
 eco-bench: eco-rtl
 	@$(MAKE) --no-print-directory bench-build BENCH_JOBS=2
 	@status=0; \
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(RESERVE_BENCH_DIR) BENCH_RTL="$(RESERVE_BENCH_RTL)" BENCH_JOBS=2 \
+	  BENCH_CHECKS=tb/npe_reserve_check.sv \
 	  BENCH_RUNS="$(BENCH_RUNS) $(ECO_BENCH_RUNS)" BENCH_FLAGS="+revision=eco +digest $(BENCH_FLAGS)" || status=1; \
 	mkdir -p $(RESERVE_BENCH_DIR)/base; \
 	for run in $(DIGEST_RUNS); do \

@@ -1,0 +1,33 @@
+module npe_reserve_check (
+  input logic clk,
+  input logic rst_n,
+  input logic axi_clk_en,
+  input logic s_axi_aresetn,
+  input logic reserve_write
+);
+
+  logic core_reset_low = 1'b0;         // rst_n low at the last clk edge
+  logic slave_reset_low = 1'b0;        // s_axi_aresetn low at the last AXI edge
+
+  always @(posedge clk) begin
+    if (core_reset_low && reserve_write)
+      $error("reserve_write high in a cycle after rst_n was sampled low");
+    if (slave_reset_low && reserve_write)
+      $error("reserve_write high in an AXI cycle after s_axi_aresetn was sampled low");
+    core_reset_low <= !rst_n;
+    if (axi_clk_en)
+      slave_reset_low <= !s_axi_aresetn;
+  end
+
+endmodule
+
+// Sign-off's bench may not reach inside dut, so only make eco-bench compiles this file. A
+// strobe during a core reset loads flops that the intake's reset clears an edge later, which
+// no port shows.
+bind tuatara_npe npe_reserve_check u_reserve_check (
+  .clk           (clk),
+  .rst_n         (rst_n),
+  .axi_clk_en    (axi_clk_en),
+  .s_axi_aresetn (s_axi_aresetn),
+  .reserve_write (u_csr.reserve_write)
+);

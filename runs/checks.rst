@@ -183,6 +183,51 @@ Every pin was annotated from the dumps. Idle power is 10.0% of the workload's, w
 
 ``make idle-power-bad`` runs the ratio with the two windows swapped, so that the workload is taken for idle, and must see ``IDLE-POWER FAIL``. It read 999.3%.
 
+Bench checks for mutants
+------------------------
+
+Sign-off's mutant check on the base left two mutants alive in run ``function-6ec8492`` (``signoff run signoff/tuatara_npe.toml --only lock,design,bench,coverage,mutants -j 2`` at commit 6ec8492), the same two as in the last full runs of both revisions. Neither changed a port in the runs we had, but each breaks a behaviour that the plan or the interface note states, so each now has a check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - behaviour it breaks
+     - check
+     - caught by
+   * - 4, ``u_fifo.g_bank[8].u_ram.u_gate.enable`` stuck at 1
+     - every macro has its own clock gate, opened by a read or a write (plan, Memories)
+     - each of the four macro models fails the run at a clock edge without a read or a write (``ce_in`` low in the single-port models)
+     - ``test=lane``, and every other run
+   * - 107, ``u_csr.ft_req`` stuck at 0 in the clear of ``u_lookup.ft_done``
+     - an AXI access waits for a free cycle, which the sustained rate always leaves (interface, Access outcomes)
+     - ``test=tables`` times a lowest-word read and a highest-word write of the function, adjacency and policy tables in an idle block, then eight times each with headers at the sustained rate, where each must be answered within two ``clk`` edges (one AXI cycle) of its idle time
+     - ``test=tables``
+
+The clock check sits in the models and not in the bench, because sign-off's bench may not reach inside ``dut``, and the models see the macro pins in RTL and netlist simulation alike. With the mutant, the FIFO's unit gate is forced open in reset, so bank 8 gets a clock edge with no access at 1.0 ns and all twelve runs fail with ``clock edge without a read or a write`` in ``u_fifo.g_bank[8]``. The check also catches mutant 11 (the policy gate's enable), which the mutant check had set aside as changing only a RAM's idle pins.
+
+Mutant 107 leaves ``ft_done`` high for a single ``clk`` cycle, so the slave sees it only when the table access falls in the right phase of the AXI clock, and repeats the access otherwise. In an idle block that costs one AXI cycle, which nothing checked. At the sustained rate the headers read the function table in every other cycle, the free cycles all fall in the wrong phase, and the access is repeated until the headers stop. The read was answered 2,898 edges after its address, against 8 in an idle block. Without the mutant every access took 6 edges idle and at most 8 at the sustained rate. The ``tables`` run now takes 64,351 cycles instead of 60,823.
+
+Both mutants were applied by hand in scratch copies under ``build/mut/`` and run with ``make bench``. Results of the mutant check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - ``function-6ec8492``
+     - ``function-1e15b4f``
+   * - all
+     - 29 of 30 (96.7%), survivor 4
+     - 30 of 30 (100%)
+   * - control
+     - 19 of 20 (95.0%), survivor 107
+     - 20 of 20 (100%)
+   * - set aside and redrawn
+     - 11, 12, 91, 109
+     - 12, 91, 109
+
+``function-1e15b4f`` ran the same command on a working tree whose sources equal commit 1e15b4f. Bench and coverage pass in both runs, with 99.7% of lines and 99.3% of branches. ``gatesim`` has not run with the new model check, because this build has no netlist. The check reads the same pins that the model's own read and write use, so a netlist should keep them consistent, but that has not been shown.
+
 Open items
 ----------
 
@@ -190,3 +235,4 @@ Open items
 - The idle-power ratio is an estimate until it runs on ``6_final.odb`` with ``6_final.spef``. It passes on the placed database and on the scratch tree, the latter with 2.8 points to spare.
 - The scan shift is a zero-delay simulation. It proves the connections, the polarities and the test enables of the clock gates, and shift-mode timing is left to the sign-off.
 - The clock report has been seen to pass only at the slow corner, where it judges nothing. Its fast-corner pass line has not been seen yet.
+- The macro models' clock check has run on the RTL only. Sign-off's ``gatesim`` runs it on the synthesized and final netlists and has not run since the check was added.

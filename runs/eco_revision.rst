@@ -43,6 +43,32 @@ Results (commit 917fc00):
 
 Mutants of the revision's logic, made by hand in a scratch copy: 17 of 18 are caught (off-by-one compares, a returned credit ignored, the reserve not cleared by core reset, a write one edge early or late, strobes ignored or wrong, a changed merge priority, the reserve cleared by the slave reset, wrong read-back and VERSION). The survivor lets the write strobe through during a core reset. An access during the core reset is answered without entering EXECUTE, so any load it makes lands at or before the edge where the intake's reset clears the reserve, and nothing differs at the ports; we know of no test that can tell it apart. It stays listed.
 
+No port shows the survivor, and that still holds. With the strobe let through, a CTRL write in EXECUTE when ``rst_n`` is first sampled low (core edge 0) loads the reserve at edge 1. The intake's reset clears it at edge 2, ``hdr_ready`` is held low from edge 0 to R + 2, and the slave takes no address until the reset has passed, so nothing reads the value. The plan does state the strobe's condition (EXECUTE, a write, CTRL decoded, neither reset), and ``tb/npe_reserve_check.sv`` now checks it on ``u_csr.reserve_write``: the strobe must be low in every ``clk`` cycle after an edge at which ``rst_n`` was sampled low, and in every AXI cycle after an AXI edge at which ``s_axi_aresetn`` was. Sign-off's bench may not reach inside ``dut``, so the checker is bound into ``tuatara_npe`` by ``make eco-bench`` alone (``BENCH_CHECKS`` in ``tb/bench.mk``) and is not part of the revision's sign-off configuration. A hand mutant is run as ``make eco-bench`` does, on a scratch copy of ``build/eco/rtl`` with the change, with ``make bench BENCH_RTL=... BENCH_RUNS="$(BENCH_RUNS) $(ECO_BENCH_RUNS)" BENCH_FLAGS=+revision=eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - checker
+     - result
+   * - ``strobe-mutant-1e15b4f``
+     - strobe without ``!core_in_reset``
+     - no
+     - 19 of 19 runs pass, the mutant survives
+   * - ``strobe-mutant-ffb5475``
+     - strobe without ``!core_in_reset``
+     - yes
+     - ``reserve_core_reset`` and ``core_reset`` fail: ``reserve_write high in a cycle after rst_n was sampled low``
+   * - ``eco-bench-ffb5475``
+     - revision as patched
+     - yes
+     - 19 of 19 runs pass, and the 11 digested runs give the base RTL's ports
+
+So 18 of 18 hand mutants are caught. The other 17 were not run again.
+
+The base's new bench checks (``runs/checks.rst``, section "Bench checks for mutants") hold on the revision too. ``signoff run signoff/tuatara_npe_eco.toml --only lock,design,bench,coverage,mutants -j 2`` at commit 1e15b4f (run ``function-eco-1e15b4f``) catches 30 of 30 and 20 of 20 mutants, against 96.7% and 95.0% in ``signoff-eco-810010f``, where mutants 4 and 107 survived as in the base. There mutant 4 is caught by ``test=credits`` and 107 by ``test=tables``, both with ``+revision=eco``. Bench and coverage pass (99.7% of lines, 99.3% of branches). The revision was not run again before the change.
+
 At commit 917fc00 the revision had not yet been synthesised as a block or laid out; the sections below give its physical ECO and sign-off. Two statements of the specification still have no run of their own: the first AXI accept edge after a core reset and the edge that a STATUS read samples. The revision's scan chains are shifted by the scan-shift own check on its final layout (below).
 
 Physical ECO

@@ -68,3 +68,9 @@ eco-local-19bd03d,19bd03d,route,5.4,,5.0,,29,,"form 6 trial (runs/trials/local_r
 eco-held-19bd03d,19bd03d,route,5.7,,5.0,,2,,"form 7 trial: form 6 with the held net at each new marker kept as a regular net: 6 rounds, 1,719 s, 54/55/31/9/19/1 new markers; signoff --only: slack, clocks, electrical, parasitics, frozen, DRC (60 of 300 windows) pass; routing fails (2 corner spacings and the 8 earlier shorts), LVS 6 shorts"
 eco-short-19bd03d,19bd03d,route,5.6,,5.0,,3,,"form 8 trial (runs/trials/local_route.tcl with runs/trials/eco_route_checked.tcl before its rule for markers against a cell): 8 rounds, 1,966 s, 63/38/23/7/13/1/4/2 new markers; signoff --only: LVS, slack, clocks, electrical, parasitics, frozen pass; routing 3 corner spacings, DRC 1 (M2.S.6)"
 eco-short2-19bd03d,19bd03d,route,5.8,,5.0,,0,,"form 8 continued (runs/trials/eco_route_checked.tcl as committed) on form 8's layout with the 5 nets at its last markers unrouted: 3 rounds, 508 s, 2/1/0 new markers; signoff --only routing,drc,lvs,slack,clocks,electrical,parasitics,frozen,antenna: SIGNOFF PARTIAL, 8 pass, none fails (antenna not applicable); 262 nets routed in all, 41 min against 1 h 49 min for the whole-block route"
+function-6ec8492,6ec8492,signoff,,,,,,,"signoff run signoff/tuatara_npe.toml --only lock,design,bench,coverage,mutants -j 2, 9 min: SIGNOFF PARTIAL, 5 pass; coverage 99.7% lines, 99.3% branches; mutants 29 of 30 (96.7%) and 19 of 20 (95.0%), survivors 4 (u_fifo.g_bank[8] gate enable stuck at 1) and 107 (u_csr.ft_req stuck at 0 in the clear of u_lookup.ft_done); 11, 12, 91, 109 set aside"
+function-1e15b4f,1e15b4f,signoff,,,,,,,"the same on a working tree with the sources of 1e15b4f (macro models refuse a clock edge without an access, tables run times table accesses at the sustained rate), 8 min: SIGNOFF PARTIAL, 5 pass; mutants 30 of 30 and 20 of 20; 4 caught by test=lane, 107 by test=tables, 11 now caught; 12, 91, 109 set aside; bench figures unchanged (450.1 Mpps, 15 cycles)"
+function-eco-1e15b4f,1e15b4f,signoff,,,,,,,"signoff run signoff/tuatara_npe_eco.toml --only lock,design,bench,coverage,mutants -j 2 after make eco-rtl and make eco-design-json, 11 min: SIGNOFF PARTIAL, 5 pass; coverage 99.7% lines, 99.3% branches; mutants 30 of 30 and 20 of 20 (96.7%, 95.0% in signoff-eco-810010f); 4 caught by test=credits, 107 by test=tables"
+strobe-mutant-1e15b4f,1e15b4f,bench,,,,,,,"revision hand mutant (reserve_write without !core_in_reset) in a scratch copy of build/eco/rtl, the 19 runs of make eco-bench with +revision=eco and no checker: all pass, mutant survives"
+strobe-mutant-ffb5475,ffb5475,bench,,,,,,,"the same with tb/npe_reserve_check.sv bound in: reserve_core_reset and core_reset fail (reserve_write high in a cycle after rst_n was sampled low), 17 runs pass; 18 of 18 hand mutants caught"
+eco-bench-ffb5475,ffb5475,bench,,,,,,,"make eco-bench with the reserve strobe check: 19 of 19 runs pass on the revision, 11 digested runs give the base RTL's ports; make bench (12 runs) and make bench-reserve (7) pass on the base"

@@ -38,7 +38,7 @@ Setup is judged at the slow corner (SS, 0.63 V, 100 C) and hold at every corner,
 | equivalence | final netlist against its synthesis | 11,353 registers, 747 outputs, 1,841 macro inputs | 11,357 registers, 747 outputs, 1,841 macro inputs |
 | power in the workload | reported | 89.9 mW, 67.9 mW of it in the macros (estimate) | 89.9 mW (estimate) |
 | coverage | 90% of lines and branches | 99.7%, 99.3% | 99.7%, 99.3% |
-| mutants | 85% of 30, 70% of 20 | 96.7%, 95.0% | 96.7%, 95.0% |
+| mutants | 85% of 30, 70% of 20 | 100%, 100% (`function-1e15b4f`; 96.7%, 95.0% before the new bench checks) | 100%, 100% (`function-eco-1e15b4f`; 96.7%, 95.0% before) |
 
 The configuration's `cells = 100000` is a ceiling on the synthesized netlist, set at twice the specification's estimate because synthesis settings alone move the count by about half; it is not the estimate.
 
@@ -55,7 +55,7 @@ Closed:
 - Constraints for `func` and `shift`, and the flow from RTL to GDS (eight balanced scan chains, the clock tree, the hold stage, global and detailed route, the timing ECO, fill, extraction, GDS), all driven by make from committed files. The GDS stream (`flow/gds.py`) refuses both bad cases.
 - The closure fixes of `runs/flow_closure.rst` and the timing ECO in the chain of `make signoff`: clock pass, port pass, repair pass with margins, the whole block routed again from the guides, threshold-voltage swap passes, then the routed last-violation passes.
 - `tuatara_npe`: SIGNOFF PASS in `signoff-d4d2279` and with the release bars in `release-b237eda`.
-- The second revision, `tuatara_npe_eco`: specification and plan sections, reviewed (twelve findings, each fixed and in the review table); RTL as a patch to a copy of the frozen RTL (`make eco-rtl`); bench (`make eco-bench`, 19 runs; 17 of 18 hand mutants caught); synthesis and logical ECO (`make eco-synth`, `eco-proof`); the physical ECO on the signed-off base (`make eco-gds`: change list, base hold buffer taken out, Shannon expansion of the late input, hold at one corner, whole-block route, swaps, final stage); its views; SIGNOFF PASS in `signoff-eco-810010f` with every own check but the clock report. Its sign-off description carries the base's twelve bench runs (the most a bench may have) and its seven reserve runs as an extra bench, which counts for coverage and mutants but not at a release.
+- The second revision, `tuatara_npe_eco`: specification and plan sections, reviewed (twelve findings, each fixed and in the review table); RTL as a patch to a copy of the frozen RTL (`make eco-rtl`); bench (`make eco-bench`, 19 runs; 18 of 18 hand mutants caught, the last by a bound checker that only `make eco-bench` compiles); synthesis and logical ECO (`make eco-synth`, `eco-proof`); the physical ECO on the signed-off base (`make eco-gds`: change list, base hold buffer taken out, Shannon expansion of the late input, hold at one corner, whole-block route, swaps, final stage); its views; SIGNOFF PASS in `signoff-eco-810010f` with every own check but the clock report. Its sign-off description carries the base's twelve bench runs (the most a bench may have) and its seven reserve runs as an extra bench, which counts for coverage and mutants but not at a release.
 - Hand-off: `make views` and `make eco-views` build GDS, LEF, Liberty at SS, TT and FF (one corner a session, the flop libraries read as the flow reads them), netlist, SPEF for each corner and plain SDC for each mode and corner; LEF, Liberty and SDC are committed under `views/`; `make integrator-check` loads them at a small top and meets 8 of 8 port budgets at every corner for both revisions; `doc/integration.rst` is written from these runs.
 - `make signoff` now builds the base, signs it off with its own checks, then builds and signs off the revision with its own (`make eco-signoff`, `eco-own-checks`, including `eco-frozen-check` and its bad cases).
 
@@ -65,7 +65,7 @@ Open (the first two are rows in `signoff/pending`):
 - Placement density (row `utilization`): 52.3% by the plan's definition on the scan netlist, 74.2% as sign-off reads it with the macros.
 - One clean `make signoff` from an empty `build/`, in one invocation, for both revisions: not run. The recorded stage times add up to about 8 h on this machine (base: synthesis to global route about 55 min, detailed route 1 h 51 min, ECO passes 16 min, whole-block route 1 h 52 min, swaps and routed passes 19 min, final stage and stream 6 min, sign-off and own checks about 20 min, views 10 min; revision: about 2 h 40 min, 1 h 49 min of it its own whole-block route), more than a working session here holds with room to record the result. The base's passing layout reused the routed database of `signoff-b401895`, and the tree, hold and global route stages changed since. The local ECO route of the next item, at the 41 min it took on the revision, would take about 2 h 15 min off the chain if the base's timing ECO routed as fast, which is not measured.
 - The ECO route step: routing only the changed nets while keeping every other wire. Nine forms have been tried (`runs/flow_closure.rst`, sections "ECO route: three forms tried" and "ECO route: more forms, on the revision's database"). The last, a scratch-session route checked after each round by the router's own check of the whole block, with the held nets at new markers made regular nets, reached a revision layout on which sign-off's routing, DRC, LVS, slack (+5.8 ps setup, +5.0 ps hold), clocks, electrical, parasitics and frozen checks pass (run `eco-short2-19bd03d`, 262 nets routed in 41 min against 1 h 49 min), but in two invocations of the trial script `runs/trials/eco_route_checked.tcl`, the second seeded by hand. It is not yet the flow's route step: both the base's timing ECO and the revision still route the whole block again from the guides (1 h 50 min each).
-- Three base mutants and one mutant of the revision survive that no test at the ports can catch: a macro clock-gate enable held open, two repeated table accesses that only delay a response, and a reserve write strobe let through during a core reset.
+- No drawn mutant survives in either revision: 30 of 30 and 20 of 20 in `function-1e15b4f` (base) and `function-eco-1e15b4f` (revision), against 29 of 30 and 19 of 20 in `function-6ec8492`. The macro models now refuse a clock edge without an access, and the `tables` run times table accesses at the sustained rate (`runs/checks.rst`, section "Bench checks for mutants"). Still open: `gatesim` has not run with the models' new check, and the revision's strobe check reaches inside `dut`, so it runs in `make eco-bench` and not in sign-off (`runs/eco_revision.rst`).
 
 ## Layout of the repository
 

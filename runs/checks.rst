@@ -226,7 +226,9 @@ Both mutants were applied by hand in scratch copies under ``build/mut/`` and run
      - 11, 12, 91, 109
      - 12, 91, 109
 
-``function-1e15b4f`` ran the same command on a working tree whose sources equal commit 1e15b4f. Bench and coverage pass in both runs, with 99.7% of lines and 99.3% of branches. ``gatesim`` has not run with the new model check, because this build has no netlist. The check reads the same pins that the model's own read and write use, so a netlist should keep them consistent, but that has not been shown.
+``function-1e15b4f`` ran the same command on a working tree whose sources equal commit 1e15b4f. Bench and coverage pass in both runs, with 99.7% of lines and 99.3% of branches. ``gatesim`` ran the form of commit 8dc47ed on the synthesized and final netlists of the layout of ``signoff-d4d2279`` and passed (``gatesim-8dc47ed``, 24 of 24 items).
+
+The first form of the clock check flagged any edge without a known access. The four-state reset simulation (``make reset-x``) then failed on the RTL (run ``reset-x-1e15b4f``): every macro reported edges at 556 ps while its enables were still unknown, and the run ended with control outputs unknown at 410 edges, where the same run with the previous models passes. Why the reports left outputs unknown was not found. The check now flags an edge only when the enables are known to be low (commit 8dc47ed), which the mutant gives after reset, and ``make reset-x`` passes again. In two-state bench simulation both forms are the same; ``function-8dc47ed`` repeated the base's mutant check on the new form with the same result (50 of 50 drawn mutants caught).
 
 Open items
 ----------
@@ -235,4 +237,4 @@ Open items
 - The idle-power ratio is an estimate until it runs on ``6_final.odb`` with ``6_final.spef``. It passes on the placed database and on the scratch tree, the latter with 2.8 points to spare.
 - The scan shift is a zero-delay simulation. It proves the connections, the polarities and the test enables of the clock gates, and shift-mode timing is left to the sign-off.
 - The clock report has been seen to pass only at the slow corner, where it judges nothing. Its fast-corner pass line has not been seen yet.
-- The macro models' clock check has run on the RTL only. Sign-off's ``gatesim`` runs it on the synthesized and final netlists and has not run since the check was added.
+- The macro models' clock check has run on the RTL and, in ``gatesim-8dc47ed``, on the netlists of the signed-off base layout; it has not run on the revision's netlists.

@@ -74,3 +74,9 @@ function-eco-1e15b4f,1e15b4f,signoff,,,,,,,"signoff run signoff/tuatara_npe_eco.
 strobe-mutant-1e15b4f,1e15b4f,bench,,,,,,,"revision hand mutant (reserve_write without !core_in_reset) in a scratch copy of build/eco/rtl, the 19 runs of make eco-bench with +revision=eco and no checker: all pass, mutant survives"
 strobe-mutant-ffb5475,ffb5475,bench,,,,,,,"the same with tb/npe_reserve_check.sv bound in: reserve_core_reset and core_reset fail (reserve_write high in a cycle after rst_n was sampled low), 17 runs pass; 18 of 18 hand mutants caught"
 eco-bench-ffb5475,ffb5475,bench,,,,,,,"make eco-bench with the reserve strobe check: 19 of 19 runs pass on the revision, 11 digested runs give the base RTL's ports; make bench (12 runs) and make bench-reserve (7) pass on the base"
+reset-x-1e15b4f,1e15b4f,bench,,,,,,,"make reset-x with the macro models of 1e15b4f (edge without a known access flagged): RESET-X FAIL, every macro reported edges at 556 ps with unknown enables, control outputs unknown at 410 edges; passes with the models of main and with those of 8dc47ed"
+function-8dc47ed,8dc47ed,signoff,,,,,,,"signoff run signoff/tuatara_npe.toml --only lock,design,bench,coverage,mutants -j 2 (macro clock check on known-low enables only): SIGNOFF PARTIAL, 5 pass; mutants 30 of 30 and 20 of 20; set aside 12, 91, 109"
+gatesim-8dc47ed,8dc47ed,signoff,,,,,,,"signoff run signoff/tuatara_npe.toml --only gatesim -j 4 on the final layout of signoff-d4d2279 with the macro models of 8dc47ed: PASS, 24 of 24 items, 202 s"
+local-ffb51e1,ffb51e1,route,,,,,,,"branch localroute: make signoff from the routed database of signoff-d4d2279 with the checked ECO route as the flow's route step: clock pass 39 nets, 3 rounds, 650 s, new markers 6/3/0; port pass 672 nets, 6 rounds, 1,919 s, 39/5/6/0/1/0; last route (2,837 nets) round 1 scratch router killed for memory in iteration 7 (stubborn tiles, 21 to 42 GB)"
+local-85cc003,85cc003,route,,,,,,,"the last route again with -droute_end_iter 7 for the scratch router: iteration 7 ran again and was killed for memory (the option names the last iteration run)"
+local-a0bd832,a0bd832,route,,,,,,,"the last route with -droute_end_iter 5: rounds 1 to 5 routed 2,837/379/191/139/87 nets with 468/101/164/64/66 new markers in the router's check (mostly M2 and M3 corner spacing against held wires) and 0/122/43/37/29 held regular nets changed by the scratch router; stopped in round 6 after 84 min, not converging"

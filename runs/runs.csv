@@ -80,4 +80,4 @@ gatesim-8dc47ed,8dc47ed,signoff,,,,,,,"signoff run signoff/tuatara_npe.toml --on
 local-ffb51e1,ffb51e1,route,,,,,,,"branch localroute: make signoff from the routed database of signoff-d4d2279 with the checked ECO route as the flow's route step: clock pass 39 nets, 3 rounds, 650 s, new markers 6/3/0; port pass 672 nets, 6 rounds, 1,919 s, 39/5/6/0/1/0; last route (2,837 nets) round 1 scratch router killed for memory in iteration 7 (stubborn tiles, 21 to 42 GB)"
 local-85cc003,85cc003,route,,,,,,,"the last route again with -droute_end_iter 7 for the scratch router: iteration 7 ran again and was killed for memory (the option names the last iteration run)"
 local-a0bd832,a0bd832,route,,,,,,,"the last route with -droute_end_iter 5: rounds 1 to 5 routed 2,837/379/191/139/87 nets with 468/101/164/64/66 new markers in the router's check (mostly M2 and M3 corner spacing against held wires) and 0/122/43/37/29 held regular nets changed by the scratch router; stopped in round 6 after 84 min, not converging"
-fixed-74a5abd,74a5abd,route,,,,,1,,"trial runs/trials/eco_route_fixed.tcl (held nets as regular nets with FIXED wiring and no pins) on the revision database before its whole-block route: 3 rounds, 1,937 s, 212/36/1 nets, 23/1/1 new markers (the last a corner spacing on M2 between eco_net_59 and _24897_ that the scratch router does not flag); not clean"
+fixed-981311e,981311e,route,,,,,1,,"trial runs/trials/eco_route_fixed.tcl (held nets as regular nets with FIXED wiring and no pins) on the revision database before its whole-block route: 3 rounds, 1,937 s, 212/36/1 nets, 23/1/1 new markers (the last a corner spacing on M2 between eco_net_59 and _24897_ that the scratch router does not flag); not clean"

@@ -81,3 +81,4 @@ local-ffb51e1,ffb51e1,route,,,,,,,"branch localroute: make signoff from the rout
 local-85cc003,85cc003,route,,,,,,,"the last route again with -droute_end_iter 7 for the scratch router: iteration 7 ran again and was killed for memory (the option names the last iteration run)"
 local-a0bd832,a0bd832,route,,,,,,,"the last route with -droute_end_iter 5: rounds 1 to 5 routed 2,837/379/191/139/87 nets with 468/101/164/64/66 new markers in the router's check (mostly M2 and M3 corner spacing against held wires) and 0/122/43/37/29 held regular nets changed by the scratch router; stopped in round 6 after 84 min, not converging"
 fixed-981311e,981311e,route,,,,,1,,"trial runs/trials/eco_route_fixed.tcl (held nets as regular nets with FIXED wiring and no pins) on the revision database before its whole-block route: 3 rounds, 1,937 s, 212/36/1 nets, 23/1/1 new markers (the last a corner spacing on M2 between eco_net_59 and _24897_ that the scratch router does not flag); not clean"
+fixed-base-be3fe7e,be3fe7e,route,,,,,86,,"trial runs/trials/eco_route_fixed.tcl through runs/trials/local_route_five.tcl on 5_3_eco.odb of local-ffb51e1 (2,837 nets), one round: 26 markers left in the scratch session, 86 new markers in the router's check (61 shorts, 19 corner spacings) against 468 with special held nets; 20 min, peak 28.8 GB"

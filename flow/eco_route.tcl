@@ -20,6 +20,7 @@ if {![llength $eco_nets]} {
 # Twelve rounds at most: on the revision's 212 changed nets, eleven rounds in two invocations ended clean
 # (runs/flow_closure.rst, forms 8 and 9).
 if {![info exists eco_route_rounds]} { set eco_route_rounds 12 }
+if {![info exists eco_scratch_iterations]} { set eco_scratch_iterations 10 }
 
 # NETS TO ROUTE
 # The wires of every other net are recorded first, so that the end can show that none of them changed.
@@ -340,7 +341,7 @@ puts $channel "read_def $route_dir/eco_held.def
 set_thread_count [ord::thread_count]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 read_guides $route_dir/eco.guides
-detailed_route -output_drc $reports/${eco_name}_drc_$round.rpt -verbose 1 -droute_end_iter 10
+detailed_route -output_drc $reports/${eco_name}_drc_$round.rpt -verbose 1 -droute_end_iter $eco_scratch_iterations
 write_def $route_dir/eco_routed.def"
 close $channel
 # The router stops with DRT-1231 on a pin of a net that keeps its wiring when none of the pin's access points

@@ -17,10 +17,10 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 source flow/eco_route_unwired.tcl
 set eco_name eco_reroute
-# Seven iterations of the scratch router: on the base's 2,837 nets its eighth, a stubborn-tiles iteration, grew
-# from 21 to 42 GB and was killed for memory, with 47 violations left since the fifth (run local-ffb51e1). What
-# a round leaves goes into the next one.
-set eco_scratch_iterations 7
+# The scratch router stops after iteration 5 (-droute_end_iter 5 runs iterations 0 to 5): on the base's 2,837 nets
+# its iteration 7, a stubborn-tiles one, grew from 21 to 42 GB and was killed for memory, with 47 violations left
+# since iteration 5 (runs local-ffb51e1 and local-85cc003). What a round leaves goes into the next one.
+set eco_scratch_iterations 5
 global_route -start_incremental
 # A route that is not clean stops the stage; its layout is kept beside the flow's databases for the record.
 if {[catch {source flow/eco_route.tcl} message]} {

@@ -74,3 +74,5 @@ function-eco-1e15b4f,1e15b4f,signoff,,,,,,,"signoff run signoff/tuatara_npe_eco.
 strobe-mutant-1e15b4f,1e15b4f,bench,,,,,,,"revision hand mutant (reserve_write without !core_in_reset) in a scratch copy of build/eco/rtl, the 19 runs of make eco-bench with +revision=eco and no checker: all pass, mutant survives"
 strobe-mutant-ffb5475,ffb5475,bench,,,,,,,"the same with tb/npe_reserve_check.sv bound in: reserve_core_reset and core_reset fail (reserve_write high in a cycle after rst_n was sampled low), 17 runs pass; 18 of 18 hand mutants caught"
 eco-bench-ffb5475,ffb5475,bench,,,,,,,"make eco-bench with the reserve strobe check: 19 of 19 runs pass on the revision, 11 digested runs give the base RTL's ports; make bench (12 runs) and make bench-reserve (7) pass on the base"
+reset-x-1e15b4f,1e15b4f,bench,,,,,,,"make reset-x with the macro models of 1e15b4f (edge without a known access flagged): RESET-X FAIL, every macro reported edges at 556 ps with unknown enables, control outputs unknown at 410 edges; passes with the models of main and with those of 8dc47ed"
+function-8dc47ed,8dc47ed,signoff,,,,,,,"signoff run signoff/tuatara_npe.toml --only lock,design,bench,coverage,mutants -j 2 (macro clock check on known-low enables only): SIGNOFF PARTIAL, 5 pass; mutants 30 of 30 and 20 of 20; set aside 12, 91, 109"

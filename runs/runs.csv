@@ -82,3 +82,4 @@ local-85cc003,85cc003,route,,,,,,,"the last route again with -droute_end_iter 7 
 local-a0bd832,a0bd832,route,,,,,,,"the last route with -droute_end_iter 5: rounds 1 to 5 routed 2,837/379/191/139/87 nets with 468/101/164/64/66 new markers in the router's check (mostly M2 and M3 corner spacing against held wires) and 0/122/43/37/29 held regular nets changed by the scratch router; stopped in round 6 after 84 min, not converging"
 fixed-981311e,981311e,route,,,,,1,,"trial runs/trials/eco_route_fixed.tcl (held nets as regular nets with FIXED wiring and no pins) on the revision database before its whole-block route: 3 rounds, 1,937 s, 212/36/1 nets, 23/1/1 new markers (the last a corner spacing on M2 between eco_net_59 and _24897_ that the scratch router does not flag); not clean"
 fixed-base-be3fe7e,be3fe7e,route,,,,,86,,"trial runs/trials/eco_route_fixed.tcl through runs/trials/local_route_five.tcl on 5_3_eco.odb of local-ffb51e1 (2,837 nets), one round: 26 markers left in the scratch session, 86 new markers in the router's check (61 shorts, 19 corner spacings) against 468 with special held nets; 20 min, peak 28.8 GB"
+fixed-base2-798cf8a,798cf8a,route,,,,,1,,"fixed-base-be3fe7e continued: runs/trials/seed_markers.tcl removed the wires of the 104 nets at its markers, then runs/trials/local_route_five.tcl with runs/trials/eco_route_fixed.tcl: 3 rounds, 1,796 s, 104/3/1 nets, 2/1/1 new markers, 0 scratch markers; the last a short on M2 between net19126 and cell u_lane0.cond_q[1] that repeated in every round; no sign-off check run"

@@ -64,7 +64,7 @@ Open (the first two are rows in `signoff/pending`):
 - The macro clock lead (own clock report, row `clock_tree`): the FIFO macros' clocks arrive after the mean leaf at FF (-33.6 ps at `u_fifo.g_bank[2]` wclk against 45 ps ahead) in both revisions; the memory inputs hold on hold buffers (+7.6 ps or more in the base, +6.4 ps in the revision).
 - Placement density (row `utilization`): 52.3% by the plan's definition on the scan netlist, 74.2% as sign-off reads it with the macros.
 - One clean `make signoff` from an empty `build/`, in one invocation, for both revisions: not run. The recorded stage times add up to about 8 h on this machine (base: synthesis to global route about 55 min, detailed route 1 h 51 min, ECO passes 16 min, whole-block route 1 h 52 min, swaps and routed passes 19 min, final stage and stream 6 min, sign-off and own checks about 20 min, views 10 min; revision: about 2 h 40 min, 1 h 49 min of it its own whole-block route), more than a working session here holds with room to record the result. The base's passing layout reused the routed database of `signoff-b401895`, and the tree, hold and global route stages changed since. The local ECO route of the next item would take about 2 h 15 min off the chain if it routed the base's timing ECO as fast as the revision's, but on the base's repair pass it has not yet converged.
-- The ECO route step: routing only the changed nets while keeping every other wire. Eleven forms have been tried (`runs/flow_closure.rst`, sections "ECO route: three forms tried", "ECO route: more forms, on the revision's database" and "The checked ECO route in the base's chain"). The last, a scratch-session route checked after each round by the router's own check of the whole block, with the held nets at new markers made regular nets, reached a revision layout on which sign-off's routing, DRC, LVS, slack (+5.8 ps setup, +5.0 ps hold), clocks, electrical, parasitics and frozen checks pass (run `eco-short2-19bd03d`, 262 nets routed in 41 min against 1 h 49 min), but in two invocations of the trial script `runs/trials/eco_route_checked.tcl`, the second seeded by hand. It is not the flow's route step: both the base's timing ECO and the revision still route the whole block again from the guides (1 h 50 min each). Made the route step on a branch and run on the base's timing ECO (`runs/flow_closure.rst`, section "The checked ECO route in the base's chain"), it converged on the clock and port passes (39 and 672 nets) but not on the 2,837 nets of the repair pass: 468, 101, 164, 64 and 66 new markers in rounds 1 to 5, mostly corner spacings against held wires that the scratch router does not apply to special nets, and about 84 minutes by then (run `local-a0bd832`, stopped). Given the held wires as fixed regular nets instead of special ones, the scratch router kept clear of nearly all of them on the revision (23, 1 and 1 new markers in three rounds, run `fixed-981311e`, one corner spacing left that only the router's check flags); on the base's 2,837 nets its first round left 86 new markers against 468 (run `fixed-base-be3fe7e`, one round only).
+- The ECO route step: routing only the changed nets while keeping every other wire. Eleven forms have been tried (`runs/flow_closure.rst`, sections "ECO route: three forms tried", "ECO route: more forms, on the revision's database" and "The checked ECO route in the base's chain"). The last, a scratch-session route checked after each round by the router's own check of the whole block, with the held nets at new markers made regular nets, reached a revision layout on which sign-off's routing, DRC, LVS, slack (+5.8 ps setup, +5.0 ps hold), clocks, electrical, parasitics and frozen checks pass (run `eco-short2-19bd03d`, 262 nets routed in 41 min against 1 h 49 min), but in two invocations of the trial script `runs/trials/eco_route_checked.tcl`, the second seeded by hand. It is not the flow's route step: both the base's timing ECO and the revision still route the whole block again from the guides (1 h 50 min each). Made the route step on a branch and run on the base's timing ECO (`runs/flow_closure.rst`, section "The checked ECO route in the base's chain"), it converged on the clock and port passes (39 and 672 nets) but not on the 2,837 nets of the repair pass: 468, 101, 164, 64 and 66 new markers in rounds 1 to 5, mostly corner spacings against held wires that the scratch router does not apply to special nets, and about 84 minutes by then (run `local-a0bd832`, stopped). Given the held wires as fixed regular nets instead of special ones, the scratch router kept clear of nearly all of them on the revision (23, 1 and 1 new markers in three rounds, run `fixed-981311e`, one corner spacing left that only the router's check flags); on the base's 2,837 nets its first round left 86 new markers against 468 (run `fixed-base-be3fe7e`), and three more rounds on the nets at those markers, seeded by hand, left one short against a cell that the scratch session does not see (run `fixed-base2-798cf8a`, about 50 minutes of route in all, no sign-off check run).
 - No drawn mutant survives in either revision: 30 of 30 and 20 of 20 in `function-8dc47ed` (base) and `function-eco-1e15b4f` (revision, with the first form of the models' check, which is the same in two-state simulation), against 29 of 30 and 19 of 20 in `function-6ec8492`. The macro models now refuse a clock edge while read and write are known low, and the `tables` run times table accesses at the sustained rate (`runs/checks.rst`, section "Bench checks for mutants"). `gatesim` passes with the new models on the signed-off base layout (`gatesim-8dc47ed`, 24 of 24 items). Still open: the revision's strobe check reaches inside `dut`, so it runs in `make eco-bench` and not in sign-off (`runs/eco_revision.rst`); the mutant 107 check relies on the phase in which this traffic leaves free table cycles; and why the first form of the models' check left control outputs unknown in the four-state reset simulation was not found.
 
 ## Layout of the repository

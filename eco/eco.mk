@@ -130,7 +130,7 @@ eco-odb:
 # One session reads the base, starts the incremental global route and then makes apply.tcl's edits, because
 # the global router follows only the edits made after -start_incremental. It writes 7_1_eco_cells.odb on the
 # way, repairs the new paths on the new cells only and gives the changed nets new guides. eco/reroute.tcl
-# then routes the whole block again from the guides. The base is only read, never written.
+# then routes the changed nets with every other wire kept. The base is only read, never written.
 ECO_ROUTE_DB := $(ECO_FLOW_DIR)/7_2_eco_route.odb
 ECO_FINAL_DB := $(ECO_FLOW_DIR)/6_final.odb
 ECO_ENV := ECO_FLOW_DIR=$(ECO_FLOW_DIR) ECO_CHANGES=$(ECO_CHANGES) ECO_OUT=$(ECO_FLOW_DIR)/7_1_eco_cells.odb TMPDIR=/tmp
@@ -148,7 +148,7 @@ $(ECO_ROUTE_DB): $(ECO_CHANGES) eco/apply.tcl eco/route.tcl flow/kit.tcl \
 # HOLD
 # One corner and one mode a session (eco/hold.tcl), because the route step's two-corner session mixes the
 # corners in axi_clk's latency and leaves the checks into axi_clk out. The new buffers get guides, and the
-# whole-block route below lays them with every other net.
+# route below lays them with the other changed nets.
 ECO_HOLD_DB := $(ECO_FLOW_DIR)/7_2_eco_hold.odb
 ECO_HOLD_PASSES := "fast func 7_2_eco_route.odb 7_2_hold_fast_func.odb" "fast shift 7_2_hold_fast_func.odb 7_2_hold_fast_shift.odb" \
   "slow func 7_2_hold_fast_shift.odb 7_2_hold_slow_func.odb" "slow shift 7_2_hold_slow_func.odb 7_2_eco_hold.odb"
@@ -167,16 +167,16 @@ eco-hold: $(ECO_HOLD_DB)
 
 ECO_REROUTE_DB := $(ECO_FLOW_DIR)/7_3_reroute.odb
 
-$(ECO_REROUTE_DB): $(ECO_HOLD_DB) eco/reroute.tcl
+$(ECO_REROUTE_DB): $(ECO_HOLD_DB) eco/reroute.tcl flow/eco_route.tcl flow/eco_route_unwired.tcl flow/kit.tcl flow/settings.tcl
 	@rm -f $@
 	$(ECO_ENV) $(OPENROAD) -exit -no_init eco/reroute.tcl > $(ECO_FLOW_DIR)/logs/eco_reroute.log 2>&1 || { \
 	  tail -n 40 $(ECO_FLOW_DIR)/logs/eco_reroute.log; echo "eco-route: the detailed route failed, log in $(ECO_FLOW_DIR)/logs/eco_reroute.log"; exit 1; }
-	@grep -E '^eco_reroute:' $(ECO_FLOW_DIR)/logs/eco_reroute.log
+	@grep -E '^eco_(reroute|route):' $(ECO_FLOW_DIR)/logs/eco_reroute.log
 
 eco-route: $(ECO_REROUTE_DB)
 
 # SWAPS
-# The last misses after the whole-block route, mended by threshold-voltage swaps that change no wire, in the
+# The last misses after the route, mended by threshold-voltage swaps that change no wire, in the
 # functional mode and then in the shift mode, as in the base (flow/eco_swap.tcl takes its folder from FLOW_DIR).
 ECO_SWAP_FUNC_DB := $(ECO_FLOW_DIR)/7_4_swap_func.odb
 ECO_SWAP_DB := $(ECO_FLOW_DIR)/7_4_swap.odb

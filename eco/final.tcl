@@ -4,7 +4,7 @@ set_thread_count 4
 set flow_dir $::env(ECO_FLOW_DIR)
 set reports $flow_dir/reports
 
-# The whole-block route after the threshold-voltage swaps (eco/eco.mk, SWAPS).
+# The routed block after the threshold-voltage swaps (eco/eco.mk, SWAPS).
 read_db $flow_dir/7_4_swap.odb
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -1,4 +1,4 @@
-# The revision's hold pass before its whole-block route, one corner and one mode a session (HOLD_CORNER fast or
+# The revision's hold pass before its route, one corner and one mode a session (HOLD_CORNER fast or
 # slow, HOLD_MODE func or shift), with that corner's views alone loaded (flow/kit_one.tcl), as sign-off times it.
 # eco/route.tcl repairs hold in a session with both corners, where axi_clk, a clock generated inside the block,
 # gets a latency that mixes them: there the new CTRL[11:8] read paths from the reserve flops (clk) to
@@ -7,7 +7,7 @@
 # Only the new cells' nets may change, as in eco/route.tcl: every other net is dont_touch meanwhile.
 # The base's wires still stand on every net that the ECO left alone, so they are extracted, and the changed
 # nets, which have guides and no wires yet, keep placement estimates. The new buffers get guides in an
-# incremental global route, and eco/reroute.tcl then routes the whole block. Inputs: HOLD_IN and HOLD_OUT,
+# incremental global route, and eco/reroute.tcl then routes them with the other changed nets. Inputs: HOLD_IN and HOLD_OUT,
 # databases in ECO_FLOW_DIR.
 set kit_corner $::env(HOLD_CORNER)
 source flow/kit_one.tcl
@@ -108,8 +108,7 @@ foreach net [$block getNets] {
 set worst_before [worst_new_hold]
 report_checks -through [new_cell_outputs] -path_delay min -group_path_count 10 -fields {fanout cap slew} \
   > $reports/${name}_before.txt
-# 10 ps beyond the SDC's hold uncertainty, as the base's timing ECO leaves before its whole-block route, which
-# lays every wire again.
+# 10 ps beyond the SDC's hold uncertainty, as the base's timing ECO leaves before its last route.
 set delay_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 1 -verbose

@@ -408,10 +408,8 @@ close $channel
 puts "eco: [llength $eco_nets] nets to route, [expr {[llength $eco_nets] - [llength $apply_nets]}] of them from repair"
 
 # GLOBAL ROUTE OF THE CHANGED NETS
-# The changed nets lose their wires and get new guides. The next step (eco/reroute.tcl) routes the whole block
-# again from the guides, as the base's timing ECO does in its last stage: the scratch route of
-# flow/eco_route.tcl leaves corner-spacing violations against the wires that it holds (runs/flow_closure.rst,
-# "ECO route: three forms tried").
+# The changed nets lose their wires and get new guides. After the hold passes, eco/reroute.tcl routes them with
+# every other wire kept.
 foreach name $eco_nets {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }

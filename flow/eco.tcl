@@ -13,13 +13,13 @@ global_route -start_incremental
 # The test enables of the clock gate clones hang on scan_en, which case analysis holds in this session:
 # slew and capacitance are repaired with it free, as at global route. 30% of slew margin: with 10% here, sign-off
 # read up to 0.348 ns at nine test enables against 0.32 ns after the whole-block route (run signoff-6127cb9),
-# and this pass is the last one that the whole-block route follows, so the passes after that route need to
-# find nothing to mend.
+# and this pass is the last one before the ECO's last route, so the passes after that route need to find
+# nothing to mend.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 30 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-# 25 ps of setup margin, for the next stage's detailed route of the whole block and the change of extraction:
-# with 15 ps, sign-off read -10.5 ps at two endpoints after that route (run signoff-988b816).
+# 25 ps of setup margin, for the next stage's route and the change of extraction: with 15 ps, sign-off read
+# -10.5 ps at two endpoints after the whole-block route that the next stage then was (run signoff-988b816).
 repair_timing -setup -setup_margin 25 -skip_last_gasp
 # As in the global route stage, the hold checks into axi_clk are left out of this two-corner session.
 set_false_path -hold -to [get_clocks axi_clk]
@@ -30,8 +30,8 @@ set delay_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB
 unset_dont_use $delay_cells
 unset_case_analysis [get_ports scan_en]
 # 10 ps of margin beyond the SDC's 10 ps of hold uncertainty. The typical corner is not loaded here; on the
-# first run with 2 ps the routed wires left -4.8 ps at the output registers, and the next stage routes the
-# whole block again. The fast corner now gets the SPEF as well (flow/kit.tcl, read_parasitics); before, it
+# first run with 2 ps the routed wires left -4.8 ps at the output registers, after a route of the whole block
+# in the next stage. The fast corner now gets the SPEF as well (flow/kit.tcl, read_parasitics); before, it
 # kept the placement estimates, and this repair left -3.0 ps at FF where its session read +13.1 ps.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]
@@ -42,10 +42,8 @@ report_check_types -max_slew -max_capacitance -violators > $reports/eco_electric
 
 # LEGALISATION AND GUIDES
 # Cells that kept their master are locked while the new and resized ones are legalized, as in the first two
-# passes. This pass routes nothing in detail: the next stage (flow/eco_reroute.tcl) routes the whole block
-# again from the guides, so the changed nets only lose their wires and get new guides here. (Its scratch
-# route of 2,999 nets took 809 s in the first run of this chain, and stopped the stage on 25 held nets whose
-# wiring it had changed.)
+# passes. The changed nets only lose their wires and get new guides here: the next stage (flow/eco_reroute.tcl)
+# routes them with every other wire kept, so that this pass's database is kept apart from the route's.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -1,11 +1,10 @@
 source flow/kit.tcl
 source flow/settings.tcl
-# The last violations, on the block as routed again after the timing ECO (flow/eco_reroute.tcl), each pass in
+# The last violations, on the block after the timing ECO's last route (flow/eco_reroute.tcl), each pass in
 # one mode on its own extraction: FIX_MODE=func repairs slew, setup and hold and takes the nets at the
 # router's last markers (FIX_DRC), and FIX_MODE=shift repairs hold in the shift mode, at both corners. The
-# changed nets are routed in the scratch session of flow/eco_route.tcl, with every other wire held; it adds
-# the neighbours at any marker that it leaves, for three rounds at most, and stops the pass unless it ends
-# clean with no held wire changed. On the first whole route after the timing ECO (run signoff-988b816) the
+# changed nets are routed by the ECO route step (flow/eco_route.tcl) with every other wire kept, and it stops
+# the pass unless it ends clean with no held wire changed. On the first whole route after the timing ECO (run signoff-988b816) the
 # router ended its eight iterations with two shorts on M6 over the policy table, and sign-off read setup
 # -10.5 ps at 2 endpoints, hold -3.0 ps at FF (a scan hop in the input register) and -2.8 ps at SS in shift
 # (s_axi_aresetn into u_csr.slave_rst), and 6 clock gate test enables up to 14 ps over the slew limit.
@@ -40,9 +39,9 @@ set delay_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB
 if {$eco_sdc eq "func"} {
   # As in the ECO's repair pass: scan_en free for slew, held for timing, no hold checks into axi_clk in this
   # two-corner session, none from scan_en.
-  # Small margins: every net that this pass changes is laid by the scratch route, which brings corner
-  # spacings with it (49 for 136 nets in run signoff-4b4800b), so it mends what sign-off would read as a miss
-  # and little more. The margins that the whole-block route uses up are given in the ECO's repair pass.
+  # Small margins: this pass mends what sign-off would read as a miss and little more, since the scratch route
+  # brought corner spacings with every net that it laid before its rounds were checked (49 for 136 nets in run
+  # signoff-4b4800b). The margins that the ECO's last route uses up are given in the ECO's repair pass.
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 3 -cap_margin 3
   set_case_analysis 0 [get_ports scan_en]

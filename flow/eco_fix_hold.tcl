@@ -19,8 +19,9 @@ global_route -start_incremental
 # The functional pass before this one repaired 21 slew violations on two-corner timing, and sign-off still read
 # five clock gate test enables at up to 0.349 ns against 0.32 ns at SS (run signoff-4b4800b). scan_en is freed,
 # so that its nets are repaired; the shift mode's case analysis is then put back. The margin is small, since each
-# net changed here is laid by the scratch route, which brings corner spacings with it (190 for 500 nets after
-# 30% of margin here in run signoff-6127cb9); the ECO's repair pass before the whole-block route has the 30%.
+# net changed here is routed again, and the scratch route brought corner spacings with it before its rounds were
+# checked (190 for 500 nets after 30% of margin here in run signoff-6127cb9); the ECO's repair pass before the
+# ECO's last route has the 30%.
 if {$kit_corner eq "slow"} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 3 -cap_margin 3

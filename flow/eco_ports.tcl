@@ -18,9 +18,8 @@ global_route -start_incremental
 set delay_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
 set_false_path -hold -from [all_registers -clock_pins]
-# 12 ps beyond the SDC's 10 ps of hold uncertainty: the change from this session's extraction to the final
-# one, and the last stage's detailed route of the whole block (flow/eco_reroute.tcl), which the closing
-# notes of the sign-off tool put within 7 ps of slack.
+# 12 ps beyond the SDC's 10 ps of hold uncertainty, for the change from this session's extraction to the final
+# one and for the routes that follow.
 repair_timing -hold -hold_margin 12 -max_buffer_percent 2 -verbose
 unset_path_exceptions -hold -from [all_registers -clock_pins]
 set_dont_use $delay_cells

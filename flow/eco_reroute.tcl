@@ -1,47 +1,30 @@
 source flow/kit.tcl
 source flow/settings.tcl
-# Last stage of the timing ECO: the detailed route of the whole block again, on the global routes that the
-# database keeps. The three passes before it route only the nets that they change, in a scratch session
-# whose router does not check corner spacing against the wires that it holds: on the block of run
-# signoff-b401895 that left 151 corner-spacing violations at the nets it routed (run signoff-eco-2615fae),
-# and the detailed router run in the database itself left 1,911 markers after its first iteration there and
-# was stopped in its second (runs/flow_closure.rst, "ECO route: three forms tried"). So every signal wire is
-# removed here and the router lays the block again from the guides, as the stage before fill did; the
-# sign-off tool's closing notes (signoff help closing, asap7) report slack within 7 ps of the ECO's after such
-# a route. The supply grid, placement, clock tree and guides stay as the passes left them, and the passes'
-# scratch routes serve their extraction, and so their repairs.
-# Detailed routing gets fourteen of the fifteen cores, pinned so that runs repeat.
+# Last route of the timing ECO: the nets that the third pass changed (flow/eco.tcl removes their wires and gives
+# them new guides) are routed with every other wire kept, by the ECO route step (flow/eco_route.tcl) that the two
+# passes before it use as well. Until commit 6ec8492 this stage removed every signal wire and routed the whole
+# block again from its guides (1 h 52 min on 14 threads), since the scratch route of that time left corner-spacing
+# violations at the nets it routed; the step now checks each round with the router's own check of the block
+# (runs/flow_closure.rst, "ECO route: more forms"). Fourteen of the fifteen cores, pinned so that runs repeat.
 set_thread_count 14
 set flow_dir $::env(FLOW_DIR)
 set reports $flow_dir/reports
+file mkdir $reports
 
 read_db $flow_dir/5_3_eco.odb
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
-
-# WIRES OUT, GUIDES KEPT
-# A net with two pins or more and no guide would be left unrouted, so the stage stops on one.
-set removed 0
-set unguided {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr removed
-  }
-  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-  if {$pins >= 2 && [llength [$net getGuides]] == 0} { lappend unguided [$net getName] }
+source flow/eco_route_unwired.tcl
+set eco_name eco_reroute
+# The scratch router stops after iteration 5 (-droute_end_iter 5 runs iterations 0 to 5): on the base's 2,837 nets
+# its iteration 7, a stubborn-tiles one, grew from 21 to 42 GB and was killed for memory, with 47 violations left
+# since iteration 5 (runs local-ffb51e1 and local-85cc003). What a round leaves goes into the next one.
+set eco_scratch_iterations 5
+global_route -start_incremental
+# A route that is not clean stops the stage; its layout is kept beside the flow's databases for the record.
+if {[catch {source flow/eco_route.tcl} message]} {
+  write_db $flow_dir/5_4_reroute_unclean.odb
+  error $message
 }
-puts "eco_reroute: wires of $removed nets removed"
-if {[llength $unguided]} {
-  error "eco_reroute: [llength $unguided] nets have no guide, such as [lrange $unguided 0 4]"
-}
-
-# DETAILED ROUTE
-# It stops by itself once no marker is left, after iteration 12 at the latest: in run signoff-988b816 it ended
-# iteration 8, its last then, with two M6 shorts that iterations 7 and 8 had not moved (5, 5, 2, 2 markers),
-# and later iterations rip up wider.
-detailed_route -output_drc $reports/eco_reroute_drc.rpt -verbose 1 -droute_end_iter 12
 write_db $flow_dir/5_4_reroute.odb

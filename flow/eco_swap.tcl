@@ -1,9 +1,9 @@
 source flow/kit.tcl
 source flow/settings.tcl
-# The last violations after the whole-block route, mended by threshold-voltage swaps alone. The kit's L, SL and
+# The last violations after the ECO's last route, mended by threshold-voltage swaps alone. The kit's L, SL and
 # R flavours of a cell have the same outline and the same pin shapes (they differ in the implant layers only),
 # so a swap moves no pin and the routed wires stay exactly as the router left them: no route follows, and so
-# no corner spacing either, which every scratch-routed pass after the whole-block route had brought (49 for 136
+# no corner spacing either, which every scratch-routed pass after the whole-block route once brought (49 for 136
 # nets in run signoff-4b4800b, 193 for 500 in run signoff-6127cb9).
 #   setup at SS (func): cells of the failing path go from L to SL, the path's worst first;
 #   data slew (func): the driver of the net goes from L to SL;

@@ -26,7 +26,8 @@ ECO_PORTS_HASH := $(call flow_chain,$(ECO_CLOCK_HASH),flow/kit.tcl flow/settings
   flow/eco_place_route.tcl flow/eco_route.tcl constraints/shift.sdc)
 ECO_HASH := $(call flow_chain,$(ECO_PORTS_HASH),flow/kit.tcl flow/settings.tcl flow/eco.tcl flow/eco_session.tcl flow/eco_extract.tcl \
   flow/eco_place_route.tcl flow/eco_route.tcl constraints/func.sdc)
-REROUTE_HASH := $(call flow_chain,$(ECO_HASH),flow/kit.tcl flow/settings.tcl flow/eco_reroute.tcl)
+REROUTE_HASH := $(call flow_chain,$(ECO_HASH),flow/kit.tcl flow/settings.tcl flow/eco_reroute.tcl flow/eco_route_unwired.tcl \
+  flow/eco_route.tcl)
 SWAP_FUNC_HASH := $(call flow_chain,$(REROUTE_HASH),flow/kit.tcl flow/settings.tcl flow/eco_swap.tcl flow/eco_session.tcl \
   flow/eco_extract.tcl constraints/func.sdc)
 SWAP_SHIFT_HASH := $(call flow_chain,$(SWAP_FUNC_HASH),flow/kit.tcl flow/settings.tcl flow/eco_swap.tcl flow/eco_session.tcl \
@@ -135,11 +136,10 @@ $(GRT_STAMP): | $(HOLD_STAMP)
 $(ROUTE_STAMP): | $(GRT_STAMP)
 	$(call flow_run,route,$(OPENROAD) -exit -no_init flow/detail_route.tcl)
 
-# The timing ECO on the routed database, in three passes that each route only the nets that they change:
-# the clock edits, port hold in shift, then slew, setup and hold repair on extracted wires. Their scratch
-# route leaves corner-spacing violations at the nets that it routes, which its own count does not see
-# (runs/flow_closure.rst, "ECO route: three forms tried"), so the last stage routes the whole block again
-# from its guides before fill.
+# The timing ECO on the routed database, in three passes: the clock edits and port hold in shift, each routing
+# the nets that it changes, then slew, setup and hold repair on extracted wires, whose changed nets the next
+# stage routes. Every route of the ECO is the ECO route step (flow/eco_route.tcl): only the changed nets are
+# routed, every other wire is kept, and the router's own check of the block judges each round.
 $(ECO_CLOCK_STAMP): | $(ROUTE_STAMP)
 	$(call flow_run,eco_clock,$(OPENROAD) -exit -no_init flow/eco_clock.tcl)
 

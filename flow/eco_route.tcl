@@ -1,11 +1,11 @@
 # The ECO route: only the nets in eco_nets are routed, and every other wire is kept. Sourced by the passes of the
 # timing ECO and by both route stages after it (flow/eco_reroute.tcl, eco/reroute.tcl), with flow_dir, reports,
 # eco_nets and eco_name set and the incremental global route started. Each round routes its nets in a scratch
-# session that holds the other nets near them as regular nets with FIXED wiring, splices the result back and then
-# runs the router's own check of the block (drt::check_drc) before and after the round; what that check finds new
-# at the round's nets goes into the next round. The forms tried before this one, and why each was left, are in
-# runs/flow_closure.rst ("ECO route: three forms tried", "ECO route: more forms", "The checked ECO route in the
-# base's chain" and "Held wires as fixed regular nets").
+# session that holds the other nets near them as regular nets with FIXED wiring and the rest as special nets,
+# splices the result back and then runs the router's own check of the block (drt::check_drc) before and after the
+# round; what that check finds new at the round's nets goes into the next round. The forms tried before this one,
+# and why each was left, are in runs/flow_closure.rst ("ECO route: three forms tried", "ECO route: more forms",
+# "The checked ECO route in the base's chain" and "Held wires as fixed regular nets").
 set block [ord::get_db_block]
 if {![info exists eco_name]} { set eco_name eco }
 set route_dir $flow_dir/${eco_name}_route
@@ -62,7 +62,7 @@ set marker_cells [dict create]
 set counted_keys [dict create]
 # Reach of the scratch session's window, in global routing cells (570 nm): cells, and the held wiring.
 if {![info exists cell_reach]} { set cell_reach 3 }
-if {![info exists wire_reach]} { set wire_reach 8 }
+if {![info exists wire_reach]} { set wire_reach 2 }
 set round_nets $eco_nets
 for {set round 1} {1} {incr round} {
 set eco_nets $round_nets
@@ -73,7 +73,8 @@ foreach name $eco_nets { dict set rerouted $name 1 }
 # On a routed block the detailed router assigns tracks to every guide and rips up any regular net near a marker,
 # so the nets in eco_nets are routed in a scratch session where the other nets near them are regular nets with
 # FIXED wiring and no pins, which the router neither moves nor rips up but checks under every rule (as special
-# nets, their corner spacings went unchecked: runs/flow_closure.rst). That session reads a DEF written here.
+# nets, their corner spacings went unchecked: runs/flow_closure.rst), and the rest are special nets. That session
+# reads a DEF written here, because special nets made from the database crash the router.
 write_def $route_dir/eco_in.def
 write_guides $route_dir/eco_all.guides
 
@@ -89,6 +90,85 @@ while {[gets $channel line] >= 0} {
 close $channel
 close $output
 
+# A regular wire ends half its width past each point unless the point gives its own extension.
+proc path_width {net layer taper} {
+  set rule [$net getNonDefaultRule]
+  if {!$taper && $rule ne "NULL"} {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL"} { return [$layer_rule getWidth] }
+  }
+  return [$layer getWidth]
+}
+
+proc special_shapes {net text} {
+  set tech [ord::get_db_tech]
+  set shapes {}
+  set tokens [regexp -all -inline {[^\s()]+|\(|\)} $text]
+  set count [llength $tokens]
+  for {set i [lsearch -regexp $tokens {^(ROUTED|FIXED|COVER)$}]} {$i < $count} {incr i} {
+    set token [lindex $tokens $i]
+    switch -- $token {
+      ROUTED - FIXED - COVER - NEW {
+        set layer [$tech findLayer [lindex $tokens [incr i]]]
+        set taper [expr {[lindex $tokens [expr {$i + 1}]] eq "TAPER"}]
+        incr i $taper
+        set width [path_width $net $layer $taper]
+        set last {}
+      }
+      ( {
+        set close [lsearch -exact -start $i $tokens )]
+        lassign [lrange $tokens [expr {$i + 1}] [expr {$close - 1}]] x y ext
+        if {$x eq "*"} { set x [lindex $last 0] }
+        if {$y eq "*"} { set y [lindex $last 1] }
+        if {$ext eq ""} { set ext [expr {$width / 2}] }
+        if {[llength $last]} {
+          lassign $last x0 y0 ext0
+          if {$x0 > $x || $y0 > $y} {
+            lassign [list $x $y $ext $x0 $y0 $ext0] x0 y0 ext0 x1 y1 ext1
+          } else {
+            lassign [list $x $y $ext] x1 y1 ext1
+          }
+          set half [expr {$width / 2}]
+          if {$y0 == $y1} {
+            set box [list [expr {$x0 - $ext0}] [expr {$y0 - $half}] [expr {$x1 + $ext1}] [expr {$y1 + $half}]]
+          } else {
+            set box [list [expr {$x0 - $half}] [expr {$y0 - $ext0}] [expr {$x1 + $half}] [expr {$y1 + $ext1}]]
+          }
+          lappend shapes "+ RECT [$layer getName] ( [lrange $box 0 1] ) ( [lrange $box 2 3] )"
+        }
+        set last [list $x $y $ext]
+        set i $close
+      }
+      RECT {
+        lassign [lrange $tokens [expr {$i + 2}] [expr {$i + 5}]] dx1 dy1 dx2 dy2
+        lassign $last x y
+        set box [list [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+        lappend shapes "+ RECT [$layer getName] ( [lrange $box 0 1] ) ( [lrange $box 2 3] )"
+        incr i 6
+      }
+      ";" break
+      default {
+        set via [$tech findVia $token]
+        if {$via eq "NULL"} { set via [[ord::get_db_block] findVia $token] }
+        if {$via eq "NULL"} { error "[$net getName]: $token in its routing is no via" }
+        lassign $last x y
+        lappend shapes "+ ROUTED [$layer getName] 0 ( $x $y ) $token"
+        set bottom [$via getBottomLayer]
+        set layer [expr {[$bottom getName] eq [$layer getName] ? [$via getTopLayer] : $bottom}]
+        set width [path_width $net $layer 0]
+        set last [list $x $y [expr {$width / 2}]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# A net's wiring in DEF text, with spacing and the closing semicolon taken out, to compare what the scratch
+# session wrote with what went in.
+proc wiring_key {text} {
+  return [join [regexp -all -inline {[^\s;]+} $text] { }]
+}
+
 # A net's wiring in DEF text, with spacing and the closing semicolon taken out, to compare what the scratch
 # session wrote with what went in.
 proc wiring_key {text} {
@@ -99,12 +179,14 @@ proc wiring_key {text} {
 # Pin access in the scratch session covers every cell it is given (5:55 for the whole block at four threads, 1:41
 # for the 13,352 cells near the pins), and its router works through every tile that holds a wire: with the whole
 # block's wiring held, a round of three nets took two iterations of 3 min 40 s and 21 GB each (run fixed-base2-798cf8a).
-# So the session holds the macros, the cells within $cell_reach global routing cells of a pin or a guide of a net of
-# the round, the cells named by an earlier marker, and the wiring of the held nets that come within $wire_reach cells
-# of them. The router left a guide by up to four cells in that run (a short on M2 with a cell two um from the net's
-# guides), and what the session leaves out is still seen by the router's check of the whole box after the round
-# (CHECK AGAINST THE HELD WIRES), whose markers bring their nets and cells into the next round. Cell pins are on M1,
-# which the signal routes use only at their own pins.
+# With only the held wiring within eight cells of 39 clock nets (20,359 nets) it still took 3 min 6 s an iteration,
+# against 37 s with every held net special (run local-ffb51e1). So the session holds the macros, the cells within
+# $cell_reach global routing cells of a pin or a guide of a net of the round and the cells named by an earlier marker;
+# the held nets whose wiring comes within $wire_reach cells of them as regular nets with FIXED wiring, and every other
+# held net as special shapes. The router left a guide by up to four cells in run fixed-base2-798cf8a (a short on M2
+# with a cell two um from the net's guides), and what the session leaves out or holds as special is still seen by
+# the router's check of the whole box after the round (CHECK AGAINST THE HELD WIRES), whose markers bring their nets
+# and cells into the next round. Cell pins are on M1, which the signal routes use only at their own pins.
 set grid [$block getGCellGrid]
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
@@ -294,9 +376,13 @@ while {[gets $channel line] >= 0} {
     if {$wiring >= 0 && [wiring_near [string range $statement $wiring end] $wire_reach]} {
       set routing [string range $statement $wiring end]
       regsub -all {\mROUTED\M} $routing FIXED routing
-      regsub -all {\+ FIXED} $routing {+ FIXED} routing
       lappend regular "    - $name + USE $use\n      [string trimright $routing]"
       dict set fixed_wiring $name 1
+    } else {
+      # Farther off, as special shapes, which cost the router little.
+      set shapes {}
+      if {$wiring >= 0} { set shapes [special_shapes [$block findNet $name] $statement] }
+      lappend special "[join [list "    - $name + USE $use" {*}$shapes] "\n      "] ;"
     }
   }
   set statement {}

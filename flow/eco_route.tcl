@@ -62,7 +62,7 @@ set marker_cells [dict create]
 set counted_keys [dict create]
 # Reach of the scratch session's window, in global routing cells (570 nm): cells, and the held wiring.
 if {![info exists cell_reach]} { set cell_reach 3 }
-if {![info exists wire_reach]} { set wire_reach 2 }
+if {![info exists wire_reach]} { set wire_reach 4 }
 set round_nets $eco_nets
 for {set round 1} {1} {incr round} {
 set eco_nets $round_nets
@@ -261,44 +261,52 @@ foreach name $eco_nets {
     lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-mark_window cell_window $pin_boxes $wire_reach
+mark_window cell_window $pin_boxes [expr {max($cell_reach, $wire_reach)}]
+# Bins of 8 x 8 global routing cells that hold a cell of the window within wire_reach, so that a held net's segments
+# are first tested against a few bins and only then cell by cell.
+array unset near_bins
+foreach {key distance} [array get cell_window] {
+  if {$distance > $wire_reach} continue
+  lassign [split $key ,] i j
+  set near_bins([expr {$i / 8}],[expr {$j / 8}]) 1
+}
+set bin_x [expr {8 * $step_x}]
+set bin_y [expr {8 * $step_y}]
+set origin_x [lindex $grid_x 0]
+set origin_y [lindex $grid_y 0]
 set needed_cells $marker_cells
 dict for {name flag} $regular_held {
   foreach iterm [[$block findNet $name] getITerms] { dict set needed_cells [[$iterm getInst] getName] 1 }
 }
 
-# Whether a held net's wiring, as DEF text, comes within reach of the round's nets: each straight segment and each
-# via or patch point is tested against the window.
-proc wiring_near {text reach} {
-  set tokens [regexp -all -inline {[^\s()]+|\(|\)} $text]
-  set count [llength $tokens]
-  set last {}
-  for {set i [lsearch -regexp $tokens {^(ROUTED|FIXED|COVER)$}]} {$i < $count} {incr i} {
-    set token [lindex $tokens $i]
-    switch -- $token {
-      ROUTED - FIXED - COVER - NEW {
-        incr i
-        set last {}
-      }
-      ( {
-        set close [lsearch -exact -start $i $tokens )]
-        lassign [lrange $tokens [expr {$i + 1}] [expr {$close - 1}]] x y
-        if {$x eq "*"} { set x [lindex $last 0] }
-        if {$y eq "*"} { set y [lindex $last 1] }
-        if {[llength $last]} {
-          set box [list [expr {min($x, [lindex $last 0])}] [expr {min($y, [lindex $last 1])}] \
-            [expr {max($x, [lindex $last 0])}] [expr {max($y, [lindex $last 1])}]]
-        } else {
-          set box [list $x $y $x $y]
-        }
-        if {[in_window cell_window $box $reach]} { return 1 }
-        set last [list $x $y]
-        set i $close
-      }
-      ";" break
+# The paths of a held net's wiring (DEF text from "+ ROUTED" on; each path one segment, via or patch) that come
+# within reach of the round's nets, tested first against a few bins and then cell by cell.
+proc near_paths {text reach} {
+  set kept {}
+  regsub {^\s*\+\s*ROUTED\s+} $text {} text
+  set text [string trimright $text " \n;"]
+  foreach path [split [regsub -all {\s+NEW\s+} $text \x01] \x01] {
+    set points [regexp -all -inline {\(\s*(-?\d+|\*)\s+(-?\d+|\*)} $path]
+    if {![llength $points]} { error "eco_route: a path without a point in a held wiring: $path" }
+    lassign $points match x1 y1
+    set x2 $x1
+    set y2 $y1
+    if {[llength $points] > 3} {
+      lassign [lrange $points 3 5] match x2 y2
+      if {$x2 eq "*"} { set x2 $x1 }
+      if {$y2 eq "*"} { set y2 $y1 }
     }
+    set box [list [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]
+    lassign $box bx1 by1 bx2 by2
+    set hit 0
+    for {set bi [expr {($bx1 - $::origin_x) / $::bin_x}]} {$bi <= ($bx2 - $::origin_x) / $::bin_x} {incr bi} {
+      for {set bj [expr {($by1 - $::origin_y) / $::bin_y}]} {$bj <= ($by2 - $::origin_y) / $::bin_y} {incr bj} {
+        if {[info exists ::near_bins($bi,$bj)]} { set hit 1 }
+      }
+    }
+    if {$hit && [in_window cell_window $box $reach]} { lappend kept $path }
   }
-  return 0
+  return $kept
 }
 
 set channel [open $route_dir/eco_in.def]
@@ -373,10 +381,12 @@ while {[gets $channel line] >= 0} {
     set use SIGNAL
     regexp {\+ USE (\S+)} $statement -> use
     set wiring [string first "+ ROUTED" $statement]
-    if {$wiring >= 0 && [wiring_near [string range $statement $wiring end] $wire_reach]} {
-      set routing [string range $statement $wiring end]
-      regsub -all {\mROUTED\M} $routing FIXED routing
-      lappend regular "    - $name + USE $use\n      [string trimright $routing]"
+    set paths {}
+    if {$wiring >= 0} { set paths [near_paths [string range $statement $wiring end] $wire_reach] }
+    if {[llength $paths]} {
+      # Only the paths near the round's nets: with whole nets, 15,958 held nets within two cells of the clock
+      # pass's 39 nets still made an iteration 3 min long. What is left out is seen by the check after the round.
+      lappend regular "    - $name + USE $use\n      + FIXED [join $paths "\n      NEW "] ;"
       dict set fixed_wiring $name 1
     } else {
       # Farther off, as special shapes, which cost the router little.

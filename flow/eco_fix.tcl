@@ -44,6 +44,39 @@ if {$eco_sdc eq "func"} {
   # signoff-4b4800b). The margins that the ECO's last route uses up are given in the ECO's repair pass.
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 3 -cap_margin 3
+  # Slew that repair_design leaves on the extracted wires. It estimates a net's wire again before it mends it, and
+  # so passed over net19254 (BUFx12f to a memory input and on to place9181/A, about 90 um), whose extracted slew
+  # at place9181/A was 328 ps at SS against 320 after the local ECO route (run local-c9530b3, where sign-off read
+  # the same figure). Each load pin still over the limit gets a buffer of its own, halfway from the net's driver.
+  set slew_buffers 0
+  foreach scene {slow fast} {
+    report_check_types -max_slew -violators -scenes $scene > $reports/${eco_name}_slew_$scene.txt
+    set channel [open $reports/${eco_name}_slew_$scene.txt]
+    set text [read $channel]
+    close $channel
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)$} [string trim $line] -> pin_name]} continue
+      set pin [sta::find_pin $pin_name]
+      if {$pin eq "NULL" || $pin eq ""} { error "eco_fix: the slew report names $pin_name, which is no pin" }
+      if {![$pin is_load]} {
+        puts "eco_fix: slew over the limit at $pin_name, which is no load pin; not mended here"
+        continue
+      }
+      set net [$pin net]
+      set drivers [sta::net_driver_pins $net]
+      if {[llength $drivers] != 1} { error "eco_fix: the net at $pin_name has [llength $drivers] drivers" }
+      lassign [[sta::sta_to_db_pin [lindex $drivers 0]] getAvgXY] found x1 y1
+      if {!$found} { error "eco_fix: the driver of the net at $pin_name has no location" }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x2 y2
+      if {!$found} { error "eco_fix: $pin_name has no location" }
+      set location [list [expr {($x1 + $x2) / 2000.0}] [expr {($y1 + $y2) / 2000.0}]]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [get_full_name $net]] -load_pins [list $pin] \
+        -location $location -buffer_name eco_slew_buf_$slew_buffers -net_name eco_slew_net_$slew_buffers
+      puts "eco_fix: buffer eco_slew_buf_$slew_buffers at $location um for the slew at $pin_name at $scene"
+      incr slew_buffers
+    }
+  }
+  puts "eco_fix: $slew_buffers buffers for slew that repair_design left"
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 3 -skip_last_gasp
   set_false_path -hold -to [get_clocks axi_clk]

@@ -70,9 +70,9 @@ if {$eco_sdc eq "func"} {
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x2 y2
       if {!$found} { error "eco_fix: $pin_name has no location" }
       set location [list [expr {($x1 + $x2) / 2000.0}] [expr {($y1 + $y2) / 2000.0}]]
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [get_full_name $net]] -load_pins [list $pin] \
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $pin] \
         -location $location -buffer_name eco_slew_buf_$slew_buffers -net_name eco_slew_net_$slew_buffers
-      puts "eco_fix: buffer eco_slew_buf_$slew_buffers at $location um for the slew at $pin_name at $scene"
+      puts "eco_fix: a BUFx4 at $location um for the slew at $pin_name at $scene, now on [[[sta::sta_to_db_pin $pin] getNet] getName]"
       incr slew_buffers
     }
   }

@@ -32,7 +32,9 @@ SWAP_FUNC_HASH := $(call flow_chain,$(REROUTE_HASH),flow/kit.tcl flow/settings.t
   flow/eco_extract.tcl constraints/func.sdc)
 SWAP_SHIFT_HASH := $(call flow_chain,$(SWAP_FUNC_HASH),flow/kit.tcl flow/settings.tcl flow/eco_swap.tcl flow/eco_session.tcl \
   flow/eco_extract.tcl constraints/shift.sdc)
-FIX_HASH := $(call flow_chain,$(SWAP_SHIFT_HASH),flow/kit.tcl flow/settings.tcl flow/eco_fix.tcl flow/eco_session.tcl \
+PORT_CLOCK_HASH := $(call flow_chain,$(SWAP_SHIFT_HASH),flow/kit.tcl flow/kit_one.tcl flow/settings.tcl flow/eco_port_clock.tcl \
+  flow/eco_session.tcl flow/eco_extract.tcl flow/eco_route.tcl constraints/func.sdc)
+FIX_HASH := $(call flow_chain,$(PORT_CLOCK_HASH),flow/kit.tcl flow/settings.tcl flow/eco_fix.tcl flow/eco_session.tcl \
   flow/eco_extract.tcl flow/eco_route.tcl constraints/func.sdc)
 HOLD_FAST_HASH := $(call flow_chain,$(FIX_HASH),flow/kit.tcl flow/kit_one.tcl flow/settings.tcl flow/eco_fix_hold.tcl \
   flow/eco_session.tcl flow/eco_extract.tcl flow/eco_route.tcl constraints/shift.sdc)
@@ -55,6 +57,7 @@ ECO_STAMP := $(FLOW_STAMPS)/eco.$(ECO_HASH)
 REROUTE_STAMP := $(FLOW_STAMPS)/reroute.$(REROUTE_HASH)
 SWAP_FUNC_STAMP := $(FLOW_STAMPS)/swap_func.$(SWAP_FUNC_HASH)
 SWAP_SHIFT_STAMP := $(FLOW_STAMPS)/swap_shift.$(SWAP_SHIFT_HASH)
+PORT_CLOCK_STAMP := $(FLOW_STAMPS)/port_clock.$(PORT_CLOCK_HASH)
 FIX_STAMP := $(FLOW_STAMPS)/fix.$(FIX_HASH)
 HOLD_FAST_STAMP := $(FLOW_STAMPS)/hold_fast.$(HOLD_FAST_HASH)
 HOLD_SLOW_STAMP := $(FLOW_STAMPS)/hold_slow.$(HOLD_SLOW_HASH)
@@ -74,6 +77,7 @@ $(if $(wildcard $(FLOW_DIR)/5_3_eco.odb),,$(shell rm -f $(FLOW_STAMPS)/eco.*))
 $(if $(wildcard $(FLOW_DIR)/5_4_reroute.odb),,$(shell rm -f $(FLOW_STAMPS)/reroute.*))
 $(if $(wildcard $(FLOW_DIR)/5_5_swap_func.odb),,$(shell rm -f $(FLOW_STAMPS)/swap_func.*))
 $(if $(wildcard $(FLOW_DIR)/5_5_swap_shift.odb),,$(shell rm -f $(FLOW_STAMPS)/swap_shift.*))
+$(if $(wildcard $(FLOW_DIR)/5_5_port_clock.odb),,$(shell rm -f $(FLOW_STAMPS)/port_clock.*))
 $(if $(wildcard $(FLOW_DIR)/5_5_fix.odb),,$(shell rm -f $(FLOW_STAMPS)/fix.*))
 $(if $(wildcard $(FLOW_DIR)/5_6_hold_fast.odb),,$(shell rm -f $(FLOW_STAMPS)/hold_fast.*))
 $(if $(wildcard $(FLOW_DIR)/5_7_hold_slow.odb),,$(shell rm -f $(FLOW_STAMPS)/hold_slow.*))
@@ -90,7 +94,7 @@ define flow_run
 	@touch $@
 endef
 
-.PHONY: synth floorplan pdn place cts hold grt route eco-clock eco-ports eco reroute swap-func swap-shift fix hold-fast hold-slow final check-floorplan check-floorplan-bad early
+.PHONY: synth floorplan pdn place cts hold grt route eco-clock eco-ports eco reroute swap-func swap-shift port-clock fix hold-fast hold-slow final check-floorplan check-floorplan-bad early
 
 # STAGES
 synth: $(SYNTH_STAMP)
@@ -107,6 +111,7 @@ eco: $(ECO_STAMP)
 reroute: $(REROUTE_STAMP)
 swap-func: $(SWAP_FUNC_STAMP)
 swap-shift: $(SWAP_SHIFT_STAMP)
+port-clock: $(PORT_CLOCK_STAMP)
 fix: $(FIX_STAMP)
 hold-fast: $(HOLD_FAST_STAMP)
 hold-slow: $(HOLD_SLOW_STAMP)
@@ -157,7 +162,8 @@ $(REROUTE_STAMP): | $(ECO_STAMP)
 # shift mode. Then what the swaps left, and the nets at the router's last markers, with only the changed nets
 # routed: slew, setup and hold in the functional mode (flow/eco_fix.tcl), then hold in the shift mode at FF
 # and at SS, each corner in a session of its own (flow/eco_fix_hold.tcl). A pass that finds nothing to mend
-# routes nothing.
+# routes nothing. Before the routed passes, the port registers that are still early at SS get a buffer in front
+# of their clock pins, timed at that corner alone (flow/eco_port_clock.tcl), so that the repairs after it see them.
 $(SWAP_FUNC_STAMP): | $(REROUTE_STAMP)
 	$(call flow_run,swap_func,SWAP_MODE=func SWAP_IN=5_4_reroute.odb SWAP_OUT=5_5_swap_func.odb \
 	  $(OPENROAD) -exit -no_init flow/eco_swap.tcl)
@@ -166,8 +172,12 @@ $(SWAP_SHIFT_STAMP): | $(SWAP_FUNC_STAMP)
 	$(call flow_run,swap_shift,SWAP_MODE=shift SWAP_IN=5_5_swap_func.odb SWAP_OUT=5_5_swap_shift.odb \
 	  $(OPENROAD) -exit -no_init flow/eco_swap.tcl)
 
-$(FIX_STAMP): | $(SWAP_SHIFT_STAMP)
-	$(call flow_run,fix,FIX_MODE=func FIX_IN=5_5_swap_shift.odb FIX_OUT=5_5_fix.odb FIX_DRC=$(FLOW_DIR)/reports/eco_reroute_drc.rpt \
+$(PORT_CLOCK_STAMP): | $(SWAP_SHIFT_STAMP)
+	$(call flow_run,port_clock,FIX_IN=5_5_swap_shift.odb FIX_OUT=5_5_port_clock.odb \
+	  $(OPENROAD) -exit -no_init flow/eco_port_clock.tcl)
+
+$(FIX_STAMP): | $(PORT_CLOCK_STAMP)
+	$(call flow_run,fix,FIX_MODE=func FIX_IN=5_5_port_clock.odb FIX_OUT=5_5_fix.odb FIX_DRC=$(FLOW_DIR)/reports/eco_reroute_drc.rpt \
 	  $(OPENROAD) -exit -no_init flow/eco_fix.tcl)
 
 $(HOLD_FAST_STAMP): | $(FIX_STAMP)

@@ -6,6 +6,8 @@ Tuatara-NPE is the SRv6 function executor of one packet pipe of a provider edge 
 
 The final layout of run `signoff-d4d2279`: memories by name, flops coloured by unit (other cells grey), and the pins as marks on the die edge (drawn by `flow/block_picture.py`, the script behind `make picture`). The placed layout is `runs/flow_place.png`.
 
+**The ECO route now keeps every other wire.** Every route of the base's timing ECO routes only the nets that it changed, in rounds judged by the router's own check of the block (`flow/eco_route.tcl`), and the base signs off on that layout: SIGNOFF PASS in run `local-e1d7f05` (commit e1d7f05 of the flow, 30 checks, setup +5.3 ps at SS, hold +5.2 ps at FF), from the routed database of `signoff-d4d2279`. The revision's route uses the same step (run `eco-local-e1d7f05`, see the status below). The table below still gives the figures of the earlier, whole-block-route runs; `runs/flow_closure.rst` (section "The ECO route in the flow: fixed wiring near the round's nets") sets the new run beside them.
+
 **Both revisions end SIGNOFF PASS.** The base, `tuatara_npe`, in run `signoff-d4d2279`, and with the release bars in `release-b237eda` (`signoff run --release`, 30 checks); the second revision, `tuatara_npe_eco`, in run `signoff-eco-810010f`, taken by a physical ECO on the base's final layout. Neither is signed off in the full sense, which takes one `make signoff` from a clean checkout with every own check passing: the passing layouts were built in stages across sessions (the base reused an earlier routed database), and the own clock report fails on the macro clock lead in both. Release 1.0 is named below on that footing. The status below says what is closed and what is open.
 
 ## Targets and results
@@ -53,9 +55,10 @@ Closed:
 - The specification (`doc/interface.rst`, `doc/plan.rst`) and the review table with a covering run for each finding. The outline for RTL freeze is proposed in the plan (core 138.78 um by 196.56 um).
 - The full-size RTL with 24 locators, the microcode with its assembler, the reference model and the twelve-run testbench, passing on the RTL with coverage and mutants. No port reaches a unit clock gate's enable.
 - Constraints for `func` and `shift`, and the flow from RTL to GDS (eight balanced scan chains, the clock tree, the hold stage, global and detailed route, the timing ECO, fill, extraction, GDS), all driven by make from committed files. The GDS stream (`flow/gds.py`) refuses both bad cases.
-- The closure fixes of `runs/flow_closure.rst` and the timing ECO in the chain of `make signoff`: clock pass, port pass, repair pass with margins, the whole block routed again from the guides, threshold-voltage swap passes, then the routed last-violation passes.
+- The closure fixes of `runs/flow_closure.rst` and the timing ECO in the chain of `make signoff`: clock pass, port pass, repair pass with margins, each routing only its changed nets with every other wire kept, threshold-voltage swap passes, the port-clock pass (a buffer in front of a port register still early at SS), then the routed last-violation passes (with a buffer for a slew that `repair_design` leaves).
+- The ECO route step (`flow/eco_route.tcl`): only the changed nets are routed, in a scratch session that holds the other wires near them as regular nets with FIXED wiring, and each round is checked by the router's own check of the block. In run `local-e1d7f05` the base's clock, port and repair passes routed 39, 672 and 2,823 nets clean in 2, 2 and 5 rounds (994 s, 686 s and 3,240 s, against 1 h 52 min for the whole-block route before), no other net's wiring changed, and the base ends SIGNOFF PASS with routing, DRC and LVS passing (`runs/flow_closure.rst`). Twelve forms were tried before it.
 - `tuatara_npe`: SIGNOFF PASS in `signoff-d4d2279` and with the release bars in `release-b237eda`.
-- The second revision, `tuatara_npe_eco`: specification and plan sections, reviewed (twelve findings, each fixed and in the review table); RTL as a patch to a copy of the frozen RTL (`make eco-rtl`); bench (`make eco-bench`, 19 runs; 18 of 18 hand mutants caught, the last by a bound checker that only `make eco-bench` compiles); synthesis and logical ECO (`make eco-synth`, `eco-proof`); the physical ECO on the signed-off base (`make eco-gds`: change list, base hold buffer taken out, Shannon expansion of the late input, hold at one corner, whole-block route, swaps, final stage); its views; SIGNOFF PASS in `signoff-eco-810010f` with every own check but the clock report. Its sign-off description carries the base's twelve bench runs (the most a bench may have) and its seven reserve runs as an extra bench, which counts for coverage and mutants but not at a release.
+- The second revision, `tuatara_npe_eco`: specification and plan sections, reviewed (twelve findings, each fixed and in the review table); RTL as a patch to a copy of the frozen RTL (`make eco-rtl`); bench (`make eco-bench`, 19 runs; 18 of 18 hand mutants caught, the last by a bound checker that only `make eco-bench` compiles); synthesis and logical ECO (`make eco-synth`, `eco-proof`); the physical ECO on the signed-off base (`make eco-gds`: change list, base hold buffer taken out, Shannon expansion of the late input, hold at one corner, route (of the whole block in `signoff-eco-810010f`; of the changed nets alone since commit 9dc7648), swaps, final stage); its views; SIGNOFF PASS in `signoff-eco-810010f` with every own check but the clock report. Its sign-off description carries the base's twelve bench runs (the most a bench may have) and its seven reserve runs as an extra bench, which counts for coverage and mutants but not at a release.
 - Hand-off: `make views` and `make eco-views` build GDS, LEF, Liberty at SS, TT and FF (one corner a session, the flop libraries read as the flow reads them), netlist, SPEF for each corner and plain SDC for each mode and corner; LEF, Liberty and SDC are committed under `views/`; `make integrator-check` loads them at a small top and meets 8 of 8 port budgets at every corner for both revisions; `doc/integration.rst` is written from these runs.
 - `make signoff` now builds the base, signs it off with its own checks, then builds and signs off the revision with its own (`make eco-signoff`, `eco-own-checks`, including `eco-frozen-check` and its bad cases).
 
@@ -63,8 +66,7 @@ Open (the first two are rows in `signoff/pending`):
 
 - The macro clock lead (own clock report, row `clock_tree`): the FIFO macros' clocks arrive after the mean leaf at FF (-33.6 ps at `u_fifo.g_bank[2]` wclk against 45 ps ahead) in both revisions; the memory inputs hold on hold buffers (+7.6 ps or more in the base, +6.4 ps in the revision).
 - Placement density (row `utilization`): 52.3% by the plan's definition on the scan netlist, 74.2% as sign-off reads it with the macros.
-- One clean `make signoff` from an empty `build/`, in one invocation, for both revisions: not run. The recorded stage times add up to about 8 h on this machine (base: synthesis to global route about 55 min, detailed route 1 h 51 min, ECO passes 16 min, whole-block route 1 h 52 min, swaps and routed passes 19 min, final stage and stream 6 min, sign-off and own checks about 20 min, views 10 min; revision: about 2 h 40 min, 1 h 49 min of it its own whole-block route), more than a working session here holds with room to record the result. The base's passing layout reused the routed database of `signoff-b401895`, and the tree, hold and global route stages changed since. The local ECO route of the next item would take about 2 h 15 min off the chain if it routed the base's timing ECO as fast as the revision's, but on the base's repair pass it has not yet converged.
-- The ECO route step: routing only the changed nets while keeping every other wire. Eleven forms have been tried (`runs/flow_closure.rst`, sections "ECO route: three forms tried", "ECO route: more forms, on the revision's database" and "The checked ECO route in the base's chain"). The last, a scratch-session route checked after each round by the router's own check of the whole block, with the held nets at new markers made regular nets, reached a revision layout on which sign-off's routing, DRC, LVS, slack (+5.8 ps setup, +5.0 ps hold), clocks, electrical, parasitics and frozen checks pass (run `eco-short2-19bd03d`, 262 nets routed in 41 min against 1 h 49 min), but in two invocations of the trial script `runs/trials/eco_route_checked.tcl`, the second seeded by hand. It is not the flow's route step: both the base's timing ECO and the revision still route the whole block again from the guides (1 h 50 min each). Made the route step on a branch and run on the base's timing ECO (`runs/flow_closure.rst`, section "The checked ECO route in the base's chain"), it converged on the clock and port passes (39 and 672 nets) but not on the 2,837 nets of the repair pass: 468, 101, 164, 64 and 66 new markers in rounds 1 to 5, mostly corner spacings against held wires that the scratch router does not apply to special nets, and about 84 minutes by then (run `local-a0bd832`, stopped). Given the held wires as fixed regular nets instead of special ones, the scratch router kept clear of nearly all of them on the revision (23, 1 and 1 new markers in three rounds, run `fixed-981311e`, one corner spacing left that only the router's check flags); on the base's 2,837 nets its first round left 86 new markers against 468 (run `fixed-base-be3fe7e`), and three more rounds on the nets at those markers, seeded by hand, left one short against a cell that the scratch session does not see (run `fixed-base2-798cf8a`, about 50 minutes of route in all, no sign-off check run).
+- One clean `make signoff` from an empty `build/`, in one invocation, for both revisions: not run. With the local ECO route the base's chain after its detailed route took about 2 h in run `local-e1d7f05` (clock pass 18 min, ports 14, repair 4, its route 54, swaps 5, port clocks 8, fix 10, hold passes 4, final stage and stream 5), against about 2 h 50 min with the whole-block route; with synthesis to global route (about 55 min) and the detailed route (1 h 51 min) before it, and views (11 min), sign-off (25 min) and own checks (about 12 min) after it, the base alone takes about 5 h 40 min, and the revision comes on top, which is still more than a working session here holds with room to record the result. The base's passing layouts reused the routed database of `signoff-b401895` or of `signoff-d4d2279`.
 - No drawn mutant survives in either revision: 30 of 30 and 20 of 20 in `function-8dc47ed` (base) and `function-eco-1e15b4f` (revision, with the first form of the models' check, which is the same in two-state simulation), against 29 of 30 and 19 of 20 in `function-6ec8492`. The macro models now refuse a clock edge while read and write are known low, and the `tables` run times table accesses at the sustained rate (`runs/checks.rst`, section "Bench checks for mutants"). `gatesim` passes with the new models on the signed-off base layout (`gatesim-8dc47ed`, 24 of 24 items). Still open: the revision's strobe check reaches inside `dut`, so it runs in `make eco-bench` and not in sign-off (`runs/eco_revision.rst`); the mutant 107 check relies on the phase in which this traffic leaves free table cycles; and why the first form of the models' check left control outputs unknown in the four-state reset simulation was not found.
 
 ## Layout of the repository
@@ -103,7 +105,7 @@ Other targets:
 | target | builds |
 |---|---|
 | `make place`, `cts`, `hold`, `grt`, `route` | the flow up to that stage; a stage reruns when the content of its inputs changes |
-| `make eco-clock`, `eco-ports`, `eco`, `reroute`, `swap-func`, `swap-shift`, `fix`, `hold-fast`, `hold-slow` | the timing ECO on the routed database: three passes, the whole-block route, the swap passes and the routed last-violation passes (`5_3_*.odb` to `5_7_hold_slow.odb`), in the chain of `make signoff` |
+| `make eco-clock`, `eco-ports`, `eco`, `reroute`, `swap-func`, `swap-shift`, `port-clock`, `fix`, `hold-fast`, `hold-slow` | the timing ECO on the routed database: three passes, the route of the repair pass's changed nets, the swap passes, the port-clock pass and the routed last-violation passes (`5_3_*.odb` to `5_7_hold_slow.odb`), in the chain of `make signoff` |
 | `make gds`, `make views`, `make picture` | the GDS, the hand-off views in `build/views/`, the routed layout picture |
 | `make integrator-check` | the views loaded at a small top, one corner a session, against the port budgets (`VIEWS_DIR=build/eco/views` for the revision) |
 | `make eco-rtl`, `eco-bench`, `eco-synth`, `eco-proof` | the revision's patched RTL, its bench (19 runs), its synthesis and the proof of its logical ECO |

@@ -6,7 +6,7 @@ Tuatara-NPE is the SRv6 function executor of one packet pipe of a provider edge 
 
 The final layout of run `signoff-d4d2279`: memories by name, flops coloured by unit (other cells grey), and the pins as marks on the die edge (drawn by `flow/block_picture.py`, the script behind `make picture`). The placed layout is `runs/flow_place.png`.
 
-**The ECO route now keeps every other wire.** Every route of the base's timing ECO routes only the nets that it changed, in rounds judged by the router's own check of the block (`flow/eco_route.tcl`), and the base signs off on that layout: SIGNOFF PASS in run `local-e1d7f05` (commit e1d7f05 of the flow, 30 checks, setup +5.3 ps at SS, hold +5.2 ps at FF), from the routed database of `signoff-d4d2279`. The revision's route uses the same step (run `eco-local-e1d7f05`, see the status below). The table below still gives the figures of the earlier, whole-block-route runs; `runs/flow_closure.rst` (section "The ECO route in the flow: fixed wiring near the round's nets") sets the new run beside them.
+**The ECO route now keeps every other wire.** Every route of the base's timing ECO routes only the nets that it changed, in rounds judged by the router's own check of the block (`flow/eco_route.tcl`), and the base signs off on that layout: SIGNOFF PASS in run `local-e1d7f05` (commit e1d7f05 of the flow, 30 checks, setup +5.3 ps at SS, hold +5.2 ps at FF), from the routed database of `signoff-d4d2279`. Its own checks pass but the clock report at FF (macro lead -28.5 ps, the pending row `clock_tree`). The revision's route uses the same step (run `eco-local-e1d7f05`, see the status below). The table below still gives the figures of the earlier, whole-block-route runs; `runs/flow_closure.rst` (section "The ECO route in the flow: fixed wiring near the round's nets") sets the new run beside them.
 
 **Both revisions end SIGNOFF PASS.** The base, `tuatara_npe`, in run `signoff-d4d2279`, and with the release bars in `release-b237eda` (`signoff run --release`, 30 checks); the second revision, `tuatara_npe_eco`, in run `signoff-eco-810010f`, taken by a physical ECO on the base's final layout. Neither is signed off in the full sense, which takes one `make signoff` from a clean checkout with every own check passing: the passing layouts were built in stages across sessions (the base reused an earlier routed database), and the own clock report fails on the macro clock lead in both. Release 1.0 is named below on that footing. The status below says what is closed and what is open.
 

@@ -240,3 +240,12 @@ Both proofs hold only ``scan_en`` at 0 (the ``[[inserted]]`` entries of both con
 Own checks on the revision's final layout (``make eco-own-checks``): the macro and grid compare and its bad cases pass, the four-state reset on the final netlist passes, scan shift passes (8 chains, 11,338 flops, four chains one flop longer), SLVT share 1.4% of 60,274 cells, idle power 13.9% (3.008 over 21.652 mW). The clock report fails at FF as on the base: the macro lead is -33.6 ps at ``u_fifo.g_bank[2]`` and the worst memory input holds +6.4 ps (``u_fifo.g_bank[8]`` ``wdata_in[19]``).
 
 Views: ``make eco-views`` built the revision's files, every SDC read back at the original worst slacks, and ``make integrator-check VIEWS_DIR=build/eco/views`` met 8 of 8 budgets at SS, TT and FF.
+
+The revision on the local ECO route (run ``eco-local-e1d7f05``)
+----------------------------------------------------------------
+
+The revision was built again on the base layout of run ``local-e1d7f05`` (``runs/flow_closure.rst``), with ``eco/reroute.tcl`` routing only the changed nets by the ECO route step (``flow/eco_route.tcl``) instead of the whole block: ``make eco-views`` in the same build with ``build/eco`` removed first, the views copied under ``views/tuatara_npe_eco/``, then ``signoff run signoff/tuatara_npe_eco.toml`` with the variables of ``make eco-signoff`` and ``make eco-own-checks``, beside the base's own sign-off run.
+
+The change list, the repair and the hold passes went as before (209 nets to route after repair, three hold buffers at FF in the functional mode). The route of the 212 nets without wires took three rounds and 2,144 s, against 1 h 49 min for the whole-block route of ``signoff-eco-810010f``: 212, 37 and 4 nets routed, with 27, 2 and 0 new markers in the router's check and 18, 1 and 0 left in the scratch session; 232 nets in all, 20 of them held neighbours at markers, and no other net's wiring changed. The swap passes then made three hold swaps in the functional mode and none in shift.
+
+Sign-off on that layout: **SIGNOFF PASS** for ``tuatara_npe_eco``, 31 checks passing (antenna, levels and faults not applicable), with ``frozen``, ``rebuilt`` (the views copied as above), routing, DRC, LVS and ``equiv`` among them: setup +5.3 ps at SS (``u_lane0.result_valid_q`` to ``_66624__clone2``), hold +5.2 ps at FF in both modes, port skew 45.7 ps, IR drop 2.56%, 140 cells added by the ECO (at most 300). Both revisions thus sign off with no whole-block route in either ECO. The revision's own checks ran after it (recorded below where they had ended when this was written).

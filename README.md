@@ -6,7 +6,7 @@ Tuatara-NPE is the SRv6 function executor of one packet pipe of a provider edge 
 
 The final layout of run `signoff-d4d2279`: memories by name, flops coloured by unit (other cells grey), and the pins as marks on the die edge (drawn by `flow/block_picture.py`, the script behind `make picture`). The placed layout is `runs/flow_place.png`.
 
-**The ECO route now keeps every other wire.** Every route of the base's timing ECO routes only the nets that it changed, in rounds judged by the router's own check of the block (`flow/eco_route.tcl`), and the base signs off on that layout: SIGNOFF PASS in run `local-e1d7f05` (commit e1d7f05 of the flow, 30 checks, setup +5.3 ps at SS, hold +5.2 ps at FF), from the routed database of `signoff-d4d2279`. Its own checks pass but the clock report at FF (macro lead -28.5 ps, the pending row `clock_tree`). The revision's route uses the same step (run `eco-local-e1d7f05`, see the status below). The table below still gives the figures of the earlier, whole-block-route runs; `runs/flow_closure.rst` (section "The ECO route in the flow: fixed wiring near the round's nets") sets the new run beside them.
+**The ECO route now keeps every other wire.** Every route of the base's timing ECO routes only the nets that it changed, in rounds judged by the router's own check of the block (`flow/eco_route.tcl`), and the base signs off on that layout: SIGNOFF PASS in run `local-e1d7f05` (commit e1d7f05 of the flow, 30 checks, setup +5.3 ps at SS, hold +5.2 ps at FF), from the routed database of `signoff-d4d2279`. Its own checks pass but the clock report at FF (macro lead -28.5 ps, the pending row `clock_tree`). The revision, built again on that layout with the same route step (212 changed nets routed in 3 rounds and 36 min, against 1 h 49 min for its whole-block route), signs off too: SIGNOFF PASS in run `eco-local-e1d7f05` (31 checks, setup +5.3 ps, hold +5.2 ps, 140 ECO cells; `runs/eco_revision.rst`). The committed views under `views/` are those of these two layouts. The table below still gives the figures of the earlier, whole-block-route runs; `runs/flow_closure.rst` (section "The ECO route in the flow: fixed wiring near the round's nets") sets the new run beside them.
 
 **Both revisions end SIGNOFF PASS.** The base, `tuatara_npe`, in run `signoff-d4d2279`, and with the release bars in `release-b237eda` (`signoff run --release`, 30 checks); the second revision, `tuatara_npe_eco`, in run `signoff-eco-810010f`, taken by a physical ECO on the base's final layout. Neither is signed off in the full sense, which takes one `make signoff` from a clean checkout with every own check passing: the passing layouts were built in stages across sessions (the base reused an earlier routed database), and the own clock report fails on the macro clock lead in both. Release 1.0 is named below on that footing. The status below says what is closed and what is open.
 
@@ -56,6 +56,7 @@ Closed:
 - The full-size RTL with 24 locators, the microcode with its assembler, the reference model and the twelve-run testbench, passing on the RTL with coverage and mutants. No port reaches a unit clock gate's enable.
 - Constraints for `func` and `shift`, and the flow from RTL to GDS (eight balanced scan chains, the clock tree, the hold stage, global and detailed route, the timing ECO, fill, extraction, GDS), all driven by make from committed files. The GDS stream (`flow/gds.py`) refuses both bad cases.
 - The closure fixes of `runs/flow_closure.rst` and the timing ECO in the chain of `make signoff`: clock pass, port pass, repair pass with margins, each routing only its changed nets with every other wire kept, threshold-voltage swap passes, the port-clock pass (a buffer in front of a port register still early at SS), then the routed last-violation passes (with a buffer for a slew that `repair_design` leaves).
+- The revision on the local ECO route: SIGNOFF PASS in `eco-local-e1d7f05` on the base layout of `local-e1d7f05`.
 - The ECO route step (`flow/eco_route.tcl`): only the changed nets are routed, in a scratch session that holds the other wires near them as regular nets with FIXED wiring, and each round is checked by the router's own check of the block. In run `local-e1d7f05` the base's clock, port and repair passes routed 39, 672 and 2,823 nets clean in 2, 2 and 5 rounds (994 s, 686 s and 3,240 s, against 1 h 52 min for the whole-block route before), no other net's wiring changed, and the base ends SIGNOFF PASS with routing, DRC and LVS passing (`runs/flow_closure.rst`). Twelve forms were tried before it.
 - `tuatara_npe`: SIGNOFF PASS in `signoff-d4d2279` and with the release bars in `release-b237eda`.
 - The second revision, `tuatara_npe_eco`: specification and plan sections, reviewed (twelve findings, each fixed and in the review table); RTL as a patch to a copy of the frozen RTL (`make eco-rtl`); bench (`make eco-bench`, 19 runs; 18 of 18 hand mutants caught, the last by a bound checker that only `make eco-bench` compiles); synthesis and logical ECO (`make eco-synth`, `eco-proof`); the physical ECO on the signed-off base (`make eco-gds`: change list, base hold buffer taken out, Shannon expansion of the late input, hold at one corner, route (of the whole block in `signoff-eco-810010f`; of the changed nets alone since commit 9dc7648), swaps, final stage); its views; SIGNOFF PASS in `signoff-eco-810010f` with every own check but the clock report. Its sign-off description carries the base's twelve bench runs (the most a bench may have) and its seven reserve runs as an extra bench, which counts for coverage and mutants but not at a release.

@@ -248,4 +248,6 @@ The revision was built again on the base layout of run ``local-e1d7f05`` (``runs
 
 The change list, the repair and the hold passes went as before (209 nets to route after repair, three hold buffers at FF in the functional mode). The route of the 212 nets without wires took three rounds and 2,144 s, against 1 h 49 min for the whole-block route of ``signoff-eco-810010f``: 212, 37 and 4 nets routed, with 27, 2 and 0 new markers in the router's check and 18, 1 and 0 left in the scratch session; 232 nets in all, 20 of them held neighbours at markers, and no other net's wiring changed. The swap passes then made three hold swaps in the functional mode and none in shift.
 
-Sign-off on that layout: **SIGNOFF PASS** for ``tuatara_npe_eco``, 31 checks passing (antenna, levels and faults not applicable), with ``frozen``, ``rebuilt`` (the views copied as above), routing, DRC, LVS and ``equiv`` among them: setup +5.3 ps at SS (``u_lane0.result_valid_q`` to ``_66624__clone2``), hold +5.2 ps at FF in both modes, port skew 45.7 ps, IR drop 2.56%, 140 cells added by the ECO (at most 300). Both revisions thus sign off with no whole-block route in either ECO. The revision's own checks ran after it (recorded below where they had ended when this was written).
+Sign-off on that layout: **SIGNOFF PASS** for ``tuatara_npe_eco``, 31 checks passing (antenna, levels and faults not applicable), with ``frozen``, ``rebuilt`` (the views copied as above), routing, DRC, LVS and ``equiv`` among them: setup +5.3 ps at SS (``u_lane0.result_valid_q`` to ``_66624__clone2``), hold +5.2 ps at FF in both modes, port skew 45.7 ps, IR drop 2.56%, 140 cells added by the ECO (at most 300). Both revisions thus sign off with no whole-block route in either ECO. The own checks follow.
+
+Own checks (``make eco-own-checks``) on that layout: the macro and grid compare (14 macros, 61,667 grid shapes as in the base) and its three bad cases, the four-state reset on the final netlist, scan shift (8 chains, 1,674 edges), SLVT share (1.4% of 60,268 cells) and idle power (13.9%: 3.007 over 21.665 mW) pass; the clock report fails at FF on the macro lead, -28.5 ps at ``u_fifo.g_bank[2]`` wclk, as on the base (pending row ``clock_tree``).

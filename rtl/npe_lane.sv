@@ -254,12 +254,16 @@ module npe_lane (
   logic [7:0]   head_sl;
   logic [7:0]   head_srh_nh;
   logic [7:0]   head_rtype;
-  logic [13:3]  header_cond;
+  logic [7:0]   head_last;
+  logic [7:0]   head_extlen;
+  logic [14:3]  header_cond;
   logic [6:0]   block_length;
 
   assign head_sl     = head_data[167:160];
   assign head_srh_nh = head_data[191:184];
   assign head_rtype  = head_data[175:168];
+  assign head_last   = head_data[159:152];
+  assign head_extlen = head_data[183:176];
 
   // header conditions, numbered as in the cond field
   always_comb begin
@@ -272,7 +276,10 @@ module npe_lane (
     header_cond[9]  = head_tag[3];
     header_cond[10] = head_rtype != 8'd4;
     header_cond[11] = head_tag[5:4] == 2'd0;
-    header_cond[12] = header_cond[3] | header_cond[4] | header_cond[8] | header_cond[10];
+    // SRH inconsistent: last entry above extension length / 2 - 1, or SL above last entry + 1
+    header_cond[14] = ({1'b0, head_last} >= {2'b00, head_extlen[7:1]}) |
+                      ({1'b0, head_sl} > {1'b0, head_last} + 9'd1);
+    header_cond[12] = header_cond[3] | header_cond[4] | header_cond[8] | header_cond[10] | header_cond[14];
     header_cond[13] = ~header_cond[3] | header_cond[10] | header_cond[9];
   end
 
@@ -449,7 +456,7 @@ module npe_lane (
       cond_q <= 16'd0;
     end else begin
       if (first_q) begin
-        cond_q[13:3] <= header_cond;
+        cond_q[14:3] <= header_cond;
       end
       if (exec) begin
         cond_q[1] <= sum == 16'd0;

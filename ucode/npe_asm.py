@@ -21,8 +21,9 @@ CONDITIONS = {
     "first_pass": 11,
     "end_fail": 12,
     "decap_fail": 13,
+    "srh_bad": 14,
 }
-NEVER_TRUE = {0, 14, 15}
+NEVER_TRUE = {0, 15}
 FLAG_CONDITIONS = {1, 2}
 
 FIELDS = {

@@ -1,27 +1,31 @@
 --- rtl/npe_intake.sv
 +++ rtl/npe_intake.sv
-@@ -23,6 +23,10 @@
+@@ -23,6 +23,12 @@
    output logic [575:0] fifo_wdata,
    output logic [5:0]   fifo_wtag,
  
 +  input  logic         reserve_write,
 +  input  logic [3:0]   reserve_wdata,
 +  output logic [3:0]   reserve,
++  input  logic [6:0]   fifo_entries,             // FIFO entries held: write pointer less head pointer
++  input  logic         fifo_pop,                 // dispatch takes the FIFO head at this edge
 +
    output logic [6:0]   free_credits
  );
  
-@@ -31,6 +35,9 @@
+@@ -31,6 +37,11 @@
    logic         input_full;
    logic         input_full_next;
    logic [575:0] input_header;             // {meta, window}
-+  logic [6:0]   credit_total;             // free credits with the one returning
-+  logic         credit_spare;
-+  logic         credit_spare_taken;
++  logic [6:0]   entries_total;            // entries held after this edge with the reserve, before accept and pop
++  logic         entries_spare;
++  logic         entries_spare_taken;
++  logic         entries_spare_popped;
++  logic         entries_left;
    logic         credit_left;
    logic         merge_free;
  
-@@ -74,11 +81,28 @@
+@@ -74,11 +85,41 @@
      end
    end
  
@@ -38,20 +42,62 @@
 +
    // HDR_READY
 -  // Ready is decided one cycle ahead. A credit must be left after this edge,
-+  // Ready is decided one cycle ahead. More credits than the reserve must be left after this edge,
-   // and a full input register must not meet the recirculated header that
-   // recirc_early announces for the next cycle.
--  assign credit_left = free_credits > 7'd1 || credit_return || (free_credits == 7'd1 && !accept);
-+  assign credit_total       = free_credits + 7'(credit_return);
-+  assign credit_spare       = credit_total > 7'(reserve);
-+  assign credit_spare_taken = credit_total > 7'(reserve) + 7'd1;
+-  // and a full input register must not meet the recirculated header that
+-  // recirc_early announces for the next cycle.
++  // Ready is decided one cycle ahead. A credit must be left after this edge, more
++  // FIFO entries than the reserve must be free after it, and a full input register
++  // must not meet the recirculated header that recirc_early announces for the next
++  // cycle. A header holds an entry from the edge at which it is taken, in the input
++  // register until its FIFO write, and a recirculated header from its write; each
++  // holds it until its dispatch pops the FIFO head.
+   assign credit_left = free_credits > 7'd1 || credit_return || (free_credits == 7'd1 && !accept);
 +
-+  // accept only selects between two compares of registers, so hdr_valid keeps
-+  // its short path to the ready register.
-+  assign credit_left = accept ? credit_spare_taken : credit_spare;
++  assign entries_total        = fifo_entries + 7'(input_full) + 7'(recirc_valid) + 7'(reserve);
++  assign entries_spare        = entries_total < 7'd64;
++  assign entries_spare_taken  = entries_total < 7'd63;
++  assign entries_spare_popped = entries_total < 7'd65;
++
++  // accept and fifo_pop only select among compares of earlier signals, so hdr_valid
++  // keeps its short path to the ready register.
++  always_comb begin
++    case ({accept, fifo_pop})
++      2'b10:   entries_left = entries_spare_taken;
++      2'b01:   entries_left = entries_spare_popped;
++      default: entries_left = entries_spare;
++    endcase
++  end
++
    assign merge_free  = !(input_full_next && recirc_early);
  
    // The raw port clears ready at the first low sample, and core_rst keeps it
+@@ -87,7 +128,7 @@
+     if (!rst_n || core_rst || unit_rst) begin
+       hdr_ready <= 1'b0;
+     end else begin
+-      hdr_ready <= credit_left && merge_free;
++      hdr_ready <= credit_left && entries_left && merge_free;
+     end
+   end
+ 
+--- rtl/npe_fifo.sv
++++ rtl/npe_fifo.sv
+@@ -15,6 +15,7 @@
+   input  logic         la_room,
+   output logic         la_valid,
+   output logic [127:0] la_data,          // destination address
++  output logic [6:0]   entries,          // entries held
+   output logic         wake
+ );
+ 
+@@ -96,6 +97,8 @@
+ 
+   assign la_data = head_data[319:192];
+ 
++  assign entries = write_ptr - head_ptr;
++
+   // WAKE
+   assign wake = write || !empty;
+ 
 --- rtl/npe_csr.sv
 +++ rtl/npe_csr.sv
 @@ -33,6 +33,9 @@
@@ -95,27 +141,38 @@
    // the core finishes there after a slave reset.
 --- rtl/tuatara_npe.sv
 +++ rtl/tuatara_npe.sv
-@@ -140,6 +140,9 @@
+@@ -140,6 +140,10 @@
  
    // register access
    logic [1:0]               ctrl_hold;
 +  logic                     reserve_write;
 +  logic [3:0]               reserve_wdata;
 +  logic [3:0]               reserve;
++  logic [6:0]               fifo_entries;
    logic [127:0]             srcaddr;
    logic [1:0]               lane_idle;
    logic [1:0]               uc_req;
-@@ -207,6 +210,9 @@
+@@ -207,6 +211,11 @@
      .fifo_write    (fifo_write),
      .fifo_wdata    (fifo_wdata),
      .fifo_wtag     (fifo_wtag),
 +    .reserve_write (reserve_write),
 +    .reserve_wdata (reserve_wdata),
 +    .reserve       (reserve),
++    .fifo_entries  (fifo_entries),
++    .fifo_pop      (disp_pop),
      .free_credits  (free_credits)
    );
  
-@@ -459,6 +465,9 @@
+@@ -224,6 +233,7 @@
+     .la_room   (la_room),
+     .la_valid  (la_valid),
+     .la_data   (la_data),
++    .entries   (fifo_entries),
+     .wake      (wake_fifo)
+   );
+ 
+@@ -459,6 +469,9 @@
      .lane_idle       (lane_idle),
      .free_credits    (free_credits),
      .ctrl_hold       (ctrl_hold),

@@ -227,10 +227,11 @@ End, End.X and End.T without the flavor:
 #. Drop with code 4 if the routing type is not 4.
 #. Drop with code 2 if SL is 0.
 #. Drop with code 3 if HL is 0 or 1.
+#. Drop with code 8 if the SRH is inconsistent: the last entry is above (extension length / 2) - 1, or SL is above the last entry + 1.
 #. Edit: SL is decremented, DA takes the next segment, HL is decremented. The segment is marked used, and the descriptor's ``overwrite`` is set so that the next stage copies the edited header into the packet.
 #. End forwards with action FIB6 in table 0 and may recirculate. End.X forwards with action ADJ and the adjacency entry of its argument. End.T forwards with action FIB6 in the table of its argument, and never recirculates.
 
-With the NEXT-C-SID flavor, the argument is tested first. If it is zero the behavior continues as without the flavor. Otherwise HL is checked as in step 4, and then DA keeps its locator block, its bits after the active compressed SID move up by 16 and the last 16 bits become zero. HL is decremented, SL and the segment are untouched, ``overwrite`` is set, and step 6 applies.
+With the NEXT-C-SID flavor, the argument is tested first. If it is zero the behavior continues as without the flavor. Otherwise HL is checked as in step 4 (the SRH is not checked), and then DA keeps its locator block, its bits after the active compressed SID move up by 16 and the last 16 bits become zero. HL is decremented, SL and the segment are untouched, ``overwrite`` is set, and step 6 applies.
 
 End.DT4, End.DT6, End.DX4 and End.DX6:
 
@@ -240,7 +241,7 @@ End.DT4, End.DT6, End.DX4 and End.DX6:
 End.B6.Encaps.Red:
 
 #. Reparse (code 17) if this is not the header's first pass.
-#. Drop with code 4 if the routing type is not 4, code 2 if SL is 0, code 3 if HL is 0 or 1.
+#. Drop with code 4 if the routing type is not 4, code 2 if SL is 0, code 3 if HL is 0 or 1, code 8 if the SRH is inconsistent as for End.
 #. Push: the window becomes a new outer header, and the descriptor tells the next stage to insert it and to apply End to the original header (SL decremented, DA from Segment List[SL - 1], HL decremented). The policy of the argument holds SID1 and SID2. The new window has the received version, traffic class and flow label; payload length increased by 64; next header 43; hop limit the received one less 1; the encapsulation source address register as source; DA SID1; an SRH with next header 41, extension length 2, routing type 4, SL 1, last entry 0, flags 0 and tag 0; and SID2 as next segment.
 #. Forward with action FIB6 in table 0, and the header may recirculate.
 
@@ -315,6 +316,8 @@ Each header gives exactly one result. Results may leave in any order; the next s
      - pass limit: a fourth pass was needed
    * - 7
      - unsupported behavior code
+   * - 8
+     - inconsistent SRH: last entry above (extension length / 2) - 1, or segments left above last entry + 1
    * - 16
      - reparse: the next segment was used by an earlier pass
    * - 17
@@ -421,8 +424,10 @@ STATUS[14:8] shows F. A STATUS read whose address is taken at edge A returns F(A
 
 Outside reset, ``hdr_ready`` after edge n obeys two rules at the ports:
 
-- It is high only if F(n) is greater than the reserve in force at edge n. The reserve is always 0 in ``tuatara_npe``, where one free credit is enough.
-- While no header in the block has a pass still to make, it is high exactly when F(n) is greater than that reserve.
+- It is high only if F(n) is at least 1.
+- While no header in the block has a pass still to make, it is high exactly when F(n) is at least 1.
+
+The revision adds a condition on free FIFO entries (section "Ready and the reserve").
 
 While a chained header is in the block, the merge can also hold ``hdr_ready`` low. It does so after edge n when the input register holds a header after that edge (taken at n, or still waiting) and a recirculated header takes the merge at edge n + 1, so that a new header cannot overwrite the waiting one. The ports do not show when a recirculated header reaches the merge, so those cycles are left open, and a check at the ports can rely on the two rules above and nothing more.
 
@@ -546,7 +551,7 @@ Each lane has a 256-word store of 64-bit microinstructions and runs one instruct
 
 Narrow fields, read zero-extended to 16 bits and written from the low bits of the sum: 1 SL, 2 HL, 3 last entry, 4 SRH next header, 5 IPv6 next header, 6 payload length (16 bits), 7 extension length, 8 routing type, 9 flags, 10 tag (16 bits); 0 and 11 to 15 read zero and write nothing. The sum of ``src`` and the sign-extended ``imm`` sets flag Z when its 16 bits are zero and flag N when bit 15 is set, whatever ``dst`` is.
 
-Conditions: 0 false, 1 Z, 2 N, 3 SL is 0, 4 HL is 0 or 1, 5 NH is 4, 6 NH is 41, 7 the argument is zero, 8 the next segment was used by an earlier pass, 9 the window was pushed by an earlier pass, 10 routing type is not 4, 11 first pass, 12 any of 3, 4, 8 and 10, 13 SL is not 0 or routing type is not 4 or pushed, 14 to 15 false. Conditions 3 to 13 describe the window as this pass received it. The branch is taken when the condition, inverted if ``invert`` is set, is true.
+Conditions: 0 false, 1 Z, 2 N, 3 SL is 0, 4 HL is 0 or 1, 5 NH is 4, 6 NH is 41, 7 the argument is zero, 8 the next segment was used by an earlier pass, 9 the window was pushed by an earlier pass, 10 routing type is not 4, 11 first pass, 12 any of 3, 4, 8, 10 and 14, 13 SL is not 0 or routing type is not 4 or pushed, 14 the SRH is inconsistent (drop code 8), 15 false. Conditions 3 to 14 describe the window as this pass received it. The branch is taken when the condition, inverted if ``invert`` is set, is true.
 
 Timing rules that the microcode keeps:
 
@@ -559,16 +564,30 @@ The source of the microcode, its assembler and the image are in ``ucode/``.
 Revision tuatara_npe_eco
 ------------------------
 
-The second revision holds back part of the credits from the parser. CTRL[11:8] holds a recirculation reserve, which enters ``hdr_ready`` as the section "Credits" gives. Ports and the other registers are those of the base, and one CTRL write can set the holds and the reserve together.
+The second revision holds back part of the header FIFO from the parser, so that recirculated headers find room. CTRL[11:8] holds a recirculation reserve of FIFO entries, which enters ``hdr_ready`` as the section "Ready and the reserve" gives. Ports and the other registers are those of the base, and one CTRL write can set the holds and the reserve together.
 
 While the reserve is 0, the header, result and AXI ports behave as in the base, cycle for cycle, and only a read of VERSION returns another value. A non-zero reserve shows in a read of CTRL[11:8] and in ``hdr_ready``. The scan chains differ as well, since the four reserve flops make four of the eight chains one flop longer.
 
 Ready and the reserve
 ~~~~~~~~~~~~~~~~~~~~~
 
-Edges here are ``clk`` edges and F(n) is the count of the section "Credits". The ready register is computed a cycle ahead from the count it will hold, so ``hdr_ready`` falls at the edge at which a taken header brings F down to the reserve, and rises at the edge at which a returned credit brings F above it.
+Edges here are ``clk`` edges, and F(n) is the count of the section "Credits". The FIFO has 64 entries. A header taken at ``hdr_`` holds an entry from the edge at which it is taken, while it waits in the input register and then in the FIFO, and a recirculated header holds one from its FIFO write. Each gives its entry back at the edge at which the dispatch takes it from the FIFO. E(n) is the number of free entries after edge n. Every header that holds an entry also holds a credit, so E(n) is never below F(n).
 
-With a reserve of 4, single-pass headers and ``hdr_valid`` high throughout:
+Outside reset, ``hdr_ready`` after edge n obeys two rules:
+
+- It is high only if F(n) is at least 1 and E(n) is greater than the reserve in force at edge n.
+- While no header in the block has a pass still to make, it is high exactly when both hold.
+
+The merge can also hold it low, as in the base (section "Credits"). The ready register is computed a cycle ahead from the counts it will hold, so ``hdr_ready`` falls at the edge at which a taken header brings E down to the reserve, and rises at the edge at which a dispatch brings E above it. With a reserve of 0 the entry rule follows from the credit rule, so the revision then behaves as the base.
+
+The ports do not show E, but these consequences of the rules can be checked there:
+
+- While F(n) is greater than the reserve and no pass is pending, ``hdr_ready`` is high, as in the base.
+- Headers beyond the FIFO hold credits but no entries, so ``hdr_ready`` can stay high with F(n) at or below the reserve.
+- With results held back and single-pass headers, at most seven headers wait beyond the FIFO (one taken by the dispatch, two in each lane and two in the output buffer). The block then never holds more than 71 headers less the reserve, or 64. From an empty block with ``res_ready`` low and a header offered at every edge, ``hdr_ready`` stays low after exactly that many headers: 56 with a reserve of 15, and 64 (the credits) with a reserve of 7 or less.
+- Once the block has stood full in that way, a single result taken at edge t returns its credit at edge t + 1, and a lane then takes the next header from the FIFO at edge t + 2. ``hdr_ready`` is high after edge t + 2, and one header can be taken at edge t + 3.
+
+With a reserve of 15, single-pass headers, ``res_ready`` low except at edge 106, and ``hdr_valid`` high throughout from an empty block:
 
 .. list-table::
    :header-rows: 1
@@ -576,100 +595,60 @@ With a reserve of 4, single-pass headers and ``hdr_valid`` high throughout:
    * - edge
      - header taken
      - result taken
-     - credit returned
      - F
-     - reserve in force
+     - E
      - ``hdr_ready`` after the edge
-   * - 1 to 4
+   * - 1 to 55
      - yes
      - no
-     - no
-     - 8, 7, 6, 5
-     - 4
+     - 63 down to 9
+     - 16 or more
      - 1
-   * - 5
+   * - 56
      - yes
      - no
-     - no
-     - 4
-     - 4
+     - 8
+     - 15
      - 0
-   * - 6 to 20
+   * - 57 to 105
      - no
      - no
-     - no
-     - 4
-     - 4
+     - 8
+     - 15
      - 0
-   * - 21
+   * - 106
      - no
      - yes
-     - no
-     - 4
-     - 4
+     - 8
+     - 15
      - 0
-   * - 22
+   * - 107
      - no
      - no
-     - yes
-     - 5
-     - 4
+     - 9
+     - 15
+     - 0
+   * - 108
+     - no
+     - no
+     - 9
+     - 16
      - 1
-   * - 23
+   * - 109
      - yes
      - no
-     - no
-     - 4
-     - 4
-     - 0
-   * - 24 to 27
-     - no
-     - no
-     - no
-     - 4
-     - 4
-     - 0
-   * - 28
-     - no
-     - yes
-     - no
-     - 4
-     - 4
-     - 0
-   * - 29
-     - no
-     - yes
-     - yes
-     - 5
-     - 4
-     - 1
-   * - 30
-     - yes
-     - no
-     - yes
-     - 5
-     - 4
-     - 1
-   * - 31
-     - yes
-     - no
-     - no
-     - 4
-     - 4
+     - 8
+     - 15
      - 0
 
-The reserve is counted in credits, not in FIFO entries. A header holds its credit from the edge at which it is taken until its result is taken, but holds a FIFO entry only from its FIFO write until its dispatch. The free credits therefore never exceed the free entries, and ``hdr_ready`` falls no later than a count of free entries would make it fall.
-
-From an empty block, the parser can bring in 64 headers less the reserve before ``hdr_ready`` stays low, which is 49 with a reserve of 15. A recirculated copy uses its header's credit and adds nothing to that count. The block holds more only after a reserve has been raised above F (section "Writing the reserve").
-
-The reserve is in use after edge n when the reserve in force is not 0 and F(n) is at or below it. A recirculated header wins the merge in both revisions. It is written into the FIFO in the cycle in which it arrives, and a header waiting in the input register goes in at the first cycle without one. Recirculated headers keep the credit of their first pass and never wait for ``hdr_ready``, so they go round while the reserve is in use, and the reserve does not delay them.
+The reserve is in use after edge n when the reserve in force is not 0 and E(n) is at or below it. A recirculated header wins the merge in both revisions. It is written into the FIFO in the cycle in which it arrives, and a header waiting in the input register goes in at the first cycle without one. Recirculated headers keep the credit of their first pass and never wait for ``hdr_ready``, so they go round while the reserve is in use, and the reserve does not delay them.
 
 Writing the reserve
 ~~~~~~~~~~~~~~~~~~~
 
 W is the AXI edge at which the write's ``bvalid`` rises, and the reserve written is in force from edge W on. ``hdr_ready`` after edge W - 1 and earlier therefore follows the old reserve, and after edge W and later the new one. A header offered at edge W is still taken or refused under the old reserve. The first header that a raised reserve can refuse, or a lowered reserve can admit, is one offered at edge W + 1. A read of CTRL accepted after the write returns the new reserve.
 
-A reserve above the free count takes nothing back. Every header already taken keeps its credit and gives its result, recirculated headers go on as before, and F stays below the reserve until results are taken. ``hdr_ready`` stays low until returned credits bring F above the reserve. With no header taken meanwhile, it rises at the edge of the (reserve - F(W) + 1)th credit returned after edge W. Raising the reserve from 0 to 12 with 12 credits free, with ``hdr_valid`` high from edge 4 on:
+A reserve above the free entries takes nothing back. Every header already taken keeps its credit and its entry and gives its result, recirculated headers go on as before, and E stays at or below the reserve until the dispatch takes headers from the FIFO. ``hdr_ready`` stays low until then. With no header taken meanwhile, it rises at the edge of the (reserve - E(W) + 1)th dispatch after edge W. Raising the reserve from 0 to 15 with 57 single-pass headers held behind ``res_ready`` low (7 credits and 14 entries free), with ``hdr_valid`` high from edge 4 on and a single result taken at edges 10, 20, 30 and 40:
 
 .. list-table::
    :header-rows: 1
@@ -678,81 +657,105 @@ A reserve above the free count takes nothing back. Every header already taken ke
      - AXI
      - header taken
      - result taken
-     - credit returned
      - F
+     - E
      - reserve in force
      - ``hdr_ready`` after the edge
    * - 3
      - write taken
      - no
      - no
-     - no
-     - 12
+     - 7
+     - 14
      - 0
      - 1
    * - 4
      - 
      - yes
      - no
-     - no
-     - 11
+     - 6
+     - 13
      - 0
      - 1
    * - 5 (W)
      - ``bvalid`` rises
      - yes
      - no
-     - no
-     - 10
+     - 5
      - 12
+     - 15
      - 0
    * - 6 to 9
      - 
      - no
      - no
-     - no
-     - 10
+     - 5
      - 12
+     - 15
      - 0
    * - 10
      - 
      - no
      - yes
-     - no
-     - 10
+     - 5
      - 12
+     - 15
      - 0
-   * - 11, 12
+   * - 11
      - 
      - no
-     - yes
-     - yes
-     - 11, 12
+     - no
+     - 6
      - 12
+     - 15
      - 0
-   * - 13
+   * - 12
      - 
      - no
-     - yes
-     - yes
+     - no
+     - 6
      - 13
-     - 12
+     - 15
+     - 0
+   * - 20, 21, 22
+     - 
+     - no
+     - yes at 20
+     - 6, 7, 7
+     - 13, 13, 14
+     - 15
+     - 0
+   * - 30, 31, 32
+     - 
+     - no
+     - yes at 30
+     - 7, 8, 8
+     - 14, 14, 15
+     - 15
+     - 0
+   * - 40, 41
+     - 
+     - no
+     - yes at 40
+     - 8, 9
+     - 15
+     - 15
+     - 0
+   * - 42
+     - 
+     - no
+     - no
+     - 9
+     - 16
+     - 15
      - 1
-   * - 14
+   * - 43
      - 
      - yes
      - no
-     - yes
-     - 13
-     - 12
-     - 1
-   * - 15
-     - 
-     - yes
-     - no
-     - no
-     - 12
-     - 12
+     - 8
+     - 15
+     - 15
      - 0
 
 Writing 0 restores the base behaviour from edge W.
@@ -762,5 +765,5 @@ Resets in the revision
 
 The edges are those of the section "Resets".
 
-- ``rst_n`` alone: the reserve clears with the rest of CTRL at core edge 2 and stays zero until it is written again, whatever CTRL write was in progress or had just been answered. ``hdr_ready`` goes low at edge 0 and rises at edge R + 2, as in the base, since all 64 credits are then free. With no response waiting, the slave can raise ``awready``, ``wready`` and ``arready`` at the first AXI edge after core edge R + 4, and takes its first address at the AXI edge after that, which is core edge R + 7 or R + 8 depending on the AXI phase. The revision's reset test holds ``rst_n`` low for six cycles from just after an AXI edge and offers a CTRL write from the first cycle after the reset. R is then not an AXI edge, the write is taken at core edge R + 7, and its reserve is in force from its W at R + 9. A CTRL read taken before that write returns zero in [11:8].
+- ``rst_n`` alone: the reserve clears with the rest of CTRL at core edge 2 and stays zero until it is written again, whatever CTRL write was in progress or had just been answered. ``hdr_ready`` goes low at edge 0 and rises at edge R + 2, as in the base, since all 64 credits and entries are then free. With no response waiting, the slave can raise ``awready``, ``wready`` and ``arready`` at the first AXI edge after core edge R + 4, and takes its first address at the AXI edge after that, which is core edge R + 7 or R + 8 depending on the AXI phase. The revision's reset test holds ``rst_n`` low for six cycles from just after an AXI edge and offers a CTRL write from the first cycle after the reset. R is then not an AXI edge, the write is taken at core edge R + 7, and its reserve is in force from its W at R + 9. A CTRL read taken before that write returns zero in [11:8].
 - ``s_axi_aresetn`` alone: the reserve keeps its value, and ``hdr_ready`` follows it throughout with no gap. A CTRL write taken at AXI edge 0 is lost, and the reserve keeps its old value. A CTRL write whose ``bvalid`` would rise at AXI edge 0 gets no response, but its reserve and holds take effect as if W were that edge. A CTRL read offered in the first cycle after the reset is taken at AXI edge R + 2 at the earliest and returns the reserve as it was set.

@@ -259,18 +259,19 @@ Revision tuatara_npe_eco
 
 The second revision adds a 4-bit recirculation reserve in CTRL[11:8] that holds back ``hdr_ready``. The interface note gives its rules at the ports and registers. It is built as an ECO on the signed-off base, and the base stays deliverable as it is.
 
-The merge needs no change. The base writes a recirculated header into the FIFO in every cycle in which one arrives and holds the input register meanwhile (``fifo_write`` is ``recirc_valid`` or ``input_full``, and the recirculated data is selected first). It has to, because the second recirculation register has no stall, and the copy keeps its credit, so an entry is always free for it. A recirculated header therefore wins the merge while the reserve is in use in both revisions, and the revision changes only the credit term of the ready register.
+The merge needs no change. The base writes a recirculated header into the FIFO in every cycle in which one arrives and holds the input register meanwhile (``fifo_write`` is ``recirc_valid`` or ``input_full``, and the recirculated data is selected first). It has to, because the second recirculation register has no stall, and the copy keeps its credit, so an entry is always free for it. A recirculated header therefore wins the merge while the reserve is in use in both revisions, and the revision adds only an entry term to the ready register.
 
 Logic
 ~~~~~
 
 - ``u_csr`` drives ``reserve_write`` with the condition that writes the holds (EXECUTE, a write, CTRL decoded, neither reset) and ``wstrb[1]``. It drives ``reserve_wdata`` from bits [11:8] of the write data that the slave captured when it took the write, not from the ``s_axi_wdata`` port, which the master may change once the write is taken. Its read mux returns ``reserve`` in CTRL[11:8], and its VERSION constant takes the revision's value.
 - ``u_intake`` holds ``reserve`` in four flops on the free-running ``clk``, with no gate at any level. They load ``reserve_wdata`` through a load mux when ``reserve_write`` is high and clear on the intake's own reset register (``unit_rst``), so they are zero from core edge 2 of a reset, together with the credit count. EXECUTE lasts one AXI cycle, two core cycles, so the flops load the same value at the core edge before the response edge W and again at W. The ready register therefore uses the new reserve from edge W.
-- The ready register keeps its form, ``hdr_ready <= credit_left && merge_free``, and only ``credit_left`` changes. The base asks whether a credit is left after the edge, F + C - A of at least 1, with F the free credits, C the credit returned and A the header taken at that edge. The revision asks whether F + C - A is greater than the reserve. Both outcomes are formed from registers alone, ``F + C > reserve + 1`` for a header taken and ``F + C > reserve`` for none (F + C is 0 to 65), and ``accept`` selects between them. With a reserve of 0 this equals the base function on every reachable state, since a header is taken only with F of at least 1.
+- ``u_fifo`` gives its entry count, the write pointer less the head pointer (0 to 64), to the intake, and the top connects the dispatch's ``disp_pop`` to the intake as well.
+- The ready register becomes ``hdr_ready <= credit_left && entries_left && merge_free``, and the base's ``credit_left`` stays. The entries held after the edge are N + I + R + A - P, with N the FIFO's count, I the input register full, R a recirculated header written, A the header taken and P the pop at that edge. I + R counts the one FIFO write of the cycle and a header left waiting beside a recirculated one, and A the header that the input register takes. ``entries_left`` asks whether fewer than 64 less the reserve are held. The sum N + I + R + reserve (0 to 81) is compared with 63, 64 and 65, and ``accept`` and ``disp_pop`` select among the three outcomes, so neither lengthens its path by more than a mux. With a reserve of 0 the term is 1 whenever ``credit_left`` is, because every header that holds an entry holds a credit, so the revision then equals the base function on every reachable state.
 
-The four flops, the compare and the select go next to the credit count and the ``hdr_ready`` register. The flops join a ``clk`` leaf net with no gate above it, as the credit count's flops do, and neither the input register's gated leaves nor the ``hdr_ready`` register's own port leaf, so the port skew is unchanged. They take their enable as a load mux because the frozen clock tree can take no new gate. Each joins one of the four shortest scan chains, so four chains grow by one flop and the chains stay within one flop of each other.
+The four flops, the compares and the select go next to the credit count and the ``hdr_ready`` register. The flops join a ``clk`` leaf net with no gate above it, as the credit count's flops do, and neither the input register's gated leaves nor the ``hdr_ready`` register's own port leaf, so the port skew is unchanged. They take their enable as a load mux because the frozen clock tree can take no new gate. Each joins one of the four shortest scan chains, so four chains grow by one flop and the chains stay within one flop of each other.
 
-``u_csr`` has no region in the floorplan. In the placed layout of the base its registers lie in the north-east quarter, along the dispatch strip and under the north edge, about 70 um east of most of the intake's registers in the lookup strip. The nine nets between the two units (``reserve_write``, four of ``reserve_wdata`` and four of ``reserve``) are therefore long, and the ECO's repair buffers them. In the intake's trial synthesis the revision adds 51 cells and 7.3 um2. The ECO places them at free sites next to the registers they connect to, without moving a base cell.
+``u_csr`` has no region in the floorplan. In the placed layout of the base its registers lie in the north-east quarter, along the dispatch strip and under the north edge, about 70 um east of most of the intake's registers in the lookup strip. The nine nets between the two units (``reserve_write``, four of ``reserve_wdata`` and four of ``reserve``) are therefore long, and the ECO's repair buffers them. The count from ``u_fifo`` (seven nets) and ``disp_pop`` come from the FIFO's pointers and the dispatch, which lie in the spine next to the intake. In a trial synthesis of the intake alone (LVT, slow corner, no wires) the revision adds 61 cells, and the FIFO's subtraction adds about 20 more. The ECO places them at free sites next to the registers they connect to, without moving a base cell.
 
 Timing
 ~~~~~~
@@ -286,10 +287,13 @@ Timing
      - none, because the register, its net and its port buffer are unchanged, and the select taps the existing ``accept`` gate, so the ``hdr_ready`` net gets no new load
    * - ``hdr_valid`` to the ready register
      - 628 ps (1,111 less 450 input delay, 33)
-     - ``accept`` enters only at the final select, so the path keeps the base's four gates. A trial synthesis of the intake alone (LVT, slow corner, no wires) gives 105 ps in the base and 144 ps in the revision.
+     - ``accept`` enters only at the final selects, so the path keeps a few gates
    * - registers to the ready register
      - 1,078 ps (1,111 less 33)
-     - the compare adds about 110 ps in the same trial (205 ps to 312 ps)
+     - the FIFO pointers' subtraction, the sum with the reserve and the compares, all from registers
+   * - ``disp_pop`` to the ready register
+     - 1,078 ps less the dispatch's own logic
+     - ``disp_pop`` selects among the compares, so it adds a mux and one load on its net
    * - ``reserve_write`` and ``reserve_wdata`` from ``u_csr``, ``reserve`` back to its read mux
      - 1,078 ps
      - new paths between ``axi_clk`` and ``clk`` registers, each with a full core cycle. The ECO mends their hold with buffers.
@@ -306,14 +310,16 @@ Cells
      - cells
    * - reserve flops, load and clear
      - 12
-   * - compare and select (trial synthesis)
-     - about 37
+   * - entry sum, compares and selects in the intake (trial synthesis)
+     - about 50
+   * - entry count in ``u_fifo``
+     - about 20
    * - write strobe, read mux bits and VERSION bit in ``u_csr``
      - about 10
    * - buffers on the nine nets between ``u_csr`` and the intake, hold buffers and resized cells
      - up to 40
    * - total
-     - about 100 of the 300 allowed
+     - about 130 of the 300 allowed
 
 The count held to the 300 is taken from the ECO's final database. It is every instance that the base's final database lacks or holds with another master, fill and taps excluded, and the ECO run reports it.
 

@@ -404,7 +404,7 @@ Access outcomes
 - ``awready`` and ``wready`` rise together, once both channels are valid. An access's response is given when its table access is complete.
 - The function table, the policy table and the adjacency table are single-port macros. A datapath read wins every conflict, and an AXI access waits for a free cycle, which the sustained rate always leaves. An updated entry is used by every header whose table read comes after the update.
 - A microcode store is read every cycle while its lane runs. It can be written or read only while CTRL holds that lane and STATUS shows it idle (no header assigned, working header and result register empty). Any other access to a store answers SLVERR at once and changes nothing. Setting a hold does not stop the header already in the lane; it stops new ones from being assigned.
-- Locator entries are flops. An update takes effect for every lookup that starts after the edge of its highest word.
+- Locator entries are flops. An update reaches the lookups at a core edge after the AXI edge that takes its highest word and before the edge at which ``bvalid`` rises. A header taken at ``hdr_`` at or after that ``bvalid`` edge uses the new entry, and one taken earlier uses the old or the new entry, whole.
 
 Results and lanes
 ~~~~~~~~~~~~~~~~~
@@ -454,7 +454,7 @@ Both resets are synchronous and active low. Counted below in edges of the reset'
    * - R + 2
      - the units run; ``hdr_ready`` rises at this edge if a credit is free, so the first header can be taken at edge R + 3
    
-While the core is in reset the AXI slave accepts no address. An AXI access that was accepted and not yet answered when the core reset starts is answered with SLVERR, once, at the slave's next edges, and a read returns zero; the slave does this even when ``rst_n`` is low for a single core cycle. The locator entries, function table, microcode, policies and adjacencies keep their contents.
+No ready rises while the core is in reset. An address whose ready rose at or before core edge 0 is still taken at the next AXI edge. It is answered SLVERR with read data zero and has no effect. An AXI access that was accepted and not yet answered when the core reset starts is answered with SLVERR, once, at the slave's next edges, and a read returns zero; the slave does this even when ``rst_n`` is low for a single core cycle. A write answered so may or may not have updated its entry, and software writes it again. The locator entries, function table, microcode, policies and adjacencies keep their contents. A core reset alone keeps both holding registers.
 
 ``s_axi_aresetn``, the AXI slave:
 
@@ -468,7 +468,7 @@ While the core is in reset the AXI slave accepts no address. An AXI access that 
    * - 1
      - the slave clears its state and the holding registers
    * - R + 1
-     - the slave runs; ``awready``, ``wready`` and ``arready`` can rise at this edge, so the first address can be taken at AXI edge R + 2
+     - the slave runs; ``awready``, ``wready`` and ``arready`` can rise at this edge, so the first address can be taken at AXI edge R + 2. If the reset cut a table access that the core still completes, they rise only once that access has completed and the holding register is cleared, and the first address can be taken no later than AXI edge 6 or R + 2, whichever is later. A microcode access completes in that time. An access to the locators or to the function, policy or adjacency table first waits for a core cycle in which no header uses that table, so the first address can come later by as long as headers keep it busy
 
 While the slave alone is in reset, the core keeps forwarding with its current tables and registers, and a table access that the slave had passed to the core still completes there without a response.
 

@@ -249,7 +249,7 @@ A header with no locator match leaves after one pass with action FIB6 in table 0
 Recirculation and the pass limit
 --------------------------------
 
-A result that may recirculate is sent round again when its new DA matches a locator entry. The lookup of the next pass finds its behavior. The header keeps its metadata and carries the edit state of its earlier passes (pass count, pushed header, original End, segment used, window overwrite). A header that would need a fourth pass leaves after its third with action DROP and code 6, the window of the third pass and the merged descriptor.
+A result that may recirculate is sent round again when its new DA matches a locator entry. The lookup of the next pass finds its behavior. The header keeps its metadata and carries the edit state of its earlier passes (pass count, pushed header, original End, segment used, window overwrite). A header that would need a fourth pass leaves after its third with action DROP and code 6, the window as the third pass edited it, and the merged descriptor. A later pass whose lookup finds no match, because a locator changed after the recirculation decision, leaves as a transit result: action FIB6 in table 0, behavior code 0, ``transit`` clear, and the descriptor of the earlier passes.
 
 Results
 -------
@@ -500,7 +500,7 @@ Each lane has a 256-word store of 64-bit microinstructions and runs one instruct
      - branch target
    * - [48:46]
      - ``wide``
-     - 0 none, 1 DA takes the next segment, 2 NEXT-C-SID shift of DA, 3 push the encapsulation
+     - 0 none, 1 DA takes the next segment, 2 NEXT-C-SID shift of DA, 3 push the encapsulation, which builds the new header from the working header's version, traffic class, flow label, payload length and hop limit as they stand. The policy of a push is read only under behavior 8, and under other codes its value is undefined
    * - [45:42]
      - ``dst``
      - narrow field written with ``src + imm`` (0 writes nothing)
@@ -521,13 +521,13 @@ Each lane has a 256-word store of 64-bit microinstructions and runs one instruct
      - write action, code and argument
    * - [16:15]
      - ``argsel``
-     - argument written with them: 0 zero, 1 the table ID from the function entry, 2 the adjacency entry, 3 zero
+     - argument written with them: 0 zero, 1 the table ID from the function entry, 2 the adjacency entry, 3 zero. The adjacency entry is read only under behaviors 2, 6 and 7, and under other codes its value is undefined
    * - [14]
      - ``overwrite``
      - set descriptor ``overwrite``
    * - [13]
      - ``push``
-     - set descriptor ``push`` to 64, mark the window pushed and the next segment unused
+     - set descriptor ``push`` to 64, mark the window pushed and the next segment unused. Where a pass both pushes and marks the segment used, the later instruction decides, and within one instruction ``segused`` wins
    * - [12]
      - ``original_end``
      - set descriptor ``original_end``
@@ -544,7 +544,7 @@ Each lane has a 256-word store of 64-bit microinstructions and runs one instruct
      - 
      - zero
 
-Narrow fields, read zero-extended to 16 bits and written from the low bits of the sum: 1 SL, 2 HL, 3 last entry, 4 SRH next header, 5 IPv6 next header, 6 payload length (16 bits), 7 extension length, 8 routing type, 9 flags, 10 tag (16 bits); 0 and 11 to 15 read zero and write nothing. The sum of ``src`` and the sign-extended ``imm`` sets flag Z when its 16 bits are zero and flag N when bit 15 is set, whatever ``dst`` is.
+Narrow fields, read zero-extended to 16 bits and written from the low bits of the sum: 1 SL, 2 HL, 3 last entry, 4 SRH next header, 5 IPv6 next header, 6 payload length (16 bits), 7 extension length, 8 routing type, 9 flags, 10 tag (16 bits); 0 and 11 to 15 read zero and write nothing. Narrow fields are read from the working header, with the edits of the pass's earlier instructions. The sum of ``src`` and the sign-extended ``imm`` sets flag Z when its 16 bits are zero and flag N when bit 15 is set, whatever ``dst`` is.
 
 Conditions: 0 false, 1 Z, 2 N, 3 SL is 0, 4 HL is 0 or 1, 5 NH is 4, 6 NH is 41, 7 the argument is zero, 8 the next segment was used by an earlier pass, 9 the window was pushed by an earlier pass, 10 routing type is not 4, 11 first pass, 12 any of 3, 4, 8 and 10, 13 SL is not 0 or routing type is not 4 or pushed, 14 to 15 false. Conditions 3 to 13 describe the window as this pass received it. The branch is taken when the condition, inverted if ``invert`` is set, is true.
 
@@ -553,6 +553,8 @@ Timing rules that the microcode keeps:
 - The instruction fetched for a header is executed on the next cycle. A branch decides the next fetch from the flags registered at the previous edge, so it sees the Z and N flags of the instruction two before it, and it sees the conditions of the header only from the second instruction of the header on. The first instruction of a header therefore does not branch, and edits nothing that a path after a branch must keep.
 - Exactly one instruction follows an ``ends_next`` instruction on every path, and that instruction has ``end``. An ``end`` instruction does not branch.
 - A header's fields as received decide every condition, so a behavior can edit and test in any order.
+
+A result holds the window, the descriptor flags and the recirculation as the program left them, whatever its action. The shipped programs edit only after their last check, so their drops and reparses return the window as received.
 
 The source of the microcode, its assembler and the image are in ``ucode/``.
 

@@ -325,7 +325,7 @@ Two cases need care. The window holds one segment, so a second End in a chain wo
 AXI4-Lite registers
 -------------------
 
-Addresses are byte addresses of 32-bit words; bits [1:0] of an address are ignored. A wide entry is written through a holding register: words below the entry's highest word are collected there, and the write of the highest word updates the whole entry in one cycle, so the datapath never sees a partly written entry. The holding register is shared by every entry and every table; software writes an entry's words in rising order without other writes in between. A read of an entry's lowest word reads the whole entry into a read holding register, and reads of its higher words return from there. ``wstrb`` selects the bytes written to a register or to the holding register. An address that maps to nothing answers DECERR, and a read of it returns zero.
+Addresses are byte addresses of 32-bit words; bits [1:0] of an address are ignored. A wide entry is written through a holding register: words below the entry's highest word are collected there, and the write of the highest word updates the whole entry in one cycle, so the datapath never sees a partly written entry. The holding register is shared by every entry and every table; software writes an entry's words in rising order without other writes in between. A read of an entry's lowest word reads the whole entry into a read holding register, and reads of its higher words return from there. The read holding register is shared in the same way, and a read of a higher word returns that word of the entry whose lowest word was read last. ``wstrb`` selects the bytes written to a register or to the holding register. The highest word is merged into the holding register by ``wstrb`` like the others, and the entry takes the whole holding register. An address that maps to nothing answers DECERR, and a read of it returns zero.
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +395,7 @@ Addresses are byte addresses of 32-bit words; bits [1:0] of an address are ignor
      - RW
      - word *k* holds bits [32k+31:32k]; SID2 is [127:0] and SID1 is [255:128]
 
-Word 3 of a locator and the unused bits of the registers read as zero. Locator numbers at or above LOCATORS answer DECERR.
+Word 3 of a locator and the unused bits of the registers read as zero. Writes to STATUS, VERSION, LOCATORS and locator word 3 are answered OKAY and change nothing. Locator numbers at or above LOCATORS answer DECERR.
 
 Access outcomes
 ~~~~~~~~~~~~~~~

@@ -172,8 +172,8 @@ The figures below come from the whole sign-off run of the base block, ``signoff-
      - state
    * - sustained rate (``test=workload``)
      - at least 450 Mpps
-     - 450.1 Mpps
-     - ``signoff-d4d2279``
+     - 450.0 Mpps, 2,198 results in 4,396 cycles over whole periods of both lanes
+     - bench ``test=workload`` at commit 2332e7e
      - met
    * - latency, one header, four-instruction behavior
      - at most 16 cycles

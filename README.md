@@ -20,7 +20,7 @@ Setup is judged at the slow corner (SS, 0.63 V, 100 C) and hold at every corner,
 
 | target | required | `tuatara_npe` | `tuatara_npe_eco` |
 |---|---|---|---|
-| sustained rate | at least 450 Mpps | 450.1 Mpps | 450.1 Mpps |
+| sustained rate | at least 450 Mpps | 450.0 Mpps, 2,198 results in 4,396 cycles over whole periods of both lanes (bench `test=workload` at commit 2332e7e, the RTL of 2921632) | 450.0 Mpps (the same run on the patched RTL with `+revision=eco`) |
 | latency, one header, four-instruction behavior | at most 16 cycles | 15 cycles | 15 cycles |
 | clock | 900 MHz (1.111 ns) at SS with OCV | +5.7 ps at SS: met | +13.6 ps at SS: met |
 | hold (10 ps uncertainty) | no violation at any corner | +5.0 ps FF, +10.3 ps SS, +14.5 ps TT, both modes: met | +5.6 ps FF, +9.6 ps SS, +15.1 ps TT, both modes: met |

@@ -3,7 +3,7 @@ Tuatara-NPE integration
 
 Tuatara-NPE (``tuatara_npe``) executes the SRv6 functions of one packet pipe, and the provider edge ASIC carries four blocks, one per pipe. Each block is flat in ASAP7 at 900 MHz, with 14 SRAM macros. It takes headers from the parser on its west edge and returns results to the next stage on its east edge. The clock, the resets, the AXI4-Lite slave and scan enter on the north edge, and the south edge has no pins. Every port is registered at the block edge, and no path runs combinationally from an input port to an output port. The ports and registers are specified in the Tuatara-NPE interface, and the budgets and the floorplan in the Tuatara-NPE plan.
 
-**The base block is signed off by run ``signoff-d4d2279``** (SIGNOFF PASS in ``func`` and ``shift`` at every corner, setup +5.7 ps, hold +5.0 ps, routing, DRC and LVS clean; README, "Targets and results"). The hand-off views under ``views/tuatara_npe`` were built from that layout (section "Hand-off files"). The macro clock lead at FF is not met (an own check; section "Measured figures").
+**The base block is signed off by run ``signoff-d4d2279``** (SIGNOFF PASS in ``func`` and ``shift`` at every corner, setup +5.7 ps, hold +5.0 ps, routing, DRC and LVS clean; README, "Targets and results"). The hand-off views committed under ``views/`` come from the layouts of runs ``local-e1d7f05`` (base) and ``eco-local-e1d7f05`` (revision), in which the timing ECO routes only the nets it changed, and which end SIGNOFF PASS with setup +5.3 ps at SS and hold +5.2 ps at FF (section "Hand-off files"). The macro clock lead at FF is not met (an own check; section "Measured figures").
 
 Outline and layers
 ------------------
@@ -77,7 +77,33 @@ The chip's clock controller divides ``clk`` by two for AXI4-Lite and gives each 
 
 Paths between ``clk`` and ``axi_clk`` are ordinary synchronous paths. The constraints apply 33 ps of setup and 10 ps of hold uncertainty to every clock, 5% OCV on cells and nets, and 10% in place of it on the memories' delays. In ``shift``, ``scan_en`` is 1, every clock gate is open through its test enable, and the AXI flops shift on ``clk``.
 
-The clock tree starts at the north ``clk`` pin. On the signed-off block the mean arrival at the registers is 487 ps at SS, 362 ps at TT and 293 ps at FF in ``func`` (``signoff-d4d2279``), and the Liberty models give the tree's latest arrival at each corner as their clock-tree path (617 ps at SS, 466 ps at TT, 380 ps at FF). The chip balances its clock to the block by the model of the corner it times.
+The clock tree starts at the north ``clk`` pin. The Liberty models give the tree's earliest and latest arrival at the registers as the clock-tree paths of ``clk``, and the SDC files give the latency of the reference pin from which the port budgets count (section "SDC files"), early for hold and late for setup. The committed views give, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock-tree path, ``local-e1d7f05``
+     - clock-tree path, ``eco-local-e1d7f05``
+     - reference latency of ``clk``, ``local-e1d7f05``
+     - reference latency of ``clk``, ``eco-local-e1d7f05``
+   * - SS
+     - 371.4 to 621.2
+     - 371.7 to 621.5
+     - 458.5 / 535.0
+     - 457.0 / 537.9
+   * - TT
+     - 279.4 to 469.6
+     - 279.7 to 469.9
+     - 341.6 / 396.1
+     - 342.0 / 396.6
+   * - FF
+     - 227.6 to 383.2
+     - 227.8 to 383.5
+     - 276.2 / 319.8
+     - 276.4 / 320.3
+
+The chip balances its clock to the block by the model of the corner it times.
 
 Port budgets
 ------------
@@ -276,7 +302,7 @@ With a reserve of 0 the revision behaves as the base at the header, result and A
 
 The parser needs no change, because the valid and ready rule at ``hdr_`` is the same. The revision's RTL passes the base runs and the reserve runs of the bench, 19 runs in all, and the outputs of the base runs that write no reserve equal the base RTL's at every edge (``make eco-bench``, run record "Revision tuatara_npe_eco: RTL and bench").
 
-The revision is laid out by a physical ECO on the base's final layout (``make eco-gds``): macros, supply grid, clock tree, pins and outline are the base's, 140 cells are added and none moved, and the block is routed again. It passes sign-off (``signoff-eco-810010f``) with setup +13.6 ps at SS and hold +5.6 ps at FF, and the macro clock lead at FF is not met, as in the base. Its views are under ``views/tuatara_npe_eco``. For the chip, the revision's views replace the base's one for one: the same cell name, pins, outline, supply pins and port budgets. Its Liberty models differ from the base's by a few ps on the port arcs; ``make integrator-check`` met 8 of 8 budgets at every corner on them. A chip built for the base takes the revision with a reserve of 0 and no other change.
+The revision is laid out by a physical ECO on the base's final layout (``make eco-gds``): macros, supply grid, clock tree, pins and outline are the base's, 140 cells are added and none moved, and the block is routed again. It passes sign-off (``signoff-eco-810010f``) with setup +13.6 ps at SS and hold +5.6 ps at FF, and the macro clock lead at FF is not met, as in the base. Its views under ``views/tuatara_npe_eco`` come from the layout of run ``eco-local-e1d7f05``, the same ECO built again on the base layout of ``local-e1d7f05``, which also ends SIGNOFF PASS. For the chip, the revision's views replace the base's one for one: the same cell name, pins, outline, supply pins and port budgets. ``make integrator-check`` meets 8 of 8 budgets at every corner on them. The port slacks at the top differ from the base's by up to 31 ps on the setup of the ``s_axi_`` inputs, which keep more than 500 ps, and by 7 ps or less elsewhere (section "Integrator load test"). A chip built for the base takes the revision with a reserve of 0 and no other change.
 
 Hand-off files
 --------------
@@ -349,30 +375,30 @@ Integrator load test
 
 Every signal pin of the abstract must be on a top net and be a port of the model with an arc, except the ports listed above. Every port must have the delay, the clock and the time left to the block of its row in the section "Port budgets". The run fails with a FAIL line and a non-zero exit when a file is missing, a pin has no arc or no port in the model, a port differs from its row or is not timed, or the section "Port budgets" or the run's own PORT BUDGETS report is incomplete. ``make integrator-check-bad`` runs the cases in ``tests/cases/integrator_bad`` (a missing model, a model without a port, a port without arcs, a note without the budgets), and each must fail.
 
-The views under ``views/tuatara_npe`` were built by ``make views`` at commit 8d5fb7f (and committed in 60a5f09) from the final database of ``signoff-d4d2279``. Every SDC file read back with the same six worst slacks, and ``make integrator-check`` passed 8 of 8 budgets at every corner. The table compares the worst port slacks (ps) of the block's own timing (the read-back reports) with the top's (the PORT BUDGETS report), over all budgets.
+The views under ``views/tuatara_npe`` were built by ``make views`` from the final database of ``local-e1d7f05`` (committed in 435f679), and those under ``views/tuatara_npe_eco`` by ``make eco-views`` from that of ``eco-local-e1d7f05`` (committed in a706c50). Sign-off's ``rebuilt`` check passed on both. We ran ``make integrator-check`` with ``VIEWS_DIR=views/tuatara_npe`` and ``VIEWS_DIR=views/tuatara_npe_eco`` at commit 019588c, and both passed 8 of 8 budgets at every corner. The table gives the worst port slacks (ps) at the top (the PORT BUDGETS report), over all budgets, base / revision.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - input setup, block / top
-     - input hold, block / top
-     - output setup, block / top
-     - output hold, block / top
+     - input setup
+     - input hold
+     - output setup
+     - output hold
    * - SS
-     - 34.9 / 70.3
-     - 35.8 / 21.6
-     - 165.8 / 168.8
-     - 85.5 / 114.5
+     - 71.4 / 69.4
+     - 21.7 / 20.7
+     - 184.3 / 181.2
+     - 113.9 / 116.2
    * - TT
-     - 162.2 / 184.2
-     - 22.1 / 12.7
-     - 253.1 / 253.1
-     - 57.4 / 77.9
+     - 184.9 / 185.1
+     - 11.9 / 11.2
+     - 264.7 / 261.0
+     - 77.2 / 77.4
    * - FF
-     - 230.0 / 249.0
-     - 7.9 / 4.4
-     - 302.7 / 301.8
-     - 40.1 / 55.5
+     - 248.5 / 248.6
+     - 3.9 / 3.3
+     - 312.5 / 309.7
+     - 55.9 / 56.1
 
-Every budget is met at the top at every corner. Input setup and output hold read up to 35 ps better at the top, because of the model's simplifications above (no OCV derate, late delays only). Input hold reads 3.5 to 14 ps worse at the top, on ``s_axi_wdata`` and ``s_axi_wstrb``, where the block's own timing has clock reconvergence credit that the model cannot carry. The chip should therefore keep up to 35 ps of hold margin at the block's outputs beyond what the model shows, and take the input hold of the AXI ports from the model, which is the lower figure.
+The worst input setup is on ``res_ready``, the worst input hold on ``s_axi_wdata`` and ``s_axi_wstrb``, the worst output setup on ``hdr_ready`` and the worst output hold on ``res_desc``. The block's own timing of the same ports on these layouts (the read-back reports of ``make views``) is not committed and was not compared here. On the earlier views of ``signoff-d4d2279`` the top read input setup and output hold up to 35 ps better than the block's own timing, because of the model's simplifications above (no OCV derate, late delays only), and input hold 3.5 to 14 ps worse on ``s_axi_wdata`` and ``s_axi_wstrb``, where the block's own timing has clock reconvergence credit that the model cannot carry. The chip should therefore keep up to 35 ps of hold margin at the block's outputs beyond what the model shows, and take the input hold of the AXI ports from the model, which is the lower figure.

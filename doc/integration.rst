@@ -181,7 +181,7 @@ The two resets are independent, and either can be asserted alone. Counted from e
      - the AXI slave and its holding registers
      - the first address is taken at AXI edge R + 2 at the earliest (Tuatara-NPE interface, section "Resets")
 
-While the core is in reset the AXI slave accepts no address, so software should access a block only after both resets have been released. Neither reset clears the locators, the function table, the microcode, the policies or the adjacencies. After power-up, software loads them in every block over its AXI4-Lite slave before the parser offers headers. A lane's microcode can be written only while CTRL holds that lane and STATUS shows it idle.
+While the core is in reset the AXI slave raises no ready, and an access taken as the reset starts is answered SLVERR, so software should access a block only after both resets have been released. Neither reset clears the locators, the function table, the microcode, the policies or the adjacencies. After power-up, software loads them in every block over its AXI4-Lite slave before the parser offers headers. A lane's microcode can be written only while CTRL holds that lane and STATUS shows it idle.
 
 Measured figures
 ----------------

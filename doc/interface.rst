@@ -250,7 +250,7 @@ A header with no locator match leaves after one pass with action FIB6 in table 0
 Recirculation and the pass limit
 --------------------------------
 
-A result that may recirculate is sent round again when its new DA matches a locator entry. The lookup of the next pass finds its behavior. The header keeps its metadata and carries the edit state of its earlier passes (pass count, pushed header, original End, segment used, window overwrite). A header that would need a fourth pass leaves after its third with action DROP and code 6, the window of the third pass and the merged descriptor.
+A result that may recirculate is sent round again when its new DA matches a locator entry. The lookup of the next pass finds its behavior. The header keeps its metadata and carries the edit state of its earlier passes (pass count, pushed header, original End, segment used, window overwrite). A header that would need a fourth pass leaves after its third with action DROP and code 6, the window as the third pass edited it, and the merged descriptor. A later pass whose lookup finds no match, because a locator changed after the recirculation decision, leaves as a transit result: action FIB6 in table 0, behavior code 0, ``transit`` clear, and the descriptor of the earlier passes.
 
 Results
 -------
@@ -328,7 +328,7 @@ Two cases need care. The window holds one segment, so a second End in a chain wo
 AXI4-Lite registers
 -------------------
 
-Addresses are byte addresses of 32-bit words; bits [1:0] of an address are ignored. A wide entry is written through a holding register: words below the entry's highest word are collected there, and the write of the highest word updates the whole entry in one cycle, so the datapath never sees a partly written entry. The holding register is shared by every entry and every table; software writes an entry's words in rising order without other writes in between. A read of an entry's lowest word reads the whole entry into a read holding register, and reads of its higher words return from there. ``wstrb`` selects the bytes written to a register or to the holding register. An address that maps to nothing answers DECERR, and a read of it returns zero.
+Addresses are byte addresses of 32-bit words; bits [1:0] of an address are ignored. A wide entry is written through a holding register: words below the entry's highest word are collected there, and the write of the highest word updates the whole entry in one cycle, so the datapath never sees a partly written entry. The holding register is shared by every entry and every table; software writes an entry's words in rising order without other writes in between. A read of an entry's lowest word reads the whole entry into a read holding register, and reads of its higher words return from there. The read holding register is shared in the same way, and a read of a higher word returns that word of the entry whose lowest word was read last. ``wstrb`` selects the bytes written to a register or to the holding register. The highest word is merged into the holding register by ``wstrb`` like the others, and the entry takes the whole holding register. An address that maps to nothing answers DECERR, and a read of it returns zero.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +398,7 @@ Addresses are byte addresses of 32-bit words; bits [1:0] of an address are ignor
      - RW
      - word *k* holds bits [32k+31:32k]; SID2 is [127:0] and SID1 is [255:128]
 
-Word 3 of a locator and the unused bits of the registers read as zero. Locator numbers at or above LOCATORS answer DECERR.
+Word 3 of a locator and the unused bits of the registers read as zero. Writes to STATUS, VERSION, LOCATORS and locator word 3 are answered OKAY and change nothing. Locator numbers at or above LOCATORS answer DECERR.
 
 Access outcomes
 ~~~~~~~~~~~~~~~
@@ -407,7 +407,7 @@ Access outcomes
 - ``awready`` and ``wready`` rise together, once both channels are valid. An access's response is given when its table access is complete.
 - The function table, the policy table and the adjacency table are single-port macros. A datapath read wins every conflict, and an AXI access waits for a free cycle, which the sustained rate always leaves. An updated entry is used by every header whose table read comes after the update.
 - A microcode store is read every cycle while its lane runs. It can be written or read only while CTRL holds that lane and STATUS shows it idle (no header assigned, working header and result register empty). Any other access to a store answers SLVERR at once and changes nothing. Setting a hold does not stop the header already in the lane; it stops new ones from being assigned.
-- Locator entries are flops. An update takes effect for every lookup that starts after the edge of its highest word.
+- Locator entries are flops. An update reaches the lookups at a core edge after the AXI edge that takes its highest word and before the edge at which ``bvalid`` rises. A header taken at ``hdr_`` at or after that ``bvalid`` edge uses the new entry, and one taken earlier uses the old or the new entry, whole.
 
 Results and lanes
 ~~~~~~~~~~~~~~~~~
@@ -459,7 +459,7 @@ Both resets are synchronous and active low. Counted below in edges of the reset'
    * - R + 2
      - the units run; ``hdr_ready`` rises at this edge if a credit is free, so the first header can be taken at edge R + 3
    
-While the core is in reset the AXI slave accepts no address. An AXI access that was accepted and not yet answered when the core reset starts is answered with SLVERR, once, at the slave's next edges, and a read returns zero; the slave does this even when ``rst_n`` is low for a single core cycle. The locator entries, function table, microcode, policies and adjacencies keep their contents.
+No ready rises while the core is in reset. An address whose ready rose at or before core edge 0 is still taken at the next AXI edge. It is answered SLVERR with read data zero and has no effect. An AXI access that was accepted and not yet answered when the core reset starts is answered with SLVERR, once, at the slave's next edges, and a read returns zero; the slave does this even when ``rst_n`` is low for a single core cycle. A write answered so may or may not have updated its entry, and software writes it again. The locator entries, function table, microcode, policies and adjacencies keep their contents. A core reset alone keeps both holding registers.
 
 ``s_axi_aresetn``, the AXI slave:
 
@@ -473,7 +473,7 @@ While the core is in reset the AXI slave accepts no address. An AXI access that 
    * - 1
      - the slave clears its state and the holding registers
    * - R + 1
-     - the slave runs; ``awready``, ``wready`` and ``arready`` can rise at this edge, so the first address can be taken at AXI edge R + 2
+     - the slave runs; ``awready``, ``wready`` and ``arready`` can rise at this edge, so the first address can be taken at AXI edge R + 2. If the reset cut a table access that the core still completes, they rise only once that access has completed and the holding register is cleared, and the first address can be taken no later than AXI edge 6 or R + 2, whichever is later. A microcode access completes in that time. An access to the locators or to the function, policy or adjacency table first waits for a core cycle in which no header uses that table, so the first address can come later by as long as headers keep it busy
 
 While the slave alone is in reset, the core keeps forwarding with its current tables and registers, and a table access that the slave had passed to the core still completes there without a response.
 
@@ -505,7 +505,7 @@ Each lane has a 256-word store of 64-bit microinstructions and runs one instruct
      - branch target
    * - [48:46]
      - ``wide``
-     - 0 none, 1 DA takes the next segment, 2 NEXT-C-SID shift of DA, 3 push the encapsulation
+     - 0 none, 1 DA takes the next segment, 2 NEXT-C-SID shift of DA, 3 push the encapsulation, which builds the new header from the working header's version, traffic class, flow label, payload length and hop limit as they stand. The policy of a push is read only under behavior 8, and under other codes its value is undefined
    * - [45:42]
      - ``dst``
      - narrow field written with ``src + imm`` (0 writes nothing)
@@ -526,13 +526,13 @@ Each lane has a 256-word store of 64-bit microinstructions and runs one instruct
      - write action, code and argument
    * - [16:15]
      - ``argsel``
-     - argument written with them: 0 zero, 1 the table ID from the function entry, 2 the adjacency entry, 3 zero
+     - argument written with them: 0 zero, 1 the table ID from the function entry, 2 the adjacency entry, 3 zero. The adjacency entry is read only under behaviors 2, 6 and 7, and under other codes its value is undefined
    * - [14]
      - ``overwrite``
      - set descriptor ``overwrite``
    * - [13]
      - ``push``
-     - set descriptor ``push`` to 64, mark the window pushed and the next segment unused
+     - set descriptor ``push`` to 64, mark the window pushed and the next segment unused. Where a pass both pushes and marks the segment used, the later instruction decides, and within one instruction ``segused`` wins
    * - [12]
      - ``original_end``
      - set descriptor ``original_end``
@@ -549,7 +549,7 @@ Each lane has a 256-word store of 64-bit microinstructions and runs one instruct
      - 
      - zero
 
-Narrow fields, read zero-extended to 16 bits and written from the low bits of the sum: 1 SL, 2 HL, 3 last entry, 4 SRH next header, 5 IPv6 next header, 6 payload length (16 bits), 7 extension length, 8 routing type, 9 flags, 10 tag (16 bits); 0 and 11 to 15 read zero and write nothing. The sum of ``src`` and the sign-extended ``imm`` sets flag Z when its 16 bits are zero and flag N when bit 15 is set, whatever ``dst`` is.
+Narrow fields, read zero-extended to 16 bits and written from the low bits of the sum: 1 SL, 2 HL, 3 last entry, 4 SRH next header, 5 IPv6 next header, 6 payload length (16 bits), 7 extension length, 8 routing type, 9 flags, 10 tag (16 bits); 0 and 11 to 15 read zero and write nothing. Narrow fields are read from the working header, with the edits of the pass's earlier instructions. The sum of ``src`` and the sign-extended ``imm`` sets flag Z when its 16 bits are zero and flag N when bit 15 is set, whatever ``dst`` is.
 
 Conditions: 0 false, 1 Z, 2 N, 3 SL is 0, 4 HL is 0 or 1, 5 NH is 4, 6 NH is 41, 7 the argument is zero, 8 the next segment was used by an earlier pass, 9 the window was pushed by an earlier pass, 10 routing type is not 4, 11 first pass, 12 any of 3, 4, 8, 10 and 14, 13 SL is not 0 or routing type is not 4 or pushed, 14 the SRH is inconsistent (drop code 8), 15 false. Conditions 3 to 14 describe the window as this pass received it. The branch is taken when the condition, inverted if ``invert`` is set, is true.
 
@@ -558,6 +558,8 @@ Timing rules that the microcode keeps:
 - The instruction fetched for a header is executed on the next cycle. A branch decides the next fetch from the flags registered at the previous edge, so it sees the Z and N flags of the instruction two before it, and it sees the conditions of the header only from the second instruction of the header on. The first instruction of a header therefore does not branch, and edits nothing that a path after a branch must keep.
 - Exactly one instruction follows an ``ends_next`` instruction on every path, and that instruction has ``end``. An ``end`` instruction does not branch.
 - A header's fields as received decide every condition, so a behavior can edit and test in any order.
+
+A result holds the window, the descriptor flags and the recirculation as the program left them, whatever its action. The shipped programs edit only after their last check, so their drops and reparses return the window as received.
 
 The source of the microcode, its assembler and the image are in ``ucode/``.
 

@@ -16,7 +16,7 @@ module fakeram7_2048x39 (
   // unknown.
   always_ff @(posedge clk) begin
     if (ce_in === 1'b1 && we_in === 1'b1) begin
-      if ($isunknown(addr_in)) begin
+      if ((^addr_in) === 1'bx) begin
         for (int w = 0; w < 2048; w++) begin
           mem[w] <= 'x;
         end
@@ -24,11 +24,11 @@ module fakeram7_2048x39 (
         mem[addr_in] <= wd_in;
       end
     end else if (ce_in === 1'b1 && we_in === 1'b0) begin
-      rd_out <= $isunknown(addr_in) ? 'x : mem[addr_in];
+      rd_out <= (^addr_in) === 1'bx ? 'x : mem[addr_in];
     end else if (ce_in !== 1'b0) begin
       rd_out <= 'x;
       if (we_in !== 1'b0) begin
-        if ($isunknown(addr_in)) begin
+        if ((^addr_in) === 1'bx) begin
           for (int w = 0; w < 2048; w++) begin
             mem[w] <= 'x;
           end

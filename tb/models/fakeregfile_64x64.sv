@@ -17,7 +17,7 @@ module fakeregfile_64x64 (
   // A write replaces the masked bits of the word. An unknown enable or
   // address makes the words it could reach unknown.
   always_ff @(posedge wclk) begin
-    if (wen_in === 1'b1 && !$isunknown(waddr_in)) begin
+    if (wen_in === 1'b1 && (^waddr_in) !== 1'bx) begin
       for (int b = 0; b < 64; b++) begin
         if (wmask_in[b] === 1'b1) begin
           mem[waddr_in][b] <= wdata_in[b];
@@ -25,8 +25,8 @@ module fakeregfile_64x64 (
           mem[waddr_in][b] <= 1'bx;
         end
       end
-    end else if (wen_in === 1'b1 || $isunknown(wen_in)) begin
-      if ($isunknown(waddr_in)) begin
+    end else if (wen_in !== 1'b0) begin
+      if ((^waddr_in) === 1'bx) begin
         for (int w = 0; w < 64; w++) begin
           mem[w] <= 'x;
         end
@@ -41,7 +41,7 @@ module fakeregfile_64x64 (
   // A read and a write of one address at the same edge return the old word.
   always_ff @(posedge rclk) begin
     if (ren_in === 1'b1) begin
-      rdata_out <= $isunknown(raddr_in) ? 'x : mem[raddr_in];
+      rdata_out <= (^raddr_in) === 1'bx ? 'x : mem[raddr_in];
     end else if (ren_in !== 1'b0) begin
       rdata_out <= 'x;
     end

@@ -50,8 +50,10 @@ module reset_x_tb;
   int unknown_edges = 0;
   bit checking = 1'b0;
 
+  // Icarus 13.0 returns wrong values for $isunknown of an expression (1 for a concatenation of zeros),
+  // so the outputs are tested with a reduction XOR instead.
   always @(posedge clk)
-    if (checking && $isunknown({hdr_ready, res_valid, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid})) begin
+    if (checking && (^{hdr_ready, res_valid, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}) === 1'bx) begin
       if (unknown_edges < 5)
         $display("unknown at %0.3f ns: hdr_ready %b res_valid %b awready %b wready %b bvalid %b arready %b rvalid %b",
                  $realtime, hdr_ready, res_valid, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid);

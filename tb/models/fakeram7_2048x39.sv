@@ -43,7 +43,7 @@ module fakeram7_2048x39 (
   // The wrapper's gate opens only for an access, so an edge without ce_in means that the
   // gate was left open.
   always @(posedge clk) begin
-    if (ce_in === 1'b0)
+    if (ce_in !== 1'b1)
       $error("clock edge without a read or a write");
   end
 

@@ -51,7 +51,7 @@ module fakeregfile_64x64 (
   // Both clock pins share the bank's gate, which opens only for a read or a write, so an edge
   // without either means that the gate was left open.
   always @(posedge rclk or posedge wclk) begin
-    if (ren_in === 1'b0 && wen_in === 1'b0)
+    if (ren_in !== 1'b1 && wen_in !== 1'b1)
       $error("clock edge without a read or a write");
   end
 

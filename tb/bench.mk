@@ -12,7 +12,7 @@ BENCH_PERIOD_NS := 1.111
 BENCH_RUNS := test=workload test=latency test=behaviors test=lane test=ready,seed=1 test=tables \
               test=credits test=core_reset test=axi_reset test=random,seed=7 test=ucode test=recirc
 
-.PHONY: bench bench-build reset-x reset-x-bad
+.PHONY: bench bench-build reset-x reset-x-bad models-check-bad
 
 $(BENCH_BINARY): $(BENCH_SOURCES) ucode/npe_ucode.hex
 	@mkdir -p $(BENCH_DIR)
@@ -53,3 +53,26 @@ reset-x-bad:
 	@grep -q "^RESET-X FAIL: a control output was unknown at [0-9]* edges" $(BENCH_DIR)/reset_x_bad.log || { \
 	  tail -20 $(BENCH_DIR)/reset_x_bad.log; echo "reset-x-bad: the run without resets did not run"; exit 1; }
 	@echo "reset-x-bad: the run without resets failed, as it must"
+
+# MACRO MODEL CHECK
+# Each model must report the edge whose read enable is x, and must not report the known read before it.
+MODELS_CASE := tests/cases/models_check_bad/unknown_enable.sv
+MODELS_CASE_DIR := $(BENCH_DIR)/models_check_bad
+MODELS_CASE_INSTANCES := u_ram_2048x39 u_ram_256x256 u_ram_256x64 u_regfile_64x64
+
+models-check-bad:
+	@mkdir -p $(MODELS_CASE_DIR)
+	@iverilog -g2012 -s unknown_enable -o $(MODELS_CASE_DIR)/case.vvp tb/models/*.sv $(MODELS_CASE) \
+	  > $(MODELS_CASE_DIR)/iverilog.log 2>&1 || { tail -n 20 $(MODELS_CASE_DIR)/iverilog.log; \
+	  echo "models-check-bad: the case did not compile"; exit 1; }
+	@vvp -n $(MODELS_CASE_DIR)/case.vvp > $(MODELS_CASE_DIR)/sim.log 2>&1; \
+	grep -q '^models-check: edges at' $(MODELS_CASE_DIR)/sim.log || { tail -n 20 $(MODELS_CASE_DIR)/sim.log; \
+	  echo "models-check-bad: the case stopped before its last edge"; exit 1; }
+	@reports=$$(grep -c 'clock edge without a read or a write' $(MODELS_CASE_DIR)/sim.log); \
+	for instance in $(MODELS_CASE_INSTANCES); do \
+	  grep -q "^ *Time: 3000  Scope: unknown_enable.$$instance$$" $(MODELS_CASE_DIR)/sim.log || { \
+	    echo "models-check-bad: $$instance did not report the edge with its enable x, but it must"; exit 1; }; \
+	done; \
+	[ "$$reports" -eq $(words $(MODELS_CASE_INSTANCES)) ] || { \
+	  echo "models-check-bad: $$reports reports for $(words $(MODELS_CASE_INSTANCES)) models, see $(MODELS_CASE_DIR)/sim.log"; exit 1; }; \
+	echo "models-check-bad: all $$reports models reported the edge with the enable x at 3 ns, as they must"

@@ -197,7 +197,7 @@ Sign-off's mutant check on the base left two mutants alive in run ``function-6ec
      - caught by
    * - 4, ``u_fifo.g_bank[8].u_ram.u_gate.enable`` stuck at 1
      - every macro has its own clock gate, opened by a read or a write (plan, Memories)
-     - each of the four macro models fails the run at a clock edge without a read or a write (``ce_in`` low in the single-port models)
+     - each of the four macro models fails the run at a clock edge without a read or a write (``ce_in`` not high in the single-port models)
      - ``test=lane``, and every other run
    * - 107, ``u_csr.ft_req`` stuck at 0 in the clear of ``u_lookup.ft_done``
      - an AXI access waits for a free cycle, which the sustained rate always leaves (interface, Access outcomes)
@@ -228,7 +228,74 @@ Both mutants were applied by hand in scratch copies under ``build/mut/`` and run
 
 ``function-1e15b4f`` ran the same command on a working tree whose sources equal commit 1e15b4f. Bench and coverage pass in both runs, with 99.7% of lines and 99.3% of branches. ``gatesim`` ran the form of commit 8dc47ed on the synthesized and final netlists of the layout of ``signoff-d4d2279`` and passed (``gatesim-8dc47ed``, 24 of 24 items).
 
-The first form of the clock check flagged any edge without a known access. The four-state reset simulation (``make reset-x``) then failed on the RTL (run ``reset-x-1e15b4f``): every macro reported edges at 556 ps while its enables were still unknown, and the run ended with control outputs unknown at 410 edges, where the same run with the previous models passes. Why the reports left outputs unknown was not found. The check now flags an edge only when the enables are known to be low (commit 8dc47ed), which the mutant gives after reset, and ``make reset-x`` passes again. In two-state bench simulation both forms are the same; ``function-8dc47ed`` repeated the base's mutant check on the new form with the same result (50 of 50 drawn mutants caught).
+The first form of the clock check flagged any edge without a known access. The four-state reset simulation (``make reset-x``) then failed on the RTL (run ``reset-x-1e15b4f``): every macro reported edges at 556 ps while its enables were still unknown, and the run ended with control outputs unknown at 410 edges, where the same run with the previous models passes. Commit 8dc47ed then narrowed the check to edges whose enables are known to be low, which the mutant gives after reset. The failure was later traced to the reset check itself, and the first form is back (section "Unknown outputs in the reset simulation"). In two-state bench simulation both forms are the same; ``function-8dc47ed`` repeated the base's mutant check on the new form with the same result (50 of 50 drawn mutants caught).
+
+Unknown outputs in the reset simulation
+---------------------------------------
+
+``make reset-x`` runs the RTL in Icarus with every data input unknown and every valid low, and holds both resets for eight cycles. From the fifth ``clk`` edge of the reset on, it counts the edges at which any of the seven control outputs is unknown (``hdr_ready``, ``res_valid``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid``). The run passes when there are none. ``make reset-x-bad`` runs it without resets and must fail. The same testbench runs on a netlist with the cell and macro models of the scan shift.
+
+With the first form of the models' clock check the run failed at 410 edges, yet its message printed all seven outputs as 0 at each of them. The count came from ``$isunknown`` of the 7-bit concatenation of the outputs. Icarus 13.0 passes an expression to a system function in a buffer of 32-bit words and fills only the bits that the value needs, so the rest of the top word keeps whatever an earlier call left there. ``$isunknown``, ``$countones``, ``$onehot`` and ``$onehot0`` count those bits. A variable, a part select or an expression of 32 bits is read correctly. In a scratch test ``$isunknown`` of two zero bits gave 1, and ``$countones({4'b0001, 4'b0000})`` gave 8.
+
+With the first form the 14 macro models wrote their reports at the first three edges, before the outputs were judged, and every later test read stale bits. With the narrowed check of 8dc47ed nothing was written before the outputs were judged, so the run passed by chance. With the first form's condition kept and the message replaced by a counter, the run passed too.
+
+We now test unknown bits with a reduction XOR compared with ``1'bx``, in the reset check and in the four macro models. The register file's test of an unknown write enable became ``wen_in !== 1'b0``, which is the same for one bit. The clock check is back in its first form and reports every edge whose enable is not known to be high. The main testbench still calls ``$isunknown``, but only Verilator runs it, in two states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock check
+     - unknown test
+     - ``make reset-x``
+     - ``make reset-x-bad``
+   * - first form
+     - ``$isunknown``
+     - FAIL, 410 edges
+     - FAIL, 402 edges
+   * - known low only (8dc47ed)
+     - ``$isunknown``
+     - PASS
+     - FAIL, 402 edges
+   * - known low only
+     - reduction XOR
+     - PASS
+     - FAIL, 402 edges
+   * - first form, restored
+     - reduction XOR
+     - PASS, 42 model reports
+     - FAIL, 402 edges, 5,684 model reports
+
+The 42 reports are the 14 macros at the first three ``clk`` edges (0.556, 1.668 and 2.780 ns), each with ``ce_in`` unknown, or ``ren_in`` and ``wen_in`` in the FIFO banks. At edge 0 ``rst_q`` has not yet sampled ``rst_n``, so the unit clock gates see an unknown enable. Each unit takes ``core_rst`` into its own ``unit_rst`` at edge 1 and clears its pointers and valid flags at edge 2. Until then read and write of every macro are decoded from unknown registers, the macro's gate latch holds an unknown through each low phase, and the macro clock rises from 0 to x, which is a positive edge. From edge 3 on the latches hold 0 and no macro sees an edge. These edges occur only at power-up, before any table or microcode is loaded, and the model makes every word they could reach unknown. The reset verdict counts only the outputs, so the run passes with the reports. Without resets the enables never become known, and the bad run reports all 14 macros at each of its 406 edges.
+
+``make models-check-bad`` runs one Icarus case, ``tests/cases/models_check_bad/unknown_enable.sv``, in which all four models see a known read at 1 ns and then a read enable driven x at 3 ns. It passes only when every model reports the 3 ns edge and nothing else. It passes with the restored models. It failed with the models of 8dc47ed (``u_ram_2048x39`` reported nothing), with the register file alone on that form (``u_regfile_64x64``), with models that also reported the known read (8 reports for 4 models), and with a case that did not compile.
+
+The synthesized netlist of the flow at commit 685f952 (stamp ``synth.8092d61c49622853``), whose RTL is that of commit 948350a, was also run through ``tests/reset_x/run.sh --netlist``. It holds 11,336 ``DFFHQNx1_ASAP7_75t_L`` flops and no scan chains, which are stitched after placement. It passed with the same 42 reports at the same edges, and without resets it failed at 402 edges with 5,684 reports, as the RTL does. Each run took about 9 s.
+
+The runs below were made at commit 948350a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make reset-x``
+     - ``RESET-X PASS``
+   * - ``make reset-x-bad``
+     - ``RESET-X FAIL: a control output was unknown at 402 edges``, as it must
+   * - ``make models-check-bad``
+     - all 4 models reported the edge with the enable x at 3 ns
+   * - ``make check-ucode``
+     - image matches its source, bad cases refused
+   * - ``make bench``
+     - 0 of 12 runs pass
+   * - ``make eco-bench``
+     - 0 of 19 runs pass, no digest compared
+   * - ``make function JOBS=4``
+     - lock PASS (2 of 2), design PASS (14 of 14), bench FAIL (0 of 12), coverage ERROR (1 of 2), mutants ERROR (0 of 1)
+
+Every bench run fails at the first header that the RTL drops with code 8 for an inconsistent SRH (commit 685f952), because the reference model still forwards it. The twelve runs stop on the same line at commit 019588c, before these changes. In ``make function`` the coverage and mutant checks stop on the same failure of ``test=workload``, so neither measured anything. In ``make eco-bench`` no run reaches its digest, so all eleven comparisons read DIFFERS. Three reserve runs (``reserve_recirc``, ``reserve_table``, ``reserve_write``) fail earlier, with ``hdr_ready high after edge 17395 with 8 credits free and a reserve of 8`` and the like, because the bench still holds the reserve against free credits while the revision patch compares FIFO entries.
+
+To see the models apart from the SRH check, we ran a scratch copy of commit 948350a with the lane and the microcode of commit 2332e7e. There the twelve bench runs pass, and ``make function`` gives bench PASS (15 of 15), coverage PASS (99.7% of lines, 99.3% of branches) and mutants PASS (30 of 30 and 20 of 20, with mutants 4, 11 and 107 caught). Its ``make eco-bench`` passes the eleven base runs with the base's digests, and ``tables`` and the seven reserve runs fail on the reserve rule alone.
 
 Open items
 ----------
@@ -237,4 +304,5 @@ Open items
 - The idle-power ratio is an estimate until it runs on ``6_final.odb`` with ``6_final.spef``. It passes on the placed database and on the scratch tree, the latter with 2.8 points to spare.
 - The scan shift is a zero-delay simulation. It proves the connections, the polarities and the test enables of the clock gates, and shift-mode timing is left to the sign-off.
 - The clock report has been seen to pass only at the slow corner, where it judges nothing. Its fast-corner pass line has not been seen yet.
-- The macro models' clock check has run on the RTL and, in ``gatesim-8dc47ed``, on the netlists of the signed-off base layout; it has not run on the revision's netlists.
+- The macro models' clock check in its narrowed form ran in ``gatesim-8dc47ed`` on the netlists of the signed-off base layout. The restored form has run on the RTL and on a synthesized netlist only, and not in ``gatesim`` or on the revision's netlists.
+- ``reset-x-netlist`` and ``scan-shift`` have not run with the restored models, because they wait for a new final layout.

@@ -56,4 +56,4 @@ own-checks:
 	echo "own checks passed: $(OWN_CHECKS)"
 
 # Every check that CI makes. Run with make -j3, so that the function checks run beside the flow.
-ci: check-ucode reset-x reset-x-bad function check-floorplan check-floorplan-bad check-gds-bad early
+ci: check-ucode reset-x reset-x-bad models-check-bad function check-floorplan check-floorplan-bad check-gds-bad early

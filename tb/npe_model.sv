@@ -26,6 +26,7 @@ package npe_model_pkg;
   localparam logic [7:0] CODE_DECAPSULATION = 8'd5;
   localparam logic [7:0] CODE_PASS_LIMIT = 8'd6;
   localparam logic [7:0] CODE_UNSUPPORTED = 8'd7;
+  localparam logic [7:0] CODE_SRH_INCONSISTENT = 8'd8;
   localparam logic [7:0] CODE_SEGMENT_USED = 8'd16;
   localparam logic [7:0] CODE_SECOND_ENCAPSULATION = 8'd17;
 
@@ -61,6 +62,17 @@ package npe_model_pkg;
 
   function automatic logic [7:0] window_segments_left(logic [511:0] window);
     return window[167:160];
+  endfunction
+
+  function automatic logic [7:0] window_last_entry(logic [511:0] window);
+    return window[159:152];
+  endfunction
+
+  // With an extension length of 0 or 1 no last entry fits.
+  function automatic bit srh_inconsistent(logic [511:0] window);
+    int last_entry = int'(window_last_entry(window));
+    return last_entry > int'(window_extension_length(window)) / 2 - 1 ||
+           int'(window_segments_left(window)) > last_entry + 1;
   endfunction
 
   function automatic logic [127:0] window_next_segment(logic [511:0] window);
@@ -339,6 +351,8 @@ package npe_model_pkg;
             code = CODE_SEGMENTS_LEFT;
           end else if (hop_limit <= 8'd1) begin
             code = CODE_HOP_LIMIT;
+          end else if (srh_inconsistent(window)) begin
+            code = CODE_SRH_INCONSISTENT;
           end else begin
             edited[167:160] = segments_left - 8'd1;
             edited[319:192] = window_next_segment(window);
@@ -395,6 +409,8 @@ package npe_model_pkg;
             code = CODE_SEGMENTS_LEFT;
           end else if (hop_limit <= 8'd1) begin
             code = CODE_HOP_LIMIT;
+          end else if (srh_inconsistent(window)) begin
+            code = CODE_SRH_INCONSISTENT;
           end else begin
             edited = encapsulation(window, entry[31:0]);
             pass_push = 1'b1;
@@ -561,6 +577,7 @@ package npe_model_pkg;
   localparam logic [3:0] COND_FIRST_PASS = 4'd11;
   localparam logic [3:0] COND_END_FAIL = 4'd12;
   localparam logic [3:0] COND_DECAP_FAIL = 4'd13;
+  localparam logic [3:0] COND_SRH_BAD = 4'd14;
 
   // marks, bits [14:9] of a microinstruction
   localparam logic [5:0] MARK_OVERWRITE = 6'b100000;
@@ -681,7 +698,7 @@ package npe_model_pkg;
     function bit condition(logic [3:0] cond);
       logic [7:0] segments_left = window_segments_left(received);
       logic [7:0] routing_type = window_routing_type(received);
-      if (cond == COND_FALSE || cond > COND_DECAP_FAIL)
+      if (cond == COND_FALSE || cond > COND_SRH_BAD)
         return 1'b0;
       if (cond == COND_ZERO || cond == COND_NEGATIVE) begin
         if (!earlier_known)
@@ -701,8 +718,9 @@ package npe_model_pkg;
         COND_ROUTING_BAD: return routing_type != 8'd4;
         COND_FIRST_PASS: return passes_before == 0;
         COND_END_FAIL: return segments_left == 8'd0 || window_hop_limit(received) <= 8'd1 ||
-                              segment_used_before || routing_type != 8'd4;
-        default: return segments_left != 8'd0 || routing_type != 8'd4 || pushed_before;
+                              segment_used_before || routing_type != 8'd4 || srh_inconsistent(received);
+        COND_DECAP_FAIL: return segments_left != 8'd0 || routing_type != 8'd4 || pushed_before;
+        default: return srh_inconsistent(received);
       endcase
     endfunction
 
@@ -756,7 +774,7 @@ package npe_model_pkg;
       logic [3:0] cond = word[60:57];
       bit go;
       logic [15:0] sum;
-      bit can_branch = word[61] || (cond != COND_FALSE && cond <= COND_DECAP_FAIL);
+      bit can_branch = word[61] || (cond != COND_FALSE && cond <= COND_SRH_BAD);
 
       if (executed == 0 && can_branch)
         problem = $sformatf("first instruction at word %0d branches", address);

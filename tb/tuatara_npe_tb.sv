@@ -4,7 +4,7 @@ package npe_stimulus_pkg;
 
   localparam logic [47:0] MAIN_BLOCK = 48'h2001_0db8_00a0;
   localparam logic [47:0] CSID_BLOCK = 48'hfc00_0001_0002;
-  localparam int KINDS = 71;
+  localparam int KINDS = 75;
 
   // Header windows and addresses for the standard tables. A private generator keeps the
   // stimulus the same in every simulator and netlist.
@@ -94,9 +94,13 @@ package npe_stimulus_pkg;
     endfunction
 
     // HEADER WINDOWS
+    // The SRH is consistent whenever segments left allows it: the last entry is SL - 1 or a
+    // little above, and the extension length holds it, odd or even.
     function logic [511:0] window(logic [127:0] destination, logic [7:0] segments_left, logic [7:0] hop_limit,
                                   logic [127:0] next_segment, logic [7:0] srh_next_header = 8'd41);
       logic [511:0] value;
+      int last_entry;
+      int extension_length;
       value[511:480] = {4'h6, 28'(random64())};
       value[479:464] = 16'(random64());
       value[463:456] = 8'd43;
@@ -104,13 +108,34 @@ package npe_stimulus_pkg;
       value[447:320] = random128();
       value[319:192] = destination;
       value[191:184] = srh_next_header;
-      value[183:176] = 8'(2 + random_below(30));
+      last_entry = (segments_left == 8'd0 ? 0 : int'(segments_left) - 1) + random_below(4);
+      last_entry = last_entry > 126 ? 126 : last_entry;
+      extension_length = 2 * last_entry + 2 + random_below(14);
+      value[183:176] = 8'(extension_length > 255 ? 255 : extension_length);
       value[175:168] = 8'd4;
       value[167:160] = segments_left;
-      value[159:152] = 8'(random64());
+      value[159:152] = 8'(last_entry);
       value[151:144] = 8'(random64());
       value[143:128] = 16'(random64());
       value[127:0] = next_segment;
+      return value;
+    endfunction
+
+    function logic [511:0] with_srh(logic [511:0] value, int segments_left, int last_entry, int extension_length);
+      value[167:160] = 8'(segments_left);
+      value[159:152] = 8'(last_entry);
+      value[183:176] = 8'(extension_length);
+      return value;
+    endfunction
+
+    // Either the last entry above extension length / 2 - 1, or SL above the last entry + 1.
+    function logic [511:0] inconsistent(logic [511:0] value);
+      int extension_length = int'(value[183:176]);
+      int last_entry = int'(value[159:152]);
+      if (chance(50) || last_entry > 252)
+        value[159:152] = 8'(extension_length / 2 + random_below(3));
+      else
+        value[167:160] = 8'(last_entry + 2 + random_below(3));
       return value;
     endfunction
 
@@ -258,8 +283,8 @@ package npe_stimulus_pkg;
           value = window(main_sid(8'h05), 8'd0, hop, random128(), 8'd41);
           value[183:176] = 8'd200;
         end
-        // End with SL 255 and HL 255
-        60: value = window(main_sid(8'h01), 8'd255, 8'd255, transit_address());
+        // End with SL 127 and HL 255, the largest consistent SRH
+        60: value = with_srh(window(main_sid(8'h01), 8'd127, 8'd255, transit_address()), 127, 126, 255);
         61: begin  // push with payload length fff0
           value = window(main_sid(8'h08), left, hop, random128());
           value[479:464] = 16'hfff0;
@@ -280,6 +305,14 @@ package npe_stimulus_pkg;
         68: value = window(csid(16'h0012), left, hop, random128());
         // high locator, at the edges of its length
         69: value = window(some_high_address(), left, hop, random128());
+        // End with SL 255, which no SRH can hold
+        71: value = window(main_sid(8'h01), 8'd255, hop, transit_address());
+        // End.X with SL above the last entry + 1
+        72: value = with_srh(window(main_sid(8'h02), left, hop, random128()), int'(left) + 2, int'(left), 2 * int'(left) + 8);
+        // End.T with the last entry above extension length / 2 - 1
+        73: value = with_srh(window(main_sid(8'h03), left, hop, random128()), int'(left), int'(left) + 1, 2 * int'(left) + 1);
+        // End.B6.Encaps.Red with an inconsistent SRH
+        74: value = inconsistent(window(main_sid(8'h08), left, hop, random128()));
         // End, then a high locator for the next pass
         default: value = window(main_sid(8'h01), left, hop, some_high_address());
       endcase
@@ -307,6 +340,8 @@ package npe_stimulus_pkg;
         value[175:168] = 8'(random_below(6));
       if (chance(10))
         value[191:184] = chance(50) ? 8'd4 : 8'd41;
+      if (chance(10))
+        value = inconsistent(value);
       return value;
     endfunction
 
@@ -510,6 +545,7 @@ module tuatara_npe_tb;
     longint accept_edge;
     longint order;
     bit parked;                       // taken while both lanes were held, so it cannot recirculate
+    bit worked;                       // the expected result was given by the test, not the model
   } expectation_t;
 
   header_t header_queue [$];
@@ -550,6 +586,7 @@ module tuatara_npe_tb;
     expectation_t expectation;
     expectation.received = header.window;
     expectation.candidates = 1;
+    expectation.worked = own_results.exists(header.meta);
     if (own_results.exists(header.meta)) begin
       expectation.first = own_results[header.meta];
       own_results.delete(header.meta);
@@ -605,7 +642,8 @@ module tuatara_npe_tb;
       $display("  header   %h", expectation.received);
       if (seen.window != expectation.first.window)
         $display("  window expected %h\n         seen     %h", expectation.first.window, seen.window);
-      fail($sformatf("result for metadata %h (header taken at edge %0d) differs from the model", res_meta, expectation.accept_edge));
+      fail($sformatf("result for metadata %h (header taken at edge %0d) differs from the %s", res_meta, expectation.accept_edge,
+                     expectation.worked ? "worked result" : "model"));
     end
 
     if (check_order) begin
@@ -1631,9 +1669,9 @@ module tuatara_npe_tb;
     $display("actions DROP %0d FIB6 %0d ADJ %0d FIB4_INNER %0d FIB6_INNER %0d REPARSE %0d",
              action_count[0], action_count[1], action_count[2], action_count[3], action_count[4], action_count[5]);
     $display("passes 1: %0d, 2: %0d, 3: %0d", pass_count[1], pass_count[2], pass_count[3]);
-    $display("drop codes 1 to 7: %0d %0d %0d %0d %0d %0d %0d, reparse codes 16 and 17: %0d %0d",
+    $display("drop codes 1 to 8: %0d %0d %0d %0d %0d %0d %0d %0d, reparse codes 16 and 17: %0d %0d",
              drop_code_count[1], drop_code_count[2], drop_code_count[3], drop_code_count[4], drop_code_count[5],
-             drop_code_count[6], drop_code_count[7], drop_code_count[16], drop_code_count[17]);
+             drop_code_count[6], drop_code_count[7], drop_code_count[8], drop_code_count[16], drop_code_count[17]);
     if (reserve_watch)
       $display("hdr_ready checked in full at %0d edges; reserve in use at %0d, %0d chained results taken meanwhile, at most %0d headers in flight",
                exact_edges, in_use_edges, chained_results_in_use, max_in_flight);
@@ -1697,12 +1735,13 @@ module tuatara_npe_tb;
     $display("FIGURE latency_cycles %0d", latency_end_x);
   endtask
 
-  int spot_checks [20][4] = '{
+  int spot_checks [24][4] = '{
     '{0, ACTION_FIB6, 0, 1}, '{1, ACTION_REPARSE, 16, 2}, '{2, ACTION_REPARSE, 16, 3}, '{5, ACTION_DROP, 2, 1},
     '{6, ACTION_DROP, 4, 1}, '{11, ACTION_FIB4_INNER, 0, 1}, '{24, ACTION_ADJ, 0, 2}, '{25, ACTION_DROP, 3, 2},
     '{26, ACTION_REPARSE, 16, 3}, '{27, ACTION_DROP, 6, 3}, '{28, ACTION_DROP, 5, 2}, '{29, ACTION_REPARSE, 17, 2},
     '{30, ACTION_DROP, 6, 3}, '{31, ACTION_FIB6_INNER, 0, 2}, '{34, ACTION_FIB6, 0, 1}, '{39, ACTION_FIB6, 0, 1},
-    '{40, ACTION_DROP, 1, 1}, '{44, ACTION_DROP, 7, 1}, '{55, ACTION_FIB6_INNER, 0, 2}, '{56, ACTION_REPARSE, 17, 2}
+    '{40, ACTION_DROP, 1, 1}, '{44, ACTION_DROP, 7, 1}, '{55, ACTION_FIB6_INNER, 0, 2}, '{56, ACTION_REPARSE, 17, 2},
+    '{60, ACTION_FIB6, 0, 1}, '{71, ACTION_DROP, 8, 1}, '{72, ACTION_DROP, 8, 1}, '{74, ACTION_DROP, 8, 1}
   };
 
   task automatic run_behaviors();
@@ -2587,7 +2626,7 @@ module tuatara_npe_tb;
 
     // TEST PROGRAMS
     function void put(int address, logic [63:0] word);
-      if (address inside {[0:1], [8:9], [16:19], [72:77], [88:95], [128:131], [248:255]})
+      if (address inside {[0:1], [8:9], [16:19], [72:79], [88:95], [128:131], [248:255]})
         fail($sformatf("test setup: word %0d holds shipped microcode that the test still runs", address));
       image[address] = word;
       changed[address] = 1'b1;
@@ -2707,9 +2746,9 @@ module tuatara_npe_tb;
       // every condition and its inverse, counted in four fields
       for (int cond = 0; cond < 16; cond++) begin
         weight = cond % 8 == 7 ? -128 : 1 << (cond % 8);
-        put_branch(address, 4'(cond), 1'b0, address + 2, cond >= COND_SL_ZERO && cond <= COND_DECAP_FAIL);
+        put_branch(address, 4'(cond), 1'b0, address + 2, cond >= COND_SL_ZERO && cond <= COND_SRH_BAD);
         put(address + 1, add(cond < 8 ? FIELD_LAST_ENTRY : FIELD_SRH_NEXT_HEADER, weight));
-        put_branch(address + 2, 4'(cond), 1'b1, address + 4, cond >= COND_SL_ZERO && cond <= COND_DECAP_FAIL);
+        put_branch(address + 2, 4'(cond), 1'b1, address + 4, cond >= COND_SL_ZERO && cond <= COND_SRH_BAD);
         put(address + 3, add(cond < 8 ? FIELD_TAG : FIELD_PAYLOAD_LENGTH, weight, condition_marks(cond)));
         address += 4;
       end

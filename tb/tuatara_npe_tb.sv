@@ -546,11 +546,13 @@ module tuatara_npe_tb;
     longint order;
     bit parked;                       // taken while both lanes were held, so it cannot recirculate
     bit worked;                       // the expected result was given by the test, not the model
+    string name;
   } expectation_t;
 
   header_t header_queue [$];
   expectation_t expected [logic [63:0]];
   npe_result_t own_results [logic [63:0]];   // expected results that npe_model cannot give
+  string case_names [logic [63:0]];
   longint delivery_edge_of [logic [63:0]];
   longint meta_counter = 0;
   longint headers_accepted = 0;
@@ -587,6 +589,11 @@ module tuatara_npe_tb;
     expectation.received = header.window;
     expectation.candidates = 1;
     expectation.worked = own_results.exists(header.meta);
+    expectation.name = "";
+    if (case_names.exists(header.meta)) begin
+      expectation.name = case_names[header.meta];
+      case_names.delete(header.meta);
+    end
     if (own_results.exists(header.meta)) begin
       expectation.first = own_results[header.meta];
       own_results.delete(header.meta);
@@ -612,6 +619,7 @@ module tuatara_npe_tb;
   function automatic void check_result();
     npe_result_t seen;
     expectation_t expectation;
+    string source;
     seen.window = res_window;
     seen.desc = res_desc;
     seen.fwd = res_fwd;
@@ -642,8 +650,11 @@ module tuatara_npe_tb;
       $display("  header   %h", expectation.received);
       if (seen.window != expectation.first.window)
         $display("  window expected %h\n         seen     %h", expectation.first.window, seen.window);
+      source = expectation.worked ? "worked result" : "model";
+      if (expectation.name != "")
+        source = {source, ": ", expectation.name};
       fail($sformatf("result for metadata %h (header taken at edge %0d) differs from the %s", res_meta, expectation.accept_edge,
-                     expectation.worked ? "worked result" : "model"));
+                     source));
     end
 
     if (check_order) begin
@@ -1748,6 +1759,8 @@ module tuatara_npe_tb;
     // model spot checks against hand-worked outcomes: kind, action, code, passes
     foreach (spot_checks[i])
       spot_check(spot_checks[i][0], 4'(spot_checks[i][1]), spot_checks[i][2], spot_checks[i][3]);
+
+    directed.srh_checks();
 
     // one at a time
     for (int kind = 0; kind < KINDS; kind++) begin
@@ -3378,6 +3391,118 @@ module tuatara_npe_tb;
       second[96 +: 32] = merge_bytes(first[96 +: 32], second[96 +: 32], strobe);
       model.set_policy(SPARE_POLICY + 1, second);
       read_policy(SPARE_POLICY + 1);
+    endtask
+
+    // INCONSISTENT SRH
+    // Each outcome is worked out here, and the model must give it as well. Targets 0 to 3 are
+    // End, End.X, End.T and End.B6.Encaps.Red, and 4 to 6 End, End.X and End.T with the
+    // NEXT-C-SID flavor. Shape columns: SL, last entry, extension length, HL, routing type, code.
+    int srh_shapes [12][6] = '{
+      '{5, 3, 8, 64, 4, 8}, '{3, 2, 4, 64, 4, 8}, '{4, 3, 8, 64, 4, 0}, '{1, 3, 9, 64, 4, 0},
+      '{1, 4, 9, 64, 4, 8}, '{1, 0, 1, 64, 4, 8}, '{127, 126, 255, 64, 4, 0}, '{128, 127, 255, 64, 4, 8},
+      '{0, 3, 4, 64, 4, 2}, '{5, 3, 8, 1, 4, 3}, '{3, 2, 4, 0, 4, 3}, '{5, 3, 8, 64, 3, 4}
+    };
+
+    function logic [127:0] srh_destination(int target, bit argument);
+      logic [15:0] next = argument ? 16'h00ab : 16'h0000;
+      case (target)
+        0: return stimulus.main_sid(8'h01);
+        1: return stimulus.main_sid(8'h02);
+        2: return stimulus.main_sid(8'h03);
+        3: return stimulus.main_sid(8'h38);
+        4: return stimulus.csid(16'h0011, next);
+        5: return stimulus.csid(16'h0012, next);
+        default: return stimulus.csid(16'h0013, next);
+      endcase
+    endfunction
+
+    // With a non-zero argument, End shifts DA and goes round to the /1 locator, whose End.X
+    // entry drops the header with code 8 on the second pass.
+    function npe_result_t srh_outcome(int target, bit argument, logic [511:0] received, logic [63:0] meta, int code);
+      logic [3:0] behaviors [7] = '{BEHAVIOR_END, BEHAVIOR_END_X, BEHAVIOR_END_T, BEHAVIOR_END_B6_ENCAPS_RED,
+                                    BEHAVIOR_END, BEHAVIOR_END_X, BEHAVIOR_END_T};
+      logic [63:0] arguments [7] = '{64'h0, model.adjacency_table[3], 64'h1234, 64'h0, 64'h0, model.adjacency_table[9], 64'h77};
+      logic [255:0] binding = model.policy_table[10];
+      logic [3:0] behavior = behaviors[target];
+      logic [511:0] edited = received;
+      npe_result_t result;
+
+      result.meta = meta;
+      result.window = received;
+      result.desc = {4'h0, 1'b0, 2'd1, behavior, 1'b0, 1'b0, 7'd0, 12'd0};
+      result.fwd = {ACTION_DROP, 8'(code), 84'h0};
+      if (code != 0 && !argument)
+        return result;
+
+      edited[455:448] = received[455:448] - 8'd1;
+      if (argument) begin
+        edited[319:192] = {received[319:272], received[255:192], 16'h0};
+      end else if (target == 3) begin
+        edited = '0;
+        edited[511:480] = received[511:480];
+        edited[479:464] = received[479:464] + 16'd64;
+        edited[463:448] = {8'd43, received[455:448] - 8'd1};
+        edited[447:320] = model.source_address;
+        edited[319:192] = binding[255:128];
+        edited[191:152] = {8'd41, 8'd2, 8'd4, 8'd1, 8'd0};
+        edited[127:0] = binding[127:0];
+      end else begin
+        edited[319:192] = received[127:0];
+        edited[167:160] = received[167:160] - 8'd1;
+      end
+      result.window = edited;
+
+      if (argument && target == 4) begin
+        result.desc = {4'h0, 1'b0, 2'd2, BEHAVIOR_END_X, 1'b0, 1'b1, 7'd0, 12'd0};
+      end else if (target == 3) begin
+        result.desc = {4'h0, 1'b0, 2'd1, behavior, 1'b1, 1'b0, 7'd64, 12'd0};
+        result.fwd = {ACTION_FIB6, 8'd0, 84'h0};
+      end else begin
+        result.desc = {4'h0, 1'b0, 2'd1, behavior, 1'b0, 1'b1, 7'd0, 12'd0};
+        result.fwd = {behavior == BEHAVIOR_END_X ? ACTION_ADJ : ACTION_FIB6, 8'd0, 20'h0, arguments[target]};
+      end
+      return result;
+    endfunction
+
+    task srh_checks();
+      logic [511:0] value;
+      logic [63:0] meta;
+      npe_result_t result;
+      npe_result_t modelled;
+      string targets [7] = '{"End", "End.X", "End.T", "End.B6.Encaps.Red", "End NEXT-C-SID", "End.X NEXT-C-SID",
+                             "End.T NEXT-C-SID"};
+      string name;
+      int headers = 0;
+      int drops = 0;
+
+      for (int target = 0; target < 7; target++)
+        for (int argument = 0; argument < (target >= 4 ? 2 : 1); argument++)
+          foreach (srh_shapes[k])
+            if (argument == 0 || srh_shapes[k][5] == 8) begin
+              value = stimulus.window(srh_destination(target, argument != 0), 8'(srh_shapes[k][0]), 8'(srh_shapes[k][3]),
+                                      stimulus.transit_address());
+              value = stimulus.with_srh(value, srh_shapes[k][0], srh_shapes[k][1], srh_shapes[k][2]);
+              value[175:168] = 8'(srh_shapes[k][4]);
+              meta = next_meta();
+              name = targets[target];
+              if (target >= 4)
+                name = {name, argument != 0 ? " argument 00ab" : " argument 0"};
+              name = $sformatf("%s, SL %0d, last entry %0d, extension length %0d, HL %0d, routing type %0d, code %0d", name,
+                               srh_shapes[k][0], srh_shapes[k][1], srh_shapes[k][2], srh_shapes[k][3], srh_shapes[k][4],
+                               srh_shapes[k][5]);
+              result = srh_outcome(target, argument != 0, value, meta, srh_shapes[k][5]);
+              modelled = model.run(value, meta);
+              if (modelled != result)
+                fail($sformatf("%s: the model gives %s, expected %s", name, describe_result(modelled), describe_result(result)));
+              own_results[meta] = result;
+              case_names[meta] = name;
+              queue_header(value, meta);
+              headers++;
+              if (result.fwd[91:84] == CODE_SRH_INCONSISTENT)
+                drops++;
+            end
+      drain();
+      $display("SRH checks: %0d headers, %0d of them to be dropped with code 8", headers, drops);
     endtask
 
   endclass

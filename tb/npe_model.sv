@@ -535,11 +535,23 @@ package npe_model_pkg;
       write_pending = 1'b0;
     endfunction
 
-    // hdr_ready needs more free credits than the reserve, with the merge free as well
+    // hdr_ready needs a free credit, more free FIFO entries than the reserve, and the merge
+    // free. Only the credits show at the ports. Free entries are never fewer than free credits,
+    // and while every header makes one pass they exceed them by at most the seven headers
+    // beyond the FIFO and a credit on its way back.
     function bit credit_left();
+      return free >= 1;
+    endfunction
+
+    function bit entries_left();
       return free > int'(reserve);
     endfunction
 
+    function bit entries_spent();
+      return free + 7 + int'(credit_due) <= int'(reserve);
+    endfunction
+
+    // E at or below the reserve needs F at or below it
     function bit reserve_in_use();
       return reserve != '0 && free <= int'(reserve);
     endfunction

@@ -973,10 +973,11 @@ module tuatara_npe_tb;
   endfunction
 
   // RESERVE MONITOR
-  // hdr_ready after every edge against the free credits and the reserve in force. Only a
-  // recirculated header can take the merge, so the check is exact while no header in flight
-  // can go round again, and covers the credit term alone otherwise. CTRL reads and quiet
-  // STATUS reads are checked against the same count.
+  // hdr_ready after every edge against the free credits and the reserve in force. The ports
+  // do not show the free FIFO entries, so with no header in flight that can go round again
+  // hdr_ready must be high while F is above the reserve, and low while even seven entries
+  // more than F would leave none above it. With a reserve of 0 that is exact. A free credit is
+  // needed at every edge. CTRL reads and quiet STATUS reads are checked against the same count.
   typedef struct {
     bit offered;
     bit taken;
@@ -1002,8 +1003,7 @@ module tuatara_npe_tb;
   longint free_change_edge = 0;
   longint response_edge = -1;         // W of the last CTRL write
   int arm_offer = -1;                 // from the next write taken: headers offered this many edges on
-  int arm_result = -1;                // and results taken from this many edges on
-  int arm_result_count = 0;
+  int arm_results [$];                // and results taken at these edges on
   int max_in_flight = 0;
   longint in_use_edges = 0;
   longint exact_edges = 0;            // edges at which hdr_ready was checked in full
@@ -1031,16 +1031,16 @@ module tuatara_npe_tb;
     return core_reset_seen && at >= core_reset_edge && (core_reset_active || at <= core_release_edge + 2);
   endfunction
 
-  function automatic void apply_ctrl_write(bit taken, bit returned);
-    bit left_before = credits.credit_left();
+  // ready_after is hdr_ready after W, and changed says whether it differs from the edge before.
+  function automatic void apply_ctrl_write(bit taken, bit returned, bit changed, bit ready_after);
     logic [3:0] reserve_before = credits.reserve;
     if (!credits.write_strobe[1] && credits.write_data[11:8] != credits.reserve)
       strobes_ignored++;
     credits.write_answered();
-    if (left_before && !credits.credit_left())
-      falls_at_response++;
-    if (!left_before && credits.credit_left())
-      rises_at_response++;
+    if (changed && credits.reserve != reserve_before) begin
+      falls_at_response += int'(!ready_after);
+      rises_at_response += int'(ready_after);
+    end
     if (credits.reserve != reserve_before && taken)
       takes_at_response++;
     if (credits.reserve != reserve_before && returned)
@@ -1071,7 +1071,7 @@ module tuatara_npe_tb;
     if (s_axi_bvalid && !bvalid_before) begin
       if (s_axi_bresp == 2'd0 && credits.write_pending && !core_reset_covers(previous)) begin
         response_edge = previous;
-        apply_ctrl_write(last_header_taken, credits.returned);
+        apply_ctrl_write(last_header_taken, credits.returned, hdr_ready !== ready_before, hdr_ready === 1'b1);
         if (recording && edge_records.exists(previous))
           edge_records[previous].response = 1'b1;
       end else begin
@@ -1093,14 +1093,20 @@ module tuatara_npe_tb;
 
     // hdr_ready after the previous edge
     if (!core_reset_covers(edge_number)) begin
-      if (hdr_ready === 1'b1 && !credits.credit_left())
-        fail($sformatf("hdr_ready high after edge %0d with %0d credits free and a reserve of %0d",
-                       previous, credits.free, credits.reserve));
-      else if (!chained_moving()) begin
+      if (!credits.credit_left()) begin
         exact_edges++;
-        if (hdr_ready !== credits.credit_left())
-          fail($sformatf("hdr_ready %b after edge %0d, expected %b: %0d credits free, reserve %0d, nothing to recirculate",
-                         hdr_ready, previous, credits.credit_left(), credits.free, credits.reserve));
+        if (hdr_ready !== 1'b0)
+          fail($sformatf("hdr_ready %b after edge %0d with no credit free", hdr_ready, previous));
+      end else if (!chained_moving() && credits.entries_left()) begin
+        exact_edges++;
+        if (hdr_ready !== 1'b1)
+          fail($sformatf("hdr_ready %b after edge %0d with %0d credits free above a reserve of %0d, nothing to recirculate",
+                         hdr_ready, previous, credits.free, credits.reserve));
+      end else if (!chained_moving() && credits.entries_spent()) begin
+        exact_edges++;
+        if (hdr_ready !== 1'b0)
+          fail($sformatf("hdr_ready %b after edge %0d with %0d credits free, so at most %0d entries, and a reserve of %0d",
+                         hdr_ready, previous, credits.free, credits.free + 7 + int'(credits.credit_due), credits.reserve));
       end
       if (in_use)
         in_use_edges++;
@@ -1118,10 +1124,10 @@ module tuatara_npe_tb;
         credits.write_accepted(s_axi_awaddr, s_axi_wdata, s_axi_wstrb);
         if (arm_offer >= 0)
           offer_from_edge = edge_number + arm_offer;
-        for (int k = 0; arm_result >= 0 && k < arm_result_count; k++)
-          res_ready_plan[edge_number + arm_result + k] = 1'b1;
+        foreach (arm_results[k])
+          res_ready_plan[edge_number + arm_results[k]] = 1'b1;
         arm_offer = -1;
-        arm_result = -1;
+        arm_results.delete();
       end
       if (read_taken) begin
         read_open = 1'b1;
@@ -1151,7 +1157,7 @@ module tuatara_npe_tb;
       if (credits.write_pending) begin
         response_edge = edge_number;
         response_now = 1'b1;
-        apply_ctrl_write(header_taken, credits.returned);
+        apply_ctrl_write(header_taken, credits.returned, 1'b0, 1'b0);
       end
     end
 
@@ -3515,30 +3521,37 @@ module tuatara_npe_tb;
     localparam longint NEVER = 64'h4000_0000_0000_0000;
 
     // Two worked examples, a row for each run of edges: first and last edge, header taken,
-    // result taken, credit returned, F at the first edge and its step, reserve in force and
-    // hdr_ready after the edge. Rows 0 to 10 hold a reserve of 4 with hdr_valid high
-    // throughout; rows 11 to 19 raise it from 0 to 12 with the write taken at edge 3.
-    int example [20][9] = '{
-      '{1, 4, 1, 0, 0, 8, -1, 4, 1},
-      '{5, 5, 1, 0, 0, 4, 0, 4, 0},
-      '{6, 20, 0, 0, 0, 4, 0, 4, 0},
-      '{21, 21, 0, 1, 0, 4, 0, 4, 0},
-      '{22, 22, 0, 0, 1, 5, 0, 4, 1},
-      '{23, 23, 1, 0, 0, 4, 0, 4, 0},
-      '{24, 27, 0, 0, 0, 4, 0, 4, 0},
-      '{28, 28, 0, 1, 0, 4, 0, 4, 0},
-      '{29, 29, 0, 1, 1, 5, 0, 4, 1},
-      '{30, 30, 1, 0, 1, 5, 0, 4, 1},
-      '{31, 31, 1, 0, 0, 4, 0, 4, 0},
-      '{3, 3, 0, 0, 0, 12, 0, 0, 1},
-      '{4, 4, 1, 0, 0, 11, 0, 0, 1},
-      '{5, 5, 1, 0, 0, 10, 0, 12, 0},
-      '{6, 9, 0, 0, 0, 10, 0, 12, 0},
-      '{10, 10, 0, 1, 0, 10, 0, 12, 0},
-      '{11, 12, 0, 1, 1, 11, 1, 12, 0},
-      '{13, 13, 0, 1, 1, 13, 0, 12, 1},
-      '{14, 14, 1, 0, 1, 13, 0, 12, 1},
-      '{15, 15, 1, 0, 0, 12, 0, 12, 0}
+    // result taken, F at the first edge and its step, reserve in force and hdr_ready after the
+    // edge. Rows 0 to 6 fill an empty block against a reserve of 15 with hdr_valid high
+    // throughout. Rows 7 to 24 raise the reserve from 0 to 15 over 57 held headers with the
+    // write taken at edge 3, and rows 14, 17 and 20 hold the counts between the results, for
+    // edges that the table leaves out.
+    int example [25][8] = '{
+      '{1, 55, 1, 0, 63, -1, 15, 1},
+      '{56, 56, 1, 0, 8, 0, 15, 0},
+      '{57, 105, 0, 0, 8, 0, 15, 0},
+      '{106, 106, 0, 1, 8, 0, 15, 0},
+      '{107, 107, 0, 0, 9, 0, 15, 0},
+      '{108, 108, 0, 0, 9, 0, 15, 1},
+      '{109, 109, 1, 0, 8, 0, 15, 0},
+      '{3, 3, 0, 0, 7, 0, 0, 1},
+      '{4, 4, 1, 0, 6, 0, 0, 1},
+      '{5, 5, 1, 0, 5, 0, 15, 0},
+      '{6, 9, 0, 0, 5, 0, 15, 0},
+      '{10, 10, 0, 1, 5, 0, 15, 0},
+      '{11, 11, 0, 0, 6, 0, 15, 0},
+      '{12, 12, 0, 0, 6, 0, 15, 0},
+      '{13, 19, 0, 0, 6, 0, 15, 0},
+      '{20, 20, 0, 1, 6, 0, 15, 0},
+      '{21, 22, 0, 0, 7, 0, 15, 0},
+      '{23, 29, 0, 0, 7, 0, 15, 0},
+      '{30, 30, 0, 1, 7, 0, 15, 0},
+      '{31, 32, 0, 0, 8, 0, 15, 0},
+      '{33, 39, 0, 0, 8, 0, 15, 0},
+      '{40, 40, 0, 1, 8, 0, 15, 0},
+      '{41, 41, 0, 0, 9, 0, 15, 0},
+      '{42, 42, 0, 0, 9, 0, 15, 1},
+      '{43, 43, 1, 0, 8, 0, 15, 0}
     };
 
     // WRAPPERS
@@ -3577,6 +3590,12 @@ module tuatara_npe_tb;
     // HELPERS
     function int effective(int reserve);
       return eco_revision ? reserve : 0;
+    endfunction
+
+    // headers that a block stood full with single-pass headers holds: the credits, or the FIFO
+    // less the reserve and the seven headers beyond it
+    function int limit(int reserve);
+      return 71 - effective(reserve) < 64 ? 71 - effective(reserve) : 64;
     endfunction
 
     function logic [31:0] ctrl_value(int reserve, logic [1:0] holds = 2'b00);
@@ -3658,10 +3677,10 @@ module tuatara_npe_tb;
       set_ready(0);
       queue_single(70);
       wait_refused();
-      if (headers_accepted - taken_before != 64 - effective(reserve))
+      if (headers_accepted - taken_before != limit(reserve))
         fail($sformatf("%s: %0d headers taken before hdr_ready stayed low, expected %0d", name,
-                       headers_accepted - taken_before, 64 - effective(reserve)));
-      check_free(effective(reserve), name);
+                       headers_accepted - taken_before, limit(reserve)));
+      check_free(64 - limit(reserve), name);
       set_ready(100);
       drain();
     endtask
@@ -3680,16 +3699,14 @@ module tuatara_npe_tb;
       int free;
       for (int row = first_row; row <= last_row; row++)
         for (int step = example[row][0]; step <= example[row][1]; step++) begin
-          free = example[row][5] + example[row][6] * (step - example[row][0]);
+          free = example[row][4] + example[row][5] * (step - example[row][0]);
           if (!record_at(base + step, record))
             return;
-          if (int'(record.taken) != example[row][2] || int'(record.result) != example[row][3] ||
-              int'(record.returned) != example[row][4] || record.free != free ||
-              record.reserve != example[row][7] || int'(record.ready) != example[row][8]) begin
-            fail($sformatf("%s, edge %0d (bench edge %0d): header %0d result %0d credit %0d F %0d reserve %0d ready %0d, expected %0d %0d %0d %0d %0d %0d",
-                           name, step, base + step, record.taken, record.result, record.returned, record.free,
-                           record.reserve, record.ready, example[row][2], example[row][3], example[row][4], free,
-                           example[row][7], example[row][8]));
+          if (int'(record.taken) != example[row][2] || int'(record.result) != example[row][3] || record.free != free ||
+              record.reserve != example[row][6] || int'(record.ready) != example[row][7]) begin
+            fail($sformatf("%s, edge %0d (bench edge %0d): header %0d result %0d F %0d reserve %0d ready %0d, expected %0d %0d %0d %0d %0d",
+                           name, step, base + step, record.taken, record.result, record.free, record.reserve, record.ready,
+                           example[row][2], example[row][3], free, example[row][6], example[row][7]));
             return;
           end
         end
@@ -3701,51 +3718,46 @@ module tuatara_npe_tb;
       res_ready_plan.delete();
       offer_from_edge = 0;
       arm_offer = -1;
-      arm_result = -1;
+      arm_results.delete();
       offer_percent = 100;
       set_ready(100);
       drain();
     endtask
 
     // WORKED EXAMPLES
-    task example_hold();
+    task example_fill();
       longint base;
-      write(32'h0000_0400);
-      hold_in_block(55);
-      if (credits.free != 9 || !res_valid)
-        fail($sformatf("test setup: %0d credits free and res_valid %b before the example", credits.free, res_valid));
+      write(32'h0000_0f00);
+      set_ready(0);
       offer_from_edge = NEVER;
-      queue_single(9);
+      queue_single(60);
       base = edge_number + 1;
       offer_from_edge = base + 1;
-      res_ready_plan[base + 21] = 1'b1;
-      res_ready_plan[base + 28] = 1'b1;
-      res_ready_plan[base + 29] = 1'b1;
+      res_ready_plan[base + 106] = 1'b1;
       recording = 1'b1;
-      pause(34);
+      pause(112);
       if (eco_revision)
-        check_example("example with a reserve of 4", 0, 10, base);
+        check_example("example filling against a reserve of 15", 0, 6, base);
       clean_up();
     endtask
 
     task example_raise();
       longint base;
       write(32'h0000_0000);
-      hold_in_block(52);
-      if (credits.free != 12 || !res_valid)
+      hold_in_block(57);
+      if (credits.free != 7 || !res_valid)
         fail($sformatf("test setup: %0d credits free and res_valid %b before the example", credits.free, res_valid));
       offer_from_edge = NEVER;
       queue_single(6);
       arm_offer = 1;
-      arm_result = 7;
-      arm_result_count = 4;
+      arm_results = '{7, 17, 27, 37};
       recording = 1'b1;
-      write(32'h0000_0c00);
-      while (edge_number < last_write_accept_edge + 17)
+      write(32'h0000_0f00);
+      while (edge_number < last_write_accept_edge + 42)
         pause(1);
       base = last_write_accept_edge - 3;
       if (eco_revision) begin
-        check_example("example raising the reserve from 0 to 12", 11, 19, base);
+        check_example("example raising the reserve from 0 to 15", 7, 24, base);
         if (response_edge != base + 5)
           fail($sformatf("reserve write taken at edge %0d took effect at edge %0d, expected %0d", base + 3,
                          response_edge, base + 5));
@@ -3755,11 +3767,32 @@ module tuatara_npe_tb;
     endtask
 
     task run_table();
-      example_hold();
+      example_fill();
       example_raise();
     endtask
 
     // EVERY RESERVE
+    // Where the entries hold the block full, a single result taken at t lets the next header
+    // in at t + 3, after a lane has taken one from the FIFO at t + 2. Where the credits hold
+    // it, the returned credit lets one in at t + 2, as in the base.
+    task single_result(int reserve);
+      edge_record_t record;
+      longint at = edge_number + 2;
+      int lag = effective(reserve) >= 7 ? 3 : 2;
+      res_ready_plan[at] = 1'b1;
+      recording = 1'b1;
+      pause(12);
+      recording = 1'b0;
+      for (int k = 0; k <= lag; k++)
+        if (record_at(at + k, record) && (int'(record.result) != int'(k == 0) || int'(record.taken) != int'(k == lag) ||
+                                          int'(record.ready) != int'(k == lag - 1))) begin
+          fail($sformatf("reserve %0d, one result taken at edge %0d: at edge %0d result %b, header %b, hdr_ready %b after, expected a header at edge %0d",
+                         reserve, at, at + k, record.result, record.taken, record.ready, at + lag));
+          break;
+        end
+      edge_records.delete();
+    endtask
+
     task run_sweep();
       logic [3:0] strobes [3] = '{4'b0010, 4'b1111, 4'b0110};
       int reserve;
@@ -3772,21 +3805,21 @@ module tuatara_npe_tb;
         set_ready(0);
         queue_single(70);
         wait_refused();
-        if (headers_accepted - taken_before != 64 - effective(reserve))
+        if (headers_accepted - taken_before != limit(reserve))
           fail($sformatf("reserve %0d: %0d headers taken before hdr_ready stayed low, expected %0d", reserve,
-                         headers_accepted - taken_before, 64 - effective(reserve)));
-        check_free(effective(reserve), $sformatf("reserve %0d", reserve));
+                         headers_accepted - taken_before, limit(reserve)));
+        check_free(64 - limit(reserve), $sformatf("reserve %0d", reserve));
 
-        // one, two and three results in a row, each credit letting in one header
-        take_results(1);
-        pause(30);
+        // one, two and three results in a row, each letting in one header
+        single_result(reserve);
+        pause(20);
         take_results(2);
         pause(30);
         take_results(3);
         pause(30);
-        if (headers_accepted - taken_before != 70 - effective(reserve))
-          fail($sformatf("reserve %0d: %0d headers taken after six credits came back, expected %0d", reserve,
-                         headers_accepted - taken_before, 70 - effective(reserve)));
+        if (headers_accepted - taken_before != limit(reserve) + 6)
+          fail($sformatf("reserve %0d: %0d headers taken after six results, expected %0d", reserve,
+                         headers_accepted - taken_before, limit(reserve) + 6));
         clean_up();
       end
       write(32'h0000_0000);
@@ -3798,8 +3831,9 @@ module tuatara_npe_tb;
       longint taken;
       int waited = 0;
 
-      // Chained headers wait behind both holds until the reserve is reached, and then make
-      // all their passes while new headers wait.
+      // Chained headers wait behind both holds until the reserve is reached. Once the holds
+      // are cleared they make their passes, and new headers come in only as far as the entries
+      // beyond the FIFO allow.
       write(32'h0000_0803, 4'b0011);
       read(ADDRESS_CTRL, ctrl_value(8, 2'b11));
       set_ready(0);
@@ -3818,15 +3852,15 @@ module tuatara_npe_tb;
       end
       if (!res_valid)
         fail("no result came out after the holds were cleared");
-      if (eco_revision) begin
-        if (res_desc[26:25] != 2'd3)
-          fail($sformatf("first result after the holds were cleared made %0d passes, expected 3", res_desc[26:25]));
-        if (!credits.reserve_in_use())
-          fail("test setup: the reserve is not in use when the first result comes out");
-      end
+      if (eco_revision && !credits.reserve_in_use())
+        fail("test setup: the reserve is not in use when the first result comes out");
+      max_in_flight = 0;
       pause(300);
-      if (eco_revision && headers_accepted != taken)
-        fail($sformatf("%0d headers taken while the reserve was in use", headers_accepted - taken));
+      $display("reserve 8: %0d headers taken behind the holds, %0d after they were cleared, at most %0d in flight",
+               taken - taken_before, headers_accepted - taken, max_in_flight);
+      if (max_in_flight > limit(8))
+        fail($sformatf("%0d headers in flight with a reserve of 8 after the holds were cleared, at most %0d allowed",
+                       max_in_flight, limit(8)));
       set_ready(100);
       drain();
 
@@ -3839,8 +3873,11 @@ module tuatara_npe_tb;
       drain();
       $display("reserve 15: at most %0d headers in flight, %0d chained results taken with the reserve in use",
                max_in_flight, chained_results_in_use);
-      if (eco_revision && max_in_flight != 49)
-        fail($sformatf("at most %0d headers were in flight with a reserve of 15, expected 49", max_in_flight));
+      if (max_in_flight > limit(15))
+        fail($sformatf("%0d headers were in flight with a reserve of 15, at most %0d allowed", max_in_flight, limit(15)));
+      if (eco_revision && max_in_flight <= 64 - effective(15))
+        fail($sformatf("test setup: at most %0d headers were in flight with a reserve of 15, so the headers beyond the FIFO went unused",
+                       max_in_flight));
       if (eco_revision && chained_results_in_use == 0)
         fail("test setup: no chained result was taken with the reserve in use");
       set_ready(100);
@@ -3877,10 +3914,8 @@ module tuatara_npe_tb;
         queue_single(headers);
         arm_offer = 2;
       end
-      if (credit) begin
-        arm_result = 1;
-        arm_result_count = 1;
-      end
+      if (credit)
+        arm_results = '{1};
       recording = 1'b1;
       write(data);
       pause(4);
@@ -3895,9 +3930,10 @@ module tuatara_npe_tb;
       edge_record_t at_response;
       edge_record_t after_response;
 
+      // 61 headers held leave 3 credits and 10 entries free
       write(32'h0000_0000);
-      hold_in_block(54);
-      check_free(10, "still block");
+      hold_in_block(61);
+      check_free(3, "still block");
       write_case(32'h0000_0a00, 4'b0010, 32'h0000_0a00, 1'b0);
       write_case(32'h0000_0900, 4'b1111, 32'h0000_0900, 1'b1);
       write_case(32'h0000_0e00, 4'b0110, 32'h0000_0e00, 1'b0);
@@ -3913,26 +3949,28 @@ module tuatara_npe_tb;
       // lowered with a header offered at W: refused at W, taken one edge later
       write_at_edges(32'h0000_0900, 1, 1'b0, at_response, after_response);
       if (eco_revision ? !at_response.offered || at_response.taken || !at_response.ready || !after_response.taken ||
-                         after_response.ready || after_response.free != 9
+                         after_response.ready || after_response.free != 2
                        : !at_response.offered || !at_response.taken)
-        fail($sformatf("reserve lowered from 10 to 9 with F 10: header taken %b at W and %b after, hdr_ready %b and %b",
+        fail($sformatf("reserve lowered from 10 to 9 with E 10: header taken %b at W and %b after, hdr_ready %b and %b",
                        at_response.taken, after_response.taken, at_response.ready, after_response.ready));
 
       // raised with a header offered at W: taken at W, the next refused
       write(32'h0000_0500);
       write_at_edges(32'h0000_0900, 2, 1'b0, at_response, after_response);
-      if (eco_revision ? !at_response.offered || !at_response.taken || at_response.ready || at_response.free != 8 ||
+      if (eco_revision ? !at_response.offered || !at_response.taken || at_response.ready || at_response.free != 1 ||
                          after_response.taken
                        : !at_response.taken || !after_response.taken)
-        fail($sformatf("reserve raised from 5 to 9 with F 9: header taken %b at W and %b after, hdr_ready %b after W",
+        fail($sformatf("reserve raised from 5 to 9 with E 9: header taken %b at W and %b after, hdr_ready %b after W",
                        at_response.taken, after_response.taken, at_response.ready));
 
-      // raised with a credit returned at W: the new reserve holds it back
+      // Raised from 8 to 9 with a result taken at W - 1: the dispatch at W + 1 brings E to 9,
+      // which the old reserve would have let a header in on.
       write(32'h0000_0800);
       write_at_edges(32'h0000_0900, 0, 1'b1, at_response, after_response);
-      if (eco_revision && (!at_response.returned || at_response.free != 9 || at_response.ready || after_response.taken))
-        fail($sformatf("reserve raised from 8 to 9 with a credit returned at W: F %0d, credit %b, hdr_ready %b after W",
-                       at_response.free, at_response.returned, at_response.ready));
+      if (eco_revision && (!at_response.returned || at_response.free != 2 || at_response.ready || after_response.ready ||
+                           after_response.taken))
+        fail($sformatf("reserve raised from 8 to 9 with a result taken at W - 1: F %0d, credit %b, hdr_ready %b after W and %b after W + 1",
+                       at_response.free, at_response.returned, at_response.ready, after_response.ready));
       write(32'h0000_0000);
       clean_up();
     endtask
@@ -3950,7 +3988,7 @@ module tuatara_npe_tb;
         queue_single(300);
         for (int i = 0; i < 25; i++) begin
           pause(random_below(40));
-          target = chance(15) ? (chance(50) ? 0 : 15) : credits.free + random_below(5) - 2;
+          target = chance(15) ? (chance(50) ? 0 : 15) : credits.free + 5 + random_below(5);
           target = target < 0 ? 0 : target > 15 ? 15 : target;
           data = {16'(random64()), 4'(random64()), 4'(target), 6'(random64()), chance(10) ? 2'(1 + random_below(2)) : 2'b00};
           strobe = strobes[random_below(8)];
@@ -3982,14 +4020,18 @@ module tuatara_npe_tb;
       random_writes();
     endtask
 
-    // RESERVE ABOVE THE FREE COUNT
-    // With the block still, hdr_ready comes back at the (reserve - F(W) + 1)th credit returned
-    // after W, and not a header is taken before it.
+    // RESERVE ABOVE THE FREE ENTRIES
+    // With the block still and seven headers beyond the FIFO, E(W) is 71 less the headers
+    // held. Each single result taken at t lets a lane take a header from the FIFO at t + 2, and
+    // hdr_ready must rise at the (reserve - E(W) + 1)th of those edges, with no header taken
+    // before it.
     task over_case(int fill, int reserve);
       edge_record_t record;
       longint answer;
-      int needed = reserve - (64 - fill) + 1;
-      int returns = 0;
+      longint rise = NEVER;
+      int entries = 71 - fill;
+      int needed = reserve - entries + 1;
+      int results = 0;
       bit risen = 1'b0;
 
       write(32'h0000_0000);
@@ -4005,20 +4047,24 @@ module tuatara_npe_tb;
       recording = 1'b0;
       if (eco_revision) begin
         if (record_at(answer, record) && record.ready)
-          fail($sformatf("reserve %0d over %0d free credits: hdr_ready high after W", reserve, 64 - fill));
+          fail($sformatf("reserve %0d over %0d free entries: hdr_ready high after W", reserve, entries));
         foreach (edge_records[at])
           if (at > answer && !risen) begin
             record = edge_records[at];
-            returns += int'(record.returned);
+            if (record.result) begin
+              results++;
+              if (results == needed)
+                rise = at + 2;
+            end
             if (record.ready || record.taken) begin
               risen = 1'b1;
-              if (!record.ready || !record.returned || returns != needed)
-                fail($sformatf("reserve %0d over %0d free credits: hdr_ready %b and header taken %b at the %0dth credit returned, expected to rise at the %0dth",
-                               reserve, 64 - fill, record.ready, record.taken, returns, needed));
+              if (!record.ready || record.taken || at != rise)
+                fail($sformatf("reserve %0d over %0d free entries: hdr_ready %b and header taken %b at edge %0d after %0d results, expected to rise at edge %0d, two after the %0dth",
+                               reserve, entries, record.ready, record.taken, at, results, rise, needed));
             end
           end
         if (!risen)
-          fail($sformatf("reserve %0d over %0d free credits: hdr_ready never rose", reserve, 64 - fill));
+          fail($sformatf("reserve %0d over %0d free entries: hdr_ready never rose", reserve, entries));
       end
       clean_up();
       write(32'h0000_0000);
@@ -4042,7 +4088,7 @@ module tuatara_npe_tb;
     task run_over();
       over_case(61, 12);
       over_case(64, 15);
-      over_case(50, 15);
+      over_case(60, 11);
       over_chained();
     endtask
 
@@ -4205,8 +4251,8 @@ module tuatara_npe_tb;
 
       // a reserve write offered in the first cycle after the reset
       busy_block(12);
-      reset_with_access(1'b1, 6, 2, 32'h0000_0600, 32'h0);
-      after_core_reset(6, "reserve written in the first cycle after a core reset");
+      reset_with_access(1'b1, 6, 2, 32'h0000_0c00, 32'h0);
+      after_core_reset(12, "reserve written in the first cycle after a core reset");
 
       // reserve writes taken around the edge of a one-cycle reset
       for (int lead = 0; lead < 3; lead++) begin
@@ -4297,18 +4343,18 @@ module tuatara_npe_tb;
       lost_write(32'h0000_0d00);
       read(ADDRESS_CTRL, ctrl_value(10));
       pause(100);
-      withdrawn_write(32'h0000_0600);
-      read(ADDRESS_CTRL, ctrl_value(6));
+      withdrawn_write(32'h0000_0c00);
+      read(ADDRESS_CTRL, ctrl_value(12));
       pause(100);
       reset_with_access(1'b0, 5, 1, '0, version_value);
       pause(100);
-      reset_with_access(1'b0, 2, 0, '0, ctrl_value(6));
+      reset_with_access(1'b0, 2, 0, '0, ctrl_value(12));
       read(ADDRESS_VERSION, version_value);
 
       // the block fills to the reserve that came through
       set_ready(0);
       wait_refused();
-      check_free(effective(6), "after the slave resets");
+      check_free(64 - limit(12), "after the slave resets");
       $display("hdr_ready changed %0d times while the slave was in reset", slave_reset_ready_changes);
       if (eco_revision && slave_reset_ready_changes == 0)
         fail("test setup: hdr_ready never changed while the slave was in reset");

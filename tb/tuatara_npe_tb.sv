@@ -3793,10 +3793,41 @@ module tuatara_npe_tb;
       edge_records.delete();
     endtask
 
+    // Every locator entry not valid, so each header is a one-pass transit, and the reserve
+    // written alone: hdr_ready stays high until the block is full, and low from then on.
+    task transit_fill(int reserve);
+      edge_record_t record;
+      longint base;
+      int full = limit(reserve);
+      for (int n = 0; n < locator_count; n++)
+        write_locator(n, model.locator_prefix[n], model.locator_length[n], model.locator_fbits[n], model.locator_base[n], 1'b0);
+      write({20'h0, 4'(reserve), 8'h0}, 4'b0010);
+      read(ADDRESS_CTRL, ctrl_value(reserve));
+      set_ready(0);
+      offer_from_edge = NEVER;
+      queue_single(full + 20);
+      base = edge_number + 1;
+      offer_from_edge = base + 1;
+      recording = 1'b1;
+      pause(full + 603);
+      recording = 1'b0;
+      for (int k = 1; k <= full + 600; k++)
+        if (record_at(base + k, record) && (int'(record.taken) != int'(k <= full) || int'(record.ready) != int'(k < full))) begin
+          fail($sformatf("transit headers against a reserve of %0d: header %b and hdr_ready %b after edge %0d of the fill, expected %0d headers in a row and hdr_ready low for 600 edges after",
+                         reserve, record.taken, record.ready, k, full));
+          break;
+        end
+      clean_up();
+      directed.restore_locators();
+      write(32'h0000_0000);
+    endtask
+
     task run_sweep();
       logic [3:0] strobes [3] = '{4'b0010, 4'b1111, 4'b0110};
       int reserve;
       longint taken_before;
+
+      transit_fill(15);
       for (int step = 0; step < 16; step++) begin
         reserve = step * 7 % 16;
         write({20'h0, 4'(reserve), 8'h0}, strobes[step % 3]);

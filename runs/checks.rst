@@ -230,6 +230,227 @@ Both mutants were applied by hand in scratch copies under ``build/mut/`` and run
 
 The first form of the clock check flagged any edge without a known access. The four-state reset simulation (``make reset-x``) then failed on the RTL (run ``reset-x-1e15b4f``): every macro reported edges at 556 ps while its enables were still unknown, and the run ended with control outputs unknown at 410 edges, where the same run with the previous models passes. Why the reports left outputs unknown was not found. The check now flags an edge only when the enables are known to be low (commit 8dc47ed), which the mutant gives after reset, and ``make reset-x`` passes again. In two-state bench simulation both forms are the same; ``function-8dc47ed`` repeated the base's mutant check on the new form with the same result (50 of 50 drawn mutants caught).
 
+Bench checks for the SRH drop and the reserve's entry rule
+-----------------------------------------------------------
+
+The interface now drops a header with code 8 when its SRH is inconsistent, after the hop-limit check of End, End.X and End.T (without the flavor, or with NEXT-C-SID and a zero argument) and of End.B6.Encaps.Red on its first pass (Tuatara-NPE interface, Behaviors). Microcode condition 14 makes the test, and condition 12 includes it. In the revision, ``hdr_ready`` now falls when the free FIFO entries, not the free credits, fall to the reserve (Tuatara-NPE interface, Ready and the reserve).
+
+The bench knew neither change. Its model forwarded inconsistent headers, and its header generators gave every header a random last entry and extension length, so most headers meant to be forwarded were inconsistent. On the lane of commit 685f952 every base run stopped at its first result, which the lane dropped with code 8 and the model forwarded. We changed the bench as follows:
+
+- The model drops with code 8 in End, End.X, End.T and End.B6.Encaps.Red, and its microcode interpreter evaluates condition 14 and includes it in condition 12.
+- The generators give a consistent SRH whenever SL allows it. The last entry is SL - 1 to SL + 2, and the extension length holds it, odd lengths included. A tenth of the varied headers of the random runs and four new header kinds are inconsistent, so every run with mixed traffic meets code 8 (99 drops in the random run with seed 7). The microcode probes send condition 14 both ways.
+- The behaviors run sends 99 headers whose results the bench works out itself, and the model must give the same results. Each of the seven behaviors above meets the twelve shapes below. End, End.X and End.T with NEXT-C-SID and a non-zero argument meet the five inconsistent shapes, which they must not check. End.X and End.T forward, and End goes round to the /1 locator, whose End.X entry drops it with code 8 on the second pass with the first pass's descriptor.
+- The reserve monitor, the worked tables and the fill counts of the reserve runs follow the entry rule (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - SL
+     - last entry
+     - extension length
+     - other fields
+     - outcome
+   * - 5
+     - 3
+     - 8
+     -
+     - code 8, SL above last entry + 1
+   * - 3
+     - 2
+     - 4
+     -
+     - code 8, last entry above extension length / 2 - 1
+   * - 4
+     - 3
+     - 8
+     -
+     - forwarded, both at their limit
+   * - 1
+     - 3
+     - 9
+     -
+     - forwarded
+   * - 1
+     - 4
+     - 9
+     -
+     - code 8
+   * - 1
+     - 0
+     - 1
+     -
+     - code 8, no entry fits
+   * - 127
+     - 126
+     - 255
+     -
+     - forwarded
+   * - 128
+     - 127
+     - 255
+     -
+     - code 8
+   * - 0
+     - 3
+     - 4
+     -
+     - code 2
+   * - 5
+     - 3
+     - 8
+     - HL 1
+     - code 3
+   * - 3
+     - 2
+     - 4
+     - HL 0
+     - code 3
+   * - 5
+     - 3
+     - 8
+     - routing type 3
+     - code 4
+
+A drop must leave with action DROP, its code, the window as received, one pass and the entry's behavior code in the descriptor, and nothing else set. A failing result names its case.
+
+SRH checks before and after the lane change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We built the bench on ``rtl/`` with the lane and the microcode image of commit 2332e7e, in a scratch folder, and ran the twelve base runs with ``+verilator+error+limit+100000`` so that every miss shows. The after column is ``make bench`` at commit 4528c6d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - lane and microcode of 2332e7e
+     - commit 4528c6d
+   * - ``behaviors``
+     - 56 misses: the 40 directed code-8 cases, 16 model compares
+     - pass
+   * - ``ucode``
+     - 88 misses: 71 probe results, 17 model compares
+     - pass
+   * - ``random``, seed 7
+     - 115 misses
+     - pass
+   * - ``lane``, ``ready``, ``tables``, ``credits``, ``core_reset``, ``axi_reset``, ``recirc``
+     - 8, 25, 77, 33, 54, 41 and 12 misses
+     - pass
+   * - ``workload``, ``latency``
+     - pass (consistent headers only)
+     - pass
+
+Every miss expected a drop with code 8, or a probe result that depends on condition 14. The 59 directed cases that forward, or that an earlier check decides, pass on both. The first miss of the behaviors run::
+
+    BENCH FAIL at 19223.700 ns, edge 17288: result for metadata 1d1d045d00000001 (header taken at edge 17273)
+      differs from the worked result: End, SL 5, last entry 3, extension length 8, HL 64, routing type 4, code 8
+      expected DROP code 8 arg 0000000000000000 | remove 0 push 0 overwrite 0 original_end 0 behavior 1 passes 1 ...
+      seen     FIB6 code 0 arg 0000000000000000 | remove 0 push 0 overwrite 1 original_end 0 behavior 1 passes 1 ...
+
+The compare of the worked results with the model was seen to fail on a scratch copy of the model without the End check: 35 of the 40 code-8 cases stopped with ``the model gives FIB6 code 0 ...`` (End.B6.Encaps.Red kept its check).
+
+The reserve's entry rule
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports do not show E, the free FIFO entries, so the monitor checks what follows from the two rules of the interface at the ports:
+
+- ``hdr_ready`` is low after every edge with no credit free.
+- While no header in flight can recirculate, ``hdr_ready`` is high when F is above the reserve, because E is never below F.
+- While no header in flight can recirculate, ``hdr_ready`` is low when F + 7 is at or below the reserve (F + 8 after an edge with a result taken). A credit without an entry is held only by the seven headers beyond the FIFO and by a result whose credit is on its way back.
+
+The interface gives the seven for a block with its results held back. We apply the bound whenever every header in flight makes one pass, and it held at every edge of the nineteen runs on the revision. With a reserve of 0 the monitor is exact, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run
+   * - a fill from an empty block takes exactly min(64, 71 - reserve) headers and leaves 64 less that many credits, for all 16 reserves
+     - ``reserve_sweep``
+   * - after the fill one result at edge t lets a header in at t + 3 with ``hdr_ready`` high after t + 2 (reserve 7 or more), or at t + 2 (below 7, where the credits hold the block); two and three results let in two and three headers
+     - ``reserve_sweep``
+   * - every locator entry written not valid, CTRL written 0x0000_0F00 with ``wstrb`` 0010, ``res_ready`` low and a header offered at every edge: ``hdr_ready`` high for exactly 56 headers in a row, then low for 600 edges
+     - ``reserve_sweep``
+   * - the filling table, edges 1 to 109, and the raising table, edges 3 to 43 with the edges that the table leaves out between its rows
+     - ``reserve_table``
+   * - eleven CTRL writes over 61 held headers (10 entries free), ``hdr_ready`` on both sides of W; a header at W under a lowered and a raised reserve; a result at W - 1, whose dispatch at W + 1 the new reserve must hold back
+     - ``reserve_write``
+   * - a reserve raised over 10, 7 and 11 free entries is released at the (reserve - E(W) + 1)th dispatch, two edges after the matching result
+     - ``reserve_over``
+   * - the fill after a reserve of 12 written in the first cycle after a core reset, and after the slave resets
+     - ``reserve_core_reset``, ``reserve_axi_reset``
+   * - at most 63 headers in the block after both holds are cleared with a reserve of 8, and at most 56 under mixed traffic with a reserve of 15
+     - ``reserve_recirc``
+
+The reserve writes around the resets used 6, which never binds the entries (71 - 6 is above 64), so they now use 12. No row of the two worked tables disagreed with the RTL. The interface puts the header at t + 3 after a single result once the block has stood full. That holds where the entries hold the block, with a reserve of 7 or more, and below 7 the credits hold it and the header comes at t + 2, as in the base. The bench expects that.
+
+We applied the patch of commit 2332e7e to a scratch copy of ``rtl/`` and ran the nineteen runs with ``+revision=eco`` and the error limit raised. The after column is ``make eco-bench`` at commit 4528c6d, where the eleven digests against the base with reserve 0 read ``same``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - patch of 2332e7e
+     - patch of 019588c
+   * - ``reserve_table``
+     - 2 misses: ``hdr_ready`` 0 after edge 49 of the filling table, 0 after edge 42 of the raising table
+     - pass
+   * - ``reserve_sweep``
+     - 55 misses: the transit fill stops after 49 headers, each fill with a reserve of 1 or more takes too few (7 too few from a reserve of 7 up), and after each fill with a reserve of 7 or more a single result lets a header in at t + 2
+     - pass
+   * - ``reserve_recirc``
+     - 1 miss: ``test setup: at most 49 headers were in flight with a reserve of 15``
+     - pass
+   * - ``reserve_write``
+     - 6 misses, three write cases and the three cases at W
+     - pass
+   * - ``reserve_over``
+     - 3 misses: ``hdr_ready never rose``
+     - pass
+   * - ``reserve_core_reset``
+     - 2 misses: 52 headers taken, expected 59
+     - pass
+   * - ``reserve_axi_reset``
+     - 1 miss: 12 credits free, expected 5
+     - pass
+   * - the twelve base runs
+     - pass
+     - pass
+
+The old patch obeys both bounds of the monitor, so its misses all come from the directed checks. To see the monitor fail we ran the reserve runs on two scratch copies of the new patch. With the entries compared against twice the reserve, all seven runs failed with lines such as ``hdr_ready 0 after edge 17340 with 16 credits free above a reserve of 8, nothing to recirculate``. With the entry term left out of ``hdr_ready``, six failed with ``hdr_ready 1 after edge 19235 with 5 credits free, so at most 12 entries, and a reserve of 12``, and ``reserve_core_reset`` passed until its reset write was raised to 12.
+
+Sign-off on the new bench
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both runs used ``--only lock,design,bench,coverage,mutants -j 4`` at commit 4528c6d: ``make function`` on the base, and ``signoff/tuatara_npe_eco.toml`` after ``make eco-design-json`` on the revision, whose extra bench holds the seven reserve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - revision
+   * - bench
+     - 12 runs pass
+     - 12 runs pass
+   * - lines
+     - 99.66% (594 of 596)
+     - 99.67% (604 of 606)
+   * - branches
+     - 99.33% (297 of 299)
+     - 99.34% (303 of 305)
+   * - mutants, all
+     - 30 of 30
+     - 30 of 30
+   * - mutants, control
+     - 20 of 20
+     - 20 of 20
+   * - set aside and redrawn
+     - 12, 91, 109
+     - 12, 91, 109
+
+Both verdicts are ``SIGNOFF PARTIAL`` with every judged check passing. The lines and branches not reached are two places in ``npe_csr.sv``. Neither draw put a mutant in the lane's SRH condition or in the intake's entry term. A second draw on the revision (``--only design,mutants --seed 2``) caught 26 of 30 and 19 of 20, which clears both bars. It placed two mutants in the intake (the merge term and the credit count), and both were caught by ``random``. Its five survivors lie outside the changed logic (below).
+
 Open items
 ----------
 
@@ -238,3 +459,6 @@ Open items
 - The scan shift is a zero-delay simulation. It proves the connections, the polarities and the test enables of the clock gates, and shift-mode timing is left to the sign-off.
 - The clock report has been seen to pass only at the slow corner, where it judges nothing. Its fast-corner pass line has not been seen yet.
 - The macro models' clock check has run on the RTL and, in ``gatesim-8dc47ed``, on the netlists of the signed-off base layout; it has not run on the revision's netlists.
+- The SRH and entry-rule checks ran on RTL only. Gate-level simulation, ``make reset-x`` and the revision's layout were not rerun with the new bench.
+- The monitor's upper bound (F + 7) goes beyond the held-results case that the interface states. It held in every run, but rests on the RTL having no other place where a single-pass header holds a credit without an entry.
+- The second mutant draw on the revision left five survivors that no test answers yet: 1 (``la_room`` in the lookup), 8 (the dispatch's adjacency read enable stuck at 1), 10 (the intake clock gate held open), 17 (``core_reset_ack`` stuck at 1 in the AXI slave) and 90 (a reset constant of ``uc_done_q`` in lane 1).

@@ -587,7 +587,7 @@ The ports do not show E, but these consequences of the rules can be checked ther
 - While F(n) is greater than the reserve and no pass is pending, ``hdr_ready`` is high, as in the base.
 - Headers beyond the FIFO hold credits but no entries, so ``hdr_ready`` can stay high with F(n) at or below the reserve.
 - With results held back and single-pass headers, at most seven headers wait beyond the FIFO (one taken by the dispatch, two in each lane and two in the output buffer). The block then never holds more than 71 headers less the reserve, or 64. From an empty block with ``res_ready`` low and a header offered at every edge, ``hdr_ready`` stays low after exactly that many headers: 56 with a reserve of 15, and 64 (the credits) with a reserve of 7 or less.
-- Once the block has stood full in that way, a single result taken at edge t returns its credit at edge t + 1, and a lane then takes the next header from the FIFO at edge t + 2. ``hdr_ready`` is high after edge t + 2, and one header can be taken at edge t + 3.
+- Once the block has stood full in that way with a reserve of 7 or more, a single result taken at edge t returns its credit at edge t + 1, and a lane then takes the next header from the FIFO at edge t + 2. ``hdr_ready`` is high after edge t + 2, and one header can be taken at edge t + 3.
 
 With a reserve of 15, single-pass headers, ``res_ready`` low except at edge 106, and ``hdr_valid`` high throughout from an empty block:
 

@@ -6,9 +6,11 @@ Tuatara-NPE is the SRv6 function executor of one packet pipe of a provider edge 
 
 The final layout of run `signoff-d4d2279`: memories by name, flops coloured by unit (other cells grey), and the pins as marks on the die edge (drawn by `flow/block_picture.py`, the script behind `make picture`). The placed layout is `runs/flow_place.png`.
 
-**The ECO route now keeps every other wire.** Every route of the base's timing ECO routes only the nets that it changed, in rounds judged by the router's own check of the block (`flow/eco_route.tcl`), and the base signs off on that layout: SIGNOFF PASS in run `local-e1d7f05` (commit e1d7f05 of the flow, 30 checks, setup +5.3 ps at SS, hold +5.2 ps at FF), from the routed database of `signoff-d4d2279`. Its own checks pass but the clock report at FF (macro lead -28.5 ps, the pending row `clock_tree`). The revision, built again on that layout with the same route step (212 changed nets routed in 3 rounds and 36 min, against 1 h 49 min for its whole-block route), signs off too: SIGNOFF PASS in run `eco-local-e1d7f05` (31 checks, setup +5.3 ps, hold +5.2 ps, 140 ECO cells; `runs/eco_revision.rst`). The committed views under `views/` are those of these two layouts. The table below still gives the figures of the earlier, whole-block-route runs; `runs/flow_closure.rst` (section "The ECO route in the flow: fixed wiring near the round's nets") sets the new run beside them.
+**Both revisions need new layouts, and these figures are of the RTL before two mends.** The lane now drops a header whose SRH is inconsistent (last entry above extension length / 2 - 1, or segments left above last entry + 1) with code 8, after the hop-limit check of End, End.X, End.T and End.B6.Encaps.Red, as RFC 8986 section 4.1 orders it (commit 685f952: header condition 14 and the microcode). The revision's `hdr_ready` now falls when the free FIFO entries, not the free credits, fall to the reserve (commit 019588c, `eco/reserve.patch`). The testbench checks both (`runs/checks.rst`). The layouts, the picture, the committed views under `views/` and every layout figure below come from the RTL before these commits, so they describe the earlier design and not this one. A layout of the new base RTL was started from an empty `build/` (run `lay-685f952`) and has not been signed off. The revision has not been built on it.
 
-**Both revisions end SIGNOFF PASS.** The base, `tuatara_npe`, in run `signoff-d4d2279`, and with the release bars in `release-b237eda` (`signoff run --release`, 30 checks); the second revision, `tuatara_npe_eco`, in run `signoff-eco-810010f`, taken by a physical ECO on the base's final layout. Neither is signed off in the full sense, which takes one `make signoff` from a clean checkout with every own check passing: the passing layouts were built in stages across sessions (the base reused an earlier routed database), and the own clock report fails on the macro clock lead in both. Release 1.0 is named below on that footing. The status below says what is closed and what is open.
+The earlier layouts: the base signed off in run `local-e1d7f05` (SIGNOFF PASS, 30 checks, setup +5.3 ps at SS, hold +5.2 ps at FF, every own check but the clock report at FF with a macro lead of -28.5 ps, the pending row `clock_tree`), with the ECO route that routes only the changed nets and keeps every other wire (`flow/eco_route.tcl`, `runs/flow_closure.rst`, section "The ECO route in the flow: fixed wiring near the round's nets"). The revision signed off on that layout in run `eco-local-e1d7f05` (SIGNOFF PASS, 31 checks, 140 ECO cells, `runs/eco_revision.rst`). The committed views are those of these two layouts. The table below gives the figures of the earlier runs `signoff-d4d2279` and `signoff-eco-810010f`, which used the whole-block ECO route.
+
+Neither revision is signed off in the full sense, which takes one `make signoff` from a clean checkout with every own check passing.
 
 ## Targets and results
 

@@ -3,7 +3,7 @@ Tuatara-NPE integration
 
 Tuatara-NPE (``tuatara_npe``) executes the SRv6 functions of one packet pipe, and the provider edge ASIC carries four blocks, one per pipe. Each block is flat in ASAP7 at 900 MHz, with 14 SRAM macros. It takes headers from the parser on its west edge and returns results to the next stage on its east edge. The clock, the resets, the AXI4-Lite slave and scan enter on the north edge, and the south edge has no pins. Every port is registered at the block edge, and no path runs combinationally from an input port to an output port. The ports and registers are specified in the Tuatara-NPE interface, and the budgets and the floorplan in the Tuatara-NPE plan.
 
-**The base block is signed off by run ``signoff-d4d2279``** (SIGNOFF PASS in ``func`` and ``shift`` at every corner, setup +5.7 ps, hold +5.0 ps, routing, DRC and LVS clean; README, "Targets and results"). The hand-off views committed under ``views/`` come from the layouts of runs ``local-e1d7f05`` (base) and ``eco-local-e1d7f05`` (revision), in which the timing ECO routes only the nets it changed, and which end SIGNOFF PASS with setup +5.3 ps at SS and hold +5.2 ps at FF (section "Hand-off files"). The macro clock lead at FF is not met (an own check; section "Measured figures"). These layouts and views are of the RTL before the inconsistent-SRH drop (drop code 8) and the revision's reserve of FIFO entries. No layout of the current RTL is signed off yet, so the figures in these notes are those of the earlier design, and its pins, budgets and outline, which the changes do not touch.
+**The base block is signed off by run ``signoff-d4d2279``** (SIGNOFF PASS in ``func`` and ``shift`` at every corner, setup +5.7 ps, hold +5.0 ps, routing, DRC and LVS clean; README, "Targets and results"). The hand-off views committed under ``views/`` come from the layouts of runs ``local-e1d7f05`` (base) and ``eco-local-e1d7f05`` (revision), in which the timing ECO routes only the nets it changed, and which end SIGNOFF PASS with setup +5.3 ps at SS and hold +5.2 ps at FF (section "Hand-off files"). The macro clock lead at FF is not met (an own check; section "Measured figures"). These layouts and views are of the RTL before the inconsistent-SRH drop (drop code 8) and the revision's reserve of FIFO entries. No layout of the current RTL is signed off yet, so the layout figures in these notes are those of the earlier design. The changes touch no pin, port budget or outline.
 
 Outline and layers
 ------------------

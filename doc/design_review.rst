@@ -125,13 +125,13 @@ The plan and the specification of the second revision were read the same way onc
    * - E2
      - "At most 48 headers with a reserve of 15" contradicted the ready rule, which takes a header at F = 16 and leaves 49 in the block. "Recirculated copies included" suggested that a copy takes a credit of its own.
      - medium
-     - The note now says that an empty block takes 64 headers less the reserve (49 at 15), that a copy uses its header's credit, and that only a reserve raised above F lets the block hold more.
-     - ``test=reserve_recirc``: at most 49 headers in flight under steady traffic with a reserve of 15. ``test=reserve_sweep``: 64 less the reserve for every reserve.
+     - The note now says that, with results held back, an empty block takes 71 headers less the reserve and at most 64 (56 at 15), that a copy uses its header's credit and no new entry, and that only a reserve raised above the free entries lets the block hold more.
+     - ``test=reserve_recirc``: at most 63 headers in the block with a reserve of 8 and 56 with 15. ``test=reserve_sweep``: the fill for every reserve.
    * - E3
      - "High exactly when" rested on a merge term that the ports do not show, and the base never said when recirculation makes the merge busy. The plan's "a header taken on a ready cycle always finds the merge free" disagreed with the note's "a waiting header goes in at the next cycle without one". With a reserve of 4, F = 7 and a chained header near the merge, ``hdr_ready`` was not defined.
      - medium
-     - With no header in the input register the merge term is 1, so the RTL defines the case, but the documents did not say so. The section "Credits" now gives the ready rule once, as what holds at the ports. ``hdr_ready`` is never high with F at or below the reserve, and while no header has a pass still to make it is high exactly when F is above it. The section also says when the merge holds it low and leaves those cycles open. The plan now states the input register's rule.
-     - The reserve monitor in every run with ``+revision=eco`` checks the first rule at every edge and the second while no chained header is in flight.
+     - With no header in the input register the merge term is 1, so the RTL defines the case, but the documents did not say so. The sections "Credits" and "Ready and the reserve" give the ready rule once. ``hdr_ready`` is never high without a free credit or with the free entries at or below the reserve, and while no header has a pass still to make it is high exactly when both allow it, with the consequences that the ports show. The section also says when the merge holds it low and leaves those cycles open. The plan now states the input register's rule.
+     - The reserve monitor in every run with ``+revision=eco`` checks at every edge that a credit is free when ``hdr_ready`` is high, and while no chained header is in flight that it is high when F is above the reserve and low when F + 7 is at or below it.
    * - E4
      - The core reset table gave no edge for the first AXI access after ``rst_n``.
      - medium
@@ -145,8 +145,8 @@ The plan and the specification of the second revision were read the same way onc
    * - E6
      - The requirement counts free FIFO entries, and the documents count free credits. Entries are freed at dispatch, but credits only when the result is taken.
      - medium
-     - The note states the reading. The reserve is compared with the free credits, which never exceed the free entries, so ``hdr_ready`` falls no later than a count of free entries would make it fall.
-     - The reserve monitor checks ``hdr_ready`` against the credit count in every run with ``+revision=eco``. No run counts free entries, and the reading needs none.
+     - The reserve is compared with the free FIFO entries, as the requirement asks. A header holds an entry from the edge at which it is taken until its dispatch, and a credit until its result is taken (interface, "Ready and the reserve").
+     - ``test=reserve_sweep`` fills the block behind ``res_ready`` low for every reserve and takes 56 transit headers at a reserve of 15. ``test=reserve_table`` checks both worked tables edge by edge, and the monitor checks the bounds above.
    * - E7
      - "A header taken and a credit returned at the same edge leave F and ``hdr_ready`` as they were" fails when a reserve write takes effect at that edge, and when the merge holds ``hdr_ready`` low.
      - low

@@ -56,6 +56,9 @@ Closed:
 
 - The specification (`doc/interface.rst`, `doc/plan.rst`) and the review table with a covering run for each finding. The outline for RTL freeze is proposed in the plan (core 138.78 um by 196.56 um).
 - The full-size RTL with 24 locators, the microcode with its assembler, the reference model and the twelve-run testbench, passing on the RTL with coverage and mutants. No port reaches a unit clock gate's enable.
+- The inconsistent-SRH drop (code 8) in the lane, the microcode, the model and the bench: 99 directed headers in `test=behaviors` over the seven End forms, 40 of which drop with code 8 and fail on the RTL before the change, and a share of inconsistent headers in the random traffic. `make function` on commit 2e71369: bench 12 of 12, coverage 99.66% of lines and 99.33% of branches, mutants 30 of 30 and 20 of 20 (`runs/checks.rst`).
+- The revision's reserve counted in free FIFO entries: the patch, the interface's rule with two new worked tables, and the reserve runs that check them edge by edge, the fill of min(64, 71 - reserve) headers and the case of 56 transit headers at a reserve of 15 (which fell at 49 before). `make eco-bench` passes 19 of 19 with the base's port digests, and the revision's function sign-off gives 30 of 30 and 20 of 20 mutants.
+- The macro models' clock-edge check in its first form, with unknown bits tested by a reduction XOR: the reset check's `$isunknown` of a 7-bit concatenation read stale bits in Icarus 13.0 once any message had been written, and that, not the design, left control outputs unknown. `make reset-x` passes (the models report all 14 macros at the first three edges of power-up, while their enables are still unknown, before the unit resets act), `make reset-x-bad` fails at 402 edges, and `make models-check-bad` shows each model reporting an unknown enable (`runs/checks.rst`, section "Unknown outputs in the reset simulation").
 - Constraints for `func` and `shift`, and the flow from RTL to GDS (eight balanced scan chains, the clock tree, the hold stage, global and detailed route, the timing ECO, fill, extraction, GDS), all driven by make from committed files. The GDS stream (`flow/gds.py`) refuses both bad cases.
 - The closure fixes of `runs/flow_closure.rst` and the timing ECO in the chain of `make signoff`: clock pass, port pass, repair pass with margins, each routing only its changed nets with every other wire kept, threshold-voltage swap passes, the port-clock pass (a buffer in front of a port register still early at SS), then the routed last-violation passes (with a buffer for a slew that `repair_design` leaves).
 - The revision on the local ECO route: SIGNOFF PASS in `eco-local-e1d7f05` on the base layout of `local-e1d7f05`.
@@ -67,10 +70,12 @@ Closed:
 
 Open (the first two are rows in `signoff/pending`):
 
-- The macro clock lead (own clock report, row `clock_tree`): the FIFO macros' clocks arrive after the mean leaf at FF (-33.6 ps at `u_fifo.g_bank[2]` wclk against 45 ps ahead) in both revisions; the memory inputs hold on hold buffers (+7.6 ps or more in the base, +6.4 ps in the revision).
+- New layouts of both revisions for the current RTL, their sign-off, views, picture, targets table and integration notes. The base's layout of commit 685f952 (run `lay-685f952`, from an empty `build/`, `make final gds views`) was in its detailed route when these notes were last written. The revision is built on the base's final layout by `make eco-signoff`. Until both pass, the committed views and every layout figure here are those of the earlier RTL.
+- The macro clock lead (own clock report, row `clock_tree`): the FIFO macros' clocks arrive after the mean leaf at FF (-28.5 ps in `local-e1d7f05` and -33.6 ps in `signoff-d4d2279` at `u_fifo.g_bank[2]` wclk, against 45 ps ahead) in both revisions; the memory inputs hold on hold buffers (+7.6 ps or more in the base, +6.4 ps in the revision of `signoff-d4d2279`).
 - Placement density (row `utilization`): 52.3% by the plan's definition on the scan netlist, 74.2% as sign-off reads it with the macros.
-- One clean `make signoff` from an empty `build/`, in one invocation, for both revisions: not run. With the local ECO route the base's chain after its detailed route took about 2 h in run `local-e1d7f05` (clock pass 18 min, ports 14, repair 4, its route 54, swaps 5, port clocks 8, fix 10, hold passes 4, final stage and stream 5), against about 2 h 50 min with the whole-block route; with synthesis to global route (about 55 min) and the detailed route (1 h 51 min) before it, and views (11 min), sign-off (25 min) and own checks (about 12 min) after it, the base alone takes about 5 h 40 min, and the revision comes on top, which is still more than a working session here holds with room to record the result. The base's passing layouts reused the routed database of `signoff-b401895` or of `signoff-d4d2279`.
-- No drawn mutant survives in either revision: 30 of 30 and 20 of 20 in `function-8dc47ed` (base) and `function-eco-1e15b4f` (revision, with the first form of the models' check, which is the same in two-state simulation), against 29 of 30 and 19 of 20 in `function-6ec8492`. The macro models now refuse a clock edge while read and write are known low, and the `tables` run times table accesses at the sustained rate (`runs/checks.rst`, section "Bench checks for mutants"). `gatesim` passes with the new models on the signed-off base layout (`gatesim-8dc47ed`, 24 of 24 items). Still open: the revision's strobe check reaches inside `dut`, so it runs in `make eco-bench` and not in sign-off (`runs/eco_revision.rst`); the mutant 107 check relies on the phase in which this traffic leaves free table cycles; and why the first form of the models' check left control outputs unknown in the four-state reset simulation was not found.
+- One clean `make signoff` from an empty `build/`, in one invocation, for both revisions: not run. Synthesis to global route took 50 min in `lay-685f952`; with the detailed route (1 h 51 min before), the timing ECO (about 2 h), views, sign-off and own checks, the base takes about 5 h 20 min, and the revision's chain and sign-off come on top (about 2 h 30 min in `local-e1d7f05` and `eco-local-e1d7f05`), which is more than a working session here holds with room to record the result.
+- Gate-level runs with the restored models and the new bench: `gatesim`, `reset-x-netlist` and `scan-shift` wait for the new final netlists; the restored check has run on the RTL and on the synthesized netlist of commit 685f952 (RESET-X PASS, and FAIL at 402 edges without resets).
+- Mutants: a second draw on the revision (`--seed 2`) left survivors that no test answers yet (`runs/checks.rst`). The revision's strobe check reaches inside `dut`, so it runs in `make eco-bench` and not in sign-off (`runs/eco_revision.rst`); the mutant 107 check relies on the phase in which this traffic leaves free table cycles.
 
 ## Layout of the repository
 

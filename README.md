@@ -4,7 +4,7 @@ Tuatara-NPE is the SRv6 function executor of one packet pipe of a provider edge 
 
 ![routed layout](runs/flow_route.png)
 
-The final layout of run `signoff-d4d2279`: memories by name, flops coloured by unit (other cells grey), and the pins as marks on the die edge (drawn by `flow/block_picture.py`, the script behind `make picture`). The placed layout is `runs/flow_place.png`.
+The final layout of run `signoff-d4d2279`: memories by name, flops coloured by unit (other cells grey), and the pins as marks on the die edge (drawn by `flow/block_picture.py`, the script behind `make picture`). The placed layout of the current RTL (run `lay-685f952`, written by the placement stage with `flow/picture.py`) is `runs/flow_place.png`.
 
 **Both revisions need new layouts, and these figures are of the RTL before two mends.** The lane now drops a header whose SRH is inconsistent (last entry above extension length / 2 - 1, or segments left above last entry + 1) with code 8, after the hop-limit check of End, End.X, End.T and End.B6.Encaps.Red, as RFC 8986 section 4.1 orders it (commit 685f952: header condition 14 and the microcode). The revision's `hdr_ready` now falls when the free FIFO entries, not the free credits, fall to the reserve (commit 019588c, `eco/reserve.patch`). The testbench checks both (`runs/checks.rst`). The layouts, the picture, the committed views under `views/` and every layout figure below come from the RTL before these commits, so they describe the earlier design and not this one. A layout of the new base RTL was started from an empty `build/` (run `lay-685f952`) and has not been signed off. The revision has not been built on it.
 

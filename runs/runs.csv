@@ -86,3 +86,6 @@ fixed-base2-798cf8a,798cf8a,route,,,,,1,,"fixed-base-be3fe7e continued: runs/tri
 local-c9530b3,c9530b3,signoff,5.3,,5.2,,0,,"make signoff from the routed database of signoff-d4d2279 with the local ECO route in every pass (held paths within four cells as FIXED regular nets): clock 39 nets 2 rounds 994 s, ports 672 nets 2 rounds 686 s, repair 2,823 nets 5 rounds 3,240 s, all clean; sign-off: 27 checks pass incl. routing, DRC, LVS; fails electrical (place9181/A 328.1 ps at SS), clocks (port skew 56.0 ps against 55.55 at u_lookup.prefix[14][5]) and rebuilt (views of the earlier layout); revision not run"
 local-e1d7f05,e1d7f05,signoff,5.3,,5.2,,0,,"local-c9530b3's build from the swap passes on, with the port-clock pass (2 BUFx4 at u_lookup.prefix[14][5] and u_output.stage2_window_q[129], 4 nets 1 round 377 s) and the fix pass's slew buffer (2 nets 1 round 381 s); views copied under views/tuatara_npe; SIGNOFF PASS, 30 checks; port skew 45.7 ps, IR 2.56%"
 eco-local-e1d7f05,e1d7f05,signoff,5.3,,5.2,,0,,"revision on the base of local-e1d7f05 with the local ECO route: 212 nets without wires routed in 3 rounds (212/37/4 nets, 27/2/0 new markers), 2,144 s against 1 h 49 min for the whole-block route, 232 nets in all, no other wire changed; 3 hold swaps; views copied under views/tuatara_npe_eco; SIGNOFF PASS, 31 checks; 140 ECO cells"
+lay-685f952-place,685f952,place,-5.62,-65.13,,,,,"make final gds views from an empty build/ on the RTL with the inconsistent-SRH drop: synthesis 42,422 cells, floorplan, grid, placement with scan chains and repair in 11 min"
+lay-685f952-cts,685f952,hold,-48.88,-2825.32,10.74,,,,"the tree, macro gates, setup repair and the hold stage in 25 min; hold after the func pass 10.74 ps and after the shift pass 14.31 ps on the placement estimate"
+lay-685f952-grt,685f952,grt,-19.90,-30.43,,0,,,"global route and repair in 13 min: no overflow on M2 to M7 (42.6% of the resources), 899,817 um; setup -137.4 ps before repair, -19.9 ps after it in the axi_clk group (u_clocking.core_reset_seen to u_csr.read_hold); hold reads -127.3 ps into axi_clk only, the two-corner artefact"

@@ -2161,6 +2161,57 @@ module tuatara_npe_tb;
     check_function(SPARE_FUNCTION);
     check_adjacency(SPARE_ADJACENCY);
     check_policy(SPARE_POLICY);
+
+    for (int kind = 2; kind < 6; kind++)
+      for (int offset = 0; offset < 12; offset++)
+        released_table_access(kind, offset, idle_edges[kind]);
+    check_adjacency(SPARE_ADJACENCY);
+    check_policy(SPARE_POLICY);
+  endtask
+
+  // Headers held behind res_ready low leave once it rises, and the two lanes then take the
+  // next two headers in consecutive cycles. Releasing them at twelve offsets from the access
+  // puts those dispatches in every cycle of it. End, End.T and transit headers read neither
+  // the adjacency nor the policy table, so the access must still take exactly its idle time.
+  int port_free_kinds [3] = '{0, 4, 39};
+
+  task automatic released_table_access(int kind, int offset, longint idle);
+    logic [63:0] adjacency = random64();
+    logic [255:0] policy_entry = {random128(), random128()};
+
+    set_ready(0);
+    for (int i = 0; i < 40; i++)
+      queue_header(stimulus.behavior_window(port_free_kinds[random_below(3)]));
+    cycles(150);
+
+    // lower words into the holding register while the block is still held
+    if (kind == 3)
+      write_expect(adjacency_address(SPARE_ADJACENCY, 0), adjacency[31:0]);
+    if (kind == 5)
+      for (int k = 0; k < 7; k++)
+        write_expect(policy_address(SPARE_POLICY, k), policy_entry[32 * k +: 32]);
+
+    fork
+      case (kind)
+        2: read_expect(adjacency_address(3, 0), model.adjacency_table[3][31:0]);
+        3: write_expect(adjacency_address(SPARE_ADJACENCY, 1), adjacency[63:32]);
+        4: read_expect(policy_address(5, 0), model.policy_table[5][31:0]);
+        default: write_expect(policy_address(SPARE_POLICY, 7), policy_entry[255:224]);
+      endcase
+      begin
+        cycles(offset);
+        set_ready(100);
+      end
+    join
+    if (answer_edges != idle)
+      fail($sformatf("%s answered %0d edges after its address, %0d in an idle block, with held headers released at offset %0d",
+                     table_access_names[kind], answer_edges, idle, offset));
+
+    if (kind == 3)
+      model.set_adjacency(SPARE_ADJACENCY, adjacency);
+    if (kind == 5)
+      model.set_policy(SPARE_POLICY, policy_entry);
+    wait_drained();
   endtask
 
   // Two four-instruction headers sit in lane 0 behind a full output buffer when the hold is

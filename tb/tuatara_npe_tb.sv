@@ -1848,7 +1848,34 @@ module tuatara_npe_tb;
       wait_drained();
     end
 
+    held_transit();
     directed.queue_fill();
+  endtask
+
+  // Transit headers taken one every other edge behind both holds, so that each look-ahead read
+  // finds the one before it finished. The lookup then books five results ahead of dispatch, and
+  // once the holds clear the lanes take those five without a look-ahead read between them. Their
+  // results leave within six edges, and the sixth header needs a read after the burst.
+  task automatic held_transit();
+    longint first = results_delivered;
+    longint spread;
+
+    write_expect(ADDRESS_CTRL, 32'h3);
+    wait_lanes_idle(2'b11);
+    for (int i = 0; i < 8; i++) begin
+      queue_header(stimulus.behavior_window(39));
+      while (header_queue.size() != 0)
+        next_cycle();
+      next_cycle();
+    end
+    cycles(30);
+    write_expect(ADDRESS_CTRL, 32'h0);
+    wait_drained();
+
+    spread = delivery_edges[first + 4] - delivery_edges[first];
+    $display("held transit headers: fifth result %0d edges after the first", spread);
+    if (spread > 6)
+      fail($sformatf("fifth of eight held transit headers left %0d edges after the first, expected at most 6", spread));
   endtask
 
   task automatic run_ready();

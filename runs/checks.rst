@@ -516,7 +516,71 @@ Both runs used ``--only lock,design,bench,coverage,mutants -j 4`` at commit 4528
      - 12, 91, 109
      - 12, 91, 109
 
-Both verdicts are ``SIGNOFF PARTIAL`` with every judged check passing. The lines and branches not reached are two places in ``npe_csr.sv``. Neither draw put a mutant in the lane's SRH condition or in the intake's entry term. A second draw on the revision (``--only design,mutants --seed 2``) caught 26 of 30 and 19 of 20, which clears both bars. It placed two mutants in the intake (the merge term and the credit count), and both were caught by ``random``. Its five survivors lie outside the changed logic (below).
+Both verdicts are ``SIGNOFF PARTIAL`` with every judged check passing. The lines and branches not reached are two places in ``npe_csr.sv``. Neither draw put a mutant in the lane's SRH condition or in the intake's entry term. A second draw on the revision (``--only design,mutants --seed 2``) caught 26 of 30 and 19 of 20, which clears both bars. It placed two mutants in the intake (the merge term and the credit count), and both were caught by ``random``. Its five survivors lie outside the changed logic. Two of them are now caught, and the other three change no port (section "Survivors of the second revision draw").
+
+Survivors of the second revision draw
+-------------------------------------
+
+We repeated the draw at commit 1b98522 (``make eco-design-json``, then ``signoff run signoff/tuatara_npe_eco.toml --only design,mutants --seed 2 -j 4``) and got the same result, 26 of 30 and 19 of 20, with the same five survivors. Each change was applied by hand to a scratch copy of the patched RTL under ``build/mut/``, and the nineteen runs were compared with the unchanged RTL by their port digests. Mutants 1 and 8 moved the ports in runs that checked nothing there. Mutants 10, 17 and 90 gave the RTL's digests in all nineteen runs, with the bench's variables started at zero, at ones and at random values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - verdict
+   * - 1
+     - ``booked == 3'(DEPTH - 1) && !la_valid`` stuck at 0 in ``u_lookup.la_room``
+     - caught by ``lane``
+   * - 8
+     - ``adjacency_read`` high at every dispatch, whatever the behavior
+     - caught by ``tables``
+   * - 10
+     - ``gates_open`` stuck at 1 in the enable of ``u_clocking.u_gate_intake``
+     - equivalent, power only
+   * - 17
+     - ``u_csr.core_reset_ack`` stuck at 1
+     - equivalent while ``axi_clk_en`` alternates
+   * - 90
+     - reset value of ``u_lane1.uc_done_q`` inverted to 1
+     - equivalent, masked by the core reset
+
+Mutant 1 lets the lookup start its fifth look-ahead read only while the read before it is still in flight. After a read that found the one before it finished, the lookup books four results instead of five, and later dispatches and results move by a few edges. The digests differed in eight runs (``behaviors``, ``ready``, ``tables``, ``credits``, ``core_reset``, ``axi_reset``, ``ucode``, ``reserve_recirc``). The interface sets no timing here, so the new check holds the RTL's own look-ahead depth. In ``lane``, eight transit headers are taken one every other edge behind both holds. Once the holds clear, the two lanes take the five booked headers without a look-ahead read between them, and the fifth result must leave at most six edges after the first. The RTL gives 6 and the mutant 9::
+
+    BENCH FAIL at 21392.656 ns, edge 19238: fifth of eight held transit headers left 9 edges after the first, expected at most 6
+
+Mutant 8 reads the adjacency macro at every dispatch, so an AXI adjacency access waits for a cycle without one. The response waits for the next AXI edge in any case, so the access is late only when dispatches fill both core cycles after its request. The sustained check of ``tables`` allows one AXI cycle over the idle time and never saw it. In the interface note the adjacency is read only under behaviors 2, 6 and 7 and the policy only under behavior 8 (section "Microcode"). Beside other headers an access to either table therefore has the port in every cycle. ``tables`` now holds 40 End, End.T and transit headers behind ``res_ready`` low, starts an adjacency or policy read, or the highest word of a write, and raises ``res_ready`` 0 to 11 cycles later. The lanes then take headers in pairs of consecutive cycles, and each of the 48 accesses must take exactly its idle time, 6 edges. With the mutant the adjacency read at offsets 1 and 5 and the write at offset 6 took 8::
+
+    BENCH FAIL at 50729.440 ns, edge 45620: adjacency read answered 8 edges after its address, 6 in an idle block, with held headers released at offset 1
+
+The run grew from 64,551 to 76,485 cycles.
+
+Mutant 10 clocks the FIFO in every cycle. The FIFO's wake request is ``write || !empty``. When it is low there is no write, and the look pointer equals the write pointer, which leaves no look-ahead read to start. No lookup result exists either, and nothing is dispatched. ``la_valid`` is already low, because a read in the cycle before would have left the FIFO not empty. Every FIFO flop then loads its own value, and the bank gates stay closed without a read or a write. Only power changes.
+
+Mutant 17 clears ``core_reset_seen`` at the first edge after the reset hold, without waiting for the acknowledge. The hold lasts at least four ``clk`` cycles (``rst_q`` low, then a count of three), and ``core_reset_seen`` is high from the second of them. With ``axi_clk_en`` alternating, as the interface requires in every cycle and through both resets, an AXI edge has sampled it by then, so the RTL's acknowledge is 1 at that edge as well. The acknowledge has no other load. A scratch SymbiYosys proof of the reset registers and the acknowledge passed by k-induction with ``axi_clk_en`` alternating, and failed at step 5 with ``axi_clk_en`` free, which is how the sign-off's proof leaves it.
+
+Mutant 90 holds ``uc_done[1]`` high from core edge 2 to edge R + 2 of every core reset. The slave reads it in three places, and the core reset covers each. ``target_done`` is masked because the engine's target clears at the first AXI edge of the reset, before the done bit rises. ``start_ready`` is held low by ``core_in_reset`` until after edge R + 4. With a slave reset during the core reset, the holding register is cleared at the first AXI edge after R + 2 instead of at the slave reset, and still before any access can start. The lane's own store access needs ``uc_req``, which is low in the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - commit 1b98522
+     - commit cf67271
+   * - revision, seed 2, all
+     - 26 of 30 (86.7%), survivors 1, 8, 10, 17
+     - 28 of 30 (93.3%), survivors 10, 17
+   * - revision, seed 2, control
+     - 19 of 20 (95.0%), survivor 90
+     - 19 of 20 (95.0%), survivor 90
+   * - revision, default draw
+     - 30 of 30 and 20 of 20
+     - 30 of 30 and 20 of 20
+   * - base, ``make function``
+     - 30 of 30 and 20 of 20
+     - 30 of 30 and 20 of 20
+
+At commit cf67271 ``make bench`` passes its twelve runs, and ``make eco-bench`` passes all nineteen with every digest ``same``. ``make function JOBS=4`` and the revision's default draw (``--only lock,design,bench,coverage,mutants --out build/signoff/eco_function -j 4``) are ``SIGNOFF PARTIAL`` with every judged check passing, and coverage is unchanged: 99.66% of lines and 99.33% of branches on the base, 99.67% and 99.34% on the revision. The sign-off's proof still leaves mutants 10, 17 and 90 undecided, so the seed-2 draw keeps them as survivors. Both bars are met without them.
 
 Open items
 ----------
@@ -529,4 +593,4 @@ Open items
 - ``reset-x-netlist`` and ``scan-shift`` have not run with the restored models, because they wait for a new final layout.
 - The SRH and entry-rule checks ran on RTL only. Gate-level simulation, ``make reset-x`` and the revision's layout were not rerun with the new bench.
 - The monitor's upper bound (F + 7) goes beyond the held-results case that the interface states. It held in every run, but rests on the RTL having no other place where a single-pass header holds a credit without an entry.
-- The second mutant draw on the revision left five survivors that no test answers yet: 1 (``la_room`` in the lookup), 8 (the dispatch's adjacency read enable stuck at 1), 10 (the intake clock gate held open), 17 (``core_reset_ack`` stuck at 1 in the AXI slave) and 90 (a reset constant of ``uc_done_q`` in lane 1).
+- The second mutant draw on the revision (seed 2) still shows three survivors, which change no port and which no test can answer: 10 (the intake clock gate held open, which changes only power), 17 (``core_reset_ack`` stuck at 1, which matters only if ``axi_clk_en`` stops alternating) and 90 (``uc_done_q`` of lane 1 reset to 1, which the core reset masks). Mutants 1 and 8 of that draw are now caught by ``lane`` and ``tables``. The check in ``lane`` holds the RTL's look-ahead depth of five results, which the interface does not state.

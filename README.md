@@ -75,7 +75,7 @@ Open (the first two are rows in `signoff/pending`):
 - Placement density (row `utilization`): 52.3% by the plan's definition on the scan netlist, 74.2% as sign-off reads it with the macros.
 - One clean `make signoff` from an empty `build/`, in one invocation, for both revisions: not run. Synthesis to global route took 50 min in `lay-685f952`; with the detailed route (1 h 51 min before), the timing ECO (about 2 h), views, sign-off and own checks, the base takes about 5 h 20 min, and the revision's chain and sign-off come on top (about 2 h 30 min in `local-e1d7f05` and `eco-local-e1d7f05`), which is more than a working session here holds with room to record the result.
 - Gate-level runs with the restored models and the new bench: `gatesim`, `reset-x-netlist` and `scan-shift` wait for the new final netlists; the restored check has run on the RTL and on the synthesized netlist of commit 685f952 (RESET-X PASS, and FAIL at 402 edges without resets).
-- Mutants: a second draw on the revision (`--seed 2`) left survivors that no test answers yet (`runs/checks.rst`). The revision's strobe check reaches inside `dut`, so it runs in `make eco-bench` and not in sign-off (`runs/eco_revision.rst`); the mutant 107 check relies on the phase in which this traffic leaves free table cycles.
+- Mutants: a second draw on the revision (`--seed 2`) catches 28 of 30 and 19 of 20 after two new bench checks. Its three survivors (10, 17 and 90) change no port behaviour by the reasoning and digest runs of `runs/checks.rst` (section "Survivors of the second revision draw"), which sign-off's own proof does not settle. The revision's strobe check reaches inside `dut`, so it runs in `make eco-bench` and not in sign-off (`runs/eco_revision.rst`); the mutant 107 check relies on the phase in which this traffic leaves free table cycles.
 
 ## Layout of the repository
 

@@ -89,3 +89,4 @@ eco-local-e1d7f05,e1d7f05,signoff,5.3,,5.2,,0,,"revision on the base of local-e1
 lay-685f952-place,685f952,place,-5.62,-65.13,,,,,"make final gds views from an empty build/ on the RTL with the inconsistent-SRH drop: synthesis 42,422 cells, floorplan, grid, placement with scan chains and repair in 11 min"
 lay-685f952-cts,685f952,hold,-48.88,-2825.32,10.74,,,,"the tree, macro gates, setup repair and the hold stage in 25 min; hold after the func pass 10.74 ps and after the shift pass 14.31 ps on the placement estimate"
 lay-685f952-grt,685f952,grt,-19.90,-30.43,,0,,,"global route and repair in 13 min: no overflow on M2 to M7 (42.6% of the resources), 899,817 um; setup -137.4 ps before repair, -19.9 ps after it in the axi_clk group (u_clocking.core_reset_seen to u_csr.read_hold); hold reads -127.3 ps into axi_clk only, the two-corner artefact"
+lay-685f952-route,685f952,route,,,,0,0,,"detailed route from the global route, 12 threads, iterations 0 to 7 allowed: 22,846 / 3,533 / 2,835 / 68 / 4 / 4 / 0 markers after iterations 0 to 6, ended clean at iteration 6; 2 h 19 min with other jobs on the machine, peak 24.7 GB; 701,889 vias"

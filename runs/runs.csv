@@ -90,3 +90,4 @@ lay-685f952-place,685f952,place,-5.62,-65.13,,,,,"make final gds views from an e
 lay-685f952-cts,685f952,hold,-48.88,-2825.32,10.74,,,,"the tree, macro gates, setup repair and the hold stage in 25 min; hold after the func pass 10.74 ps and after the shift pass 14.31 ps on the placement estimate"
 lay-685f952-grt,685f952,grt,-19.90,-30.43,,0,,,"global route and repair in 13 min: no overflow on M2 to M7 (42.6% of the resources), 899,817 um; setup -137.4 ps before repair, -19.9 ps after it in the axi_clk group (u_clocking.core_reset_seen to u_csr.read_hold); hold reads -127.3 ps into axi_clk only, the two-corner artefact"
 lay-685f952-route,685f952,route,,,,0,0,,"detailed route from the global route, 12 threads, iterations 0 to 7 allowed: 22,846 / 3,533 / 2,835 / 68 / 4 / 4 / 0 markers after iterations 0 to 6, ended clean at iteration 6; 2 h 19 min with other jobs on the machine, peak 24.7 GB; 701,889 vias"
+lay-685f952-eco,685f952,route,-3.06,-3.06,,,2,,"clock pass 32 nets in 2 rounds (28 min), port pass 10 nets in 1 round (10 min), repair pass setup -51.2 ps before and -3.1 ps after on its estimate, 2,108 nets changed; their route: 2,108/56/18/4/4/4 nets in rounds 1 to 6, 46/9/2/2/2/2 new markers, rounds 4 to 6 alike (a short on M2 between _09233_ and net8923, a corner spacing on M4 between _01869_ and _20495_); stopped in round 7 as not converging, no database written"

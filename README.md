@@ -6,7 +6,7 @@ Tuatara-NPE is the SRv6 function executor of one packet pipe of a provider edge 
 
 The final layout of run `signoff-d4d2279`: memories by name, flops coloured by unit (other cells grey), and the pins as marks on the die edge (drawn by `flow/block_picture.py`, the script behind `make picture`). The placed layout of the current RTL (run `lay-685f952`, written by the placement stage with `flow/picture.py`) is `runs/flow_place.png`.
 
-**Both revisions need new layouts, and these figures are of the RTL before two mends.** The lane now drops a header whose SRH is inconsistent (last entry above extension length / 2 - 1, or segments left above last entry + 1) with code 8, after the hop-limit check of End, End.X, End.T and End.B6.Encaps.Red, as RFC 8986 section 4.1 orders it (commit 685f952: header condition 14 and the microcode). The revision's `hdr_ready` now falls when the free FIFO entries, not the free credits, fall to the reserve (commit 019588c, `eco/reserve.patch`). The testbench checks both (`runs/checks.rst`). The layouts, the picture, the committed views under `views/` and every layout figure below come from the RTL before these commits, so they describe the earlier design and not this one. A layout of the new base RTL was started from an empty `build/` (run `lay-685f952`) and has not been signed off. The revision has not been built on it.
+**Both revisions need new layouts, and these figures are of the RTL before two mends.** The lane now drops a header whose SRH is inconsistent (last entry above extension length / 2 - 1, or segments left above last entry + 1) with code 8, after the hop-limit check of End, End.X, End.T and End.B6.Encaps.Red, as RFC 8986 section 4.1 orders it (commit 685f952: header condition 14 and the microcode). The revision's `hdr_ready` now falls when the free FIFO entries, not the free credits, fall to the reserve (commit 019588c, `eco/reserve.patch`). The testbench checks both (`runs/checks.rst`). The layouts, the picture, the committed views under `views/` and every layout figure below come from the RTL before these commits, so they describe the earlier design and not this one. A layout of the new base RTL was started from an empty `build/` (run `lay-685f952`): its detailed route ended with no marker, and its timing ECO stopped in the route of the repair pass's nets, where two markers at the pins of one scan flop and among hold buffers came back in every round (`runs/flow_closure.rst`, section "The current RTL from an empty build"). It is not signed off, and the revision has not been built on it.
 
 The earlier layouts: the base signed off in run `local-e1d7f05` (SIGNOFF PASS, 30 checks, setup +5.3 ps at SS, hold +5.2 ps at FF, every own check but the clock report at FF with a macro lead of -28.5 ps, the pending row `clock_tree`), with the ECO route that routes only the changed nets and keeps every other wire (`flow/eco_route.tcl`, `runs/flow_closure.rst`, section "The ECO route in the flow: fixed wiring near the round's nets"). The revision signed off on that layout in run `eco-local-e1d7f05` (SIGNOFF PASS, 31 checks, 140 ECO cells, `runs/eco_revision.rst`). The committed views are those of these two layouts. The table below gives the figures of the earlier runs `signoff-d4d2279` and `signoff-eco-810010f`, which used the whole-block ECO route.
 
@@ -70,10 +70,10 @@ Closed:
 
 Open (the first two are rows in `signoff/pending`):
 
-- New layouts of both revisions for the current RTL, their sign-off, views, picture, targets table and integration notes. The base's layout of commit 685f952 (run `lay-685f952`, from an empty `build/`, `make final gds views`) was in its detailed route when these notes were last written. The revision is built on the base's final layout by `make eco-signoff`. Until both pass, the committed views and every layout figure here are those of the earlier RTL.
+- New layouts of both revisions for the current RTL, their sign-off, views, picture, targets table and integration notes. The base's layout of commit 685f952 (run `lay-685f952`, from an empty `build/`, `make final gds views`) ran through placement, the tree, global route, a detailed route that ended with no marker (2 h 19 min), the clock, port and repair passes, and six rounds of the route of the repair pass's 2,108 nets. Rounds 4 to 6 repeated the same two markers, a short between the data and scan inputs of `u_lookup.prefix[16][37]` and a corner spacing among hold buffers by `u_intake.input_header[267]`, which routing cannot mend, so the run was stopped. The ECO route step needs a way to move the cells at such a marker before the chain can go on. The revision is built on the base's final layout by `make eco-signoff`. Until both pass, the committed views and every layout figure here are those of the earlier RTL.
 - The macro clock lead (own clock report, row `clock_tree`): the FIFO macros' clocks arrive after the mean leaf at FF (-28.5 ps in `local-e1d7f05` and -33.6 ps in `signoff-d4d2279` at `u_fifo.g_bank[2]` wclk, against 45 ps ahead) in both revisions; the memory inputs hold on hold buffers (+7.6 ps or more in the base, +6.4 ps in the revision of `signoff-d4d2279`).
 - Placement density (row `utilization`): 52.3% by the plan's definition on the scan netlist, 74.2% as sign-off reads it with the macros.
-- One clean `make signoff` from an empty `build/`, in one invocation, for both revisions: not run. Synthesis to global route took 50 min in `lay-685f952`; with the detailed route (1 h 51 min before), the timing ECO (about 2 h), views, sign-off and own checks, the base takes about 5 h 20 min, and the revision's chain and sign-off come on top (about 2 h 30 min in `local-e1d7f05` and `eco-local-e1d7f05`), which is more than a working session here holds with room to record the result.
+- One clean `make signoff` from an empty `build/`, in one invocation, for both revisions: not run. Synthesis to global route took 50 min in `lay-685f952` and its detailed route 2 h 19 min on a shared machine; with the timing ECO (about 2 h), views, sign-off and own checks, the base takes about 5 h 40 min, and the revision's chain and sign-off come on top (about 2 h 30 min in `local-e1d7f05` and `eco-local-e1d7f05`), which is more than a working session here holds with room to record the result.
 - Gate-level runs with the restored models and the new bench: `gatesim`, `reset-x-netlist` and `scan-shift` wait for the new final netlists; the restored check has run on the RTL and on the synthesized netlist of commit 685f952 (RESET-X PASS, and FAIL at 402 edges without resets).
 - Mutants: a second draw on the revision (`--seed 2`) catches 28 of 30 and 19 of 20 after two new bench checks. Its three survivors (10, 17 and 90) change no port behaviour by the reasoning and digest runs of `runs/checks.rst` (section "Survivors of the second revision draw"), which sign-off's own proof does not settle. The revision's strobe check reaches inside `dut`, so it runs in `make eco-bench` and not in sign-off (`runs/eco_revision.rst`); the mutant 107 check relies on the phase in which this traffic leaves free table cycles.
 

@@ -6,7 +6,7 @@ Tuatara-NPE is the SRv6 function executor of one packet pipe of a provider edge 
 
 The final layout of run `signoff-d4d2279`: memories by name, flops coloured by unit (other cells grey), and the pins as marks on the die edge (drawn by `flow/block_picture.py`, the script behind `make picture`). The placed layout of the current RTL (run `lay-685f952`, written by the placement stage with `flow/picture.py`) is `runs/flow_place.png`.
 
-**Both revisions need new layouts, and these figures are of the RTL before two mends.** The lane now drops a header whose SRH is inconsistent (last entry above extension length / 2 - 1, or segments left above last entry + 1) with code 8, after the hop-limit check of End, End.X, End.T and End.B6.Encaps.Red, as RFC 8986 section 4.1 orders it (commit 685f952: header condition 14 and the microcode). The revision's `hdr_ready` now falls when the free FIFO entries, not the free credits, fall to the reserve (commit 019588c, `eco/reserve.patch`). The testbench checks both (`runs/checks.rst`). The layouts, the picture, the committed views under `views/` and every layout figure below come from the RTL before these commits, so they describe the earlier design and not this one. A layout of the new base RTL was started from an empty `build/` (run `lay-685f952`): its detailed route ended with no marker, and its timing ECO stopped in the route of the repair pass's nets, where two markers at the pins of one scan flop and among hold buffers came back in every round (`runs/flow_closure.rst`, section "The current RTL from an empty build"). It is not signed off, and the revision has not been built on it.
+**Both revisions need new layouts, and these figures are of the RTL before two mends.** The lane now drops a header whose SRH is inconsistent (last entry above extension length / 2 - 1, or segments left above last entry + 1) with code 8, after the hop-limit check of End, End.X, End.T and End.B6.Encaps.Red, as RFC 8986 section 4.1 orders it (commit 685f952: header condition 14 and the microcode). The revision's `hdr_ready` now falls when the free FIFO entries, not the free credits, fall to the reserve (commit 019588c, `eco/reserve.patch`). The testbench checks both (`runs/checks.rst`). The layouts, the routed picture, the committed views under `views/` and every layout figure below come from the RTL before these commits, so they describe the earlier design and not this one. A layout of the new base RTL was started from an empty `build/` (run `lay-685f952`): its detailed route ended with no marker, and its timing ECO stopped in the route of the repair pass's nets, where two markers at the pins of one scan flop and among hold buffers came back in every round (`runs/flow_closure.rst`, section "The current RTL from an empty build"). It is not signed off, and the revision has not been built on it.
 
 The earlier layouts: the base signed off in run `local-e1d7f05` (SIGNOFF PASS, 30 checks, setup +5.3 ps at SS, hold +5.2 ps at FF, every own check but the clock report at FF with a macro lead of -28.5 ps, the pending row `clock_tree`), with the ECO route that routes only the changed nets and keeps every other wire (`flow/eco_route.tcl`, `runs/flow_closure.rst`, section "The ECO route in the flow: fixed wiring near the round's nets"). The revision signed off on that layout in run `eco-local-e1d7f05` (SIGNOFF PASS, 31 checks, 140 ECO cells, `runs/eco_revision.rst`). The committed views are those of these two layouts. The table below gives the figures of the earlier runs `signoff-d4d2279` and `signoff-eco-810010f`, which used the whole-block ECO route.
 

@@ -26,7 +26,7 @@ ECO_PORTS_HASH := $(call flow_chain,$(ECO_CLOCK_HASH),flow/kit.tcl flow/settings
   flow/eco_place_route.tcl flow/eco_route.tcl constraints/shift.sdc)
 ECO_HASH := $(call flow_chain,$(ECO_PORTS_HASH),flow/kit.tcl flow/settings.tcl flow/eco.tcl flow/eco_session.tcl flow/eco_extract.tcl \
   flow/eco_place_route.tcl flow/eco_route.tcl constraints/func.sdc)
-REROUTE_HASH := $(call flow_chain,$(ECO_HASH),flow/kit.tcl flow/settings.tcl flow/eco_reroute.tcl flow/eco_route_unwired.tcl \
+REROUTE_HASH := $(call flow_chain,$(ECO_HASH),flow/kit.tcl flow/settings.tcl flow/eco_reroute.tcl flow/eco_route_unwired.tcl flow/eco_route_mend.tcl \
   flow/eco_route.tcl)
 SWAP_FUNC_HASH := $(call flow_chain,$(REROUTE_HASH),flow/kit.tcl flow/settings.tcl flow/eco_swap.tcl flow/eco_session.tcl \
   flow/eco_extract.tcl constraints/func.sdc)

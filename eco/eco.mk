@@ -167,7 +167,7 @@ eco-hold: $(ECO_HOLD_DB)
 
 ECO_REROUTE_DB := $(ECO_FLOW_DIR)/7_3_reroute.odb
 
-$(ECO_REROUTE_DB): $(ECO_HOLD_DB) eco/reroute.tcl flow/eco_route.tcl flow/eco_route_unwired.tcl flow/kit.tcl flow/settings.tcl
+$(ECO_REROUTE_DB): $(ECO_HOLD_DB) eco/reroute.tcl flow/eco_route.tcl flow/eco_route_unwired.tcl flow/eco_route_mend.tcl flow/kit.tcl flow/settings.tcl
 	@rm -f $@
 	$(ECO_ENV) $(OPENROAD) -exit -no_init eco/reroute.tcl > $(ECO_FLOW_DIR)/logs/eco_reroute.log 2>&1 || { \
 	  tail -n 40 $(ECO_FLOW_DIR)/logs/eco_reroute.log; echo "eco-route: the detailed route failed, log in $(ECO_FLOW_DIR)/logs/eco_reroute.log"; exit 1; }

@@ -18,7 +18,21 @@ set block [ord::get_db_block]
 source flow/eco_route_unwired.tcl
 set eco_name eco_reroute
 global_route -start_incremental
-if {[catch {source flow/eco_route.tcl} message]} {
+# A route that is not clean after its twelve rounds gets up to two mends (flow/eco_route_mend.tcl), as in the
+# base's last route, except that no cell moves: the revision moves no cell of the base. The signal nets near
+# each marker left are routed again with the marker's nets, in new surroundings.
+set clean [expr {![catch {source flow/eco_route.tcl} message]}]
+for {set mend 1} {!$clean && $mend <= 2} {incr mend} {
+  if {$message ne "eco_route: the ECO route is not clean" || ![info exists markers] || !$markers} break
+  puts "eco_reroute: $message after $round rounds, mend $mend"
+  set mend_move_cells 0
+  source flow/eco_route_mend.tcl
+  set eco_name eco_reroute_mend$mend
+  set eco_route_rounds 5
+  set clean [expr {![catch {source flow/eco_route.tcl} message]}]
+  if {$clean} { file copy -force $reports/${eco_name}_drc.rpt $reports/eco_reroute_drc.rpt }
+}
+if {!$clean} {
   write_db $flow_dir/7_3_reroute_unclean.odb
   error $message
 }

@@ -8,7 +8,8 @@
 #   names, move to the nearest place with mend sites free on each side, every other cell locked;
 # - every signal net with a guide within mend_net_reach of a marker, on the marker's layer or one next to it, or
 #   over the old or new place of a moved cell on M1 to M3, loses its wire and is routed again with the marker's
-#   nets and every net of a moved cell. Clock nets are left to the tree unless a moved cell has a pin on them.
+#   nets and every net of a moved cell. Clock nets are left to the tree unless a moved cell has a pin on them,
+#   and nets at a port or a macro pin keep their wires.
 # It then sets eco_nets for the next invocation of the route step, and starts the incremental global route before
 # any cell moves, so that the nets of moved cells get new guides.
 if {![info exists mend_move_cells]} { set mend_move_cells 1 }
@@ -161,6 +162,15 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} continue
   if {[dict exists $mend_nets [$net getName]]} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  # A net at a port or a macro pin keeps its wire: routed again by the scratch session, two macro input nets
+  # passing by the markers of run lay-685f952 left end-of-line keep-out markers at the macro's pins round
+  # after round.
+  if {[llength [$net getBTerms]]} continue
+  set at_macro 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set at_macro 1; break }
+  }
+  if {$at_macro} continue
   set hit 0
   foreach guide [$net getGuides] {
     set level [[$guide getLayer] getRoutingLevel]

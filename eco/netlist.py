@@ -10,12 +10,13 @@ MEMORY_MASTERS = ["fakeregfile_64x64", "fakeram7_2048x39", "fakeram_256x64", "fa
 CONSTANTS = {"$0": 0, "$1": 1}
 
 
-def logic_liberty_files(vts=("LVT", "SLVT")):
+# The flow's cells are L and SL, and the hold swaps after the route may take a cell to R (flow/eco_swap.tcl).
+def logic_liberty_files(vts=("LVT", "SLVT", "RVT")):
     return [f"{PLATFORM_LIB}/asap7sc7p5t_{group}_{vt}_SS_nldm_{LOGIC_STAMPS[group]}.lib.gz"
             for vt in vts for group in LOGIC_GROUPS]
 
 
-def sequential_liberty_files(vts=("LVT", "SLVT")):
+def sequential_liberty_files(vts=("LVT", "SLVT", "RVT")):
     return [f"{PLATFORM_LIB}/asap7sc7p5t_SEQ_{vt}_SS_nldm_220123.lib" for vt in vts]
 
 

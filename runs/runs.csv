@@ -91,3 +91,6 @@ lay-685f952-cts,685f952,hold,-48.88,-2825.32,10.74,,,,"the tree, macro gates, se
 lay-685f952-grt,685f952,grt,-19.90,-30.43,,0,,,"global route and repair in 13 min: no overflow on M2 to M7 (42.6% of the resources), 899,817 um; setup -137.4 ps before repair, -19.9 ps after it in the axi_clk group (u_clocking.core_reset_seen to u_csr.read_hold); hold reads -127.3 ps into axi_clk only, the two-corner artefact"
 lay-685f952-route,685f952,route,,,,0,0,,"detailed route from the global route, 12 threads, iterations 0 to 7 allowed: 22,846 / 3,533 / 2,835 / 68 / 4 / 4 / 0 markers after iterations 0 to 6, ended clean at iteration 6; 2 h 19 min with other jobs on the machine, peak 24.7 GB; 701,889 vias"
 lay-685f952-eco,685f952,route,-3.06,-3.06,,,2,,"clock pass 32 nets in 2 rounds (28 min), port pass 10 nets in 1 round (10 min), repair pass setup -51.2 ps before and -3.1 ps after on its estimate, 2,108 nets changed; their route: 2,108/56/18/4/4/4 nets in rounds 1 to 6, 46/9/2/2/2/2 new markers, rounds 4 to 6 alike (a short on M2 between _09233_ and net8923, a corner spacing on M4 between _01869_ and _20495_); stopped in round 7 as not converging, no database written"
+lay-685f952-reroute,86d9b0e,route,,,,,0,,"the reroute stage again on lay-685f952's 5_3_eco.odb with the mend of repeated markers: 3 rounds as before (2,108/56/18 nets, 46/9/2 new markers, 3,236 s), then mend 1 moved 5 cells (u_lookup.prefix[16][37] one row, four cells by one to four sites) and routed 156 nets clean in 2 rounds (1/0 new markers, 1,434 s); no other net's wiring changed; 1 h 18 min"
+lay-685f952-final,4747108,final,,,,,,,"swap passes 16 setup, 1 slew and 1 hold swap in func, none in shift; port-clock pass 33 clock buffers at port registers up to 51.4 ps early, 40 nets in 2 rounds (406 s); fix pass 6 nets in 1 round (172 s); hold passes nothing to route; final, stream and views in 33 min"
+lay-685f952,ab6a07f,signoff,4.0,,3.3,,0,9606,"signoff run --record on the final layout of lay-685f952 with its views under views/tuatara_npe: SIGNOFF PASS, 29 checks; port skew 48.1 ps at SS, clock slew 43.6 ps at TT, IR 2.37%, 89.5 mW; own checks: reset-x, reset-x-netlist, scan-shift, slvt-share (1.7%), idle-power (14.1%) pass, clock-report fails at FF (-55.2 ps at u_fifo.g_bank[2] wclk)"

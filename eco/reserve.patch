@@ -85,15 +85,27 @@
    input  logic         la_room,
    output logic         la_valid,
    output logic [127:0] la_data,          // destination address
-+  output logic [6:0]   entries,          // entries held
++  output logic [6:0]   entries,          // entries held: write_ptr - head_ptr
    output logic         wake
  );
  
-@@ -96,6 +97,8 @@
+@@ -96,6 +97,20 @@
  
    assign la_data = head_data[319:192];
  
-+  assign entries = write_ptr - head_ptr;
++  // ENTRIES
++  // The entries held, counted at the edges at which the pointers move, so that
++  // the count equals write_ptr - head_ptr after every edge without a subtracter
++  // in the intake's ready path.
++  logic [6:0] entries_held;
++  always_ff @(posedge clk) begin
++    if (unit_rst) begin
++      entries_held <= 7'd0;
++    end else begin
++      entries_held <= entries_held + 7'(write) - 7'(disp_pop);
++    end
++  end
++  assign entries = entries_held;
 +
    // WAKE
    assign wake = write || !empty;

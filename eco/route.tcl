@@ -321,6 +321,9 @@ while {$dead} {
     set dead 1
   }
 }
+# The estimate is made again after the sweep: repair stopped on EST-0104 (inconsistent parasitics) when the
+# sweep had removed cells.
+estimate_parasitics -placement
 
 # REPAIR
 # Only the new cells and their nets may change. Every other net is dont_touch meanwhile, so the base paths that

@@ -251,3 +251,20 @@ The change list, the repair and the hold passes went as before (209 nets to rout
 Sign-off on that layout: **SIGNOFF PASS** for ``tuatara_npe_eco``, 31 checks passing (antenna, levels and faults not applicable), with ``frozen``, ``rebuilt`` (the views copied as above), routing, DRC, LVS and ``equiv`` among them: setup +5.3 ps at SS (``u_lane0.result_valid_q`` to ``_66624__clone2``), hold +5.2 ps at FF in both modes, port skew 45.7 ps, IR drop 2.56%, 140 cells added by the ECO (at most 300). Both revisions thus sign off with no whole-block route in either ECO. The own checks follow.
 
 Own checks (``make eco-own-checks``) on that layout: the macro and grid compare (14 macros, 61,667 grid shapes as in the base) and its three bad cases, the four-state reset on the final netlist, scan shift (8 chains, 1,674 edges), SLVT share (1.4% of 60,268 cells) and idle power (13.9%: 3.007 over 21.665 mW) pass; the clock report fails at FF on the macro lead, -28.5 ps at ``u_fifo.g_bank[2]`` wclk, as on the base (pending row ``clock_tree``).
+
+The reserve of free FIFO entries on the base of run ``lay-685f952``
+--------------------------------------------------------------------
+
+The revision's patch now compares the reserve with the FIFO entries held (commit 019588c), and the base is laid out again for the current RTL (run ``lay-685f952``, ``runs/flow_closure.rst``). ``make eco-gds eco-views`` ran on that base's final layout.
+
+First form: the pointers' difference (commit 019588c)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change list stopped at first on the one R cell of the base's final netlist (an AND2x2 from a hold swap), which the ECO's netlist tools had no view of; they now read the R libraries as well (commit 4747108). The route step then read, on placement estimates at SS: -210.5 ps on the new paths before repair, -138.5 ps once the base hold buffer ``hold12580`` was taken out, -53.7 ps after the late-input expansion of ``u_intake.accept``, and -73.4 and -88.9 ps after two more expansions (of ``u_fifo.g_bank[0].u_ram.waddr[0]`` and ``_34491_``), each of which built a larger cone twice and loaded the FIFO's pointers more; -97.8 ps after repair. The worst path runs from ``u_fifo.head_ptr[0]`` (a fanout of 31, 153.5 ps from its clock) through the 7-bit subtraction of the pointers, the sum with the reserve and the compares to ``u_intake.hdr_ready``, whose clock arrives 129 ps before the head pointer's (475.1 against 604.4 ps), since the ready register is a port register. The hold passes found the new paths' hold at +26.2 ps (FF) and +61.8 ps (SS). The route of the 308 changed nets left 59 and then 1 new markers in rounds 1 and 2; from round 3 the scratch session kept two end-of-line keep-out markers of ``u_intake.accept`` against the pins of ``u_fifo.g_bank[5]``, which the router's check of the block did not find. The run was stopped in round 4, since the path could not close with a swap pass alone.
+
+Second form: a count of entries held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO now keeps its entry count in a 7-bit register, ``u_fifo.entries_held``, which adds the FIFO write and takes away the dispatch's pop at each edge, so the ready path starts at a register with no subtraction ahead of the sum (``doc/plan.rst``, section "Revision tuatara_npe_eco"). The count equals the write pointer less the head pointer after every edge by construction: both are zero after the unit reset, and each edge moves both by the same amounts. ``tb/npe_reserve_check.sv`` checks the equality at every ``clk`` edge of every ``make eco-bench`` run, and ``make eco-entries-check-bad`` shows it failing on a copy whose count leaves out the pops ("FIFO entry count 7, but write_ptr - head_ptr is 6" in ``test=reserve_table``). ``make eco-bench`` passes 19 of 19 with the base's port digests.
+
+On the same base, the route step read -53.2 ps before repair, -30.8 ps once ``hold12580`` was taken out, and -39.0, -47.2 and -41.2 ps after three late-input expansions (of the count's adder input ``_14040_`` and twice of ``disp_pop``), which again made the path slower. Its first run stopped in repair with EST-0104 (inconsistent parasitics), since the sweep of dead cells after the expansions had removed cells without a new estimate; the step now estimates again after the sweep.

@@ -33,3 +33,20 @@ eco-bench: eco-rtl
 	  printf "%-22s %-7s ports against the base RTL, reserve 0\n" $$run $$verdict; \
 	done; \
 	exit $$status
+
+# The entry-count check of tb/npe_reserve_check.sv must report a count that leaves out the dispatch's pops.
+ENTRIES_BAD_DIR := build/eco/tb_entries_bad
+eco-entries-check-bad: eco-rtl
+	@mkdir -p $(ENTRIES_BAD_DIR)/rtl
+	@cp $(ECO_RTL_DIR)/*.sv $(ENTRIES_BAD_DIR)/rtl/
+	@sed -i "s/entries_held + 7'(write) - 7'(disp_pop);/entries_held + 7'(write);/" $(ENTRIES_BAD_DIR)/rtl/npe_fifo.sv
+	@grep -q "entries_held + 7'(write);" $(ENTRIES_BAD_DIR)/rtl/npe_fifo.sv || { \
+	  echo "eco-entries-check-bad: the bad copy of npe_fifo.sv was not made"; exit 1; }
+	@if $(MAKE) --no-print-directory bench BENCH_DIR=$(ENTRIES_BAD_DIR) \
+	    BENCH_RTL="$(patsubst rtl/%,$(ENTRIES_BAD_DIR)/rtl/%,$(wildcard rtl/*.sv))" BENCH_CHECKS=tb/npe_reserve_check.sv \
+	    BENCH_RUNS="test=reserve_table" BENCH_FLAGS="+revision=eco" > $(ENTRIES_BAD_DIR)/run.log 2>&1; then \
+	  echo "eco-entries-check-bad: the run with the bad count passed, but it must fail"; exit 1; \
+	fi
+	@grep -q "FIFO entry count" $(ENTRIES_BAD_DIR)/test=reserve_table.log || { \
+	  echo "eco-entries-check-bad: the run failed without the entry-count report, see $(ENTRIES_BAD_DIR)"; exit 1; }
+	@echo "eco-entries-check-bad: $$(grep -m1 'FIFO entry count' $(ENTRIES_BAD_DIR)/test=reserve_table.log)"

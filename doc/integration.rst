@@ -3,12 +3,14 @@ Tuatara-NPE integration
 
 Tuatara-NPE (``tuatara_npe``) executes the SRv6 functions of one packet pipe, and the provider edge ASIC carries four blocks, one per pipe. Each block is flat in ASAP7 at 900 MHz, with 14 SRAM macros. It takes headers from the parser on its west edge and returns results to the next stage on its east edge. The clock, the resets, the AXI4-Lite slave and scan enter on the north edge, and the south edge has no pins. Every port is registered at the block edge, and no path runs combinationally from an input port to an output port. The ports and registers are specified in the Tuatara-NPE interface, and the budgets and the floorplan in the Tuatara-NPE plan.
 
-**The base block is signed off by run ``signoff-d4d2279``** (SIGNOFF PASS in ``func`` and ``shift`` at every corner, setup +5.7 ps, hold +5.0 ps, routing, DRC and LVS clean; README, "Targets and results"). The hand-off views committed under ``views/`` come from the layouts of runs ``local-e1d7f05`` (base) and ``eco-local-e1d7f05`` (revision), in which the timing ECO routes only the nets it changed, and which end SIGNOFF PASS with setup +5.3 ps at SS and hold +5.2 ps at FF (section "Hand-off files"). The macro clock lead at FF is not met (an own check; section "Measured figures"). These layouts and views are of the RTL before the inconsistent-SRH drop (drop code 8) and the revision's reserve of FIFO entries. No layout of the current RTL is signed off yet, so the layout figures in these notes are those of the earlier design. The changes touch no pin, port budget or outline.
+**The base block is signed off by run ``lay-685f952``** (SIGNOFF PASS in ``func`` and ``shift`` at every corner, 29 checks, setup +4.0 ps at SS, hold +3.3 ps at FF, routing, DRC and LVS clean; README, "Targets and results"). Its layout is of the current RTL and was made from an empty build (run record "Closure of the base block", section "The current RTL from an empty build"). The hand-off views of the base under ``views/tuatara_npe`` are this layout's (section "Hand-off files"). The macro clock lead at FF is not met (an own check; section "Measured figures").
+
+The revision's figures in these notes and its views under ``views/tuatara_npe_eco`` are still those of run ``eco-local-e1d7f05``. That layout was built on the earlier base layout of run ``local-e1d7f05``, from the RTL before two mends: the inconsistent-SRH drop (drop code 8), and the revision's reserve counted in free FIFO entries with a FIFO entry-count register. The revision's new layout on the base of ``lay-685f952`` is not signed off yet. Neither mend touches a pin, port budget or outline.
 
 Outline and layers
 ------------------
 
-The die is 141.48 um by 199.26 um (28,191.3 um2 in ``signoff-f5a9fec``), with a core of 138.78 um by 196.56 um and 1.35 um between die and core on every side. This is the outline that the Tuatara-NPE plan proposes for RTL freeze (section "Outline for RTL freeze").
+The die is 141.48 um by 199.26 um (28,191.3 um2 in ``lay-685f952``), with a core of 138.78 um by 196.56 um and 1.35 um between die and core on every side. This is the outline that the Tuatara-NPE plan proposes for RTL freeze (section "Outline for RTL freeze").
 
 Signals route on M1 to M7. The power grid uses M1 and M2 rails, M5, M6 and M7 straps and a mesh on M8 and M9. The abstract is written with its occupied layers bloated, so it blocks every layer that the block uses over the whole outline, and the chip routes nothing across a block.
 
@@ -55,7 +57,7 @@ Power grid and supply pins
 
 The block has one supply pair, VDD and VSS, and its supply pins are the M9 straps of its core grid. M9 runs north to south in ASAP7. The straps are 1.6 um wide at a 21.6 um pitch, with VDD and VSS 0.4 um apart. The M8 straps under them run east to west with the same width and pitch. The chip's grid must connect to the M9 pins of every block. The memories take their supply through M5 stripes over their own M4 supply pins.
 
-The block's own static IR drop is 2.56% (18.0 mV) in the sustained workload, from the whole sign-off run ``signoff-d4d2279``. It is an estimate, because most of the block's power is in the memories, whose views are typical only. The limit of 3% per rail (Tuatara-NPE plan, section "Power") is the budget from the chip's supply to the cells, and the chip's grid and the block's grid share it. The chip must therefore leave the block its 2.56%, and the chip's own static drop up to each block's M9 pins must be at most 0.44% (3% less 2.56%) under the same workload.
+The block's own static IR drop is 2.37% (16.6 mV) on VDD and 2.14% on VSS in the sustained workload, from the whole sign-off run ``lay-685f952``. It is an estimate, because most of the block's power is in the memories, whose views are typical only. The limit of 3% per rail (Tuatara-NPE plan, section "Power") is the budget from the chip's supply to the cells, and the chip's grid and the block's grid share it. The chip must therefore leave the block its 2.37%, and the chip's own static drop up to each block's M9 pins must be at most 0.62% (3% less the block's 2.374%) under the same workload.
 
 Clocks
 ------
@@ -77,30 +79,30 @@ The chip's clock controller divides ``clk`` by two for AXI4-Lite and gives each 
 
 Paths between ``clk`` and ``axi_clk`` are ordinary synchronous paths. The constraints apply 33 ps of setup and 10 ps of hold uncertainty to every clock, 5% OCV on cells and nets, and 10% in place of it on the memories' delays. In ``shift``, ``scan_en`` is 1, every clock gate is open through its test enable, and the AXI flops shift on ``clk``.
 
-The clock tree starts at the north ``clk`` pin. The Liberty models give the tree's earliest and latest arrival at the registers as the clock-tree paths of ``clk``, and the SDC files give the latency of the reference pin from which the port budgets count (section "SDC files"), early for hold and late for setup. The committed views give, in ps:
+The clock tree starts at the north ``clk`` pin. The Liberty models give the tree's earliest and latest arrival at the registers as the clock-tree paths of ``clk``, and the SDC files give the latency of the reference pin from which the port budgets count (section "SDC files"), early for hold and late for setup. The committed views give the figures below, in ps. The base's are from the views of ``lay-685f952``, and the revision's are still from those of ``eco-local-e1d7f05`` on the earlier base layout. The clock-tree path is the model's figure for the rising edge.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - clock-tree path, ``local-e1d7f05``
-     - clock-tree path, ``eco-local-e1d7f05``
-     - reference latency of ``clk``, ``local-e1d7f05``
-     - reference latency of ``clk``, ``eco-local-e1d7f05``
+     - clock-tree path, base (``lay-685f952``)
+     - clock-tree path, revision (``eco-local-e1d7f05``)
+     - reference latency of ``clk``, base (``lay-685f952``)
+     - reference latency of ``clk``, revision (``eco-local-e1d7f05``)
    * - SS
-     - 371.4 to 621.2
+     - 362.8 to 592.7
      - 371.7 to 621.5
-     - 458.5 / 535.0
+     - 451.4 / 528.7
      - 457.0 / 537.9
    * - TT
-     - 279.4 to 469.6
+     - 274.7 to 449.1
      - 279.7 to 469.9
-     - 341.6 / 396.1
+     - 338.2 / 393.0
      - 342.0 / 396.6
    * - FF
-     - 227.6 to 383.2
+     - 224.5 to 367.7
      - 227.8 to 383.5
-     - 276.2 / 319.8
+     - 276.4 / 317.3
      - 276.4 / 320.3
 
 The chip balances its clock to the block by the model of the corner it times.
@@ -186,7 +188,7 @@ While the core is in reset the AXI slave raises no ready, and an access taken as
 Measured figures
 ----------------
 
-The figures below come from the whole sign-off run of the base block, ``signoff-d4d2279`` (SIGNOFF PASS in both modes at every corner; the README gives how its layout was made), and from the project's own checks on the same layout. Setup is judged at SS (0.63 V, 100 C) and hold at every corner. Figures marked as estimates rest on the memories' typical-only views.
+The figures below come from the whole sign-off run of the base block, ``lay-685f952`` (SIGNOFF PASS in both modes at every corner, 29 checks), and from the project's own checks on the same layout. How the layout was made is given in the run record "Closure of the base block", section "The current RTL from an empty build". Setup is judged at SS (0.63 V, 100 C) and hold at every corner. Figures marked as estimates rest on the memories' typical-only views.
 
 .. list-table::
    :header-rows: 1
@@ -198,81 +200,81 @@ The figures below come from the whole sign-off run of the base block, ``signoff-
      - state
    * - sustained rate (``test=workload``)
      - at least 450 Mpps
-     - 450.0 Mpps, 2,198 results in 4,396 cycles over whole periods of both lanes
-     - bench ``test=workload`` at commit 2332e7e
+     - 450.1 Mpps
+     - ``lay-685f952`` (bench ``test=workload``)
      - met
    * - latency, one header, four-instruction behavior
      - at most 16 cycles
      - 15 cycles
-     - ``signoff-d4d2279``
+     - ``lay-685f952``
      - met
    * - setup at SS
      - no violation at 1,111 ps
-     - +5.7 ps in ``func``
-     - ``signoff-d4d2279``
+     - +4.0 ps in ``func``
+     - ``lay-685f952``
      - met
    * - hold
      - no violation at any corner
-     - +5.0 ps at FF, +10.3 ps at SS, +14.5 ps at TT, in ``func`` and ``shift``
-     - ``signoff-d4d2279``
+     - +3.3 ps at FF, +4.2 ps at SS, +11.8 ps at TT, in ``func`` and ``shift``
+     - ``lay-685f952``
      - met
    * - clock slew at TT
      - at most 60 ps
-     - 53.1 ps
-     - ``signoff-d4d2279``
+     - 43.6 ps
+     - ``lay-685f952``
      - met
    * - port skew
      - within 55.6 ps of the mean arrival
-     - ``clocks`` passes
-     - ``signoff-d4d2279``
+     - 48.1 ps at SS, ``clocks`` passes
+     - ``lay-685f952``
      - met
    * - data slew
      - at most 320 ps
-     - ``electrical`` passes
-     - ``signoff-d4d2279``
+     - 315.3 ps at worst, ``electrical`` passes
+     - ``lay-685f952``
      - met
    * - macro clock pins ahead of the register leaves at FF
      - at least 45 ps
-     - -33.6 ps at ``u_fifo.g_bank[2]`` (``wclk``); hold at every memory input +7.6 ps or more, on hold buffers
+     - -55.2 ps at ``u_fifo.g_bank[2]`` (``wclk``), with hold at every memory input +12.5 ps or more
      - own clock report on the same layout
      - not met
    * - routing, DRC, LVS
      - no marker, clean
      - no marker; DRC and LVS pass
-     - ``signoff-d4d2279``
+     - ``lay-685f952``
      - met
    * - power in the workload
      - reported
-     - 89.9 mW, 67.9 mW of it in the memories and 10.0 mW in the clock tree
-     - ``signoff-d4d2279``
+     - 89.5 mW at TT, 67.9 mW of it in the memories and 9.7 mW in the clock tree
+     - ``lay-685f952``
      - estimate
    * - static IR drop in the workload
      - at most 3% per rail
-     - 2.56% (18.0 mV)
-     - ``signoff-d4d2279``
+     - 2.37% (16.6 mV) on VDD, 2.14% on VSS
+     - ``lay-685f952``
      - met, estimate
    * - idle power over workload power, standard cells
      - at most 15%
-     - 13.9% (3.001 over 21.625 mW)
+     - 14.1% (2.990 over 21.192 mW)
      - own check on the same layout
      - met
    * - SLVT share
      - at most 35% of cells
-     - 1.3% of 60,162 cells
+     - 1.7% of 59,659 cells
      - own check on the same layout
      - met
    * - scan shift
      - eight chains balanced within one flop
-     - 8 chains, 11,334 flops in all
+     - 8 chains of 1,417 flops, 11,336 in all
      - own check on the same layout
      - met
    * - die area
      - 28,180 to 28,200 um2
      - 28,191.3 um2
-     - ``signoff-d4d2279``
+     - ``lay-685f952``
      - met
 
-The one figure not met is the macro clock lead of the Tuatara-NPE plan (review finding R5). It touches only hold inside the block, which sign-off passes at every corner; the chip sees none of it at the ports.
+The one figure not met is the macro clock lead of the Tuatara-NPE plan (review finding R5, pending row ``clock_tree``). It touches only hold inside the block, which sign-off passes at every corner; the chip sees none of it at the ports.
 
 Four blocks on the chip
 -----------------------
@@ -302,7 +304,7 @@ With a reserve of 0 the revision behaves as the base at the header, result and A
 
 The parser needs no change, because the valid and ready rule at ``hdr_`` is the same. The revision's RTL passes the base runs and the reserve runs of the bench, 19 runs in all, and the outputs of the base runs that write no reserve equal the base RTL's at every edge (``make eco-bench``, run record "Revision tuatara_npe_eco: RTL and bench").
 
-The revision is laid out by a physical ECO on the base's final layout (``make eco-gds``): macros, supply grid, clock tree, pins and outline are the base's, 140 cells are added and none moved, and the block is routed again. It passes sign-off (``signoff-eco-810010f``) with setup +13.6 ps at SS and hold +5.6 ps at FF, and the macro clock lead at FF is not met, as in the base. Its views under ``views/tuatara_npe_eco`` come from the layout of run ``eco-local-e1d7f05``, the same ECO built again on the base layout of ``local-e1d7f05``, which also ends SIGNOFF PASS. For the chip, the revision's views replace the base's one for one: the same cell name, pins, outline, supply pins and port budgets. ``make integrator-check`` meets 8 of 8 budgets at every corner on them. The port slacks at the top differ from the base's by up to 31 ps on the setup of the ``s_axi_`` inputs, which keep more than 500 ps, and by 7 ps or less elsewhere (section "Integrator load test"). A chip built for the base takes the revision with a reserve of 0 and no other change.
+The revision is laid out by a physical ECO on the base's final layout (``make eco-gds``): macros, supply grid, clock tree, pins and outline are the base's, 140 cells are added and none moved, and the block is routed again. On the base layout of ``signoff-d4d2279`` it passed sign-off (``signoff-eco-810010f``) with setup +13.6 ps at SS and hold +5.6 ps at FF, and the macro clock lead at FF was not met, as in the base. The revision's figures and its views under ``views/tuatara_npe_eco`` are still those of run ``eco-local-e1d7f05``, the same ECO built again on the earlier base layout of ``local-e1d7f05``, which also ends SIGNOFF PASS. That layout is of the RTL before the two mends (the inconsistent-SRH drop, and the reserve counted in free FIFO entries with a FIFO entry-count register). The revision's new layout on the base of ``lay-685f952`` is not signed off yet, so no revision figure of the current RTL is given here. For the chip, the revision's views replace the base's one for one: the same cell name, pins, outline, supply pins and port budgets. ``make integrator-check`` meets 8 of 8 budgets at every corner on them. Against the earlier base views of ``local-e1d7f05``, their port slacks at the top differ by up to 31 ps on the setup of the ``s_axi_`` inputs, which keep more than 500 ps, and by 7 ps or less elsewhere (section "Integrator load test"). A chip built for the base takes the revision with a reserve of 0 and no other change.
 
 Hand-off files
 --------------
@@ -345,7 +347,7 @@ Every session reads the libraries of one corner only, the flop libraries without
 SDC files
 ~~~~~~~~~
 
-``at_mean_arrival`` chooses the reference pin of the port budgets at each corner alone, as sign-off does, so each mode has an SDC file for each corner. Each file is written by ``write_sdc`` in a session that read the block's constraints on the final database. It contains only SDC commands and ``set``, and no ``source`` line or procedure of the sign-off installation. The units are added after ``current_design``, because ``write_sdc`` leaves them out. An SDC file for all corners at once was tried first. In a session with the three corners loaded, axi_clk's latency mixes the corners (a mean arrival of 335.0 ps at FF, against 268.1 ps with FF alone), and the file written there moved the input hold slack at FF by 1.9 ps.
+``at_mean_arrival`` chooses the reference pin of the port budgets at each corner alone, as sign-off does, so each mode has an SDC file for each corner. Each file is written by ``write_sdc`` in a session that read the block's constraints on the final database. It contains only SDC commands and ``set``, and no ``source`` line or procedure of the sign-off installation. The units are added after ``current_design``, because ``write_sdc`` leaves them out. An SDC file for all corners at once was tried first. In a session with the three corners loaded, axi_clk's latency mixes the corners (on an earlier layout of the base, a mean arrival of 335.0 ps at FF, against 268.1 ps with FF alone), and the file written there moved the input hold slack at FF by 1.9 ps.
 
 A chip that times the block by its Liberty model can't see the reference pins, so each file ends with their latency at its corner, as ``set reference_latency(CLOCK) {HOLD SETUP}`` in ps. Every port budget counts from that latency, the hold one in hold analysis and the setup one in setup analysis.
 
@@ -375,7 +377,7 @@ Integrator load test
 
 Every signal pin of the abstract must be on a top net and be a port of the model with an arc, except the ports listed above. Every port must have the delay, the clock and the time left to the block of its row in the section "Port budgets". The run fails with a FAIL line and a non-zero exit when a file is missing, a pin has no arc or no port in the model, a port differs from its row or is not timed, or the section "Port budgets" or the run's own PORT BUDGETS report is incomplete. ``make integrator-check-bad`` runs the cases in ``tests/cases/integrator_bad`` (a missing model, a model without a port, a port without arcs, a note without the budgets), and each must fail.
 
-The views under ``views/tuatara_npe`` were built by ``make views`` from the final database of ``local-e1d7f05`` (committed in 435f679), and those under ``views/tuatara_npe_eco`` by ``make eco-views`` from that of ``eco-local-e1d7f05`` (committed in a706c50). Sign-off's ``rebuilt`` check passed on both. We ran ``make integrator-check`` with ``VIEWS_DIR=views/tuatara_npe`` and ``VIEWS_DIR=views/tuatara_npe_eco`` at commit 019588c, and both passed 8 of 8 budgets at every corner. The table gives the worst port slacks (ps) at the top (the PORT BUDGETS report), over all budgets, base / revision.
+The views under ``views/tuatara_npe`` were built by ``make views`` from the final database of ``lay-685f952`` (committed in ab6a07f), and sign-off's ``rebuilt`` check passed on them in that run. Those under ``views/tuatara_npe_eco`` are still the ones built by ``make eco-views`` from the final database of ``eco-local-e1d7f05`` on the earlier base layout (committed in a706c50), on which ``rebuilt`` passed in that run. We ran ``make integrator-check`` with ``VIEWS_DIR=views/tuatara_npe`` on the views of ``lay-685f952``, and it passed 8 of 8 budgets at every corner. The revision's figures are from the run with ``VIEWS_DIR=views/tuatara_npe_eco`` at commit 019588c, which also passed 8 of 8 at every corner, and were not taken again. The table gives the worst port slacks (ps) at the top (the PORT BUDGETS report), over all budgets, base (``lay-685f952``) / revision (``eco-local-e1d7f05``).
 
 .. list-table::
    :header-rows: 1
@@ -386,19 +388,19 @@ The views under ``views/tuatara_npe`` were built by ``make views`` from the fina
      - output setup
      - output hold
    * - SS
-     - 71.4 / 69.4
-     - 21.7 / 20.7
-     - 184.3 / 181.2
-     - 113.9 / 116.2
+     - 42.8 / 69.4
+     - 20.9 / 20.7
+     - 183.8 / 181.2
+     - 87.0 / 116.2
    * - TT
-     - 184.9 / 185.1
-     - 11.9 / 11.2
-     - 264.7 / 261.0
-     - 77.2 / 77.4
+     - 179.4 / 185.1
+     - 7.8 / 11.2
+     - 269.4 / 261.0
+     - 58.7 / 77.4
    * - FF
-     - 248.5 / 248.6
-     - 3.9 / 3.3
-     - 312.5 / 309.7
-     - 55.9 / 56.1
+     - 252.3 / 248.6
+     - 1.5 / 3.3
+     - 316.2 / 309.7
+     - 39.0 / 56.1
 
-The worst input setup is on ``res_ready``, the worst input hold on ``s_axi_wdata`` and ``s_axi_wstrb``, the worst output setup on ``hdr_ready`` and the worst output hold on ``res_desc``. The block's own timing of the same ports on these layouts (the read-back reports of ``make views``) is not committed and was not compared here. On the earlier views of ``signoff-d4d2279`` the top read input setup and output hold up to 35 ps better than the block's own timing, because of the model's simplifications above (no OCV derate, late delays only), and input hold 3.5 to 14 ps worse on ``s_axi_wdata`` and ``s_axi_wstrb``, where the block's own timing has clock reconvergence credit that the model cannot carry. The chip should therefore keep up to 35 ps of hold margin at the block's outputs beyond what the model shows, and take the input hold of the AXI ports from the model, which is the lower figure.
+On the base views of ``lay-685f952`` the worst input setup is on ``axi_clk_en`` at SS and TT and on ``res_ready`` at FF, the worst input hold on ``s_axi_aresetn``, the worst output setup on ``hdr_ready`` and the worst output hold on ``res_fwd[43]`` at SS and ``res_window[208]`` at TT and FF. On the revision's views of ``eco-local-e1d7f05`` they were on ``res_ready``, on ``s_axi_wdata`` and ``s_axi_wstrb``, on ``hdr_ready`` and on ``res_desc``. The block's own timing of the same ports on these layouts (the read-back reports of ``make views``) is not committed and was not compared here. On the earlier views of ``signoff-d4d2279`` the top read input setup and output hold up to 35 ps better than the block's own timing, because of the model's simplifications above (no OCV derate, late delays only), and input hold 3.5 to 14 ps worse on ``s_axi_wdata`` and ``s_axi_wstrb``, where the block's own timing has clock reconvergence credit that the model cannot carry. The chip should therefore keep up to 35 ps of hold margin at the block's outputs beyond what the model shows, and take the input hold of the AXI ports from the model, which is the lower figure.

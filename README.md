@@ -4,45 +4,45 @@ Tuatara-NPE is the SRv6 function executor of one packet pipe of a provider edge 
 
 ![routed layout](runs/flow_route.png)
 
-The final layout of run `signoff-d4d2279`: memories by name, flops coloured by unit (other cells grey), and the pins as marks on the die edge (drawn by `flow/block_picture.py`, the script behind `make picture`). The placed layout of the current RTL (run `lay-685f952`, written by the placement stage with `flow/picture.py`) is `runs/flow_place.png`.
+The final layout of the base, run `lay-685f952`: memories by name, flops coloured by unit (other cells grey), and the pins as marks on the die edge (drawn by `flow/block_picture.py`, the script behind `make picture`). Its placed layout (written by the placement stage with `flow/picture.py`) is `runs/flow_place.png`.
 
-**Both revisions need new layouts, and these figures are of the RTL before two mends.** The lane now drops a header whose SRH is inconsistent (last entry above extension length / 2 - 1, or segments left above last entry + 1) with code 8, after the hop-limit check of End, End.X, End.T and End.B6.Encaps.Red, as RFC 8986 section 4.1 orders it (commit 685f952: header condition 14 and the microcode). The revision's `hdr_ready` now falls when the free FIFO entries, not the free credits, fall to the reserve (commit 019588c, `eco/reserve.patch`). The testbench checks both (`runs/checks.rst`). The layouts, the routed picture, the committed views under `views/` and every layout figure below come from the RTL before these commits, so they describe the earlier design and not this one. A layout of the new base RTL was started from an empty `build/` (run `lay-685f952`): its detailed route ended with no marker, and its timing ECO stopped in the route of the repair pass's nets, where two markers at the pins of one scan flop and among hold buffers came back in every round (`runs/flow_closure.rst`, section "The current RTL from an empty build"). It is not signed off, and the revision has not been built on it.
+The lane drops a header whose SRH is inconsistent (last entry above extension length / 2 - 1, or segments left above last entry + 1) with code 8, after the hop-limit check of End, End.X, End.T and End.B6.Encaps.Red, as RFC 8986 section 4.1 orders it (commit 685f952: header condition 14 and the microcode). The revision's `hdr_ready` falls when the free FIFO entries, not the free credits, fall to the reserve (`eco/reserve.patch`). The testbench checks both (`runs/checks.rst`).
 
-The earlier layouts: the base signed off in run `local-e1d7f05` (SIGNOFF PASS, 30 checks, setup +5.3 ps at SS, hold +5.2 ps at FF, every own check but the clock report at FF with a macro lead of -28.5 ps, the pending row `clock_tree`), with the ECO route that routes only the changed nets and keeps every other wire (`flow/eco_route.tcl`, `runs/flow_closure.rst`, section "The ECO route in the flow: fixed wiring near the round's nets"). The revision signed off on that layout in run `eco-local-e1d7f05` (SIGNOFF PASS, 31 checks, 140 ECO cells, `runs/eco_revision.rst`). The committed views are those of these two layouts. The table below gives the figures of the earlier runs `signoff-d4d2279` and `signoff-eco-810010f`, which used the whole-block ECO route.
+The base, `tuatara_npe`, is laid out for this RTL from an empty `build/` in run `lay-685f952` and signs off there: SIGNOFF PASS, 29 checks, setup +4.0 ps at SS and hold +3.3 ps at FF, at commit ab6a07f (the flow of commit 4747108 with this layout's views). The ECO route of its repair pass repeated two markers round after round, which the reroute stage now mends by moving the cells at them and routing their neighbours again (`runs/flow_closure.rst`, sections "The current RTL from an empty build" and "Mending the repeated markers"). Every own check passes but the clock report at FF (macro lead -55.2 ps, the pending row `clock_tree`). The committed views under `views/tuatara_npe` are this layout's.
 
-Neither revision is signed off in the full sense, which takes one `make signoff` from a clean checkout with every own check passing.
+The revision, `tuatara_npe_eco`, is not signed off on this base yet. Built on it with the patch of commit 019588c, its ready path (head pointer, subtraction of the pointers, sum with the reserve, compares) read -97.8 ps at SS after the route step's repair, so that run was stopped. The FIFO now keeps its entry count in a register (commit 0977964), and the same step reads -11.8 ps after repair; its layout on `lay-685f952` is in progress (`runs/eco_revision.rst`, section "The reserve of free FIFO entries on the base of run lay-685f952"). The revision's column below and its views under `views/tuatara_npe_eco` are still those of run `eco-local-e1d7f05`, on the earlier base layout `local-e1d7f05` and the RTL before both mends.
 
 ## Targets and results
 
-The base's figures come from run `signoff-d4d2279`: commit d4d2279 (the RTL of 2921632), `make signoff SIGNOFF_FLAGS=--record` in a build that took the routed database of `signoff-b401895` (`5_2_route.odb`; the stages before it linked in and their stamps written by hand, because `flow/kit.tcl` changed) through the timing ECO of commit 058c3dd: clock, port and repair passes, the whole-block route (0 markers at iteration 7, 1 h 52 min), the threshold-voltage swap passes, the routed last-violation passes (which found nothing to route), fill, stream, the whole `signoff run` and the own checks (`runs/flow_closure.rst`, section "Fifth closure run"). `release-b237eda` ran `signoff run --release` on the same layout with the committed views of commit 60a5f09 and passed 30 checks.
+The base's figures come from run `lay-685f952`: `make final gds views` from an empty `build/` on the RTL of commit 685f952 (the stages to the repair pass with the flow of commit e1d7f05, the reroute stage on from commit 86d9b0e, whose mend is the only change to the stages' scripts), the views copied under `views/tuatara_npe`, then `signoff run signoff/tuatara_npe.toml --record` and `make own-checks` at commit ab6a07f (`runs/flow_closure.rst`, section "The current RTL from an empty build"; `runs/signoff.csv`).
 
-The revision's figures come from run `signoff-eco-810010f`: `make eco-gds` on the base's final layout with the scripts of commit 9b17b7f (the final stage again at commit cc8dcc1, which renames six nets), `make eco-views`, then `signoff run signoff/tuatara_npe_eco.toml --record` at commit 810010f and `make eco-own-checks` (`runs/eco_revision.rst`). `runs/signoff.csv` holds the record of both.
+The revision's column is that of run `signoff-eco-810010f` (SIGNOFF PASS): `make eco-gds` on the base layout of `signoff-d4d2279`, `make eco-views`, then `signoff run signoff/tuatara_npe_eco.toml --record` at commit 810010f and `make eco-own-checks` (`runs/eco_revision.rst`). It is of the RTL before the SRH drop and before the reserve of free entries, and of that earlier base layout. The committed revision views are of the later run `eco-local-e1d7f05` on the base layout of `local-e1d7f05` (SIGNOFF PASS, setup +5.3 ps, hold +5.2 ps), of the same earlier RTL.
 
 Setup is judged at the slow corner (SS, 0.63 V, 100 C) and hold at every corner, with scan flops, clock gates, 5% OCV, 33 ps setup and 10 ps hold uncertainty. Figures that touch the SRAMs rest on their typical-only views and are estimates.
 
 | target | required | `tuatara_npe` | `tuatara_npe_eco` |
 |---|---|---|---|
-| sustained rate | at least 450 Mpps | 450.0 Mpps, 2,198 results in 4,396 cycles over whole periods of both lanes (bench `test=workload` at commit 2332e7e, the RTL of 2921632) | 450.0 Mpps (the same run on the patched RTL with `+revision=eco`) |
+| sustained rate | at least 450 Mpps | 450.1 Mpps in sign-off's window (`lay-685f952`); 450.0 Mpps over whole periods of both lanes, 2,198 results in 4,396 cycles (bench `test=workload` at commit 2332e7e, before the SRH drop) | 450.0 Mpps (the same run on the patched RTL with `+revision=eco`) |
 | latency, one header, four-instruction behavior | at most 16 cycles | 15 cycles | 15 cycles |
-| clock | 900 MHz (1.111 ns) at SS with OCV | +5.7 ps at SS: met | +13.6 ps at SS: met |
-| hold (10 ps uncertainty) | no violation at any corner | +5.0 ps FF, +10.3 ps SS, +14.5 ps TT, both modes: met | +5.6 ps FF, +9.6 ps SS, +15.1 ps TT, both modes: met |
-| clock slew | at most 60 ps at TT | 53.1 ps: met | 54.1 ps: met |
-| port skew | within 55.6 ps of the mean arrival | met (`clocks` passes; figure 56.7 ps) | met (`clocks` passes; figure 58.5 ps) |
-| data slew | at most 320 ps | met (`electrical`) | met (`electrical`) |
-| macro clock lead | at least 45 ps at FF | -33.6 ps at `u_fifo.g_bank[2]` wclk; memory inputs hold +7.6 ps or more: not met | -33.6 ps at the same pin; memory inputs hold +6.4 ps or more: not met |
-| port budgets | hdr_ 450/550, res_ 500/500, s_axi_ 1,000 ps | in the SDC; met; on the views at a top, 8 of 8 budgets met at SS, TT, FF | the same |
-| SLVT share | at most 35% of cells | 1.3% of 60,162 | 1.4% of 60,274 |
-| idle power over workload power | at most 15% | 13.9% (3.001 over 21.625 mW) | 13.9% (3.008 over 21.652 mW) |
-| static IR drop | at most 3% per rail | 2.56% (18.0 mV, estimate) | 2.57% (18.0 mV, estimate) |
-| placement density (plan's definition) | 52% | 52.3% on the scan netlist; sign-off reads 74.2% with the macros | sign-off reads 74.2% |
-| instances | about 50,000 | 60,162 placed standard cells and 14 memories, fill left out; 40,992 synthesized logic cells | 60,274 and 14 memories; 41,139 synthesized logic cells |
-| detailed route | no marker, no short, no open | 0 markers by itself at iteration 7; routing, DRC, LVS pass | 0 markers by itself at iteration 6; routing, DRC, LVS pass |
+| clock | 900 MHz (1.111 ns) at SS with OCV | +4.0 ps at SS: met | +13.6 ps at SS: met |
+| hold (10 ps uncertainty) | no violation at any corner | +3.3 ps FF, +4.2 ps SS, +11.8 ps TT, both modes: met | +5.6 ps FF, +9.6 ps SS, +15.1 ps TT, both modes: met |
+| clock slew | at most 60 ps at TT | 43.6 ps: met | 54.1 ps: met |
+| port skew | within 55.6 ps of the mean arrival | 48.1 ps at SS: met | met (`clocks` passes; figure 58.5 ps) |
+| data slew | at most 320 ps | 315.3 ps at a FIFO clock gate: met | met (`electrical`) |
+| macro clock lead | at least 45 ps at FF | -55.2 ps at `u_fifo.g_bank[2]` wclk; memory inputs hold +12.5 ps or more: not met | -33.6 ps at the same pin; memory inputs hold +6.4 ps or more: not met |
+| port budgets | hdr_ 450/550, res_ 500/500, s_axi_ 1,000 ps | in the SDC; met; on the committed views at a top, 8 of 8 budgets met at SS, TT, FF | the same |
+| SLVT share | at most 35% of cells | 1.7% of 59,659 | 1.4% of 60,274 |
+| idle power over workload power | at most 15% | 14.1% (2.990 over 21.192 mW) | 13.9% (3.008 over 21.652 mW) |
+| static IR drop | at most 3% per rail | 2.37% (16.6 mV, estimate) | 2.57% (18.0 mV, estimate) |
+| placement density (plan's definition) | 52% | 52.3% on the scan netlist; sign-off reads 73.9% with the macros | sign-off reads 74.2% |
+| instances | about 50,000 | 59,659 placed standard cells and 14 memories, fill left out; 41,045 synthesized logic cells | 60,274 and 14 memories; 41,139 synthesized logic cells |
+| detailed route | no marker, no short, no open | 0 markers by itself at iteration 6, the ECO routes clean; routing, DRC, LVS pass | 0 markers by itself at iteration 6; routing, DRC, LVS pass |
 | ECO size | at most 300 cells added or moved | (base) | 140 added, 0 moved, 28 removed, 41 resized |
 | frozen | clock tree, pins, pin order, outline; macros and grid | (base) | `frozen` passes (the four reserve flops are the listed new sinks); own compare: 14 macros and 61,667 grid shapes as in the base |
-| equivalence | final netlist against its synthesis | 11,353 registers, 747 outputs, 1,841 macro inputs | 11,357 registers, 747 outputs, 1,841 macro inputs |
-| power in the workload | reported | 89.9 mW, 67.9 mW of it in the macros (estimate) | 89.9 mW (estimate) |
+| equivalence | final netlist against its synthesis | 11,355 registers, 747 outputs, 1,841 macro inputs | 11,357 registers, 747 outputs, 1,841 macro inputs |
+| power in the workload | reported | 89.5 mW (estimate) | 89.9 mW (estimate) |
 | coverage | 90% of lines and branches | 99.7%, 99.3% | 99.7%, 99.3% |
-| mutants | 85% of 30, 70% of 20 | 100%, 100% (`function-8dc47ed`; 96.7%, 95.0% before the new bench checks) | 100%, 100% (`function-eco-1e15b4f`; 96.7%, 95.0% before) |
+| mutants | 85% of 30, 70% of 20 | 100%, 100% (`lay-685f952`) | 100%, 100% (`function-eco-1e15b4f`; 96.7%, 95.0% before) |
 
 The configuration's `cells = 100000` is a ceiling on the synthesized netlist, set at twice the specification's estimate because synthesis settings alone move the count by about half; it is not the estimate.
 
@@ -57,25 +57,25 @@ Closed:
 - The specification (`doc/interface.rst`, `doc/plan.rst`) and the review table with a covering run for each finding. The outline for RTL freeze is proposed in the plan (core 138.78 um by 196.56 um).
 - The full-size RTL with 24 locators, the microcode with its assembler, the reference model and the twelve-run testbench, passing on the RTL with coverage and mutants. No port reaches a unit clock gate's enable.
 - The inconsistent-SRH drop (code 8) in the lane, the microcode, the model and the bench: 99 directed headers in `test=behaviors` over the seven End forms, 40 of which drop with code 8 and fail on the RTL before the change, and a share of inconsistent headers in the random traffic. `make function` on commit 2e71369: bench 12 of 12, coverage 99.66% of lines and 99.33% of branches, mutants 30 of 30 and 20 of 20 (`runs/checks.rst`).
-- The revision's reserve counted in free FIFO entries: the patch, the interface's rule with two new worked tables, and the reserve runs that check them edge by edge, the fill of min(64, 71 - reserve) headers and the case of 56 transit headers at a reserve of 15 (which fell at 49 before). `make eco-bench` passes 19 of 19 with the base's port digests, and the revision's function sign-off gives 30 of 30 and 20 of 20 mutants.
-- The macro models' clock-edge check in its first form, with unknown bits tested by a reduction XOR: the reset check's `$isunknown` of a 7-bit concatenation read stale bits in Icarus 13.0 once any message had been written, and that, not the design, left control outputs unknown. `make reset-x` passes (the models report all 14 macros at the first three edges of power-up, while their enables are still unknown, before the unit resets act), `make reset-x-bad` fails at 402 edges, and `make models-check-bad` shows each model reporting an unknown enable (`runs/checks.rst`, section "Unknown outputs in the reset simulation").
+- The revision's reserve counted in free FIFO entries: the patch, the interface's rule with two new worked tables, and the reserve runs that check them edge by edge, the fill of min(64, 71 - reserve) headers and the case of 56 transit headers at a reserve of 15 (which fell at 49 before). The FIFO keeps its entry count in a register (commit 0977964), which the bench checks against the pointers at every edge (`make eco-entries-check-bad` shows that check failing on a count without the pops). `make eco-bench` passes 19 of 19 with the base's port digests, and the revision's function sign-off (`signoff run signoff/tuatara_npe_eco.toml --only lock,design,bench,coverage,mutants` on that patch) passes bench, coverage (99.7%, 99.3%) and mutants (30 of 30, 20 of 20).
+- The macro models' clock-edge check in its first form, with unknown bits tested by a reduction XOR: the reset check's `$isunknown` of a 7-bit concatenation read stale bits in Icarus 13.0 once any message had been written, and that, not the design, left control outputs unknown. `make reset-x` passes on the RTL and on the base's final netlist of `lay-685f952` (in both the models report all 14 macros at the first three edges of power-up, while their enables are still unknown, before the unit resets act, and never after), `make reset-x-bad` fails at 402 edges, and `make models-check-bad` shows each model reporting an unknown enable (`runs/checks.rst`, section "Unknown outputs in the reset simulation"). On that final netlist scan shift passes (8 chains, 1,673 edges) and sign-off's `gatesim` passes 24 of 24.
 - Constraints for `func` and `shift`, and the flow from RTL to GDS (eight balanced scan chains, the clock tree, the hold stage, global and detailed route, the timing ECO, fill, extraction, GDS), all driven by make from committed files. The GDS stream (`flow/gds.py`) refuses both bad cases.
 - The closure fixes of `runs/flow_closure.rst` and the timing ECO in the chain of `make signoff`: clock pass, port pass, repair pass with margins, each routing only its changed nets with every other wire kept, threshold-voltage swap passes, the port-clock pass (a buffer in front of a port register still early at SS), then the routed last-violation passes (with a buffer for a slew that `repair_design` leaves).
 - The revision on the local ECO route: SIGNOFF PASS in `eco-local-e1d7f05` on the base layout of `local-e1d7f05`.
 - The ECO route step (`flow/eco_route.tcl`): only the changed nets are routed, in a scratch session that holds the other wires near them as regular nets with FIXED wiring, and each round is checked by the router's own check of the block. In run `local-e1d7f05` the base's clock, port and repair passes routed 39, 672 and 2,823 nets clean in 2, 2 and 5 rounds (994 s, 686 s and 3,240 s, against 1 h 52 min for the whole-block route before), no other net's wiring changed, and the base ends SIGNOFF PASS with routing, DRC and LVS passing (`runs/flow_closure.rst`). Twelve forms were tried before it.
-- `tuatara_npe`: SIGNOFF PASS in `signoff-d4d2279` and with the release bars in `release-b237eda`.
+- `tuatara_npe` on the current RTL: SIGNOFF PASS in `lay-685f952` (29 checks; the figures above), laid out from an empty `build/`; its own checks pass but the clock report (below); its views are committed under `views/tuatara_npe`, and `make integrator-check VIEWS_DIR=views/tuatara_npe` meets 8 of 8 budgets at SS, TT and FF. Earlier, on the RTL before the SRH drop: SIGNOFF PASS in `signoff-d4d2279` and with the release bars in `release-b237eda`.
+- The reroute stage's mend of repeated markers (`flow/eco_route_mend.tcl`): after three rounds, the cells at each marker left move to the nearest place with free sites beside them and the nets near it are routed again; in `lay-685f952` it moved five cells and routed 156 nets clean in two rounds (`runs/flow_closure.rst`, section "Mending the repeated markers").
 - The second revision, `tuatara_npe_eco`: specification and plan sections, reviewed (twelve findings, each fixed and in the review table); RTL as a patch to a copy of the frozen RTL (`make eco-rtl`); bench (`make eco-bench`, 19 runs; 18 of 18 hand mutants caught, the last by a bound checker that only `make eco-bench` compiles); synthesis and logical ECO (`make eco-synth`, `eco-proof`); the physical ECO on the signed-off base (`make eco-gds`: change list, base hold buffer taken out, Shannon expansion of the late input, hold at one corner, route (of the whole block in `signoff-eco-810010f`; of the changed nets alone since commit 9dc7648), swaps, final stage); its views; SIGNOFF PASS in `signoff-eco-810010f` with every own check but the clock report. Its sign-off description carries the base's twelve bench runs (the most a bench may have) and its seven reserve runs as an extra bench, which counts for coverage and mutants but not at a release.
 - Hand-off: `make views` and `make eco-views` build GDS, LEF, Liberty at SS, TT and FF (one corner a session, the flop libraries read as the flow reads them), netlist, SPEF for each corner and plain SDC for each mode and corner; LEF, Liberty and SDC are committed under `views/`; `make integrator-check` loads them at a small top and meets 8 of 8 port budgets at every corner for both revisions; `doc/integration.rst` is written from these runs.
 - `make signoff` now builds the base, signs it off with its own checks, then builds and signs off the revision with its own (`make eco-signoff`, `eco-own-checks`, including `eco-frozen-check` and its bad cases).
 
 Open (the first two are rows in `signoff/pending`):
 
-- New layouts of both revisions for the current RTL, their sign-off, views, picture, targets table and integration notes. The base's layout of commit 685f952 (run `lay-685f952`, from an empty `build/`, `make final gds views`) ran through placement, the tree, global route, a detailed route that ended with no marker (2 h 19 min), the clock, port and repair passes, and six rounds of the route of the repair pass's 2,108 nets. Rounds 4 to 6 repeated the same two markers, a short between the data and scan inputs of `u_lookup.prefix[16][37]` and a corner spacing among hold buffers by `u_intake.input_header[267]`, which routing cannot mend, so the run was stopped. The ECO route step needs a way to move the cells at such a marker before the chain can go on. The revision is built on the base's final layout by `make eco-signoff`. Until both pass, the committed views and every layout figure here are those of the earlier RTL.
-- The macro clock lead (own clock report, row `clock_tree`): the FIFO macros' clocks arrive after the mean leaf at FF (-28.5 ps in `local-e1d7f05` and -33.6 ps in `signoff-d4d2279` at `u_fifo.g_bank[2]` wclk, against 45 ps ahead) in both revisions; the memory inputs hold on hold buffers (+7.6 ps or more in the base, +6.4 ps in the revision of `signoff-d4d2279`).
-- Placement density (row `utilization`): 52.3% by the plan's definition on the scan netlist, 74.2% as sign-off reads it with the macros.
+- The revision on the current RTL and base: its layout on `lay-685f952`, its sign-off (`make eco-signoff`), its views and its column in the table above. The first form of the reserve of free entries missed by 97.8 ps in the ready path at the route step (placement estimates); with the count register it reads -11.8 ps there. Its bench and function sign-off pass on the count register. `reset-x-netlist`, `scan-shift` and `gatesim` on its final netlist wait for that layout.
+- The macro clock lead (own clock report, row `clock_tree`): the FIFO macros' clocks arrive after the mean leaf at FF (-55.2 ps in `lay-685f952`, -28.5 ps in `local-e1d7f05` and -33.6 ps in `signoff-d4d2279` at `u_fifo.g_bank[2]` wclk, against 45 ps ahead); the memory inputs hold on hold buffers (+12.5 ps or more at FF in `lay-685f952`).
+- Placement density (row `utilization`): 52.3% by the plan's definition on the scan netlist, 73.9% as sign-off reads it with the macros in `lay-685f952`.
 - One clean `make signoff` from an empty `build/`, in one invocation, for both revisions: not run. Synthesis to global route took 50 min in `lay-685f952` and its detailed route 2 h 19 min on a shared machine; with the timing ECO (about 2 h), views, sign-off and own checks, the base takes about 5 h 40 min, and the revision's chain and sign-off come on top (about 2 h 30 min in `local-e1d7f05` and `eco-local-e1d7f05`), which is more than a working session here holds with room to record the result.
-- Gate-level runs with the restored models and the new bench: `gatesim`, `reset-x-netlist` and `scan-shift` wait for the new final netlists; the restored check has run on the RTL and on the synthesized netlist of commit 685f952 (RESET-X PASS, and FAIL at 402 edges without resets).
-- Mutants: a second draw on the revision (`--seed 2`) catches 28 of 30 and 19 of 20 after two new bench checks. Its three survivors (10, 17 and 90) change no port behaviour by the reasoning and digest runs of `runs/checks.rst` (section "Survivors of the second revision draw"), which sign-off's own proof does not settle. The revision's strobe check reaches inside `dut`, so it runs in `make eco-bench` and not in sign-off (`runs/eco_revision.rst`); the mutant 107 check relies on the phase in which this traffic leaves free table cycles.
+- Mutants: a second draw on the revision (`--seed 2`, on the patch before the count register) catches 28 of 30 and 19 of 20 after two new bench checks. Its three survivors (10, 17 and 90) change no port behaviour by the reasoning and digest runs of `runs/checks.rst` (section "Survivors of the second revision draw"), which sign-off's own proof does not settle. The revision's strobe check reaches inside `dut`, so it runs in `make eco-bench` and not in sign-off (`runs/eco_revision.rst`); the mutant 107 check relies on the phase in which this traffic leaves free table cycles.
 
 ## Layout of the repository
 

@@ -116,7 +116,7 @@ Other targets:
 | `make eco-clock`, `eco-ports`, `eco`, `reroute`, `swap-func`, `swap-shift`, `port-clock`, `fix`, `hold-fast`, `hold-slow` | the timing ECO on the routed database: three passes, the route of the repair pass's changed nets, the swap passes, the port-clock pass and the routed last-violation passes (`5_3_*.odb` to `5_7_hold_slow.odb`), in the chain of `make signoff` |
 | `make gds`, `make views`, `make picture` | the GDS, the hand-off views in `build/views/`, the routed layout picture |
 | `make integrator-check` | the views loaded at a small top, one corner a session, against the port budgets (`VIEWS_DIR=build/eco/views` for the revision) |
-| `make eco-rtl`, `eco-bench`, `eco-synth`, `eco-proof` | the revision's patched RTL, its bench (19 runs), its synthesis and the proof of its logical ECO |
+| `make eco-rtl`, `eco-bench`, `eco-synth`, `eco-proof` | the revision's patched RTL, its bench (19 runs), its synthesis and the proof of its logical ECO; `make eco-entries-check-bad` shows the bench's entry-count check failing on a bad count |
 | `make eco-route`, `eco-hold`, `eco-swap`, `eco-final`, `eco-gds`, `eco-views` | the revision's physical ECO on the base's final layout, its stream and its views in `build/eco/views/` |
 | `make eco-signoff` | the revision's `signoff run` and its own checks (`eco-own-checks`) |
 | `make signoff` | everything to GDS, the whole `signoff run` and the project's own checks, then `make eco-signoff` |

@@ -268,3 +268,6 @@ Second form: a count of entries held
 The FIFO now keeps its entry count in a 7-bit register, ``u_fifo.entries_held``, which adds the FIFO write and takes away the dispatch's pop at each edge, so the ready path starts at a register with no subtraction ahead of the sum (``doc/plan.rst``, section "Revision tuatara_npe_eco"). The count equals the write pointer less the head pointer after every edge by construction: both are zero after the unit reset, and each edge moves both by the same amounts. ``tb/npe_reserve_check.sv`` checks the equality at every ``clk`` edge of every ``make eco-bench`` run, and ``make eco-entries-check-bad`` shows it failing on a copy whose count leaves out the pops ("FIFO entry count 7, but write_ptr - head_ptr is 6" in ``test=reserve_table``). ``make eco-bench`` passes 19 of 19 with the base's port digests.
 
 On the same base, the route step read -53.2 ps before repair, -30.8 ps once ``hold12580`` was taken out, and -39.0, -47.2 and -41.2 ps after three late-input expansions (of the count's adder input ``_14040_`` and twice of ``disp_pop``), which again made the path slower. Its first run stopped in repair with EST-0104 (inconsistent parasitics), since the sweep of dead cells after the expansions had removed cells without a new estimate; the step now estimates again after the sweep.
+
+With the step's two fixes (the estimate after the sweep, and base nets of the change list whose pins are all as in the base again, here ``_02160_`` to ``_02162_``, keeping their base wires instead of stopping the step) it read -11.8 ps at SS after repair, with 411 nets to route. The hold passes added six buffers at FF in the functional mode (new paths' hold +8.7 ps before and +27.5 ps after) and nothing in the other three. The route of the 425 changed nets left 138 new markers in the router's check after round 1 and went on with 125 nets in round 2 (run ``eco-lay-685f952-b``).
+

@@ -404,6 +404,13 @@ foreach net [$block getNets] {
 set missing [lmap name $apply_nets {
   expr {$name in $eco_nets || [$block findNet $name] eq "NULL" ? [continue] : $name}
 }]
+# A base net of apply.tcl whose pins are all as in the base again (the expansions and the sweep of dead cells can
+# take every new load off it) keeps its base wire, which still fits its pins. Any other one is an error.
+set restored_nets [lmap name $missing {expr {[dict exists $before $name] ? $name : [continue]}}]
+set missing [lmap name $missing {expr {[dict exists $before $name] ? [continue] : $name}}]
+if {[llength $restored_nets]} {
+  puts "eco: [llength $restored_nets] nets of apply.tcl have their base pins again and keep their base wires: $restored_nets"
+}
 if {[llength $missing]} { error "eco: [llength $missing] nets of apply.tcl are unchanged, first [lindex $missing 0]" }
 set channel [open $flow_dir/7_2_eco_route.nets w]
 puts $channel [join $eco_nets \n]

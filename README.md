@@ -10,7 +10,7 @@ The lane drops a header whose SRH is inconsistent (last entry above extension le
 
 The base, `tuatara_npe`, is laid out for this RTL from an empty `build/` in run `lay-685f952` and signs off there: SIGNOFF PASS, 29 checks, setup +4.0 ps at SS and hold +3.3 ps at FF, at commit ab6a07f (the flow of commit 4747108 with this layout's views). The ECO route of its repair pass repeated two markers round after round, which the reroute stage now mends by moving the cells at them and routing their neighbours again (`runs/flow_closure.rst`, sections "The current RTL from an empty build" and "Mending the repeated markers"). Every own check passes but the clock report at FF (macro lead -55.2 ps, the pending row `clock_tree`). The committed views under `views/tuatara_npe` are this layout's.
 
-The revision, `tuatara_npe_eco`, is not signed off on this base yet. Built on it with the patch of commit 019588c, its ready path (head pointer, subtraction of the pointers, sum with the reserve, compares) read -97.8 ps at SS after the route step's repair, so that run was stopped. The FIFO now keeps its entry count in a register (commit 0977964), and the same step reads -11.8 ps after repair; its layout on `lay-685f952` is in progress (`runs/eco_revision.rst`, section "The reserve of free FIFO entries on the base of run lay-685f952"). The revision's column below and its views under `views/tuatara_npe_eco` are still those of run `eco-local-e1d7f05`, on the earlier base layout `local-e1d7f05` and the RTL before both mends.
+The revision, `tuatara_npe_eco`, is not signed off on this base yet. Built on it with the patch of commit 019588c, its ready path (head pointer, subtraction of the pointers, sum with the reserve, compares) read -97.8 ps at SS after the route step's repair, so that run was stopped. The FIFO now keeps its entry count in a register (commit 0977964), and the same step reads -11.8 ps after repair; its layout on `lay-685f952` is in progress (`runs/eco_revision.rst`, section "The reserve of free FIFO entries on the base of run lay-685f952"). The revision's column below is that of run `signoff-eco-810010f` and its views under `views/tuatara_npe_eco` are those of run `eco-local-e1d7f05`, both on earlier base layouts and of the RTL before both mends.
 
 ## Targets and results
 

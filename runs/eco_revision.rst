@@ -269,5 +269,5 @@ The FIFO now keeps its entry count in a 7-bit register, ``u_fifo.entries_held``,
 
 On the same base, the route step read -53.2 ps before repair, -30.8 ps once ``hold12580`` was taken out, and -39.0, -47.2 and -41.2 ps after three late-input expansions (of the count's adder input ``_14040_`` and twice of ``disp_pop``), which again made the path slower. Its first run stopped in repair with EST-0104 (inconsistent parasitics), since the sweep of dead cells after the expansions had removed cells without a new estimate; the step now estimates again after the sweep.
 
-With the step's two fixes (the estimate after the sweep, and base nets of the change list whose pins are all as in the base again, here ``_02160_`` to ``_02162_``, keeping their base wires instead of stopping the step) it read -11.8 ps at SS after repair, with 411 nets to route. The hold passes added six buffers at FF in the functional mode (new paths' hold +8.7 ps before and +27.5 ps after) and nothing in the other three. The route of the 425 changed nets left 138 new markers in the router's check after round 1 and went on with 125 nets in round 2 (run ``eco-lay-685f952-b``).
+With the step's two fixes (the estimate after the sweep, and base nets of the change list whose pins are all as in the base again, here ``_02160_`` to ``_02162_``, keeping their base wires instead of stopping the step) it read -11.8 ps at SS after repair, with 411 nets to route. The hold passes added six buffers at FF in the functional mode (new paths' hold +8.7 ps before and +27.5 ps after) and nothing in the other three. The route of the 425 changed nets left 138 new markers in the router's check after round 1 and went on with 125 nets in round 2 (run ``eco-lay-685f952-b``). Rounds 2 and 3 routed 125 and 11 nets, with 7 and 3 new markers in the router's check. From round 1 on the scratch session also kept markers of its own at ``u_fifo.g_bank[5]``, whose pins lie on its east edge on M4: end-of-line keep-outs with a box of zero width on that edge (at x = 73.909 and 73.915 um) between the macro's pins and new nets routed along it, ``eco_late2_high_2_y``, ``eco_late2_low_14_y`` and ``eco_net_102`` among them, which the router's check of the block did not find. The same kind of marker stopped the first form's route and the first trial of the base's mend. The run was stopped in round 4 (6 nets) when the session's time ran out, so the revision has no routed database on this base and no sign-off. What the scratch session sees at a macro edge that the check of the block does not is the next question for this step.
 

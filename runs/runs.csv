@@ -96,3 +96,4 @@ lay-685f952-final,4747108,final,,,,,,,"swap passes 16 setup, 1 slew and 1 hold s
 lay-685f952,ab6a07f,signoff,4.0,,3.3,,0,9606,"signoff run --record on the final layout of lay-685f952 with its views under views/tuatara_npe: SIGNOFF PASS, 29 checks; port skew 48.1 ps at SS, clock slew 43.6 ps at TT, IR 2.37%, 89.5 mW; own checks: reset-x, reset-x-netlist, scan-shift, slvt-share (1.7%), idle-power (14.1%) pass, clock-report fails at FF (-55.2 ps at u_fifo.g_bank[2] wclk)"
 eco-lay-685f952-a,4747108,route,-97.77,,,,,,"revision (patch of 019588c) on the final layout of lay-685f952: route step on placement estimates -210.5 ps before repair, -138.5 after taking out hold12580, -53.7/-73.4/-88.9 after three late-input expansions, -97.8 after repair (u_fifo.head_ptr[0] through the pointer subtraction to u_intake.hdr_ready); hold passes +26.2 ps FF; its route stopped in round 4 as the path could not close"
 eco-lay-685f952-b,0977964,route,-11.8,,,,,,"revision with the FIFO's entry count in a register on the same base: route step -53.2 ps before repair, -30.8 after taking out hold12580, -39.0/-47.2/-41.2 after three late-input expansions, -11.8 after repair, 411 nets to route; hold passes 6 buffers at FF in func (+27.5 ps); route of 425 nets: round 1 138 new markers, 125 nets in round 2"
+eco-lay-685f952-b-route,f147750,route,,,,,,,"continuation of eco-lay-685f952-b: route rounds 2 and 3 with 125 and 11 nets, 7 and 3 new markers; the scratch session kept end-of-line keep-out markers at the east pins of u_fifo.g_bank[5] (zero-width boxes at x 73.909 to 73.915 um) that the router's check of the block did not find; stopped in round 4 (6 nets) at the end of the session, no database"

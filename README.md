@@ -10,7 +10,7 @@ The lane drops a header whose SRH is inconsistent (last entry above extension le
 
 The base, `tuatara_npe`, is laid out for this RTL from an empty `build/` in run `lay-685f952` and signs off there: SIGNOFF PASS, 29 checks, setup +4.0 ps at SS and hold +3.3 ps at FF, at commit ab6a07f (the flow of commit 4747108 with this layout's views). The ECO route of its repair pass repeated two markers round after round, which the reroute stage now mends by moving the cells at them and routing their neighbours again (`runs/flow_closure.rst`, sections "The current RTL from an empty build" and "Mending the repeated markers"). Every own check passes but the clock report at FF (macro lead -55.2 ps, the pending row `clock_tree`). The committed views under `views/tuatara_npe` are this layout's.
 
-The revision, `tuatara_npe_eco`, is not signed off on this base yet. Built on it with the patch of commit 019588c, its ready path (head pointer, subtraction of the pointers, sum with the reserve, compares) read -97.8 ps at SS after the route step's repair, so that run was stopped. The FIFO now keeps its entry count in a register (commit 0977964), and the same step reads -11.8 ps after repair; its layout on `lay-685f952` is in progress (`runs/eco_revision.rst`, section "The reserve of free FIFO entries on the base of run lay-685f952"). The revision's column below is that of run `signoff-eco-810010f` and its views under `views/tuatara_npe_eco` are those of run `eco-local-e1d7f05`, both on earlier base layouts and of the RTL before both mends.
+The revision, `tuatara_npe_eco`, is not signed off on this base yet. Built on it with the patch of commit 019588c, its ready path (head pointer, subtraction of the pointers, sum with the reserve, compares) read -97.8 ps at SS after the route step's repair, so that run was stopped. The FIFO now keeps its entry count in a register (commit 0977964), and the same step reads -11.8 ps after repair. The route of its 425 changed nets was in round 4 when the run was stopped: from round 1 the scratch session kept end-of-line keep-out markers between new nets and the pins on the east edge of `u_fifo.g_bank[5]`, which the router's check of the block does not find (`runs/eco_revision.rst`, section "The reserve of free FIFO entries on the base of run lay-685f952"). The revision's column below is that of run `signoff-eco-810010f` and its views under `views/tuatara_npe_eco` are those of run `eco-local-e1d7f05`, both on earlier base layouts and of the RTL before both mends.
 
 ## Targets and results
 
@@ -71,7 +71,7 @@ Closed:
 
 Open (the first two are rows in `signoff/pending`):
 
-- The revision on the current RTL and base: its layout on `lay-685f952`, its sign-off (`make eco-signoff`), its views and its column in the table above. The first form of the reserve of free entries missed by 97.8 ps in the ready path at the route step (placement estimates); with the count register it reads -11.8 ps there. Its bench and function sign-off pass on the count register. `reset-x-netlist`, `scan-shift` and `gatesim` on its final netlist wait for that layout.
+- The revision on the current RTL and base: its layout on `lay-685f952`, its sign-off (`make eco-signoff`), its views and its column in the table above. The first form of the reserve of free entries missed by 97.8 ps in the ready path at the route step (placement estimates); with the count register it reads -11.8 ps there, still to be closed by the swap passes after the route. The route of its changed nets stopped in round 4 on end-of-line keep-out markers that only the scratch session reports, at the east pins of `u_fifo.g_bank[5]` (the same kind stopped the first trial of the base's mend, which then left macro nets alone). Its bench and function sign-off pass on the count register. `reset-x-netlist`, `scan-shift` and `gatesim` on its final netlist wait for that layout.
 - The macro clock lead (own clock report, row `clock_tree`): the FIFO macros' clocks arrive after the mean leaf at FF (-55.2 ps in `lay-685f952`, -28.5 ps in `local-e1d7f05` and -33.6 ps in `signoff-d4d2279` at `u_fifo.g_bank[2]` wclk, against 45 ps ahead); the memory inputs hold on hold buffers (+12.5 ps or more at FF in `lay-685f952`).
 - Placement density (row `utilization`): 52.3% by the plan's definition on the scan netlist, 73.9% as sign-off reads it with the macros in `lay-685f952`.
 - One clean `make signoff` from an empty `build/`, in one invocation, for both revisions: not run. Synthesis to global route took 50 min in `lay-685f952` and its detailed route 2 h 19 min on a shared machine; with the timing ECO (about 2 h), views, sign-off and own checks, the base takes about 5 h 40 min, and the revision's chain and sign-off come on top (about 2 h 30 min in `local-e1d7f05` and `eco-local-e1d7f05`), which is more than a working session here holds with room to record the result.

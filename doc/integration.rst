@@ -200,8 +200,8 @@ The figures below come from the whole sign-off run of the base block, ``lay-685f
      - state
    * - sustained rate (``test=workload``)
      - at least 450 Mpps
-     - 450.1 Mpps
-     - ``lay-685f952`` (bench ``test=workload``)
+     - 450.0 Mpps over whole periods of both lanes: results 200 to 2,398 leave 4,396 cycles apart, two cycles a result
+     - bench ``test=workload`` at commit 722a16c
      - met
    * - latency, one header, four-instruction behavior
      - at most 16 cycles

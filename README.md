@@ -22,7 +22,7 @@ Setup is judged at the slow corner (SS, 0.63 V, 100 C) and hold at every corner,
 
 | target | required | `tuatara_npe` | `tuatara_npe_eco` |
 |---|---|---|---|
-| sustained rate | at least 450 Mpps | 450.1 Mpps in sign-off's window (`lay-685f952`); 450.0 Mpps over whole periods of both lanes, 2,198 results in 4,396 cycles (bench `test=workload` at commit 2332e7e, before the SRH drop) | 450.0 Mpps (the same run on the patched RTL with `+revision=eco`) |
+| sustained rate | at least 450 Mpps | 450.0 Mpps over whole periods of both lanes: results 200 to 2,398 of bench `test=workload` leave 4,396 cycles apart, two cycles a result (commit 722a16c, result edges printed by a scratch copy of the testbench) | 450.0 Mpps (the same run on the patched RTL with `+revision=eco`, the same result edges) |
 | latency, one header, four-instruction behavior | at most 16 cycles | 15 cycles | 15 cycles |
 | clock | 900 MHz (1.111 ns) at SS with OCV | +4.0 ps at SS: met | +13.6 ps at SS: met |
 | hold (10 ps uncertainty) | no violation at any corner | +3.3 ps FF, +4.2 ps SS, +11.8 ps TT, both modes: met | +5.6 ps FF, +9.6 ps SS, +15.1 ps TT, both modes: met |

@@ -89,20 +89,27 @@
    output logic         wake
  );
  
-@@ -96,6 +97,20 @@
+@@ -96,6 +97,27 @@
  
    assign la_data = head_data[319:192];
  
 +  // ENTRIES
 +  // The entries held, counted at the edges at which the pointers move, so that
 +  // the count equals write_ptr - head_ptr after every edge without a subtracter
-+  // in the intake's ready path.
++  // in the intake's ready path. The count one up and one down come from the
++  // count alone, so that the pop, late in the cycle, only selects among them.
 +  logic [6:0] entries_held;
++  logic [6:0] entries_up;
++  logic [6:0] entries_down;
++  assign entries_up = entries_held + 7'd1;
++  assign entries_down = entries_held - 7'd1;
 +  always_ff @(posedge clk) begin
 +    if (unit_rst) begin
 +      entries_held <= 7'd0;
-+    end else begin
-+      entries_held <= entries_held + 7'(write) - 7'(disp_pop);
++    end else if (write && !disp_pop) begin
++      entries_held <= entries_up;
++    end else if (disp_pop && !write) begin
++      entries_held <= entries_down;
 +    end
 +  end
 +  assign entries = entries_held;

@@ -39,8 +39,9 @@ ENTRIES_BAD_DIR := build/eco/tb_entries_bad
 eco-entries-check-bad: eco-rtl
 	@mkdir -p $(ENTRIES_BAD_DIR)/rtl
 	@cp $(ECO_RTL_DIR)/*.sv $(ENTRIES_BAD_DIR)/rtl/
-	@sed -i "s/entries_held + 7'(write) - 7'(disp_pop);/entries_held + 7'(write);/" $(ENTRIES_BAD_DIR)/rtl/npe_fifo.sv
-	@grep -q "entries_held + 7'(write);" $(ENTRIES_BAD_DIR)/rtl/npe_fifo.sv || { \
+	@sed -i "s/end else if (write \&\& !disp_pop) begin/end else if (write) begin/; s/end else if (disp_pop \&\& !write) begin/end else if (1'b0) begin/" \
+	  $(ENTRIES_BAD_DIR)/rtl/npe_fifo.sv
+	@grep -q "end else if (write) begin" $(ENTRIES_BAD_DIR)/rtl/npe_fifo.sv && grep -q "end else if (1'b0) begin" $(ENTRIES_BAD_DIR)/rtl/npe_fifo.sv || { \
 	  echo "eco-entries-check-bad: the bad copy of npe_fifo.sv was not made"; exit 1; }
 	@if $(MAKE) --no-print-directory bench BENCH_DIR=$(ENTRIES_BAD_DIR) \
 	    BENCH_RTL="$(patsubst rtl/%,$(ENTRIES_BAD_DIR)/rtl/%,$(wildcard rtl/*.sv))" BENCH_CHECKS=tb/npe_reserve_check.sv \

@@ -28,7 +28,9 @@ ECO_HASH := $(call flow_chain,$(ECO_PORTS_HASH),flow/kit.tcl flow/settings.tcl f
   flow/eco_place_route.tcl flow/eco_route.tcl constraints/func.sdc)
 REROUTE_HASH := $(call flow_chain,$(ECO_HASH),flow/kit.tcl flow/settings.tcl flow/eco_reroute.tcl flow/eco_route_unwired.tcl flow/eco_route_mend.tcl \
   flow/eco_route.tcl)
-SWAP_FUNC_HASH := $(call flow_chain,$(REROUTE_HASH),flow/kit.tcl flow/settings.tcl flow/eco_swap.tcl flow/eco_session.tcl \
+MACRO_CLOCK_HASH := $(call flow_chain,$(REROUTE_HASH),flow/kit_one.tcl flow/settings.tcl flow/eco_macro_clock.tcl flow/eco_session.tcl \
+  flow/eco_extract.tcl flow/eco_place_route.tcl flow/eco_route.tcl constraints/func.sdc)
+SWAP_FUNC_HASH := $(call flow_chain,$(MACRO_CLOCK_HASH),flow/kit.tcl flow/settings.tcl flow/eco_swap.tcl flow/eco_session.tcl \
   flow/eco_extract.tcl constraints/func.sdc)
 SWAP_SHIFT_HASH := $(call flow_chain,$(SWAP_FUNC_HASH),flow/kit.tcl flow/settings.tcl flow/eco_swap.tcl flow/eco_session.tcl \
   flow/eco_extract.tcl constraints/shift.sdc)
@@ -55,6 +57,7 @@ ECO_CLOCK_STAMP := $(FLOW_STAMPS)/eco_clock.$(ECO_CLOCK_HASH)
 ECO_PORTS_STAMP := $(FLOW_STAMPS)/eco_ports.$(ECO_PORTS_HASH)
 ECO_STAMP := $(FLOW_STAMPS)/eco.$(ECO_HASH)
 REROUTE_STAMP := $(FLOW_STAMPS)/reroute.$(REROUTE_HASH)
+MACRO_CLOCK_STAMP := $(FLOW_STAMPS)/macro_clock.$(MACRO_CLOCK_HASH)
 SWAP_FUNC_STAMP := $(FLOW_STAMPS)/swap_func.$(SWAP_FUNC_HASH)
 SWAP_SHIFT_STAMP := $(FLOW_STAMPS)/swap_shift.$(SWAP_SHIFT_HASH)
 PORT_CLOCK_STAMP := $(FLOW_STAMPS)/port_clock.$(PORT_CLOCK_HASH)
@@ -75,6 +78,7 @@ $(if $(wildcard $(FLOW_DIR)/5_3_clock.odb),,$(shell rm -f $(FLOW_STAMPS)/eco_clo
 $(if $(wildcard $(FLOW_DIR)/5_3_ports.odb),,$(shell rm -f $(FLOW_STAMPS)/eco_ports.*))
 $(if $(wildcard $(FLOW_DIR)/5_3_eco.odb),,$(shell rm -f $(FLOW_STAMPS)/eco.*))
 $(if $(wildcard $(FLOW_DIR)/5_4_reroute.odb),,$(shell rm -f $(FLOW_STAMPS)/reroute.*))
+$(if $(wildcard $(FLOW_DIR)/5_4_macro_clock.odb),,$(shell rm -f $(FLOW_STAMPS)/macro_clock.*))
 $(if $(wildcard $(FLOW_DIR)/5_5_swap_func.odb),,$(shell rm -f $(FLOW_STAMPS)/swap_func.*))
 $(if $(wildcard $(FLOW_DIR)/5_5_swap_shift.odb),,$(shell rm -f $(FLOW_STAMPS)/swap_shift.*))
 $(if $(wildcard $(FLOW_DIR)/5_5_port_clock.odb),,$(shell rm -f $(FLOW_STAMPS)/port_clock.*))
@@ -94,7 +98,7 @@ define flow_run
 	@touch $@
 endef
 
-.PHONY: synth floorplan pdn place cts hold grt route eco-clock eco-ports eco reroute swap-func swap-shift port-clock fix hold-fast hold-slow final check-floorplan check-floorplan-bad early
+.PHONY: synth floorplan pdn place cts hold grt route eco-clock eco-ports eco reroute macro-clock swap-func swap-shift port-clock fix hold-fast hold-slow final check-floorplan check-floorplan-bad early
 
 # STAGES
 synth: $(SYNTH_STAMP)
@@ -109,6 +113,7 @@ eco-clock: $(ECO_CLOCK_STAMP)
 eco-ports: $(ECO_PORTS_STAMP)
 eco: $(ECO_STAMP)
 reroute: $(REROUTE_STAMP)
+macro-clock: $(MACRO_CLOCK_STAMP)
 swap-func: $(SWAP_FUNC_STAMP)
 swap-shift: $(SWAP_SHIFT_STAMP)
 port-clock: $(PORT_CLOCK_STAMP)
@@ -164,8 +169,15 @@ $(REROUTE_STAMP): | $(ECO_STAMP)
 # and at SS, each corner in a session of its own (flow/eco_fix_hold.tcl). A pass that finds nothing to mend
 # routes nothing. Before the routed passes, the port registers that are still early at SS get a buffer in front
 # of their clock pins, timed at that corner alone (flow/eco_port_clock.tcl), so that the repairs after it see them.
-$(SWAP_FUNC_STAMP): | $(REROUTE_STAMP)
-	$(call flow_run,swap_func,SWAP_MODE=func SWAP_IN=5_4_reroute.odb SWAP_OUT=5_5_swap_func.odb \
+# The FIFO gates' tap net left the far gates' memories clocked up to 55 ps after the mean leaf at FF; the late
+# gates get a driver of their own where the paths into their memories have the setup to spare
+# (flow/eco_macro_clock.tcl): the room at SS first, then the move at FF, each corner in a session of its own.
+$(MACRO_CLOCK_STAMP): | $(REROUTE_STAMP)
+	$(call flow_run,macro_clock,sh -c 'MACRO_CLOCK_STEP=room $(OPENROAD) -exit -no_init flow/eco_macro_clock.tcl && \
+	  MACRO_CLOCK_STEP=move $(OPENROAD) -exit -no_init flow/eco_macro_clock.tcl')
+
+$(SWAP_FUNC_STAMP): | $(MACRO_CLOCK_STAMP)
+	$(call flow_run,swap_func,SWAP_MODE=func SWAP_IN=5_4_macro_clock.odb SWAP_OUT=5_5_swap_func.odb \
 	  $(OPENROAD) -exit -no_init flow/eco_swap.tcl)
 
 $(SWAP_SHIFT_STAMP): | $(SWAP_FUNC_STAMP)

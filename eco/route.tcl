@@ -193,12 +193,18 @@ for {set round 1} {$round <= 3} {incr round} {
   if {[get_property $late_path slack] >= 5.0} break
   set late_net ""
   set last_cell ""
+  # Only new logic cells are built twice: a new register on the path is its end or its start, never part of
+  # the cone, because a copy selected at its output would take the late input of a later cycle. On the base of
+  # lay-685f952 the first form took the new count register u_fifo.entries_held[6] as the cone's last cell.
   foreach iterm [path_iterms $late_path] {
-    if {![is_new [$iterm getInst]]} continue
+    if {![is_new [$iterm getInst]] || [[[$iterm getInst] getMaster] isSequential]} continue
     if {$late_net eq "" && [$iterm isInputSignal]} { set late_net [$iterm getNet] }
     set last_cell [$iterm getInst]
   }
-  if {$late_net eq ""} { error "eco: the worst new path passes no new cell" }
+  if {$late_net eq ""} {
+    puts "eco: the worst new path passes no new logic cell, so no late input is built twice"
+    break
+  }
   set cone_out [output_net $last_cell]
   set last_name [$last_cell getName]
 
@@ -208,7 +214,7 @@ for {set round 1} {$round <= 3} {incr round} {
   while {[llength $front]} {
     set next {}
     foreach inst $front {
-      if {[dict exists $forward [$inst getName]]} continue
+      if {[dict exists $forward [$inst getName]] || [[$inst getMaster] isSequential]} continue
       dict set forward [$inst getName] $inst
       if {$inst ne $last_cell} { lappend next {*}[new_loads [output_net $inst]] }
     }

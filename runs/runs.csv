@@ -97,3 +97,6 @@ lay-685f952,ab6a07f,signoff,4.0,,3.3,,0,9606,"signoff run --record on the final 
 eco-lay-685f952-a,4747108,route,-97.77,,,,,,"revision (patch of 019588c) on the final layout of lay-685f952: route step on placement estimates -210.5 ps before repair, -138.5 after taking out hold12580, -53.7/-73.4/-88.9 after three late-input expansions, -97.8 after repair (u_fifo.head_ptr[0] through the pointer subtraction to u_intake.hdr_ready); hold passes +26.2 ps FF; its route stopped in round 4 as the path could not close"
 eco-lay-685f952-b,0977964,route,-11.8,,,,,,"revision with the FIFO's entry count in a register on the same base: route step -53.2 ps before repair, -30.8 after taking out hold12580, -39.0/-47.2/-41.2 after three late-input expansions, -11.8 after repair, 411 nets to route; hold passes 6 buffers at FF in func (+27.5 ps); route of 425 nets: round 1 138 new markers, 125 nets in round 2"
 eco-lay-685f952-b-route,f147750,route,,,,,,,"continuation of eco-lay-685f952-b: route rounds 2 and 3 with 125 and 11 nets, 7 and 3 new markers; the scratch session kept end-of-line keep-out markers at the east pins of u_fifo.g_bank[5] (zero-width boxes at x 73.909 to 73.915 um) that the router's check of the block did not find; stopped in round 4 (6 nets) at the end of the session, no database"
+lay-6fbcef7-macro,6fbcef7,route,,,,,0,,"macro clock pass (flow/eco_macro_clock.tcl) on 5_4_reroute.odb of lay-685f952: setup room at SS and leads at FF in one-corner sessions on extracted wires; the FIFO gates of banks 2, 5, 7 and 8 (leads -57.7, -31.6, -41.0, -51.2 ps at FF) moved onto three BUFx12f on clknet_0_clk_intake, bank 4 (-55.5 ps) stayed for its 64.7 ps of setup room; route 5/6/7/3/2 nets in 5 rounds, 7/1/0/3/0 new markers, clean, 4,409 s"
+lay-6fbcef7-final,6fbcef7,final,3.96,0.00,3.50,,0,,"the passes after it on the same chain: 16 setup and 1 hold swap in func (setup -8.40 ps before them), none in shift; port-clock pass 63 buffers, 73 nets in 2 rounds (445 s); fix pass 6 nets in 1 round (202 s); hold passes nothing to route; final, stream and views"
+lay-6fbcef7,f498956,signoff,3.96,,2.96,,0,9610,"signoff run --record on the final layout of lay-6fbcef7 with its views under views/tuatara_npe: SIGNOFF PASS, 29 checks; hold +3.0 FF/+4.7 SS/+11.4 TT, port skew 47.8 ps at SS, clock slew 43.6 ps at TT, data slew 315.3 ps, IR 2.37%, 89.5 mW; own checks: reset-x, reset-x-netlist (14 macros at edges 556/1668/2780 only), scan-shift (8 chains, 1,673 edges), slvt-share (1.7%), idle-power (14.1%) pass, clock-report fails at FF (-18.3 ps at u_fifo.g_bank[4] rclk; -3.0 ps at SS); make integrator-check on the committed views 8 of 8 at SS, TT and FF"

@@ -4,17 +4,17 @@ Tuatara-NPE is the SRv6 function executor of one packet pipe of a provider edge 
 
 ![routed layout](runs/flow_route.png)
 
-The final layout of the base, run `lay-685f952`: memories by name, flops coloured by unit (other cells grey), and the pins as marks on the die edge (drawn by `flow/block_picture.py`, the script behind `make picture`). Its placed layout (written by the placement stage with `flow/picture.py`) is `runs/flow_place.png`.
+The final layout of the base, run `lay-6fbcef7`: memories by name, flops coloured by unit (other cells grey), and the pins as marks on the die edge (drawn by `flow/block_picture.py`, the script behind `make picture`). Its placed layout (written by the placement stage with `flow/picture.py`) is `runs/flow_place.png`.
 
 The lane drops a header whose SRH is inconsistent (last entry above extension length / 2 - 1, or segments left above last entry + 1) with code 8, after the hop-limit check of End, End.X, End.T and End.B6.Encaps.Red, as RFC 8986 section 4.1 orders it (commit 685f952: header condition 14 and the microcode). The revision's `hdr_ready` falls when the free FIFO entries, not the free credits, fall to the reserve (`eco/reserve.patch`). The testbench checks both (`runs/checks.rst`).
 
-The base, `tuatara_npe`, is laid out for this RTL from an empty `build/` in run `lay-685f952` and signs off there: SIGNOFF PASS, 29 checks, setup +4.0 ps at SS and hold +3.3 ps at FF, at commit ab6a07f (the flow of commit 4747108 with this layout's views). The ECO route of its repair pass repeated two markers round after round, which the reroute stage now mends by moving the cells at them and routing their neighbours again (`runs/flow_closure.rst`, sections "The current RTL from an empty build" and "Mending the repeated markers"). Every own check passes but the clock report at FF (macro lead -55.2 ps, the pending row `clock_tree`). The committed views under `views/tuatara_npe` are this layout's.
+The base, `tuatara_npe`, is laid out for this RTL from an empty `build/` (run `lay-685f952`, to the reroute stage) and, with the macro clock pass of commit 6fbcef7 and the stages after it, signs off in run `lay-6fbcef7`: SIGNOFF PASS, 29 checks, setup +4.0 ps at SS and hold +3.0 ps at FF. The ECO route of its repair pass repeated two markers round after round, which the reroute stage mends by moving the cells at them and routing their neighbours again; the macro clock pass gives the FIFO gates that hung at the far ends of one long tree net a driver of their own, which brings the worst FIFO memory clock from 55.2 ps after the mean leaf at FF to 18.3 ps after it (`runs/flow_closure.rst`, sections "The current RTL from an empty build", "Mending the repeated markers" and "The FIFO memories' clock lead"). Every own check passes but the clock report at FF (the pending row `clock_tree`: -18.3 ps against 45 ps ahead). The committed views under `views/tuatara_npe` are this layout's.
 
 The revision, `tuatara_npe_eco`, is not signed off on this base yet. Built on it with the patch of commit 019588c, its ready path (head pointer, subtraction of the pointers, sum with the reserve, compares) read -97.8 ps at SS after the route step's repair, so that run was stopped. The FIFO now keeps its entry count in a register (commit 0977964), and the same step reads -11.8 ps after repair. The route of its 425 changed nets was in round 4 when the run was stopped: from round 1 the scratch session kept end-of-line keep-out markers between new nets and the pins on the east edge of `u_fifo.g_bank[5]`, which the router's check of the block does not find (`runs/eco_revision.rst`, section "The reserve of free FIFO entries on the base of run lay-685f952"). The revision's column below is that of run `signoff-eco-810010f` and its views under `views/tuatara_npe_eco` are those of run `eco-local-e1d7f05`, both on earlier base layouts and of the RTL before both mends.
 
 ## Targets and results
 
-The base's figures come from run `lay-685f952`: `make final gds views` from an empty `build/` on the RTL of commit 685f952 (the stages to the repair pass with the flow of commit e1d7f05, the reroute stage on from commit 86d9b0e, whose mend is the only change to the stages' scripts), the views copied under `views/tuatara_npe`, then `signoff run signoff/tuatara_npe.toml --record` and `make own-checks` at commit ab6a07f (`runs/flow_closure.rst`, section "The current RTL from an empty build"; `runs/signoff.csv`).
+The base's figures come from run `lay-6fbcef7`: `make final gds views` from an empty `build/` on the RTL of commit 685f952 (run `lay-685f952`: the stages to the repair pass with the flow of commit e1d7f05, the reroute stage from commit 86d9b0e), continued from the reroute stage's database by the macro clock pass of commit 6fbcef7 and the stages after it, whose scripts did not change; the views copied under `views/tuatara_npe`, then `signoff run signoff/tuatara_npe.toml --record`, `make own-checks` and `make integrator-check VIEWS_DIR=views/tuatara_npe` at commit f498956 (`runs/flow_closure.rst`, sections "The current RTL from an empty build" and "The FIFO memories' clock lead"; `runs/signoff.csv`).
 
 The revision's column is that of run `signoff-eco-810010f` (SIGNOFF PASS): `make eco-gds` on the base layout of `signoff-d4d2279`, `make eco-views`, then `signoff run signoff/tuatara_npe_eco.toml --record` at commit 810010f and `make eco-own-checks` (`runs/eco_revision.rst`). It is of the RTL before the SRH drop and before the reserve of free entries, and of that earlier base layout. The committed revision views are of the later run `eco-local-e1d7f05` on the base layout of `local-e1d7f05` (SIGNOFF PASS, setup +5.3 ps, hold +5.2 ps), of the same earlier RTL.
 
@@ -25,24 +25,24 @@ Setup is judged at the slow corner (SS, 0.63 V, 100 C) and hold at every corner,
 | sustained rate | at least 450 Mpps | 450.0 Mpps over whole periods of both lanes: results 200 to 2,398 of bench `test=workload` leave 4,396 cycles apart, two cycles a result (commit 722a16c, result edges printed by a scratch copy of the testbench) | 450.0 Mpps (the same run on the patched RTL with `+revision=eco`, the same result edges) |
 | latency, one header, four-instruction behavior | at most 16 cycles | 15 cycles | 15 cycles |
 | clock | 900 MHz (1.111 ns) at SS with OCV | +4.0 ps at SS: met | +13.6 ps at SS: met |
-| hold (10 ps uncertainty) | no violation at any corner | +3.3 ps FF, +4.2 ps SS, +11.8 ps TT, both modes: met | +5.6 ps FF, +9.6 ps SS, +15.1 ps TT, both modes: met |
+| hold (10 ps uncertainty) | no violation at any corner | +3.0 ps FF, +4.7 ps SS, +11.4 ps TT, both modes: met | +5.6 ps FF, +9.6 ps SS, +15.1 ps TT, both modes: met |
 | clock slew | at most 60 ps at TT | 43.6 ps: met | 54.1 ps: met |
-| port skew | within 55.6 ps of the mean arrival | 48.1 ps at SS: met | met (`clocks` passes; figure 58.5 ps) |
-| data slew | at most 320 ps | 315.3 ps at a FIFO clock gate: met | met (`electrical`) |
-| macro clock lead | at least 45 ps at FF | -55.2 ps at `u_fifo.g_bank[2]` wclk; memory inputs hold +12.5 ps or more: not met | -33.6 ps at the same pin; memory inputs hold +6.4 ps or more: not met |
+| port skew | within 55.6 ps of the mean arrival | 47.8 ps at SS: met | met (`clocks` passes; figure 58.5 ps) |
+| data slew | at most 320 ps | 315.3 ps at FF at a clock gate's scan enable (`_66711_`): met | met (`electrical`) |
+| macro clock lead | at least 45 ps at FF | -18.3 ps at `u_fifo.g_bank[4]` rclk (-55.2 ps at `u_fifo.g_bank[2]` before the macro clock pass); memory inputs hold +7.8 ps or more: not met | -33.6 ps at the same pin; memory inputs hold +6.4 ps or more: not met |
 | port budgets | hdr_ 450/550, res_ 500/500, s_axi_ 1,000 ps | in the SDC; met; on the committed views at a top, 8 of 8 budgets met at SS, TT, FF | the same |
-| SLVT share | at most 35% of cells | 1.7% of 59,659 | 1.4% of 60,274 |
-| idle power over workload power | at most 15% | 14.1% (2.990 over 21.192 mW) | 13.9% (3.008 over 21.652 mW) |
+| SLVT share | at most 35% of cells | 1.7% of 59,692 | 1.4% of 60,274 |
+| idle power over workload power | at most 15% | 14.1% (2.990 over 21.243 mW) | 13.9% (3.008 over 21.652 mW) |
 | static IR drop | at most 3% per rail | 2.37% (16.6 mV, estimate) | 2.57% (18.0 mV, estimate) |
 | placement density (plan's definition) | 52% | 52.3% on the scan netlist; sign-off reads 73.9% with the macros | sign-off reads 74.2% |
-| instances | about 50,000 | 59,659 placed standard cells and 14 memories, fill left out; 41,045 synthesized logic cells | 60,274 and 14 memories; 41,139 synthesized logic cells |
+| instances | about 50,000 | 59,692 placed standard cells and 14 memories, fill left out; 41,045 synthesized logic cells | 60,274 and 14 memories; 41,139 synthesized logic cells |
 | detailed route | no marker, no short, no open | 0 markers by itself at iteration 6, the ECO routes clean; routing, DRC, LVS pass | 0 markers by itself at iteration 6; routing, DRC, LVS pass |
 | ECO size | at most 300 cells added or moved | (base) | 140 added, 0 moved, 28 removed, 41 resized |
 | frozen | clock tree, pins, pin order, outline; macros and grid | (base) | `frozen` passes (the four reserve flops are the listed new sinks); own compare: 14 macros and 61,667 grid shapes as in the base |
 | equivalence | final netlist against its synthesis | 11,355 registers, 747 outputs, 1,841 macro inputs | 11,357 registers, 747 outputs, 1,841 macro inputs |
 | power in the workload | reported | 89.5 mW (estimate) | 89.9 mW (estimate) |
 | coverage | 90% of lines and branches | 99.7%, 99.3% | 99.7%, 99.3% |
-| mutants | 85% of 30, 70% of 20 | 100%, 100% (`lay-685f952`) | 100%, 100% (`function-eco-1e15b4f`; 96.7%, 95.0% before) |
+| mutants | 85% of 30, 70% of 20 | 100%, 100% (`lay-6fbcef7`) | 100%, 100% (`function-eco-1e15b4f`; 96.7%, 95.0% before) |
 
 The configuration's `cells = 100000` is a ceiling on the synthesized netlist, set at twice the specification's estimate because synthesis settings alone move the count by about half; it is not the estimate.
 

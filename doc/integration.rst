@@ -3,14 +3,14 @@ Tuatara-NPE integration
 
 Tuatara-NPE (``tuatara_npe``) executes the SRv6 functions of one packet pipe, and the provider edge ASIC carries four blocks, one per pipe. Each block is flat in ASAP7 at 900 MHz, with 14 SRAM macros. It takes headers from the parser on its west edge and returns results to the next stage on its east edge. The clock, the resets, the AXI4-Lite slave and scan enter on the north edge, and the south edge has no pins. Every port is registered at the block edge, and no path runs combinationally from an input port to an output port. The ports and registers are specified in the Tuatara-NPE interface, and the budgets and the floorplan in the Tuatara-NPE plan.
 
-**The base block is signed off by run ``lay-685f952``** (SIGNOFF PASS in ``func`` and ``shift`` at every corner, 29 checks, setup +4.0 ps at SS, hold +3.3 ps at FF, routing, DRC and LVS clean; README, "Targets and results"). Its layout is of the current RTL and was made from an empty build (run record "Closure of the base block", section "The current RTL from an empty build"). The hand-off views of the base under ``views/tuatara_npe`` are this layout's (section "Hand-off files"). The macro clock lead at FF is not met (an own check; section "Measured figures").
+**The base block is signed off by run ``lay-6fbcef7``** (SIGNOFF PASS in ``func`` and ``shift`` at every corner, 29 checks, setup +4.0 ps at SS, hold +3.0 ps at FF, routing, DRC and LVS clean; README, "Targets and results"). Its layout is of the current RTL and was made from an empty build (run record "Closure of the base block", sections "The current RTL from an empty build" and "The FIFO memories' clock lead"). The hand-off views of the base under ``views/tuatara_npe`` are this layout's (section "Hand-off files"). The macro clock lead at FF is not met (an own check; section "Measured figures").
 
 The revision's figures in these notes and its views under ``views/tuatara_npe_eco`` are still those of run ``eco-local-e1d7f05``. That layout was built on the earlier base layout of run ``local-e1d7f05``, from the RTL before two mends: the inconsistent-SRH drop (drop code 8), and the revision's reserve counted in free FIFO entries with a FIFO entry-count register. The revision's new layout on the base of ``lay-685f952`` is not signed off yet. Neither mend touches a pin, port budget or outline.
 
 Outline and layers
 ------------------
 
-The die is 141.48 um by 199.26 um (28,191.3 um2 in ``lay-685f952``), with a core of 138.78 um by 196.56 um and 1.35 um between die and core on every side. This is the outline that the Tuatara-NPE plan proposes for RTL freeze (section "Outline for RTL freeze").
+The die is 141.48 um by 199.26 um (28,191.3 um2 in ``lay-6fbcef7``), with a core of 138.78 um by 196.56 um and 1.35 um between die and core on every side. This is the outline that the Tuatara-NPE plan proposes for RTL freeze (section "Outline for RTL freeze").
 
 Signals route on M1 to M7. The power grid uses M1 and M2 rails, M5, M6 and M7 straps and a mesh on M8 and M9. The abstract is written with its occupied layers bloated, so it blocks every layer that the block uses over the whole outline, and the chip routes nothing across a block.
 
@@ -57,7 +57,7 @@ Power grid and supply pins
 
 The block has one supply pair, VDD and VSS, and its supply pins are the M9 straps of its core grid. M9 runs north to south in ASAP7. The straps are 1.6 um wide at a 21.6 um pitch, with VDD and VSS 0.4 um apart. The M8 straps under them run east to west with the same width and pitch. The chip's grid must connect to the M9 pins of every block. The memories take their supply through M5 stripes over their own M4 supply pins.
 
-The block's own static IR drop is 2.37% (16.6 mV) on VDD and 2.14% on VSS in the sustained workload, from the whole sign-off run ``lay-685f952``. It is an estimate, because most of the block's power is in the memories, whose views are typical only. The limit of 3% per rail (Tuatara-NPE plan, section "Power") is the budget from the chip's supply to the cells, and the chip's grid and the block's grid share it. The chip must therefore leave the block its 2.37%, and the chip's own static drop up to each block's M9 pins must be at most 0.62% (3% less the block's 2.374%) under the same workload.
+The block's own static IR drop is 2.37% (16.6 mV) on VDD and 2.14% on VSS in the sustained workload, from the whole sign-off run ``lay-6fbcef7``. It is an estimate, because most of the block's power is in the memories, whose views are typical only. The limit of 3% per rail (Tuatara-NPE plan, section "Power") is the budget from the chip's supply to the cells, and the chip's grid and the block's grid share it. The chip must therefore leave the block its 2.37%, and the chip's own static drop up to each block's M9 pins must be at most 0.62% (3% less the block's 2.374%) under the same workload.
 
 Clocks
 ------
@@ -79,30 +79,30 @@ The chip's clock controller divides ``clk`` by two for AXI4-Lite and gives each 
 
 Paths between ``clk`` and ``axi_clk`` are ordinary synchronous paths. The constraints apply 33 ps of setup and 10 ps of hold uncertainty to every clock, 5% OCV on cells and nets, and 10% in place of it on the memories' delays. In ``shift``, ``scan_en`` is 1, every clock gate is open through its test enable, and the AXI flops shift on ``clk``.
 
-The clock tree starts at the north ``clk`` pin. The Liberty models give the tree's earliest and latest arrival at the registers as the clock-tree paths of ``clk``, and the SDC files give the latency of the reference pin from which the port budgets count (section "SDC files"), early for hold and late for setup. The committed views give the figures below, in ps. The base's are from the views of ``lay-685f952``, and the revision's are still from those of ``eco-local-e1d7f05`` on the earlier base layout. The clock-tree path is the model's figure for the rising edge.
+The clock tree starts at the north ``clk`` pin. The Liberty models give the tree's earliest and latest arrival at the registers as the clock-tree paths of ``clk``, and the SDC files give the latency of the reference pin from which the port budgets count (section "SDC files"), early for hold and late for setup. The committed views give the figures below, in ps. The base's are from the views of ``lay-6fbcef7``, and the revision's are still from those of ``eco-local-e1d7f05`` on the earlier base layout. The clock-tree path is the model's figure for the rising edge.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - clock-tree path, base (``lay-685f952``)
+     - clock-tree path, base (``lay-6fbcef7``)
      - clock-tree path, revision (``eco-local-e1d7f05``)
-     - reference latency of ``clk``, base (``lay-685f952``)
+     - reference latency of ``clk``, base (``lay-6fbcef7``)
      - reference latency of ``clk``, revision (``eco-local-e1d7f05``)
    * - SS
-     - 362.8 to 592.7
+     - 363.7 to 593.0
      - 371.7 to 621.5
-     - 451.4 / 528.7
+     - 452.0 / 531.5
      - 457.0 / 537.9
    * - TT
-     - 274.7 to 449.1
+     - 275.4 to 449.3
      - 279.7 to 469.9
-     - 338.2 / 393.0
+     - 339.9 / 393.8
      - 342.0 / 396.6
    * - FF
-     - 224.5 to 367.7
+     - 225.1 to 367.8
      - 227.8 to 383.5
-     - 276.4 / 317.3
+     - 275.6 / 320.2
      - 276.4 / 320.3
 
 The chip balances its clock to the block by the model of the corner it times.
@@ -188,7 +188,7 @@ While the core is in reset the AXI slave raises no ready, and an access taken as
 Measured figures
 ----------------
 
-The figures below come from the whole sign-off run of the base block, ``lay-685f952`` (SIGNOFF PASS in both modes at every corner, 29 checks), and from the project's own checks on the same layout. How the layout was made is given in the run record "Closure of the base block", section "The current RTL from an empty build". Setup is judged at SS (0.63 V, 100 C) and hold at every corner. Figures marked as estimates rest on the memories' typical-only views.
+The figures below come from the whole sign-off run of the base block, ``lay-6fbcef7`` (SIGNOFF PASS in both modes at every corner, 29 checks), and from the project's own checks on the same layout. How the layout was made is given in the run record "Closure of the base block", sections "The current RTL from an empty build" and "The FIFO memories' clock lead". Setup is judged at SS (0.63 V, 100 C) and hold at every corner. Figures marked as estimates rest on the memories' typical-only views.
 
 .. list-table::
    :header-rows: 1
@@ -206,61 +206,61 @@ The figures below come from the whole sign-off run of the base block, ``lay-685f
    * - latency, one header, four-instruction behavior
      - at most 16 cycles
      - 15 cycles
-     - ``lay-685f952``
+     - ``lay-6fbcef7``
      - met
    * - setup at SS
      - no violation at 1,111 ps
      - +4.0 ps in ``func``
-     - ``lay-685f952``
+     - ``lay-6fbcef7``
      - met
    * - hold
      - no violation at any corner
-     - +3.3 ps at FF, +4.2 ps at SS, +11.8 ps at TT, in ``func`` and ``shift``
-     - ``lay-685f952``
+     - +3.0 ps at FF, +4.7 ps at SS, +11.4 ps at TT, in ``func`` and ``shift``
+     - ``lay-6fbcef7``
      - met
    * - clock slew at TT
      - at most 60 ps
      - 43.6 ps
-     - ``lay-685f952``
+     - ``lay-6fbcef7``
      - met
    * - port skew
      - within 55.6 ps of the mean arrival
-     - 48.1 ps at SS, ``clocks`` passes
-     - ``lay-685f952``
+     - 47.8 ps at SS, ``clocks`` passes
+     - ``lay-6fbcef7``
      - met
    * - data slew
      - at most 320 ps
      - 315.3 ps at worst, ``electrical`` passes
-     - ``lay-685f952``
+     - ``lay-6fbcef7``
      - met
    * - macro clock pins ahead of the register leaves at FF
      - at least 45 ps
-     - -55.2 ps at ``u_fifo.g_bank[2]`` (``wclk``), with hold at every memory input +12.5 ps or more
+     - -18.3 ps at ``u_fifo.g_bank[4]`` (``rclk``), with hold at every memory input +7.8 ps or more
      - own clock report on the same layout
      - not met
    * - routing, DRC, LVS
      - no marker, clean
      - no marker; DRC and LVS pass
-     - ``lay-685f952``
+     - ``lay-6fbcef7``
      - met
    * - power in the workload
      - reported
-     - 89.5 mW at TT, 67.9 mW of it in the memories and 9.7 mW in the clock tree
-     - ``lay-685f952``
+     - 89.5 mW at TT, 67.9 mW of it in the memories and 9.8 mW in the clock tree
+     - ``lay-6fbcef7``
      - estimate
    * - static IR drop in the workload
      - at most 3% per rail
      - 2.37% (16.6 mV) on VDD, 2.14% on VSS
-     - ``lay-685f952``
+     - ``lay-6fbcef7``
      - met, estimate
    * - idle power over workload power, standard cells
      - at most 15%
-     - 14.1% (2.990 over 21.192 mW)
+     - 14.1% (2.990 over 21.243 mW)
      - own check on the same layout
      - met
    * - SLVT share
      - at most 35% of cells
-     - 1.7% of 59,659 cells
+     - 1.7% of 59,692 cells
      - own check on the same layout
      - met
    * - scan shift
@@ -271,7 +271,7 @@ The figures below come from the whole sign-off run of the base block, ``lay-685f
    * - die area
      - 28,180 to 28,200 um2
      - 28,191.3 um2
-     - ``lay-685f952``
+     - ``lay-6fbcef7``
      - met
 
 The one figure not met is the macro clock lead of the Tuatara-NPE plan (review finding R5, pending row ``clock_tree``). It touches only hold inside the block, which sign-off passes at every corner; the chip sees none of it at the ports.
@@ -377,7 +377,7 @@ Integrator load test
 
 Every signal pin of the abstract must be on a top net and be a port of the model with an arc, except the ports listed above. Every port must have the delay, the clock and the time left to the block of its row in the section "Port budgets". The run fails with a FAIL line and a non-zero exit when a file is missing, a pin has no arc or no port in the model, a port differs from its row or is not timed, or the section "Port budgets" or the run's own PORT BUDGETS report is incomplete. ``make integrator-check-bad`` runs the cases in ``tests/cases/integrator_bad`` (a missing model, a model without a port, a port without arcs, a note without the budgets), and each must fail.
 
-The views under ``views/tuatara_npe`` were built by ``make views`` from the final database of ``lay-685f952`` (committed in ab6a07f), and sign-off's ``rebuilt`` check passed on them in that run. Those under ``views/tuatara_npe_eco`` are still the ones built by ``make eco-views`` from the final database of ``eco-local-e1d7f05`` on the earlier base layout (committed in a706c50), on which ``rebuilt`` passed in that run. We ran ``make integrator-check`` with ``VIEWS_DIR=views/tuatara_npe`` on the views of ``lay-685f952``, and it passed 8 of 8 budgets at every corner. The revision's figures are from the run with ``VIEWS_DIR=views/tuatara_npe_eco`` at commit 019588c, which also passed 8 of 8 at every corner, and were not taken again. The table gives the worst port slacks (ps) at the top (the PORT BUDGETS report), over all budgets, base (``lay-685f952``) / revision (``eco-local-e1d7f05``).
+The views under ``views/tuatara_npe`` were built by ``make views`` from the final database of ``lay-6fbcef7`` (committed in d6f761a), and sign-off's ``rebuilt`` check passed on them in that run. Those under ``views/tuatara_npe_eco`` are still the ones built by ``make eco-views`` from the final database of ``eco-local-e1d7f05`` on the earlier base layout (committed in a706c50), on which ``rebuilt`` passed in that run. We ran ``make integrator-check`` with ``VIEWS_DIR=views/tuatara_npe`` on the views of ``lay-6fbcef7``, and it passed 8 of 8 budgets at every corner. The revision's figures are from the run with ``VIEWS_DIR=views/tuatara_npe_eco`` at commit 019588c, which also passed 8 of 8 at every corner, and were not taken again. The table gives the worst port slacks (ps) at the top (the PORT BUDGETS report), over all budgets, base (``lay-6fbcef7``) / revision (``eco-local-e1d7f05``).
 
 .. list-table::
    :header-rows: 1
@@ -388,19 +388,19 @@ The views under ``views/tuatara_npe`` were built by ``make views`` from the fina
      - output setup
      - output hold
    * - SS
-     - 42.8 / 69.4
-     - 20.9 / 20.7
-     - 183.8 / 181.2
-     - 87.0 / 116.2
+     - 40.9 / 69.4
+     - 20.8 / 20.7
+     - 186.3 / 181.2
+     - 90.0 / 116.2
    * - TT
-     - 179.4 / 185.1
+     - 179.3 / 185.1
      - 7.8 / 11.2
-     - 269.4 / 261.0
-     - 58.7 / 77.4
+     - 269.9 / 261.0
+     - 57.6 / 77.4
    * - FF
-     - 252.3 / 248.6
+     - 250.0 / 248.6
      - 1.5 / 3.3
-     - 316.2 / 309.7
-     - 39.0 / 56.1
+     - 318.9 / 309.7
+     - 40.3 / 56.1
 
-On the base views of ``lay-685f952`` the worst input setup is on ``axi_clk_en`` at SS and TT and on ``res_ready`` at FF, the worst input hold on ``s_axi_aresetn``, the worst output setup on ``hdr_ready`` and the worst output hold on ``res_fwd[43]`` at SS and ``res_window[208]`` at TT and FF. On the revision's views of ``eco-local-e1d7f05`` they were on ``res_ready``, on ``s_axi_wdata`` and ``s_axi_wstrb``, on ``hdr_ready`` and on ``res_desc``. The block's own timing of the same ports on these layouts (the read-back reports of ``make views``) is not committed and was not compared here. On the earlier views of ``signoff-d4d2279`` the top read input setup and output hold up to 35 ps better than the block's own timing, because of the model's simplifications above (no OCV derate, late delays only), and input hold 3.5 to 14 ps worse on ``s_axi_wdata`` and ``s_axi_wstrb``, where the block's own timing has clock reconvergence credit that the model cannot carry. The chip should therefore keep up to 35 ps of hold margin at the block's outputs beyond what the model shows, and take the input hold of the AXI ports from the model, which is the lower figure.
+On the base views of ``lay-6fbcef7`` the worst input setup is on ``axi_clk_en`` at SS and TT and on ``res_ready`` at FF, the worst input hold on ``s_axi_aresetn``, the worst output setup on ``hdr_ready`` and the worst output hold on ``res_fwd[4]`` at SS and ``res_window[208]`` at TT and FF. On the revision's views of ``eco-local-e1d7f05`` they were on ``res_ready``, on ``s_axi_wdata`` and ``s_axi_wstrb``, on ``hdr_ready`` and on ``res_desc``. The block's own timing of the same ports on these layouts (the read-back reports of ``make views``) is not committed and was not compared here. On the earlier views of ``signoff-d4d2279`` the top read input setup and output hold up to 35 ps better than the block's own timing, because of the model's simplifications above (no OCV derate, late delays only), and input hold 3.5 to 14 ps worse on ``s_axi_wdata`` and ``s_axi_wstrb``, where the block's own timing has clock reconvergence credit that the model cannot carry. The chip should therefore keep up to 35 ps of hold margin at the block's outputs beyond what the model shows, and take the input hold of the AXI ports from the model, which is the lower figure.

@@ -14,7 +14,7 @@ The revision, `tuatara_npe_eco`, is not signed off on this base yet. Built on it
 
 ## Targets and results
 
-The base's figures come from run `lay-6fbcef7`: `make final gds views` from an empty `build/` on the RTL of commit 685f952 (run `lay-685f952`: the stages to the repair pass with the flow of commit e1d7f05, the reroute stage from commit 86d9b0e), continued from the reroute stage's database by the macro clock pass of commit 6fbcef7 and the stages after it, whose scripts did not change; the views copied under `views/tuatara_npe`, then `signoff run signoff/tuatara_npe.toml --record`, `make own-checks` and `make integrator-check VIEWS_DIR=views/tuatara_npe` at commit f498956 (`runs/flow_closure.rst`, sections "The current RTL from an empty build" and "The FIFO memories' clock lead"; `runs/signoff.csv`).
+The base's figures come from run `lay-6fbcef7`: `make final gds views` from an empty `build/` on the RTL of commit 685f952 (run `lay-685f952`: the stages to the repair pass with the flow of commit e1d7f05, the reroute stage from commit 86d9b0e), continued from the reroute stage's database by the macro clock pass of commit 6fbcef7 and the stages after it, whose scripts did not change; the views copied under `views/tuatara_npe`, then `signoff run signoff/tuatara_npe.toml --record`, `make own-checks` and `make integrator-check VIEWS_DIR=views/tuatara_npe` with the views of commit d6f761a (`runs/flow_closure.rst`, sections "The current RTL from an empty build" and "The FIFO memories' clock lead"; `runs/signoff.csv`).
 
 The revision's column is that of run `signoff-eco-810010f` (SIGNOFF PASS): `make eco-gds` on the base layout of `signoff-d4d2279`, `make eco-views`, then `signoff run signoff/tuatara_npe_eco.toml --record` at commit 810010f and `make eco-own-checks` (`runs/eco_revision.rst`). It is of the RTL before the SRH drop and before the reserve of free entries, and of that earlier base layout. The committed revision views are of the later run `eco-local-e1d7f05` on the base layout of `local-e1d7f05` (SIGNOFF PASS, setup +5.3 ps, hold +5.2 ps), of the same earlier RTL.
 

@@ -266,7 +266,7 @@ Logic
 
 - ``u_csr`` drives ``reserve_write`` with the condition that writes the holds (EXECUTE, a write, CTRL decoded, neither reset) and ``wstrb[1]``. It drives ``reserve_wdata`` from bits [11:8] of the write data that the slave captured when it took the write, not from the ``s_axi_wdata`` port, which the master may change once the write is taken. Its read mux returns ``reserve`` in CTRL[11:8], and its VERSION constant takes the revision's value.
 - ``u_intake`` holds ``reserve`` in four flops on the free-running ``clk``, with no gate at any level. They load ``reserve_wdata`` through a load mux when ``reserve_write`` is high and clear on the intake's own reset register (``unit_rst``), so they are zero from core edge 2 of a reset, together with the credit count. EXECUTE lasts one AXI cycle, two core cycles, so the flops load the same value at the core edge before the response edge W and again at W. The ready register therefore uses the new reserve from edge W.
-- ``u_fifo`` gives its entry count (0 to 64) to the intake from a 7-bit register, ``entries_held``, which adds the FIFO write and takes away the dispatch's pop at each edge of the FIFO's clock. It therefore equals the write pointer less the head pointer after every edge: both are zero after the unit reset, and each edge moves both by the same amounts. ``make eco-bench`` checks that equality at every edge of its runs. The count stands in for the pointers' subtraction, whose 7-bit carry chain lay ahead of the sum and the compares in the ready path. The top connects the dispatch's ``disp_pop`` to the intake as well.
+- ``u_fifo`` gives its entry count (0 to 64) to the intake from a 7-bit register, ``entries_held``, which adds the FIFO write and takes away the dispatch's pop at each edge of the FIFO's clock: it loads the count one up or one down, both made from the register alone, or keeps its value, so that the pop, which the dispatch decides late in the cycle, only steers the register's enable and select. It therefore equals the write pointer less the head pointer after every edge: both are zero after the unit reset, and each edge moves both by the same amounts. ``make eco-bench`` checks that equality at every edge of its runs. The count stands in for the pointers' subtraction, whose 7-bit carry chain lay ahead of the sum and the compares in the ready path. The top connects the dispatch's ``disp_pop`` to the intake as well.
 - The ready register becomes ``hdr_ready <= credit_left && entries_left && merge_free``, and the base's ``credit_left`` stays. The entries held after the edge are N + I + R + A - P, with N the FIFO's count, I the input register full, R a recirculated header written, A the header taken and P the pop at that edge. I + R counts the one FIFO write of the cycle and a header left waiting beside a recirculated one, and A the header that the input register takes. ``entries_left`` asks whether fewer than 64 less the reserve are held. The sum N + I + R + reserve (0 to 81) is compared with 63, 64 and 65, and ``accept`` and ``disp_pop`` select among the three outcomes, so neither lengthens its path by more than a mux. With a reserve of 0 the term is 1 whenever ``credit_left`` is, because every header that holds an entry holds a credit, so the revision then equals the base function on every reachable state.
 
 The four reserve flops, the compares and the select go next to the credit count and the ``hdr_ready`` register, and the seven count flops next to the FIFO's pointers, on the FIFO's clock. The reserve flops join a ``clk`` leaf net with no gate above it, as the credit count's flops do, and neither the input register's gated leaves nor the ``hdr_ready`` register's own port leaf, so the port skew is unchanged. They take their enable as a load mux because the frozen clock tree can take no new gate. Each joins one of the four shortest scan chains, so four chains grow by one flop and the chains stay within one flop of each other.

@@ -284,11 +284,31 @@ class Planner:
                 self.connects.append((head[0], head[1], target, old))
 
         # new registers
+        # Each goes on an existing leaf of its own clock in the revision. One on the ungated clk takes the leaf of
+        # clock_register; one behind a unit's clock gate takes the leaf of a base register behind the same gate, of
+        # its own unit and nearest the anchor, so that its next state keeps the gate's enable. (On the ungated leaf,
+        # the FIFO's entry count, which the RTL clocks behind the intake gate, failed the proof of make eco-proof.)
         clock_net = self.final.pin(clock_register, "CLK")
         root, inversions, gates = self.final.trace_clock(clock_net)
         if gates or root != "clk" or inversions:
             raise RuntimeError(f"{clock_register} is not on an ungated clk leaf")
         scan_enable = self.final.pin(clock_register, "SE")
+        anchor_point = self.locations.get(anchor, (0, 0))
+        revision_flops = [other for other, kind in self.revision.kind.items()
+                          if kind == "flop" and other in self.final.netlist.instances]
+        leaf_of = {}
+        for name in new_registers:
+            revision_clock = self.revision.pin(name, "CLK")
+            if revision_clock == self.revision.pin(clock_register, "CLK"):
+                leaf_of[name] = clock_net
+                continue
+            unit = name.split(".")[0]
+            peers = [other for other in revision_flops if self.revision.pin(other, "CLK") == revision_clock]
+            if not peers:
+                raise RuntimeError(f"{name}: no base register shares its clock {revision_clock}")
+            peer = min(peers, key=lambda other: (other.split(".")[0] != unit, self.distance(other, anchor_point), other))
+            leaf_of[name] = self.final.pin(peer, "CLK")
+            self.log(f"clock: {name} on {leaf_of[name]}, the leaf of {peer}, which shares its clock {revision_clock}")
         data = {}
         for name in new_registers:
             instance = self.revision.netlist.instances[name]
@@ -305,7 +325,6 @@ class Planner:
         # or else of its own ungated clock, wherever the chains allow it, and near the anchor.
         chains = self.scan_chains()
         self.log("scan: chains of " + ", ".join(f"{port} {len(chain)}" for port, chain in chains.items()))
-        anchor_point = self.locations.get(anchor, (0, 0))
 
         def cost(chain, position):
             leaves = [self.final.pin(chain[position + step], "CLK") for step in (0, 1)]
@@ -316,17 +335,37 @@ class Planner:
         best = {port: min(range(len(chain) - 1), key=lambda position: cost(chain, position))
                 for port, chain in chains.items()}
         ranked = sorted(chains, key=lambda port: (len(chains[port]), cost(chains[port], best[port])[:2], port))
-        for port, name in zip(ranked, new_registers):
+        # More new flops than chains: the chains take them in turn, and a chain's second new flop goes between its
+        # first one and the flop after it. (Paired one to one with the chains, the three flops beyond eight were
+        # left out of the change list and their loads undriven.)
+        last_new = {}
+        for index, name in enumerate(new_registers):
+            port = ranked[index % len(ranked)]
             chain = chains[port]
-            previous = chain[best[port]]
             following = chain[best[port] + 1]
             head = self.chain_head(following, "SI")
-            old = self.final.netlist.instances[head[0]].pins[head[1]]
-            self.connects.append((head[0], head[1], self.new_flops[name], old))
+            if port in last_new:
+                previous = last_new[port]
+                scan_in = self.new_flops[previous]
+                position = [i for i, item in enumerate(self.connects) if item[:2] == head]
+                if len(position) != 1:
+                    raise RuntimeError(f"scan: the reconnection of {head[0]}.{head[1]} is not in the plan once")
+                _name, _pin, _net, old = self.connects[position[0]]
+                self.connects[position[0]] = (head[0], head[1], self.new_flops[name], old)
+            else:
+                previous = chain[best[port]]
+                scan_in = self.final.pin(previous, "QN")
+                old = self.final.netlist.instances[head[0]].pins[head[1]]
+                self.connects.append((head[0], head[1], self.new_flops[name], old))
+            last_new[port] = name
             self.adds.append((SCAN_FLOP[self.revision.netlist.instances[name].master], name,
-                              [("CLK", clock_net), ("D", data[name]), ("QN", self.new_flops[name]),
-                               ("SE", scan_enable), ("SI", self.final.pin(previous, "QN"))]))
+                              [("CLK", leaf_of[name]), ("D", data[name]), ("QN", self.new_flops[name]),
+                               ("SE", scan_enable), ("SI", scan_in)]))
             self.log(f"scan: {name} joins {port} ({len(chain)} flops) between {previous} and {following}")
+        added_flops = {add[1] for add in self.adds}
+        missing = [name for name in new_registers if name not in added_flops]
+        if missing:
+            raise RuntimeError(f"scan: new registers left out of the plan: {', '.join(missing)}")
         self.sweep([old for _name, _pin, _net, old in self.connects])
 
     def verify_matches(self):

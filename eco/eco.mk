@@ -135,7 +135,15 @@ ECO_ROUTE_DB := $(ECO_FLOW_DIR)/7_2_eco_route.odb
 ECO_FINAL_DB := $(ECO_FLOW_DIR)/6_final.odb
 ECO_ENV := ECO_FLOW_DIR=$(ECO_FLOW_DIR) ECO_CHANGES=$(ECO_CHANGES) ECO_OUT=$(ECO_FLOW_DIR)/7_1_eco_cells.odb TMPDIR=/tmp
 
-$(ECO_ROUTE_DB): $(ECO_CHANGES) eco/apply.tcl eco/route.tcl flow/kit.tcl \
+# The route step starts only from a change list whose patched netlist is proved against the revision's synthesis.
+ECO_PROOF_STAMP := $(ECO_FLOW_DIR)/proof/proved
+$(ECO_PROOF_STAMP): $(ECO_CHANGES)
+	@rm -f $@
+	$(PYTHON) eco/patch.py $(ECO_BASE_FINAL) $(ECO_CHANGES) $(ECO_NETLIST)
+	$(PYTHON) eco/prove.py $(ECO_FLOW_DIR)/1_synth.v $(ECO_NETLIST) --out $(ECO_FLOW_DIR)/proof
+	@touch $@
+
+$(ECO_ROUTE_DB): $(ECO_PROOF_STAMP) $(ECO_CHANGES) eco/apply.tcl eco/route.tcl flow/kit.tcl \
     flow/settings.tcl constraints/func.sdc
 	@test -s $(ECO_BASE_ODB) || { echo "eco-route: no base database $(ECO_BASE_ODB)"; exit 1; }
 	@mkdir -p $(ECO_FLOW_DIR)/logs

@@ -83,7 +83,7 @@ to_ns = "workload_end_ns"
 start = "$base_flow/6_final.odb"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
 except = ["u_intake.reserve*", "u_fifo.entries_held*"]
-reason = "the four reserve flops and the seven flops of the FIFO's entry count are new sinks of the ungated clk leaf of the credit count (Tuatara-NPE plan, Revision tuatara_npe_eco), and the clock tree keeps its cells, places and every other sink"
+reason = "the four reserve flops are new sinks of the ungated clk leaf of the credit count, and the seven flops of the FIFO's entry count of an existing leaf behind the intake's clock gate, where the RTL clocks them (Tuatara-NPE plan, Revision tuatara_npe_eco); the clock tree keeps its cells, places and every other sink"
 
 # Every cell that the base lacks or holds elsewhere, fill aside (plan, Revision tuatara_npe_eco, Cells).
 [[goal]]

@@ -58,12 +58,13 @@ Closed:
 - The full-size RTL with 24 locators, the microcode with its assembler, the reference model and the twelve-run testbench, passing on the RTL with coverage and mutants. No port reaches a unit clock gate's enable.
 - The inconsistent-SRH drop (code 8) in the lane, the microcode, the model and the bench: 99 directed headers in `test=behaviors` over the seven End forms, 40 of which drop with code 8 and fail on the RTL before the change, and a share of inconsistent headers in the random traffic. `make function` on commit 2e71369: bench 12 of 12, coverage 99.66% of lines and 99.33% of branches, mutants 30 of 30 and 20 of 20 (`runs/checks.rst`).
 - The revision's reserve counted in free FIFO entries: the patch, the interface's rule with two new worked tables, and the reserve runs that check them edge by edge, the fill of min(64, 71 - reserve) headers and the case of 56 transit headers at a reserve of 15 (which fell at 49 before). The FIFO keeps its entry count in a register (commit 0977964), which the bench checks against the pointers at every edge (`make eco-entries-check-bad` shows that check failing on a count without the pops). `make eco-bench` passes 19 of 19 with the base's port digests, and the revision's function sign-off (`signoff run signoff/tuatara_npe_eco.toml --only lock,design,bench,coverage,mutants` on that patch) passes bench, coverage (99.7%, 99.3%) and mutants (30 of 30, 20 of 20).
-- The macro models' clock-edge check in its first form, with unknown bits tested by a reduction XOR: the reset check's `$isunknown` of a 7-bit concatenation read stale bits in Icarus 13.0 once any message had been written, and that, not the design, left control outputs unknown. `make reset-x` passes on the RTL and on the base's final netlist of `lay-685f952` (in both the models report all 14 macros at the first three edges of power-up, while their enables are still unknown, before the unit resets act, and never after), `make reset-x-bad` fails at 402 edges, and `make models-check-bad` shows each model reporting an unknown enable (`runs/checks.rst`, section "Unknown outputs in the reset simulation"). On that final netlist scan shift passes (8 chains, 1,673 edges) and sign-off's `gatesim` passes 24 of 24.
+- The macro models' clock-edge check in its first form, with unknown bits tested by a reduction XOR: the reset check's `$isunknown` of a 7-bit concatenation read stale bits in Icarus 13.0 once any message had been written, and that, not the design, left control outputs unknown. `make reset-x` passes on the RTL and on the base's final netlist of `lay-6fbcef7` (in both the models report all 14 macros at the first three edges of power-up, while their enables are still unknown, before the unit resets act, and never after), `make reset-x-bad` and `make reset-x-netlist-bad` fail at 402 edges, and `make models-check-bad` shows each model reporting an unknown enable (`runs/checks.rst`, section "Unknown outputs in the reset simulation"). On that final netlist scan shift passes (8 chains, 1,673 edges; both bad cases fail) and sign-off's `gatesim` passes 24 of 24.
 - Constraints for `func` and `shift`, and the flow from RTL to GDS (eight balanced scan chains, the clock tree, the hold stage, global and detailed route, the timing ECO, fill, extraction, GDS), all driven by make from committed files. The GDS stream (`flow/gds.py`) refuses both bad cases.
 - The closure fixes of `runs/flow_closure.rst` and the timing ECO in the chain of `make signoff`: clock pass, port pass, repair pass with margins, each routing only its changed nets with every other wire kept, threshold-voltage swap passes, the port-clock pass (a buffer in front of a port register still early at SS), then the routed last-violation passes (with a buffer for a slew that `repair_design` leaves).
 - The revision on the local ECO route: SIGNOFF PASS in `eco-local-e1d7f05` on the base layout of `local-e1d7f05`.
 - The ECO route step (`flow/eco_route.tcl`): only the changed nets are routed, in a scratch session that holds the other wires near them as regular nets with FIXED wiring, and each round is checked by the router's own check of the block. In run `local-e1d7f05` the base's clock, port and repair passes routed 39, 672 and 2,823 nets clean in 2, 2 and 5 rounds (994 s, 686 s and 3,240 s, against 1 h 52 min for the whole-block route before), no other net's wiring changed, and the base ends SIGNOFF PASS with routing, DRC and LVS passing (`runs/flow_closure.rst`). Twelve forms were tried before it.
-- `tuatara_npe` on the current RTL: SIGNOFF PASS in `lay-685f952` (29 checks; the figures above), laid out from an empty `build/`; its own checks pass but the clock report (below); its views are committed under `views/tuatara_npe`, and `make integrator-check VIEWS_DIR=views/tuatara_npe` meets 8 of 8 budgets at SS, TT and FF. Earlier, on the RTL before the SRH drop: SIGNOFF PASS in `signoff-d4d2279` and with the release bars in `release-b237eda`.
+- `tuatara_npe` on the current RTL: SIGNOFF PASS in `lay-6fbcef7` (29 checks; the figures above), laid out from an empty `build/`; its own checks pass but the clock report (below); its views are committed under `views/tuatara_npe`, and `make integrator-check VIEWS_DIR=views/tuatara_npe` meets 8 of 8 budgets at SS, TT and FF.
+- The macro clock pass (`flow/eco_macro_clock.tcl`, `make macro-clock`) after the reroute stage: a macro gate whose memory's clock is more than 30 ps after the mean leaf at FF gets a driver of its own, driven from the net above its tap, where the paths into its memory keep 80 ps of setup at SS. In `lay-6fbcef7` it moved four FIFO gates onto three buffers, and the worst FIFO memory clock came from 55.2 ps after the mean leaf at FF to 18.3 ps after it (`runs/flow_closure.rst`, section "The FIFO memories' clock lead"). Earlier, on the RTL before the SRH drop: SIGNOFF PASS in `signoff-d4d2279` and with the release bars in `release-b237eda`.
 - The reroute stage's mend of repeated markers (`flow/eco_route_mend.tcl`): after three rounds, the cells at each marker left move to the nearest place with free sites beside them and the nets near it are routed again; in `lay-685f952` it moved five cells and routed 156 nets clean in two rounds (`runs/flow_closure.rst`, section "Mending the repeated markers").
 - The second revision, `tuatara_npe_eco`: specification and plan sections, reviewed (twelve findings, each fixed and in the review table); RTL as a patch to a copy of the frozen RTL (`make eco-rtl`); bench (`make eco-bench`, 19 runs; 18 of 18 hand mutants caught, the last by a bound checker that only `make eco-bench` compiles); synthesis and logical ECO (`make eco-synth`, `eco-proof`); the physical ECO on the signed-off base (`make eco-gds`: change list, base hold buffer taken out, Shannon expansion of the late input, hold at one corner, route (of the whole block in `signoff-eco-810010f`; of the changed nets alone since commit 9dc7648), swaps, final stage); its views; SIGNOFF PASS in `signoff-eco-810010f` with every own check but the clock report. Its sign-off description carries the base's twelve bench runs (the most a bench may have) and its seven reserve runs as an extra bench, which counts for coverage and mutants but not at a release.
 - Hand-off: `make views` and `make eco-views` build GDS, LEF, Liberty at SS, TT and FF (one corner a session, the flop libraries read as the flow reads them), netlist, SPEF for each corner and plain SDC for each mode and corner; LEF, Liberty and SDC are committed under `views/`; `make integrator-check` loads them at a small top and meets 8 of 8 port budgets at every corner for both revisions; `doc/integration.rst` is written from these runs.
@@ -72,8 +73,8 @@ Closed:
 Open (the first two are rows in `signoff/pending`):
 
 - The revision on the current RTL and base: its layout on `lay-685f952`, its sign-off (`make eco-signoff`), its views and its column in the table above. The first form of the reserve of free entries missed by 97.8 ps in the ready path at the route step (placement estimates); with the count register it reads -11.8 ps there, still to be closed by the swap passes after the route. The route of its changed nets stopped in round 4 on end-of-line keep-out markers that only the scratch session reports, at the east pins of `u_fifo.g_bank[5]` (the same kind stopped the first trial of the base's mend, which then left macro nets alone). Its bench and function sign-off pass on the count register. `reset-x-netlist`, `scan-shift` and `gatesim` on its final netlist wait for that layout.
-- The macro clock lead (own clock report, row `clock_tree`): the FIFO macros' clocks arrive after the mean leaf at FF (-55.2 ps in `lay-685f952`, -28.5 ps in `local-e1d7f05` and -33.6 ps in `signoff-d4d2279` at `u_fifo.g_bank[2]` wclk, against 45 ps ahead); the memory inputs hold on hold buffers (+12.5 ps or more at FF in `lay-685f952`).
-- Placement density (row `utilization`): 52.3% by the plan's definition on the scan netlist, 73.9% as sign-off reads it with the macros in `lay-685f952`.
+- The macro clock lead (own clock report, row `clock_tree`): the FIFO memories' clocks arrive up to 18.3 ps after the mean leaf at FF in `lay-6fbcef7` (`u_fifo.g_bank[4]` rclk), against 45 ps ahead. The cause is the tree stage's choice of tap by the driver's arrival alone, which hung all nine FIFO gates on one 285 um net; the macro clock pass mends it on the routed database where the setup into a memory allows, and bank 4's inputs have 64.7 ps of setup at SS, less than a move takes. The memory inputs hold on hold buffers (+7.8 ps or more at FF).
+- Placement density (row `utilization`): 52.3% by the plan's definition on the scan netlist, 73.9% as sign-off reads it with the macros in `lay-6fbcef7`.
 - One clean `make signoff` from an empty `build/`, in one invocation, for both revisions: not run. Synthesis to global route took 50 min in `lay-685f952` and its detailed route 2 h 19 min on a shared machine; with the timing ECO (about 2 h), views, sign-off and own checks, the base takes about 5 h 40 min, and the revision's chain and sign-off come on top (about 2 h 30 min in `local-e1d7f05` and `eco-local-e1d7f05`), which is more than a working session here holds with room to record the result.
 - Mutants: a second draw on the revision (`--seed 2`, on the patch before the count register) catches 28 of 30 and 19 of 20 after two new bench checks. Its three survivors (10, 17 and 90) change no port behaviour by the reasoning and digest runs of `runs/checks.rst` (section "Survivors of the second revision draw"), which sign-off's own proof does not settle. The revision's strobe check reaches inside `dut`, so it runs in `make eco-bench` and not in sign-off (`runs/eco_revision.rst`); the mutant 107 check relies on the phase in which this traffic leaves free table cycles.
 
@@ -113,7 +114,7 @@ Other targets:
 | target | builds |
 |---|---|
 | `make place`, `cts`, `hold`, `grt`, `route` | the flow up to that stage; a stage reruns when the content of its inputs changes |
-| `make eco-clock`, `eco-ports`, `eco`, `reroute`, `swap-func`, `swap-shift`, `port-clock`, `fix`, `hold-fast`, `hold-slow` | the timing ECO on the routed database: three passes, the route of the repair pass's changed nets, the swap passes, the port-clock pass and the routed last-violation passes (`5_3_*.odb` to `5_7_hold_slow.odb`), in the chain of `make signoff` |
+| `make eco-clock`, `eco-ports`, `eco`, `reroute`, `macro-clock`, `swap-func`, `swap-shift`, `port-clock`, `fix`, `hold-fast`, `hold-slow` | the timing ECO on the routed database: three passes, the route of the repair pass's changed nets, the macro clock pass, the swap passes, the port-clock pass and the routed last-violation passes (`5_3_*.odb` to `5_7_hold_slow.odb`), in the chain of `make signoff` |
 | `make gds`, `make views`, `make picture` | the GDS, the hand-off views in `build/views/`, the routed layout picture |
 | `make integrator-check` | the views loaded at a small top, one corner a session, against the port budgets (`VIEWS_DIR=build/eco/views` for the revision) |
 | `make eco-rtl`, `eco-bench`, `eco-synth`, `eco-proof` | the revision's patched RTL, its bench (19 runs), its synthesis and the proof of its logical ECO; `make eco-entries-check-bad` shows the bench's entry-count check failing on a bad count |

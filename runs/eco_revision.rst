@@ -271,3 +271,22 @@ On the same base, the route step read -53.2 ps before repair, -30.8 ps once ``ho
 
 With the step's two fixes (the estimate after the sweep, and base nets of the change list whose pins are all as in the base again, here ``_02160_`` to ``_02162_``, keeping their base wires instead of stopping the step) it read -11.8 ps at SS after repair, with 411 nets to route. The hold passes added six buffers at FF in the functional mode (new paths' hold +8.7 ps before and +27.5 ps after) and nothing in the other three. The route of the 425 changed nets left 138 new markers in the router's check after round 1 and went on with 125 nets in round 2 (run ``eco-lay-685f952-b``). Rounds 2 and 3 routed 125 and 11 nets, with 7 and 3 new markers in the router's check. From round 1 on the scratch session also kept markers of its own at ``u_fifo.g_bank[5]``, whose pins lie on its east edge on M4: end-of-line keep-outs with a box of zero width on that edge (at x = 73.909 and 73.915 um) between the macro's pins and new nets routed along it, ``eco_late2_high_2_y``, ``eco_late2_low_14_y`` and ``eco_net_102`` among them, which the router's check of the block did not find. The same kind of marker stopped the first form's route and the first trial of the base's mend. The run was stopped in round 4 (6 nets) when the session's time ran out, so the revision has no routed database on this base and no sign-off. What the scratch session sees at a macro edge that the check of the block does not is the next question for this step.
 
+
+Third form: the count's next value chosen by the pop, on the base of ``lay-6fbcef7``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second form's worst path at the route step ran from ``u_lane1.exec_valid_q`` through a base hold buffer (110 ps at SS) and the dispatch's pop logic, which gave ``disp_pop`` at 1,056 ps, then through nine levels of the count's adder (``entries_held + write - disp_pop``, 430 ps) into ``u_fifo.entries_held[6]``, whose clock leaf arrives 145 ps before the lane's. The count now loads ``entries_held + 1`` or ``entries_held - 1``, both made from the register alone, or keeps its value, so the pop only steers the register's enable and select (commit 582b326; same function: ``make eco-bench`` 19 of 19 with the entry-count check and the base's port digests, ``make eco-entries-check-bad`` failing with "FIFO entry count 7, but write_ptr - head_ptr is 6" on a copy that drops the pop, and the revision's function sign-off passing bench, coverage (99.7%, 99.4%) and mutants (30 of 30, 20 of 20)).
+
+A dry run of the route step on the base of ``lay-685f952`` then showed a fault of the step itself. The worst new path ended at a new register, ``u_fifo.entries_held[6]``, and the late-input expansion took that register as the last cell of its cone: it built the register twice, with the late input tied low and high, and selected the copies at their outputs with the late input of a later cycle, which is not the revision's function (sign-off's ``equiv`` would have refused the netlist). The expansion now builds only new logic cells twice; a new register ends or starts a cone and is never in it, and a path with no new logic cell is not expanded (commit f498956). The cells that the first form of the expansion had placed beside the east pins of ``u_fifo.g_bank[5]`` were such copies; the scratch session's end-of-line markers at that edge came with them.
+
+The revision was then built on the final layout of ``lay-6fbcef7`` (``make eco-gds eco-views`` with the base's files named by ``ECO_BASE_*``, in a build of its own), its views copied under ``views/tuatara_npe_eco``, and signed off by ``signoff run signoff/tuatara_npe_eco.toml --record`` with the variables of ``make eco-signoff``, beside ``make eco-own-checks``.
+
+The first build (run ``eco-lay-6fbcef7-a``, commit f498956) read +18.0 ps at SS after the route step's repair, routed its 263 nets clean in 3 rounds (1,989 s) and met setup after 52 swaps, but sign-off failed: ``structure`` found the A1 inputs of ``eco_cell_14``, ``eco_cell_20`` and ``eco_cell_34`` undriven, the workload of ``power`` and ``ir`` stopped on the final netlist with ``hdr_ready`` low and ten credits free, and ``frozen`` counted the seven entry-count flops as clock tree changes. The change list had paired the revision's eleven new registers one to one with the eight scan chains, so the three beyond eight (``u_intake.reserve[1]`` to ``[3]``) were never added and their loads had no driver. ``make eco-proof``, which was not in the chain, then also failed at ``u_fifo.entries_held[0]``: every new flop had gone on the ungated clk leaf of ``u_intake.free_credits[0]``, while the RTL clocks the entry count behind the intake's clock gate, so the flop's next state lost the gate's enable. Three mends (commits 9ac37d7 and 6befbad): the chains take the new flops in turn and a register left out stops the plan; a new register goes on a leaf of its own revision clock (the entry count on ``clknet_1_1__leaf_clk_intake_regs``, the leaf of ``u_fifo.la_valid``); the route step starts only after the proof passes, and the frozen check lists the entry-count flops as new sinks. The proof then passes (11,347 registers, 747 outputs, 1,818 memory inputs, 23 memory clock enables).
+
+The second build (run ``eco-lay-6fbcef7``, commit 6befbad):
+
+- change list: 6 changed and 11 new compare points, 138 cells to add (11 flops), 14 pins to reconnect, 23 cells to remove
+- route step, on placement estimates at SS: -75.5 ps before repair, -4.8 ps once the base hold buffers ``hold12580`` and ``hold17801`` were taken out, -25.3 and +23.0 ps after two late-input expansions (of ``_34492_`` and ``_20759_``, 2 and 8 cone cells), +11.2 ps after repair; 252 nets to route
+- hold passes: one buffer at FF in ``func`` (new paths' hold +9.1 ps before and +11.5 ps after it), nothing in the other three
+- route of the 253 nets without wires: 5 rounds and 2,536 s, 253 / 87 / 6 / 2 / 1 nets, 108 / 4 / 1 / 0 / 0 new markers in the router's check of the block, 26 / 0 / 0 / 0 / 0 left in the scratch session; 303 nets in all, 50 of them held neighbours at markers, no other net's wiring changed
+- swap passes: setup +3.8 ps at SS on the route's extraction, no setup swap, one hold swap in ``func``, none in ``shift``

@@ -100,3 +100,5 @@ eco-lay-685f952-b-route,f147750,route,,,,,,,"continuation of eco-lay-685f952-b: 
 lay-6fbcef7-macro,6fbcef7,route,,,,,0,,"macro clock pass (flow/eco_macro_clock.tcl) on 5_4_reroute.odb of lay-685f952: setup room at SS and leads at FF in one-corner sessions on extracted wires; the FIFO gates of banks 2, 5, 7 and 8 (leads -57.7, -31.6, -41.0, -51.2 ps at FF) moved onto three BUFx12f on clknet_0_clk_intake, bank 4 (-55.5 ps) stayed for its 64.7 ps of setup room; route 5/6/7/3/2 nets in 5 rounds, 7/1/0/3/0 new markers, clean, 4,409 s"
 lay-6fbcef7-final,6fbcef7,final,3.96,0.00,3.50,,0,,"the passes after it on the same chain: 16 setup and 1 hold swap in func (setup -8.40 ps before them), none in shift; port-clock pass 63 buffers, 73 nets in 2 rounds (445 s); fix pass 6 nets in 1 round (202 s); hold passes nothing to route; final, stream and views"
 lay-6fbcef7,f498956,signoff,3.96,,2.96,,0,9610,"signoff run --record on the final layout of lay-6fbcef7 with its views under views/tuatara_npe: SIGNOFF PASS, 29 checks; hold +3.0 FF/+4.7 SS/+11.4 TT, port skew 47.8 ps at SS, clock slew 43.6 ps at TT, data slew 315.3 ps, IR 2.37%, 89.5 mW; own checks: reset-x, reset-x-netlist (14 macros at edges 556/1668/2780 only), scan-shift (8 chains, 1,673 edges), slvt-share (1.7%), idle-power (14.1%) pass, clock-report fails at FF (-18.3 ps at u_fifo.g_bank[4] rclk; -3.0 ps at SS); make integrator-check on the committed views 8 of 8 at SS, TT and FF"
+eco-lay-6fbcef7-a,f498956,signoff,3.89,,,,0,,"revision (count register of 582b326) on the final layout of lay-6fbcef7: route step +18.0 ps after repair, 263 nets routed clean in 3 rounds (1,989 s), 52 setup swaps; sign-off fails structure (A1 of eco_cell_14, _20, _34 undriven: three of the eleven new flops left out of the change list), power and ir (the workload stops on the final netlist, hdr_ready low with credits free) and frozen (the entry-count flops as tree changes); make eco-proof fails at u_fifo.entries_held[0] (new flops on the ungated leaf)"
+eco-lay-6fbcef7,6befbad,signoff,3.82,,2.96,,0,9628,"revision with the change list of 9ac37d7 (every new flop, each on a leaf of its own clock, proof before the route) on lay-6fbcef7: proof pass; route step +11.2 ps after repair; 1 hold buffer; 253 nets routed clean in 5 rounds (2,536 s); 1 hold swap; views under views/tuatara_npe_eco; signoff run --record: SIGNOFF PASS, 30 checks, hold +3.0 FF/+4.7 SS/+11.4 TT, port skew 47.9 ps, clock slew 53.2 ps, IR 2.37%, 89.6 mW, ECO 175 cells added, 0 moved, 25 removed, equiv 11,366 registers; own checks: frozen compare and its 3 bad cases, reset-x-netlist, scan-shift (1,675 edges), slvt-share (1.7%), idle-power (14.1%) pass, clock-report fails at FF (-18.2 ps at u_fifo.g_bank[4] rclk); make integrator-check on its views 8 of 8 at SS, TT and FF"

@@ -5,7 +5,7 @@ Tuatara-NPE (``tuatara_npe``) executes the SRv6 functions of one packet pipe, an
 
 **The base block is signed off by run ``lay-6fbcef7``** (SIGNOFF PASS in ``func`` and ``shift`` at every corner, 29 checks, setup +4.0 ps at SS, hold +3.0 ps at FF, routing, DRC and LVS clean; README, "Targets and results"). Its layout is of the current RTL and was made from an empty build (run record "Closure of the base block", sections "The current RTL from an empty build" and "The FIFO memories' clock lead"). The hand-off views of the base under ``views/tuatara_npe`` are this layout's (section "Hand-off files"). The macro clock lead at FF is not met (an own check; section "Measured figures").
 
-The revision's figures in these notes and its views under ``views/tuatara_npe_eco`` are still those of run ``eco-local-e1d7f05``. That layout was built on the earlier base layout of run ``local-e1d7f05``, from the RTL before two mends: the inconsistent-SRH drop (drop code 8), and the revision's reserve counted in free FIFO entries with a FIFO entry-count register. The revision's new layout on the base of ``lay-685f952`` is not signed off yet. Neither mend touches a pin, port budget or outline.
+**The revision is signed off by run ``eco-lay-6fbcef7``**, a physical ECO on the final layout of ``lay-6fbcef7`` (SIGNOFF PASS, 30 checks, setup +3.8 ps at SS, hold +3.0 ps at FF, ``frozen`` and ``equiv`` passing, 175 cells added and none moved; run record "Revision tuatara_npe_eco", section "Third form"). Its views under ``views/tuatara_npe_eco`` are this layout's. Neither mend of the current RTL (the inconsistent-SRH drop, and the reserve counted in free FIFO entries) touches a pin, port budget or outline.
 
 Outline and layers
 ------------------
@@ -79,31 +79,31 @@ The chip's clock controller divides ``clk`` by two for AXI4-Lite and gives each 
 
 Paths between ``clk`` and ``axi_clk`` are ordinary synchronous paths. The constraints apply 33 ps of setup and 10 ps of hold uncertainty to every clock, 5% OCV on cells and nets, and 10% in place of it on the memories' delays. In ``shift``, ``scan_en`` is 1, every clock gate is open through its test enable, and the AXI flops shift on ``clk``.
 
-The clock tree starts at the north ``clk`` pin. The Liberty models give the tree's earliest and latest arrival at the registers as the clock-tree paths of ``clk``, and the SDC files give the latency of the reference pin from which the port budgets count (section "SDC files"), early for hold and late for setup. The committed views give the figures below, in ps. The base's are from the views of ``lay-6fbcef7``, and the revision's are still from those of ``eco-local-e1d7f05`` on the earlier base layout. The clock-tree path is the model's figure for the rising edge.
+The clock tree starts at the north ``clk`` pin. The Liberty models give the tree's earliest and latest arrival at the registers as the clock-tree paths of ``clk``, and the SDC files give the latency of the reference pin from which the port budgets count (section "SDC files"), early for hold and late for setup. The committed views give the figures below, in ps. The base's are from the views of ``lay-6fbcef7``, and the revision's from those of ``eco-lay-6fbcef7``. The clock-tree path is the model's figure for the rising edge.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
      - clock-tree path, base (``lay-6fbcef7``)
-     - clock-tree path, revision (``eco-local-e1d7f05``)
+     - clock-tree path, revision (``eco-lay-6fbcef7``)
      - reference latency of ``clk``, base (``lay-6fbcef7``)
-     - reference latency of ``clk``, revision (``eco-local-e1d7f05``)
+     - reference latency of ``clk``, revision (``eco-lay-6fbcef7``)
    * - SS
      - 363.7 to 593.0
-     - 371.7 to 621.5
+     - 365.5 to 596.5
      - 452.0 / 531.5
-     - 457.0 / 537.9
+     - 456.3 / 534.2
    * - TT
      - 275.4 to 449.3
-     - 279.7 to 469.9
+     - 277.0 to 452.1
      - 339.9 / 393.8
-     - 342.0 / 396.6
+     - 342.0 / 396.4
    * - FF
      - 225.1 to 367.8
-     - 227.8 to 383.5
+     - 226.6 to 370.2
      - 275.6 / 320.2
-     - 276.4 / 320.3
+     - 278.2 / 321.5
 
 The chip balances its clock to the block by the model of the corner it times.
 
@@ -304,7 +304,7 @@ With a reserve of 0 the revision behaves as the base at the header, result and A
 
 The parser needs no change, because the valid and ready rule at ``hdr_`` is the same. The revision's RTL passes the base runs and the reserve runs of the bench, 19 runs in all, and the outputs of the base runs that write no reserve equal the base RTL's at every edge (``make eco-bench``, run record "Revision tuatara_npe_eco: RTL and bench").
 
-The revision is laid out by a physical ECO on the base's final layout (``make eco-gds``): macros, supply grid, clock tree, pins and outline are the base's, 140 cells are added and none moved, and the block is routed again. On the base layout of ``signoff-d4d2279`` it passed sign-off (``signoff-eco-810010f``) with setup +13.6 ps at SS and hold +5.6 ps at FF, and the macro clock lead at FF was not met, as in the base. The revision's figures and its views under ``views/tuatara_npe_eco`` are still those of run ``eco-local-e1d7f05``, the same ECO built again on the earlier base layout of ``local-e1d7f05``, which also ends SIGNOFF PASS. That layout is of the RTL before the two mends (the inconsistent-SRH drop, and the reserve counted in free FIFO entries with a FIFO entry-count register). The revision's new layout on the base of ``lay-685f952`` is not signed off yet, so no revision figure of the current RTL is given here. For the chip, the revision's views replace the base's one for one: the same cell name, pins, outline, supply pins and port budgets. ``make integrator-check`` meets 8 of 8 budgets at every corner on them. Against the earlier base views of ``local-e1d7f05``, their port slacks at the top differ by up to 31 ps on the setup of the ``s_axi_`` inputs, which keep more than 500 ps, and by 7 ps or less elsewhere (section "Integrator load test"). A chip built for the base takes the revision with a reserve of 0 and no other change.
+The revision is laid out by a physical ECO on the base's final layout (``make eco-gds``): macros, supply grid, clock tree, pins and outline are the base's, 175 cells are added and none moved, and only the changed nets are routed, every other wire of the base kept. On the final layout of ``lay-6fbcef7`` it passes sign-off (``eco-lay-6fbcef7``) with setup +3.8 ps at SS and hold +3.0 ps at FF, and the macro clock lead at FF is not met, as in the base (-18.2 ps). For the chip, the revision's views replace the base's one for one: the same cell name, pins, outline, supply pins and port budgets. ``make integrator-check`` meets 8 of 8 budgets at every corner on them. Against the base views of ``lay-6fbcef7``, their port slacks at the top differ by up to 26 ps on the setup of ``hdr_ready`` (which keeps 160 ps or more) and by 23 ps on its hold, and by 14 ps or less elsewhere (section "Integrator load test"). A chip built for the base takes the revision with a reserve of 0 and no other change.
 
 Hand-off files
 --------------
@@ -377,7 +377,7 @@ Integrator load test
 
 Every signal pin of the abstract must be on a top net and be a port of the model with an arc, except the ports listed above. Every port must have the delay, the clock and the time left to the block of its row in the section "Port budgets". The run fails with a FAIL line and a non-zero exit when a file is missing, a pin has no arc or no port in the model, a port differs from its row or is not timed, or the section "Port budgets" or the run's own PORT BUDGETS report is incomplete. ``make integrator-check-bad`` runs the cases in ``tests/cases/integrator_bad`` (a missing model, a model without a port, a port without arcs, a note without the budgets), and each must fail.
 
-The views under ``views/tuatara_npe`` were built by ``make views`` from the final database of ``lay-6fbcef7`` (committed in d6f761a), and sign-off's ``rebuilt`` check passed on them in that run. Those under ``views/tuatara_npe_eco`` are still the ones built by ``make eco-views`` from the final database of ``eco-local-e1d7f05`` on the earlier base layout (committed in a706c50), on which ``rebuilt`` passed in that run. We ran ``make integrator-check`` with ``VIEWS_DIR=views/tuatara_npe`` on the views of ``lay-6fbcef7``, and it passed 8 of 8 budgets at every corner. The revision's figures are from the run with ``VIEWS_DIR=views/tuatara_npe_eco`` at commit 019588c, which also passed 8 of 8 at every corner, and were not taken again. The table gives the worst port slacks (ps) at the top (the PORT BUDGETS report), over all budgets, base (``lay-6fbcef7``) / revision (``eco-local-e1d7f05``).
+The views under ``views/tuatara_npe`` were built by ``make views`` from the final database of ``lay-6fbcef7`` (committed in d6f761a), and sign-off's ``rebuilt`` check passed on them in that run. Those under ``views/tuatara_npe_eco`` were built by ``make eco-views`` from the final database of ``eco-lay-6fbcef7`` (committed in 1833274), on which ``rebuilt`` passed in that run. We ran ``make integrator-check`` with ``VIEWS_DIR=views/tuatara_npe`` on the views of ``lay-6fbcef7``, and it passed 8 of 8 budgets at every corner. The run with ``VIEWS_DIR=views/tuatara_npe_eco`` on the views of ``eco-lay-6fbcef7`` also passed 8 of 8 at every corner. The table gives the worst port slacks (ps) at the top (the PORT BUDGETS report), over all budgets, base (``lay-6fbcef7``) / revision (``eco-lay-6fbcef7``).
 
 .. list-table::
    :header-rows: 1
@@ -388,19 +388,19 @@ The views under ``views/tuatara_npe`` were built by ``make views`` from the fina
      - output setup
      - output hold
    * - SS
-     - 40.9 / 69.4
-     - 20.8 / 20.7
-     - 186.3 / 181.2
-     - 90.0 / 116.2
+     - 40.9 / 42.2
+     - 20.8 / 20.5
+     - 186.3 / 160.4
+     - 90.0 / 89.5
    * - TT
-     - 179.3 / 185.1
-     - 7.8 / 11.2
-     - 269.9 / 261.0
-     - 57.6 / 77.4
+     - 179.3 / 179.6
+     - 7.8 / 7.4
+     - 269.9 / 252.2
+     - 57.6 / 58.3
    * - FF
-     - 250.0 / 248.6
-     - 1.5 / 3.3
-     - 318.9 / 309.7
-     - 40.3 / 56.1
+     - 250.0 / 251.0
+     - 1.5 / 1.2
+     - 318.9 / 305.4
+     - 40.3 / 39.9
 
-On the base views of ``lay-6fbcef7`` the worst input setup is on ``axi_clk_en`` at SS and TT and on ``res_ready`` at FF, the worst input hold on ``s_axi_aresetn``, the worst output setup on ``hdr_ready`` and the worst output hold on ``res_fwd[4]`` at SS and ``res_window[208]`` at TT and FF. On the revision's views of ``eco-local-e1d7f05`` they were on ``res_ready``, on ``s_axi_wdata`` and ``s_axi_wstrb``, on ``hdr_ready`` and on ``res_desc``. The block's own timing of the same ports on these layouts (the read-back reports of ``make views``) is not committed and was not compared here. On the earlier views of ``signoff-d4d2279`` the top read input setup and output hold up to 35 ps better than the block's own timing, because of the model's simplifications above (no OCV derate, late delays only), and input hold 3.5 to 14 ps worse on ``s_axi_wdata`` and ``s_axi_wstrb``, where the block's own timing has clock reconvergence credit that the model cannot carry. The chip should therefore keep up to 35 ps of hold margin at the block's outputs beyond what the model shows, and take the input hold of the AXI ports from the model, which is the lower figure.
+On the base views of ``lay-6fbcef7`` the worst input setup is on ``axi_clk_en`` at SS and TT and on ``res_ready`` at FF, the worst input hold on ``s_axi_aresetn``, the worst output setup on ``hdr_ready`` and the worst output hold on ``res_fwd[4]`` at SS and ``res_window[208]`` at TT and FF. On the revision's views of ``eco-lay-6fbcef7`` they are on the same ports. The block's own timing of the same ports on these layouts (the read-back reports of ``make views``) is not committed and was not compared here. On the earlier views of ``signoff-d4d2279`` the top read input setup and output hold up to 35 ps better than the block's own timing, because of the model's simplifications above (no OCV derate, late delays only), and input hold 3.5 to 14 ps worse on ``s_axi_wdata`` and ``s_axi_wstrb``, where the block's own timing has clock reconvergence credit that the model cannot carry. The chip should therefore keep up to 35 ps of hold margin at the block's outputs beyond what the model shows, and take the input hold of the AXI ports from the model, which is the lower figure.

@@ -297,6 +297,8 @@ Every bench run fails at the first header that the RTL drops with code 8 for an 
 
 To see the models apart from the SRH check, we ran a scratch copy of commit 948350a with the lane and the microcode of commit 2332e7e. There the twelve bench runs pass, and ``make function`` gives bench PASS (15 of 15), coverage PASS (99.7% of lines, 99.3% of branches) and mutants PASS (30 of 30 and 20 of 20, with mutants 4, 11 and 107 caught). Its ``make eco-bench`` passes the eleven base runs with the base's digests, and ``tables`` and the seven reserve runs fail on the reserve rule alone.
 
+On the final layouts of the current RTL, with the first form restored and the reduction XOR tests: on the base of ``lay-6fbcef7`` (commit f498956 with that layout's views), ``make reset-x`` and ``make reset-x-netlist`` pass, the models reporting the 14 macros at the first three power-up edges (556, 1,668 and 2,780 ps) only, on the RTL and on the final netlist alike; ``make reset-x-netlist-bad`` fails at 402 edges and both cases of ``make scan-shift-bad`` fail, as they must; scan shift passes (8 chains, 1,673 edges), and sign-off's ``gatesim`` (24 of 24) and ``mutants`` (30 of 30, 20 of 20) pass. On the revision of ``eco-lay-6fbcef7`` (``make eco-own-checks`` and its sign-off run), the reset check on its final netlist passes with the same 42 model reports, scan shift passes (8 chains, 1,675 edges), and ``gatesim`` passes 24 of 24 and ``mutants`` 30 of 30 and 20 of 20. No restored check reported an edge after the resets in any of these runs.
+
 Bench checks for the SRH drop and the reserve's entry rule
 -----------------------------------------------------------
 

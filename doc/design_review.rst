@@ -138,10 +138,10 @@ The plan and the specification of the second revision were read the same way onc
      - The slave's RTL fixes it. ``awready``, ``wready`` and ``arready`` can rise at the first AXI edge after core edge R + 4, and the first address is taken at the next AXI edge, R + 7 or R + 8 depending on the phase. The base bench checks only that no address is taken before R + 2, so the base table is unchanged, and the revision's reset section gives the edge that its reset test uses (R + 7).
      - No run checks the edge yet. ``test=reserve_core_reset`` offers a CTRL write from the first cycle after a reset and checks only the reserve that it sets.
    * - E5
-     - "With a reserve of 0 every port behaves exactly as in the base, and only VERSION tells them apart" is false. Four scan chains are one flop longer, and CTRL[11:8] reads back a non-zero reserve once written.
+     - "With a reserve of 0 every port behaves exactly as in the base, and only VERSION tells them apart" is false. The revision's new flops lengthen the scan chains, and CTRL[11:8] reads back a non-zero reserve once written.
      - medium
-     - The claim now covers the header, result and AXI ports while the reserve is 0, and the note names the differences: VERSION, the CTRL[11:8] read-back with the ``hdr_ready`` that follows it, and the four longer chains.
-     - ``make eco-bench``: every base run but ``test=tables`` with ``+revision=eco`` gives the base RTL's port digest (read data aside). No run covers the revision's scan chains yet.
+     - The claim now covers the header, result and AXI ports while the reserve is 0, and the note names the differences: VERSION, the CTRL[11:8] read-back with the ``hdr_ready`` that follows it, and the scan chains as built (eleven new flops over the eight chains, 1,419 or 1,418 flops each).
+     - ``make eco-bench``: every base run but ``test=tables`` with ``+revision=eco`` gives the base RTL's port digest (read data aside). The own scan shift check of ``make eco-own-checks`` shifts 256 bits through each of the revision's chains on its final layout (``eco-lay-6fbcef7``: 1,419 flops in chains 0, 1 and 7, 1,418 in chains 2 to 6).
    * - E6
      - The requirement counts free FIFO entries, and the documents count free credits. Entries are freed at dispatch, but credits only when the result is taken.
      - medium

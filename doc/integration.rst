@@ -3,9 +3,11 @@ Tuatara-NPE integration
 
 Tuatara-NPE (``tuatara_npe``) executes the SRv6 functions of one packet pipe, and the provider edge ASIC carries four blocks, one per pipe. Each block is flat in ASAP7 at 900 MHz, with 14 SRAM macros. It takes headers from the parser on its west edge and returns results to the next stage on its east edge. The clock, the resets, the AXI4-Lite slave and scan enter on the north edge, and the south edge has no pins. Every port is registered at the block edge, and no path runs combinationally from an input port to an output port. The ports and registers are specified in the Tuatara-NPE interface, and the budgets and the floorplan in the Tuatara-NPE plan.
 
-**The base block is signed off by run ``lay-6fbcef7``** (SIGNOFF PASS in ``func`` and ``shift`` at every corner, 29 checks, setup +4.0 ps at SS, hold +3.0 ps at FF, routing, DRC and LVS clean; README, "Targets and results"). Its layout is of the current RTL and was made from an empty build (run record "Closure of the base block", sections "The current RTL from an empty build" and "The FIFO memories' clock lead"). The hand-off views of the base under ``views/tuatara_npe`` are this layout's (section "Hand-off files"). The macro clock lead at FF is not met (an own check; section "Measured figures").
+**Neither revision is signed off.** The design is signed off when one ``make signoff`` from a clean checkout gives SIGNOFF PASS at every level and the project's own checks pass. In the runs below the own clock report fails at FF in both revisions (the macro clock lead, -18.3 ps and -18.2 ps against 45 ps ahead; pending row ``clock_tree``, section "Measured figures"), and no single ``make signoff`` from a clean checkout has been run (README, "Status"). The SIGNOFF PASS that the command gave in each run stands as given.
 
-**The revision is signed off by run ``eco-lay-6fbcef7``**, a physical ECO on the final layout of ``lay-6fbcef7`` (SIGNOFF PASS, 30 checks, setup +3.8 ps at SS, hold +3.0 ps at FF, ``frozen`` and ``equiv`` passing, 175 cells added and none moved; run record "Revision tuatara_npe_eco", section "Third form"). Its views under ``views/tuatara_npe_eco`` are this layout's. Neither mend of the current RTL (the inconsistent-SRH drop, and the reserve counted in free FIFO entries) touches a pin, port budget or outline.
+**The base block gives SIGNOFF PASS in run ``lay-6fbcef7``** (``func`` and ``shift`` at every corner, 29 checks, setup +4.0 ps at SS, hold +3.0 ps at FF, routing, DRC and LVS clean; README, "Targets and results"). Its layout is of the current RTL and was made from an empty build (run record "Closure of the base block", sections "The current RTL from an empty build" and "The FIFO memories' clock lead"). The hand-off views of the base under ``views/tuatara_npe`` are this layout's (section "Hand-off files").
+
+**The revision gives SIGNOFF PASS in run ``eco-lay-6fbcef7``**, a physical ECO on the final layout of ``lay-6fbcef7`` (30 checks, setup +3.8 ps at SS, hold +3.0 ps at FF, ``frozen`` and ``equiv`` passing, 175 cells added and none moved; run record "Revision tuatara_npe_eco", section "Third form"). Its views under ``views/tuatara_npe_eco`` are this layout's. Neither mend of the current RTL (the inconsistent-SRH drop, and the reserve counted in free FIFO entries) touches a pin, port budget or outline.
 
 Outline and layers
 ------------------
@@ -300,11 +302,11 @@ With a reserve of 0 the revision behaves as the base at the header, result and A
 
 - CTRL[11:8] reads back the reserve written, where the base reads zero and ignores the write.
 - VERSION reads 0x4E50_0101, where the base reads 0x4E50_0100.
-- Four of the eight scan chains are one flop longer, because of the four reserve flops.
+- The scan chains are longer by the revision's eleven new flops (the four of the reserve and the seven of the FIFO's entry count), which join the eight chains in turn: chains 0, 1 and 7 hold 1,419 flops (two more than the base's 1,417), chains 2 to 6 hold 1,418 (one more), 11,347 flops in all, within one flop of each other. Chains 0, 1 and 7 return the shifted data inverted at ``scan_out``, as the base's chains do, and chains 2 to 6, of an even length, return it upright (own scan shift check on ``eco-lay-6fbcef7``).
 
 The parser needs no change, because the valid and ready rule at ``hdr_`` is the same. The revision's RTL passes the base runs and the reserve runs of the bench, 19 runs in all, and the outputs of the base runs that write no reserve equal the base RTL's at every edge (``make eco-bench``, run record "Revision tuatara_npe_eco: RTL and bench").
 
-The revision is laid out by a physical ECO on the base's final layout (``make eco-gds``): macros, supply grid, clock tree, pins and outline are the base's, 175 cells are added and none moved, and only the changed nets are routed, every other wire of the base kept. On the final layout of ``lay-6fbcef7`` it passes sign-off (``eco-lay-6fbcef7``) with setup +3.8 ps at SS and hold +3.0 ps at FF, and the macro clock lead at FF is not met, as in the base (-18.2 ps). For the chip, the revision's views replace the base's one for one: the same cell name, pins, outline, supply pins and port budgets. ``make integrator-check`` meets 8 of 8 budgets at every corner on them. Against the base views of ``lay-6fbcef7``, their port slacks at the top differ by up to 26 ps on the setup of ``hdr_ready`` (which keeps 160 ps or more) and by 23 ps on its hold, and by 14 ps or less elsewhere (section "Integrator load test"). A chip built for the base takes the revision with a reserve of 0 and no other change.
+The revision is laid out by a physical ECO on the base's final layout (``make eco-gds``): macros, supply grid, clock tree, pins and outline are the base's, 175 cells are added and none moved, and only the changed nets are routed, every other wire of the base kept. On the final layout of ``lay-6fbcef7`` it gives SIGNOFF PASS (``eco-lay-6fbcef7``) with setup +3.8 ps at SS and hold +3.0 ps at FF, and the macro clock lead at FF is not met, as in the base (-18.2 ps). For the chip, the revision's views replace the base's one for one: the same cell name, pins, outline, supply pins and port budgets. ``make integrator-check`` meets 8 of 8 budgets at every corner on them. Against the base views of ``lay-6fbcef7``, their port slacks at the top differ by up to 26 ps on the setup of ``hdr_ready`` (which keeps 160 ps or more) and by 23 ps on its hold, and by 14 ps or less elsewhere (section "Integrator load test"). A chip built for the base takes the revision with a reserve of 0 and no other change.
 
 Hand-off files
 --------------
@@ -377,7 +379,7 @@ Integrator load test
 
 Every signal pin of the abstract must be on a top net and be a port of the model with an arc, except the ports listed above. Every port must have the delay, the clock and the time left to the block of its row in the section "Port budgets". The run fails with a FAIL line and a non-zero exit when a file is missing, a pin has no arc or no port in the model, a port differs from its row or is not timed, or the section "Port budgets" or the run's own PORT BUDGETS report is incomplete. ``make integrator-check-bad`` runs the cases in ``tests/cases/integrator_bad`` (a missing model, a model without a port, a port without arcs, a note without the budgets), and each must fail.
 
-The views under ``views/tuatara_npe`` were built by ``make views`` from the final database of ``lay-6fbcef7`` (committed in d6f761a), and sign-off's ``rebuilt`` check passed on them in that run. Those under ``views/tuatara_npe_eco`` were built by ``make eco-views`` from the final database of ``eco-lay-6fbcef7`` (committed in 1833274), on which ``rebuilt`` passed in that run. We ran ``make integrator-check`` with ``VIEWS_DIR=views/tuatara_npe`` on the views of ``lay-6fbcef7``, and it passed 8 of 8 budgets at every corner. The run with ``VIEWS_DIR=views/tuatara_npe_eco`` on the views of ``eco-lay-6fbcef7`` also passed 8 of 8 at every corner. The table gives the worst port slacks (ps) at the top (the PORT BUDGETS report), over all budgets, base (``lay-6fbcef7``) / revision (``eco-lay-6fbcef7``).
+The views under ``views/tuatara_npe`` were built by ``make views`` from the final database of ``lay-6fbcef7`` (committed in d6f761a), and sign-off's ``rebuilt`` check passed on them in that run. Those under ``views/tuatara_npe_eco`` were built by ``make eco-views`` from the final database of ``eco-lay-6fbcef7`` (committed in 1833274), on which ``rebuilt`` passed in that run. ``make integrator-check`` ran with ``VIEWS_DIR=views/tuatara_npe`` on the views of ``lay-6fbcef7`` and passed 8 of 8 budgets at every corner. The run with ``VIEWS_DIR=views/tuatara_npe_eco`` on the views of ``eco-lay-6fbcef7`` also passed 8 of 8 at every corner. The table gives the worst port slacks (ps) at the top (the PORT BUDGETS report), over all budgets, base (``lay-6fbcef7``) / revision (``eco-lay-6fbcef7``).
 
 .. list-table::
    :header-rows: 1

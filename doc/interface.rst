@@ -568,7 +568,7 @@ Revision tuatara_npe_eco
 
 The second revision holds back part of the header FIFO from the parser, so that recirculated headers find room. CTRL[11:8] holds a recirculation reserve of FIFO entries, which enters ``hdr_ready`` as the section "Ready and the reserve" gives. Ports and the other registers are those of the base, and one CTRL write can set the holds and the reserve together.
 
-While the reserve is 0, the header, result and AXI ports behave as in the base, cycle for cycle, and only a read of VERSION returns another value. A non-zero reserve shows in a read of CTRL[11:8] and in ``hdr_ready``. The scan chains differ as well, since the four reserve flops make four of the eight chains one flop longer.
+While the reserve is 0, the header, result and AXI ports behave as in the base, cycle for cycle, and only a read of VERSION returns another value. A non-zero reserve shows in a read of CTRL[11:8] and in ``hdr_ready``. The scan chains differ as well. The revision's eleven new flops, the four of the reserve and the seven of the FIFO's entry count, join the eight chains in turn: chains 0, 1 and 7 (``scan_in[0]``, ``[1]``, ``[7]``) grow by two flops to 1,419, chains 2 to 6 by one to 1,418, against 1,417 in every chain of the base, so the chains stay within one flop of each other. Each flop passes its data on inverted (ASAP7 scan flops have only QN), so chains 0, 1 and 7 return the data inverted at ``scan_out``, as every chain of the base does, and chains 2 to 6 return it upright. The longest chain is two flops longer than the base's, so a full load or unload of the chains takes two more shift edges. These are the chains of the layout of run ``eco-lay-6fbcef7``, as its own scan shift check reports them.
 
 Ready and the reserve
 ~~~~~~~~~~~~~~~~~~~~~

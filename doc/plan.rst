@@ -167,7 +167,7 @@ Clock gating has two levels. A unit gate at the root of each unit's subtree clos
 
 Both resets are synchronous and active low. ``rst_n`` is registered once in ``npe_clocking`` and once more in each unit, so the reset fans out as timed data. The handshake registers take the reset from the port itself, one stage ahead of the logic behind them. ASAP7 has no scan flop with an asynchronous reset, so no flop uses one.
 
-The modes are ``func`` and ``shift``. Every flop is a scan flop, in eight chains balanced to within one flop and stitched by placement. In ``shift``, ``scan_en`` is 1 and every clock gate is open through its test enable, so the AXI domain shifts on ``clk`` at 100 MHz. ASAP7 scan flops have only QN, so each chain inverts. The macros are not in the chains.
+The modes are ``func`` and ``shift``. Every flop is a scan flop, in eight chains balanced to within one flop and stitched by placement. In ``shift``, ``scan_en`` is 1 and every clock gate is open through its test enable, so the AXI domain shifts on ``clk`` at 100 MHz. ASAP7 scan flops have only QN, so the data inverts at every flop of a chain, and a chain of an odd length returns it inverted at ``scan_out``. The macros are not in the chains.
 
 Timing budgets
 --------------
@@ -269,7 +269,7 @@ Logic
 - ``u_fifo`` gives its entry count (0 to 64) to the intake from a 7-bit register, ``entries_held``, which adds the FIFO write and takes away the dispatch's pop at each edge of the FIFO's clock: it loads the count one up or one down, both made from the register alone, or keeps its value, so that the pop, which the dispatch decides late in the cycle, only steers the register's enable and select. It therefore equals the write pointer less the head pointer after every edge: both are zero after the unit reset, and each edge moves both by the same amounts. ``make eco-bench`` checks that equality at every edge of its runs. The count stands in for the pointers' subtraction, whose 7-bit carry chain lay ahead of the sum and the compares in the ready path. The top connects the dispatch's ``disp_pop`` to the intake as well.
 - The ready register becomes ``hdr_ready <= credit_left && entries_left && merge_free``, and the base's ``credit_left`` stays. The entries held after the edge are N + I + R + A - P, with N the FIFO's count, I the input register full, R a recirculated header written, A the header taken and P the pop at that edge. I + R counts the one FIFO write of the cycle and a header left waiting beside a recirculated one, and A the header that the input register takes. ``entries_left`` asks whether fewer than 64 less the reserve are held. The sum N + I + R + reserve (0 to 81) is compared with 63, 64 and 65, and ``accept`` and ``disp_pop`` select among the three outcomes, so neither lengthens its path by more than a mux. With a reserve of 0 the term is 1 whenever ``credit_left`` is, because every header that holds an entry holds a credit, so the revision then equals the base function on every reachable state.
 
-The four reserve flops, the compares and the select go next to the credit count and the ``hdr_ready`` register, and the seven count flops next to the FIFO's pointers, on the FIFO's clock. The reserve flops join a ``clk`` leaf net with no gate above it, as the credit count's flops do, and neither the input register's gated leaves nor the ``hdr_ready`` register's own port leaf, so the port skew is unchanged. They take their enable as a load mux because the frozen clock tree can take no new gate. Each joins one of the four shortest scan chains, so four chains grow by one flop and the chains stay within one flop of each other.
+The four reserve flops, the compares and the select go next to the credit count and the ``hdr_ready`` register, and the seven count flops next to the FIFO's pointers, on the FIFO's clock. The reserve flops join a ``clk`` leaf net with no gate above it, as the credit count's flops do, and neither the input register's gated leaves nor the ``hdr_ready`` register's own port leaf, so the port skew is unchanged. They take their enable as a load mux because the frozen clock tree can take no new gate. The eleven new flops, the four of the reserve and the seven of the count, join the eight scan chains in turn, each at the link of its chain nearest the ``hdr_ready`` register and, where it can, between flops of its own clock leaf, and a chain's second new flop right after its first, so three chains grow by two flops and five by one, and the chains stay within one flop of each other (in ``eco-lay-6fbcef7``: chains 0, 1 and 7 of 1,419 flops, chains 2 to 6 of 1,418, against 1,417 in the base). Since every flop inverts, the five chains of an even length return their data upright at ``scan_out``.
 
 ``u_csr`` has no region in the floorplan. In the placed layout of the base its registers lie in the north-east quarter, along the dispatch strip and under the north edge, about 70 um east of most of the intake's registers in the lookup strip. The nine nets between the two units (``reserve_write``, four of ``reserve_wdata`` and four of ``reserve``) are therefore long, and the ECO's repair buffers them. The count from ``u_fifo`` (seven nets) and ``disp_pop`` come from the FIFO's count register and the dispatch, which lie in the spine next to the intake. In a trial synthesis of the intake alone (LVT, slow corner, no wires) the revision adds 61 cells, and the FIFO's count adds seven flops and its adder. The ECO places them at free sites next to the registers they connect to, without moving a base cell.
 

@@ -293,4 +293,4 @@ The second build (run ``eco-lay-6fbcef7``, commit 6befbad):
 
 Sign-off on that layout: **SIGNOFF PASS** for ``tuatara_npe_eco``, 30 checks passing (antenna, levels and faults not applicable), with ``frozen`` (0 changes to the clock tree, pins, pin order and outline beyond the eleven listed new sinks), ``rebuilt``, ``equiv`` (11,366 registers, 747 outputs, 1,841 macro inputs), ``gatesim`` (24 of 24), routing, DRC and LVS among them: setup +3.8 ps at SS, hold +3.0 ps at FF, +4.7 ps at SS and +11.4 ps at TT in both modes, port skew 47.9 ps at SS, clock slew 53.2 ps at TT (at ``u_fifo.entries_held[5]``), IR drop 2.37%, 89.6 mW, 175 cells added by the ECO and none moved (at most 300), 25 removed; coverage 99.7% of lines and 99.4% of branches, mutants 30 of 30 and 20 of 20.
 
-Own checks (``make eco-own-checks``) on that layout: the macro and grid compare (14 macros, 61,667 grid shapes as in the base) and its three bad cases, the four-state reset on the final netlist (the models report the 14 macros at the first three power-up edges only, as on the RTL), scan shift (8 chains, 1,675 edges), SLVT share (1.7% of 59,842 cells) and idle power (14.1%: 2.999 over 21.305 mW) pass; the clock report fails at FF on the macro lead, -18.2 ps at ``u_fifo.g_bank[4]`` rclk, as on the base (pending row ``clock_tree``). ``make integrator-check VIEWS_DIR=views/tuatara_npe_eco`` meets 8 of 8 budgets at SS, TT and FF.
+Own checks (``make eco-own-checks``) on that layout: the macro and grid compare (14 macros, 61,667 grid shapes as in the base) and its three bad cases, the four-state reset on the final netlist (the models report the 14 macros at the first three power-up edges only, as on the RTL), scan shift (8 chains, 1,675 edges: chains 0, 1 and 7 of 1,419 flops and inverted at ``scan_out``, chains 2 to 6 of 1,418 and upright, against 1,417 and inverted in every chain of the base), SLVT share (1.7% of 59,842 cells) and idle power (14.1%: 2.999 over 21.305 mW) pass; the clock report fails at FF on the macro lead, -18.2 ps at ``u_fifo.g_bank[4]`` rclk, as on the base (pending row ``clock_tree``). ``make integrator-check VIEWS_DIR=views/tuatara_npe_eco`` meets 8 of 8 budgets at SS, TT and FF.

@@ -42,7 +42,7 @@ model = ["tb/models/fakeram7_256x256.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement in the base, and the ECO inserts the four reserve flops into four of them, so the scan inputs and outputs are joined only in the layout"
+reason = "scan chains are stitched after placement in the base, and the ECO gives the eleven new flops (four of the reserve, seven of the FIFO entry count) to the eight chains in turn, so the scan inputs and outputs are joined only in the layout"
 
 [[allow]]
 what = "constant_output"

@@ -8,9 +8,11 @@ The final layout of the base, run `lay-6fbcef7`: memories by name, flops coloure
 
 The lane drops a header whose SRH is inconsistent (last entry above extension length / 2 - 1, or segments left above last entry + 1) with code 8, after the hop-limit check of End, End.X, End.T and End.B6.Encaps.Red, as RFC 8986 section 4.1 orders it (commit 685f952: header condition 14 and the microcode). The revision's `hdr_ready` falls when the free FIFO entries, not the free credits, fall to the reserve (`eco/reserve.patch`). The testbench checks both (`runs/checks.rst`).
 
-The base, `tuatara_npe`, is laid out for this RTL from an empty `build/` (run `lay-685f952`, to the reroute stage) and, with the macro clock pass of commit 6fbcef7 and the stages after it, signs off in run `lay-6fbcef7`: SIGNOFF PASS, 29 checks, setup +4.0 ps at SS and hold +3.0 ps at FF. The ECO route of its repair pass repeated two markers round after round, which the reroute stage mends by moving the cells at them and routing their neighbours again; the macro clock pass gives the FIFO gates that hung at the far ends of one long tree net a driver of their own, which brings the worst FIFO memory clock from 55.2 ps after the mean leaf at FF to 18.3 ps after it (`runs/flow_closure.rst`, sections "The current RTL from an empty build", "Mending the repeated markers" and "The FIFO memories' clock lead"). Every own check passes but the clock report at FF (the pending row `clock_tree`: -18.3 ps against 45 ps ahead). The committed views under `views/tuatara_npe` are this layout's.
+The base, `tuatara_npe`, is laid out for this RTL from an empty `build/` (run `lay-685f952`, to the reroute stage) and, with the macro clock pass of commit 6fbcef7 and the stages after it, gives SIGNOFF PASS in run `lay-6fbcef7`: 29 checks, setup +4.0 ps at SS and hold +3.0 ps at FF. The ECO route of its repair pass repeated two markers round after round, which the reroute stage mends by moving the cells at them and routing their neighbours again; the macro clock pass gives the FIFO gates that hung at the far ends of one long tree net a driver of their own, which brings the worst FIFO memory clock from 55.2 ps after the mean leaf at FF to 18.3 ps after it (`runs/flow_closure.rst`, sections "The current RTL from an empty build", "Mending the repeated markers" and "The FIFO memories' clock lead"). Every own check passes but the clock report at FF (the pending row `clock_tree`: -18.3 ps against 45 ps ahead). The committed views under `views/tuatara_npe` are this layout's.
 
-The revision, `tuatara_npe_eco`, is built on that base by a physical ECO (run `eco-lay-6fbcef7`) and signs off: SIGNOFF PASS, 30 checks, setup +3.8 ps at SS and hold +3.0 ps at FF, 175 cells added and none moved, at commit 6befbad with its views committed in 1833274. The FIFO keeps its entry count in a register that loads one up or one down from itself, so the dispatch's late pop only steers it (commit 582b326); the ECO's change list places every new flop, each on a leaf of its own clock, and the route step starts only after the patched netlist is proved (`runs/eco_revision.rst`, section "Third form"). Its own checks pass but the clock report at FF, as on the base. The committed views under `views/tuatara_npe_eco` are this layout's.
+The revision, `tuatara_npe_eco`, is built on that base by a physical ECO (run `eco-lay-6fbcef7`) and gives SIGNOFF PASS: 30 checks, setup +3.8 ps at SS and hold +3.0 ps at FF, 175 cells added and none moved, at commit 6befbad with its views committed in 1833274. The FIFO keeps its entry count in a register that loads one up or one down from itself, so the dispatch's late pop only steers it (commit 582b326); the ECO's change list places every new flop, each on a leaf of its own clock, and the route step starts only after the patched netlist is proved (`runs/eco_revision.rst`, section "Third form"). Its own checks pass but the clock report at FF, as on the base. The committed views under `views/tuatara_npe_eco` are this layout's.
+
+**Neither revision is signed off.** The design is signed off when one `make signoff` from a clean checkout gives SIGNOFF PASS at every level and the project's own checks pass. In both runs above the own clock report fails at FF (the macro clock lead, -18.3 ps and -18.2 ps against 45 ps ahead, pending row `clock_tree`), and no single `make signoff` from a clean checkout has been run ("Status", under "Open"). The SIGNOFF PASS of each run stands as the command gave it.
 
 ## Targets and results
 
@@ -57,7 +59,7 @@ Closed:
 - The specification (`doc/interface.rst`, `doc/plan.rst`) and the review table with a covering run for each finding. The outline for RTL freeze is proposed in the plan (core 138.78 um by 196.56 um).
 - The full-size RTL with 24 locators, the microcode with its assembler, the reference model and the twelve-run testbench, passing on the RTL with coverage and mutants. No port reaches a unit clock gate's enable.
 - The inconsistent-SRH drop (code 8) in the lane, the microcode, the model and the bench: 99 directed headers in `test=behaviors` over the seven End forms, 40 of which drop with code 8 and fail on the RTL before the change, and a share of inconsistent headers in the random traffic. `make function` on commit 2e71369: bench 12 of 12, coverage 99.66% of lines and 99.33% of branches, mutants 30 of 30 and 20 of 20 (`runs/checks.rst`).
-- The revision's reserve counted in free FIFO entries: the patch, the interface's rule with two new worked tables, and the reserve runs that check them edge by edge, the fill of min(64, 71 - reserve) headers and the case of 56 transit headers at a reserve of 15 (which fell at 49 before). The FIFO keeps its entry count in a register that loads one up or one down from itself (commit 582b326), which the bench checks against the pointers at every edge (`make eco-entries-check-bad` shows that check failing on a count without the pops). `make eco-bench` passes 19 of 19 with the base's port digests, and the revision signs off on the current base in `eco-lay-6fbcef7` (bench, coverage 99.7% and 99.4%, mutants 30 of 30 and 20 of 20, and the layout checks).
+- The revision's reserve counted in free FIFO entries: the patch, the interface's rule with two new worked tables, and the reserve runs that check them edge by edge, the fill of min(64, 71 - reserve) headers and the case of 56 transit headers at a reserve of 15 (which fell at 49 before). The FIFO keeps its entry count in a register that loads one up or one down from itself (commit 582b326), which the bench checks against the pointers at every edge (`make eco-entries-check-bad` shows that check failing on a count without the pops). `make eco-bench` passes 19 of 19 with the base's port digests, and the revision's sign-off run on the current base, `eco-lay-6fbcef7`, passes the function checks (bench, coverage 99.7% and 99.4%, mutants 30 of 30 and 20 of 20, and the layout checks).
 - The macro models' clock-edge check in its first form, with unknown bits tested by a reduction XOR: the reset check's `$isunknown` of a 7-bit concatenation read stale bits in Icarus 13.0 once any message had been written, and that, not the design, left control outputs unknown. `make reset-x` passes on the RTL and on the base's final netlist of `lay-6fbcef7` (in both the models report all 14 macros at the first three edges of power-up, while their enables are still unknown, before the unit resets act, and never after), `make reset-x-bad` and `make reset-x-netlist-bad` fail at 402 edges, and `make models-check-bad` shows each model reporting an unknown enable (`runs/checks.rst`, section "Unknown outputs in the reset simulation"). On that final netlist scan shift passes (8 chains, 1,673 edges; both bad cases fail) and sign-off's `gatesim` passes 24 of 24.
 - Constraints for `func` and `shift`, and the flow from RTL to GDS (eight balanced scan chains, the clock tree, the hold stage, global and detailed route, the timing ECO, fill, extraction, GDS), all driven by make from committed files. The GDS stream (`flow/gds.py`) refuses both bad cases.
 - The closure fixes of `runs/flow_closure.rst` and the timing ECO in the chain of `make signoff`: clock pass, port pass, repair pass with margins, each routing only its changed nets with every other wire kept, threshold-voltage swap passes, the port-clock pass (a buffer in front of a port register still early at SS), then the routed last-violation passes (with a buffer for a slew that `repair_design` leaves).
@@ -68,7 +70,7 @@ Closed:
 - The reroute stage's mend of repeated markers (`flow/eco_route_mend.tcl`): after three rounds, the cells at each marker left move to the nearest place with free sites beside them and the nets near it are routed again; in `lay-685f952` it moved five cells and routed 156 nets clean in two rounds (`runs/flow_closure.rst`, section "Mending the repeated markers").
 - The second revision, `tuatara_npe_eco`: specification and plan sections, reviewed (twelve findings, each fixed and in the review table); RTL as a patch to a copy of the frozen RTL (`make eco-rtl`); bench (`make eco-bench`, 19 runs; 18 of 18 hand mutants caught, the last by a bound checker that only `make eco-bench` compiles); synthesis and logical ECO (`make eco-synth`, `eco-proof`); the physical ECO on the signed-off base (`make eco-gds`: change list, base hold buffer taken out, Shannon expansion of the late input, hold at one corner, route (of the whole block in `signoff-eco-810010f`; of the changed nets alone since commit 9dc7648), swaps, final stage); its views; SIGNOFF PASS with every own check but the clock report, first in `signoff-eco-810010f` and now in `eco-lay-6fbcef7`. Its sign-off description carries the base's twelve bench runs (the most a bench may have) and its seven reserve runs as an extra bench, which counts for coverage and mutants but not at a release.
 - Hand-off: `make views` and `make eco-views` build GDS, LEF, Liberty at SS, TT and FF (one corner a session, the flop libraries read as the flow reads them), netlist, SPEF for each corner and plain SDC for each mode and corner; LEF, Liberty and SDC are committed under `views/`; `make integrator-check` loads them at a small top and meets 8 of 8 port budgets at every corner for both revisions; `doc/integration.rst` is written from these runs.
-- `make signoff` now builds the base, signs it off with its own checks, then builds and signs off the revision with its own (`make eco-signoff`, `eco-own-checks`, including `eco-frozen-check` and its bad cases).
+- `make signoff` builds the base and runs `signoff` and the own checks on it, then builds the revision and runs `signoff` and its own checks on that (`make eco-signoff`, `eco-own-checks`, including `eco-frozen-check` and its bad cases).
 
 Open (the first two are rows in `signoff/pending`):
 
